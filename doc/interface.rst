@@ -1,0 +1,277 @@
+Dundalk-IMA interface
+=====================
+
+Dundalk-IMA interleaves the downstream byte streams and deinterleaves the
+upstream byte streams of eight VDSL2 lines, each with two latency paths. This
+page gives everything that can be seen at the ports and in the registers. The
+plan (Dundalk-IMA plan) explains how the block does it.
+
+Paths and tags
+--------------
+
+Every byte stream carries a 4-bit tag ``{line[2:0], path}``. All 16 tag values
+name a path, so there is no unknown tag. A path is one tag in one direction,
+which gives 32 paths. The path number used in the register map is
+``{direction, tag}``, with direction 0 for downstream and 1 for upstream.
+
+Downstream paths interleave and upstream paths deinterleave. Each path is
+configured with:
+
+===============  ===========  ==============================================
+Field            Range        Meaning
+===============  ===========  ==============================================
+``I``            1 to 255     interleaver block length in bytes
+``M``            0 to 4095    depth multiplier, with ``D = M * I + 1``
+                              and ``M * I`` at most 4095
+``Q``            1 to 255     blocks in one RS codeword, so ``N = Q * I``
+``EN``           0 or 1       path enabled
+===============  ===========  ==============================================
+
+Byte ``j`` of a block (``j`` from 0 to ``I - 1``) is delayed by
+``(D - 1) * j`` bytes of its path in the interleaver, and by
+``(D - 1) * (I - 1 - j)`` bytes in the deinterleaver. A byte is a "tick" of
+its path: each byte that enters a path produces the path's next output slot.
+The block does not accept every depth that G.993.2 allows. Only depths with
+``D - 1`` a multiple of ``I`` can be set, which the design review lists as
+open.
+
+Ports
+-----
+
+All byte-stream and APB signals are synchronous to their clock's rising edge.
+Every ``*_ready`` output and every ``*_valid`` output comes straight from a
+flip-flop.
+
+=====================  ====  =====  ========  ===========================================
+Port                   Dir   Width  Clock     Description
+=====================  ====  =====  ========  ===========================================
+``clk``                in    1      --        core clock, 85 MHz (11.764 ns)
+``rst_n``              in    1      async     core reset, active low
+``apb_clk``            in    1      --        APB clock, 50 MHz, asynchronous to ``clk``
+``apb_rst_n``          in    1      async     APB reset, active low
+``ds_in_valid``        in    1      clk       downstream byte from the RS encoders
+``ds_in_ready``        out   1      clk
+``ds_in_data``         in    8      clk
+``ds_in_tag``          in    4      clk
+``ds_out_valid``       out   1      clk       interleaved byte to the tone mapper
+``ds_out_ready``       in    1      clk
+``ds_out_data``        out   8      clk
+``ds_out_tag``         out   4      clk
+``us_in_valid``        in    1      clk       upstream byte from the trellis decoder
+``us_in_ready``        out   1      clk
+``us_in_data``         in    8      clk
+``us_in_tag``          in    4      clk
+``us_out_valid``       out   1      clk       deinterleaved byte to the RS decoders
+``us_out_ready``       in    1      clk
+``us_out_data``        out   8      clk
+``us_out_tag``         out   4      clk
+``apb_paddr``          in    12     apb_clk   APB3 slave
+``apb_psel``           in    1      apb_clk
+``apb_penable``        in    1      apb_clk
+``apb_pwrite``         in    1      apb_clk
+``apb_pwdata``         in    32     apb_clk
+``apb_prdata``         out   32     apb_clk
+``apb_pready``         out   1      apb_clk
+``apb_pslverr``        out   1      apb_clk
+``scan_en``            in    1      --        scan shift enable
+``scan_mode``          in    1      --        scan test mode
+``scan_in``            in    8      --        scan chain inputs
+``scan_out``           out   8      --        scan chain outputs, low in the RTL
+=====================  ====  =====  ========  ===========================================
+
+A transfer happens on a rising edge of ``clk`` at which both ``valid`` and
+``ready`` are high. ``*_out_data`` and ``*_out_tag`` hold while
+``*_out_valid`` is high and ``*_out_ready`` is low. Hold ``scan_en`` and
+``scan_mode`` low in functional mode.
+
+Byte streams
+------------
+
+Each direction accepts one byte and delivers one byte per cycle for any legal
+allocation, which is 680 Mb/s a direction at 85 MHz. The output tag is the
+input tag of the path.
+
+Each accepted byte of an enabled path produces one output slot of the same
+path. The slot carries:
+
+- the arriving byte itself, on a branch with no delay (interleaver branch 0,
+  deinterleaver branch ``I - 1``, every branch when ``M = 0``);
+- the stored byte that is due, on any other branch;
+- the fill byte 0x00, when the due byte was never written because the path
+  started less than the branch delay ago;
+- nothing (a bubble, no output transfer) during a switch, when neither the
+  old nor the new map has a byte due in that slot (see Reconfiguration).
+
+Without back-pressure, an output slot leaves a fixed number of cycles after
+its input transfer, the same for every byte, path and allocation, and at most
+10. Output slots of one direction leave in the order of their input transfers,
+except that drain slots (see Reconfiguration) are mixed in between them.
+Output back-pressure is absorbed by an output buffer, and ``*_in_ready`` goes
+low early enough that no byte is ever lost. ``*_in_ready`` also goes low in
+every second cycle while a path of that direction drains or waits for a control
+slot.
+
+A byte for a path that is not running (state IDLE, or DRAIN) is accepted and
+dropped, and counted in ``DROP_DS`` or ``DROP_US``. It produces no output.
+
+Registers
+---------
+
+Registers are 32 bits wide and word aligned. Fields not listed read as zero
+and ignore writes. Every access goes to the core side, with wait states, and
+takes about ten ``apb_clk`` cycles; a command that scans the page table takes
+a few hundred ``clk`` cycles more.
+
+=====================  ======  ====================================================
+Address                Access  Register
+=====================  ======  ====================================================
+0x000                  RO      ``ID``, reads 0x494D4101
+0x004                  RW      ``BANK_DIR``, bit b set gives bank b to upstream,
+                               reset value 0xF0
+0x008                  RO      ``FREE_LO``, free pages of banks 0 to 3, a byte each
+0x00C                  RO      ``FREE_HI``, free pages of banks 4 to 7, a byte each
+0x010                  RW      ``DROP_DS``, downstream bytes dropped [15:0],
+                               saturating; any write clears it
+0x014                  RW      ``DROP_US``, the same for upstream
+0x018                  RO      ``RESULT``, outcome of the last command:
+                               code [2:0], path [12:8]
+0x200 + 16 p           RW      ``PCFG(p)``, pending configuration of path p
+0x204 + 16 p           RO      ``ACFG(p)``, active configuration of path p
+0x208 + 16 p           WO      ``CMD(p)``, command to path p; reads as 0
+0x20C + 16 p           RO      ``STATUS(p)``, state of path p
+0x400 + 4 p            RO      ``DISCARDED(p)``, bytes dropped by the last
+                               discard of path p [17:0]
+=====================  ======  ====================================================
+
+``PCFG`` and ``ACFG`` share one layout: ``I`` [7:0], ``M`` [19:8], ``Q``
+[27:20], ``EN`` [31]. Reset clears both.
+
+``STATUS`` fields:
+
+===========  ===========================================================
+Bits         Meaning
+===========  ===========================================================
+[2:0]        state: 0 IDLE, 1 RUN, 2 WAIT, 3 SWITCH, 4 DRAIN
+[3]          a pending map is allocated
+[4]          the path stores no byte (empty)
+===========  ===========================================================
+
+``CMD`` fields: operation [2:0], even-ring bank mask [15:8], odd-ring bank
+mask [23:16]. The operations are 1 ALLOC, 2 RELEASE, 3 COMMIT and 4 DISCARD.
+
+``RESULT`` codes: 0 done, 1 refused in this state, 2 bad configuration,
+3 bad bank masks, 4 too few free pages, 5 bad operation or address.
+
+Any access to an address that is not listed, or not word aligned, a write to a
+read-only register and a refused command end with ``apb_pslverr`` and change
+nothing. A refused access changes nothing but ``RESULT``.
+
+Path states
+-----------
+
+========  ==================================================================
+State     Meaning
+========  ==================================================================
+IDLE      no active configuration, or one with ``EN = 0``; bytes are dropped
+RUN       bytes are interleaved with the active configuration and map
+WAIT      a commit waits for the next codeword boundary; bytes flow as in RUN
+SWITCH    a seamless increase of D is in progress: new bytes go into the new
+          map while the old map's bytes leave on the old schedule
+DRAIN     the old map's bytes leave in drain slots; bytes are dropped
+========  ==================================================================
+
+Commands
+--------
+
+A path holds up to three maps: the active one, the old one that still sends
+its bytes (SWITCH or DRAIN) and a pending one. The pool has ``PAGES`` pages
+of 128 KB / ``PAGES`` each (128 pages of 1 KB in this build), ``PAGES`` / 8 in
+each bank. Each map has an
+even-ring part and an odd-ring part, and the plan (Interleaver addressing)
+gives their sizes.
+
+``ALLOC`` allocates the pending map for ``PCFG``. It is refused (code 1) while
+the path is in DRAIN or WAIT, or already has a pending map. It is refused
+(code 2) when ``PCFG`` is out of range. The bank masks must not overlap, and
+every bank in them must belong to the path's direction (code 3). When the
+change from ``ACFG`` to ``PCFG`` is a seamless one (both enabled, same ``I``,
+``M`` not lower) and the path is in RUN or SWITCH, no bank in the even mask may
+hold odd-ring pages of the active map, and no bank in the odd mask may hold
+even-ring pages of the active map (code 3). The even part then takes the
+lowest-numbered free pages of the even mask's banks, in bank order, and the
+odd part those of the odd mask (code 4 if too few are free; nothing is
+allocated). A map that needs no page (``M = 0``, ``I = 1`` or ``EN = 0``)
+allocates nothing and succeeds with any masks.
+
+``RELEASE`` frees the pending map. It is refused in WAIT and DRAIN, where the
+pending map is already committed, and when there is no pending map.
+
+``COMMIT`` makes ``PCFG`` the next configuration. It is refused unless the
+path is in IDLE or RUN and has a pending map (an ``ALLOC`` of a map that needs
+no page counts). In IDLE it takes effect at once: ``ACFG`` takes ``PCFG``, the
+pending map becomes active and the path starts empty with branch 0 of block 0
+(RUN, or IDLE when ``EN = 0``). In RUN the path goes to WAIT, and the change
+takes effect at the next codeword boundary of its input: right away if the
+path's last byte ended a codeword, else after the byte that ends the current
+codeword. A byte that the input accepts after the ``COMMIT`` access has
+completed and that starts a codeword is always in the new configuration.
+
+``DISCARD`` drops every stored byte of the path and frees its active and old
+maps, puts the byte count into ``DISCARDED``, clears ``ACFG`` and returns the
+path to IDLE. The pending map stays, and a commit in WAIT is cancelled. It is
+refused in IDLE. Use it for a line that has stopped, whose commit can never
+reach a codeword boundary and whose switch can never end.
+
+Reconfiguration
+---------------
+
+At the boundary the change is one of two kinds.
+
+A seamless switch is a change with the same ``I`` and a ``D`` that is not
+lower, both enabled. The path goes to SWITCH and takes bytes at full rate. The
+first block of the new codeword and every later block go into the new map.
+Bytes written before the boundary leave exactly when the old configuration
+would have sent them. In a slot where the old map has no byte due any more and
+the new map has none due yet, the path sends nothing (a bubble). For branch
+``s`` (its delay being ``M * s`` blocks) there are ``(M_new - M_old) * s``
+such bubbles. When the last old byte has left, the old map's pages are freed
+and the path returns to RUN.
+
+Every other change is a drain and restart. Stop the path's source at the
+codeword boundary first. The path goes to DRAIN, its old map sends its stored
+bytes in their old order in drain slots, and bytes that arrive for the path
+are dropped and counted. A drain slot is taken in a cycle with no input byte
+for that direction. While any path of a direction drains, that direction's
+``*_in_ready`` is low in every second cycle, so a drain of ``B`` stored bytes
+in a path with ``I`` and ``M`` takes at most ``2 * M * (I - 1) * I`` cycles
+plus the pipeline depth. When the path is empty the old pages are freed, the
+pending map becomes active, ``ACFG`` takes the new configuration and the path
+starts empty at branch 0 of block 0 (RUN, or IDLE when ``EN = 0``).
+
+Resets
+------
+
+``rst_n`` resets the core: all paths go to IDLE, all pages are free,
+``BANK_DIR`` is 0xF0, and all other registers are zero. While ``rst_n`` is
+low and for two ``clk`` edges after it rises, all four ``*_in_ready`` and both
+``*_out_valid`` outputs are low, so no transfer happens on either side. A byte
+stream may present a byte in the first cycle after that; it is accepted when
+``*_in_ready`` is high.
+
+While the core is in reset, an APB access ends without wait states with
+``apb_pslverr``. An access that is in flight when the core reset asserts ends
+with ``apb_pslverr``, and it either took effect before the reset (and the reset
+then cleared it) or did not take effect. After the core reset ends, the APB
+side keeps answering with ``apb_pslverr`` until the crossing has seen the core
+leave reset, which takes at most four ``apb_clk`` cycles. So ``apb_pslverr``
+after a core reset always means that the access was not performed on the
+running core.
+
+``apb_rst_n`` resets only the APB front end and its side of the crossing.
+Traffic and registers are untouched. An access in flight at the APB reset is
+abandoned by the bus; the core completes or has completed it, and the
+crossing returns to idle on both sides before it takes the next access. An
+access in the first APB cycle after the reset ends is served normally.
+
+The scan ports do nothing in functional mode. ``scan_mode`` bypasses the reset
+synchronizers and enables every clock gate. ``scan_en`` turns the SRAMs off.

@@ -1,0 +1,330 @@
+Dundalk-IMA plan
+================
+
+Dundalk-IMA is the interleaver memory allocator of an eight-line VDSL2 access
+chip. It interleaves the downstream bytes and deinterleaves the upstream bytes
+of 16 paths a direction in one 128 KB pool of eight 2048x64 single-port SRAMs,
+in IHP SG13G2 at 85 MHz. Dundalk-IMA interface gives the ports and registers;
+this page says how the block works, how it is floorplanned and clocked, and
+where its main sizes and margins come from.
+
+Interleaver addressing
+----------------------
+
+A path has block length ``I``, depth multiplier ``M`` (``D - 1 = M * I``) and
+``Q`` blocks a codeword. Its branch counter ``j`` runs from 0 to ``I - 1``
+within a block, and the block counter ``k`` counts blocks. The stored index of
+a branch is ``s = j`` downstream and ``s = I - 1 - j`` upstream, and its delay
+is ``d = M * s`` blocks. A branch with ``s = 0`` passes its byte straight to
+the output and never touches memory.
+
+The departing byte of slot ``(k, j)`` is always from branch ``j`` itself,
+because ``D = 1 (mod I)``: it is the byte that branch ``j`` wrote ``M * s``
+blocks earlier. So a branch is a FIFO of ``M * s`` bytes.
+
+Branches are stored in rings. Let ``L = M * I`` for even ``I`` and
+``L = M * (I - 1)`` for odd ``I``, and ``r_top = floor(I / 2)``. The ring of
+a stored branch is
+
+- for even ``I``: ``r = min(s, I - s)``;
+- for odd ``I``: ``r = 0`` when ``s = I - 1``, else ``r = min(s, I - 1 - s)``.
+
+Rings below ``r_top`` hold two branches whose delays add up to ``L`` (for odd
+``I``, ring 0 holds branch ``s = I - 1`` alone, with delay ``L``), in
+``L + 1`` one-byte slots. Ring ``r_top`` holds one branch with delay ``L / 2``
+in ``L / 2 + 1`` slots. The first branch of a ring is the earlier byte of the
+block: the one with ``s = r`` downstream and the other one upstream. With
+``d1`` the delay of the first branch, ``c = k mod (L + 1)`` and
+``c2 = k mod (L / 2 + 1)``, the slots are:
+
+============================  =================  ==================
+Branch                        Writes slot        Reads slot
+============================  =================  ==================
+first branch of a ring        ``c``              ``c - d1``
+second branch of a ring       ``c - d1``         ``c + 1``
+ring ``r_top``                ``c2``             ``c2 + 1``
+============================  =================  ==================
+
+all modulo the ring size. Ring 0 of an odd ``I`` gives the same slots whether
+its branch is taken as first (``d1 = L``) or second (``d1 = 0``). A ring's
+occupancy never exceeds its size less one, because each pair reads a slot
+before it writes it within one block.
+
+Rings of even ``r`` form the path's even space and rings of odd ``r`` its odd
+space. Within its space, ring ``r`` starts at ``x * (L + 1)``, where ``x`` is
+the number of rings of the same parity below ``r``:
+``x = floor(r / 2)``, less one for even ``r`` when ``I`` is even (ring 0 does
+not exist then). The ring ``r_top`` is always the last of its space. The
+virtual address is ``x * (L + 1) + slot``. Its low bits are the offset in a
+page (bits [9:0] for the 1 KB pages of ``PAGES`` = 128) and the bits above are
+the virtual page. The space sizes are
+``F_p * (L + 1)`` plus ``L / 2 + 1`` for the space that holds ``r_top``, where
+``F_p`` is the number of rings below ``r_top`` of parity ``p``. The whole path
+needs ``(I - 1)(D - 1) / 2`` bytes plus one free slot a ring.
+
+One-ahead prefetch
+~~~~~~~~~~~~~~~~~~
+
+In the cycle that writes byte ``(k, j)``, the block reads the departing byte
+of the path's next slot: ``(k, j + 1)``, or ``(k + 1, 0)`` after the last
+branch, with ``c`` and ``c2`` of block ``k + 1``. It keeps that byte in the
+path's prefetch register at the output end until the next byte of the path
+arrives. Consecutive branches lie in rings of consecutive ``r``, so the read
+and the write of one cycle are always in rings of opposite parity. The
+allocator keeps every map's even and odd spaces in different banks, and each
+bank serves one direction, so the four accesses of a cycle (a read and a write
+a direction) never meet in one bank. A slot that has no read (the next branch
+has ``s = 0``) or no write (this branch has ``s = 0``) simply leaves its bank
+idle.
+
+The byte read for slot ``(k', j')`` is a real byte when the path has run for
+at least ``M * s'`` blocks by block ``k'``. Otherwise the slot sends the fill
+byte 0x00. The context keeps the path's age in blocks, saturating at
+``M * (I - 1)``, for this test.
+
+Reconfiguration per output slot
+-------------------------------
+
+Let ``k0`` be the first block after the boundary and ``sw = k - k0``.
+
+Seamless switch (same ``I``, ``M_new >= M_old``). The context keeps the old
+map's ``M_old``, pointers and age beside the new ones. The write of every slot
+from ``k0`` on goes to the new map. The read for slot ``(k, j)`` with stored
+index ``s`` goes to
+
+- the old map, when ``sw < M_old * s`` (a real byte or a fill byte as the old
+  age says);
+- the new map, when ``sw >= M_new * s`` (real or fill as the new age says);
+- nowhere, otherwise, and the slot is a bubble.
+
+The switch ends at the first block with ``sw = M_old * (I - 1)``. The old
+pages are then freed.
+
+Drain and restart. From ``k0`` on, the path takes only drain slots, which
+advance its branch counter and pointers like a byte and write nothing. A drain
+slot reads like a seamless switch with ``M_new`` taken as infinite, and it is a
+bubble when the old map has no byte due. The drain ends when the path's byte
+count reaches zero. The drain uses a cycle of its direction only when no input
+byte came in, and the input's ready is low in every second cycle while any
+path of the direction drains, so the drain always ends. A byte that arrives
+for a draining path is dropped and counted.
+
+Discard. A control slot for the path frees its active and old maps, counts
+its stored bytes into ``DISCARDED`` and returns it to IDLE.
+
+Pipeline
+--------
+
+A direction has one pipeline, shared by its 16 paths, that never stalls. A
+slot enters it as an input byte or as a control slot (drain, commit at a
+boundary, discard), which is issued only in a cycle in which the input takes
+no byte.
+
+======  ===========================================================
+Stage   Work
+======  ===========================================================
+0       input register; control slot issue
+1       context read, update and write-back for the slot's path
+2       ring, slot and space arithmetic for the write and the read
+3       virtual page; page-table lookup
+4       bank request register (physical bank, word, lane, data)
+5       SRAM access
+6       capture register at the macro
+7       lane and bank select; prefetch register read with the
+        forward from stage 8
+8       output register (into the output buffer)
+======  ===========================================================
+
+The context read, update and write-back happen in stage 1, so a path's next
+byte in the next cycle sees the updated context without a bypass. Map events
+(activate, free) travel with the slot that causes them and take effect in the
+page table between that slot's stage 2 and stage 3, so earlier slots look up
+the old states and later ones the new. The output buffer holds 16 bytes. The
+input's ready is registered and counts the bytes in flight, so output
+back-pressure never stalls the pipeline. The added latency is fixed by the
+pipeline depth: stages 0 to 8 plus the output buffer's register, at most 10
+cycles, and the testbench measures it.
+
+Page table and allocator
+------------------------
+
+The page table has one entry for each of the ``PAGES`` physical pages: its
+state (free, pending, active, old), its owner path, its parity and its virtual
+page. Each direction looks up two keys a cycle (path, parity, virtual page and
+the state of the map it wants), associatively over all entries. The bank is
+the physical page's top three bits, and the SRAM word is the page's low bits
+with the offset's bits from bit 3 up; offset bits [2:0] select the byte lane.
+Page numbers are ``log2(PAGES)`` bits wide, 7 at 128 pages.
+
+The allocator serves the commands of Dundalk-IMA interface. ``ALLOC`` walks the
+table once to find the active map's banks by parity and counts free pages per
+bank, checks the masks, and walks it again to claim the pages. ``RELEASE``,
+the activation of a pending map and the freeing of an old map change every
+entry of one path and one state in a single cycle.
+
+``PAGES`` is 128: 16 pages of 1 KB in each 16 KB SRAM. At 64 pages the 32
+paths' least need of one page a parity fills the pool and no pending map can
+be allocated, so 64 is not used.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` clocks the whole core. ``apb_clk`` clocks the APB front end and its
+side of the register crossing, which is a four-phase request and acknowledge
+handshake. The address, write data, direction and read data cross in
+flip-flops without reset that load only while the handshake is idle on both
+sides, so a reset of either side can never change them in flight.
+
+Each domain has its own reset synchronizer, bypassed by ``scan_mode``. The
+core side of the crossing, after its reset, takes no request until it has seen
+the request low, and signals "core in reset" to the APB side through a
+synchronizer until the APB side acknowledges it. Full scan replaces every
+flip-flop but the synchronizers' first stages, in eight chains: seven for
+``clk`` and one for ``apb_clk``. Clock gates sit on the context entries, the
+page-table entries and the capture registers.
+
+Floorplan
+---------
+
+=====================  =======================================================
+Item                   Value
+=====================  =======================================================
+SRAM                   784.48 um x 626.70 um each, 3.933 mm2 for eight
+Cell area              measured at synthesis (see runs/)
+Outline                52% utilization, 3:2, long side east to west
+North strip            four SRAMs unrotated along the north edge, west of the
+                       300 um x 300 um keep-out at the north-east corner
+South strip            four SRAMs mirrored about the x axis along the south
+                       edge, with a gap at the middle for the APB, clock,
+                       reset and scan pins
+Channel                between the strips, holding all logic
+Pins                   framer side (``ds_in``, ``us_out``) west, modem side
+                       (``ds_out``, ``us_in``) east, APB and the rest south
+Layers                 signals on Metal1 to Metal5; grid on Metal5 and
+                       TopMetal1; TopMetal2 left to the chip
+=====================  =======================================================
+
+Budgets
+-------
+
+The SRAM's clock-to-data is 9.05 ns at the slow corner, 9.50 ns with the 5%
+derate. That leaves 11.764 - 0.35 - 9.50 = 1.91 ns for the capture register's
+setup and the wire to it, so the capture register sits against the macro with
+no logic in front of it. SRAM hold at real slews is about 1.2 ns slow and
+0.5 ns fast on ``A_DIN``, ``A_BM`` and ``A_ADDR``; the SRAM clock pins are
+clocked early, and hold buffers go ahead of the bank port's fan-out.
+
+Units
+-----
+
+Every unit is one module in its own file under rtl/. Both directions use the
+same ``ima_pipe`` with a ``DIRECTION`` parameter (0 downstream, 1 upstream).
+
+================  ===========================================================
+Module            Job
+================  ===========================================================
+``ima``           ports, reset synchronizers, instances, tie-offs
+``ima_apb``       APB3 slave in the ``apb_clk`` domain, wait states while a
+                  core access is in flight
+``ima_apb_cdc``   request and acknowledge handshake between ``apb_clk`` and
+                  ``clk``, data held in flip-flops without reset
+``ima_regs``      core-side register map, commands, result, drop counters
+``ima_alloc``     page needs, bank-mask checks, page claims and release
+``ima_ptab``      page-table entries, four associative lookups, map events
+``ima_pipe``      one a direction: input stage, control slots, stage control,
+                  prefetch registers, output buffer and ready
+``ima_ctx``       one a direction: 16 path contexts (state, configurations,
+                  counters, pointers, ages, byte count)
+``ima_agen``      one a direction: ring, slot and virtual address of the
+                  write and the read of each slot
+``ima_xbar``      routes the four bank requests to the eight banks and the
+                  read data back
+``ima_bank``      input fan-out, byte-lane mask, read-data capture register
+                  next to its SRAM, SRAM off in scan shift
+``ima_sram``      SRAM wrapper (BIST port off, ``A_DLY`` tied to 1)
+``ima_clock_gate``  clock gate with test enable
+``ima_sync``      two-stage synchronizer
+``ima_reset_sync``  reset synchronizer with scan bypass
+================  ===========================================================
+
+Internal interfaces
+~~~~~~~~~~~~~~~~~~~
+
+Configurations travel as 29 bits ``{EN, Q[7:0], M[11:0], I[7:0]}``, the
+register layout without its gap. Page-table states are 0 free, 1 pending,
+2 active and 3 old. All signals are in the ``clk`` domain unless named.
+
+Register bus, from ``ima_apb_cdc`` to ``ima_regs``. ``reg_request`` is a
+one-cycle pulse; ``ima_regs`` answers with a one-cycle ``reg_done`` any
+number of cycles later, and takes no other request before it.
+
+================  ====  =====================================================
+Signal            Dir   Meaning
+================  ====  =====================================================
+reg_request       in    start of an access
+reg_write         in    write when high
+reg_address       in    [11:2] word address
+reg_write_data    in    [31:0]
+reg_done          out   end of the access
+reg_error         out   with reg_done: refused, ``apb_pslverr``
+reg_read_data     out   [31:0] with reg_done
+================  ====  =====================================================
+
+Commands, from ``ima_regs`` to each ``ima_pipe``. ``ima_regs`` checks the
+state first; the pipe checks it again when it takes the command and refuses
+it if the state has moved.
+
+==================  ====  ===================================================
+Signal              Dir   Meaning
+==================  ====  ===================================================
+command_valid       in    held until command_taken
+command_path        in    [3:0] tag
+command_operation   in    [1:0]: 1 commit, 2 discard
+command_config      in    [28:0] the pending configuration (commit)
+command_taken       out   one cycle: the command was taken
+command_refused     out   with command_taken: the state did not allow it
+command_discarded   out   [17:0] with command_taken: bytes dropped (discard)
+path_state          out   [47:0] 3 bits a path, the STATUS encoding
+path_empty          out   [15:0]
+path_config         out   [463:0] 29 bits a path, the active configuration
+drop_pulse          out   one cycle for each dropped input byte
+==================  ====  ===================================================
+
+A commit in IDLE is taken and applied by a control slot; the state is RUN (or
+IDLE when ``EN = 0``) from the cycle after ``command_taken``. A commit in RUN
+is taken at once and the state becomes WAIT. A discard is applied by a control
+slot and taken when that slot passes stage 1.
+
+Page-table lookups, from each ``ima_pipe`` to ``ima_ptab``, two a direction
+(port 0 the write, port 1 the read). The result comes back in the same cycle
+and the pipe registers it.
+
+==================  ====  ===================================================
+Signal              Dir   Meaning
+==================  ====  ===================================================
+lookup_path         in    [4:0] ``{direction, tag}``
+lookup_parity       in    ring parity
+lookup_page         in    [6:0] virtual page (``log2(PAGES)`` bits)
+lookup_state        in    [1:0] 2 active or 3 old
+found               out   an entry matched
+physical_page       out   [6:0] ``{bank[2:0], page in bank}``
+==================  ====  ===================================================
+
+Map events, from each ``ima_pipe`` to ``ima_ptab``: ``event_valid``,
+``event_path[4:0]`` and ``event_operation[2:0]``, given in the cycle that the
+causing slot is in stage 2 and applied at the end of that cycle.
+
+==========  ==================  ============================================
+Operation   Cause               Change to the path's entries
+==========  ==================  ============================================
+1           seamless switch     active to old, then pending to active
+2           drain starts        active to old
+3           switch ends         old to free
+4           restart, commit     old to free, pending to active
+            in IDLE
+5           discard             active to free, old to free
+==========  ==================  ============================================
+
+``ima_alloc`` reaches the entries through a port of its own in ``ima_ptab``:
+an index to read one entry, a write of one entry, and ``release_valid`` with
+``release_path`` (pending to free).
