@@ -328,3 +328,42 @@ Operation   Cause               Change to the path's entries
 ``ima_alloc`` reaches the entries through a port of its own in ``ima_ptab``:
 an index to read one entry, a write of one entry, and ``release_valid`` with
 ``release_path`` (pending to free).
+
+Open points
+-----------
+
+Depths with ``D - 1`` not a multiple of ``I``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+G.993.2 allows every ``D`` that is co-prime with ``I``; this block accepts only
+``D = M * I + 1``. With ``I = 255`` and ``D = 32`` on all 32 paths the pool
+would hold the 125,984 bytes needed, but the block refuses the setting. For a
+general ``D`` the byte that departs in slot ``t`` comes from branch
+``t * D^-1 mod I``, not from branch ``t mod I``, so the rings no longer pair up
+in whole blocks and the one-ahead read can fall into the branch that is being
+written (``I = 3``, ``D = 2``: slot ``j = 1`` writes and reads branch 1).
+
+A colouring by the parity of a byte's arrival slot separates the write and the
+read of every cycle whenever ``D`` is odd: the write of slot ``t`` has parity
+``t``, and the byte read for slot ``t + 1`` arrived in slot
+``t + 1 - (D - 1) * j``, of parity ``t + 1``. Every even ``I`` forces an odd
+``D``, so the case left open is an odd ``I`` with an even ``D``, for which no
+colouring by branch, block or arrival parity works. The storage would then be
+one FIFO per branch of ``ceil((D - 1) * j / I)`` bytes, split in two by
+arrival parity. This is not built; the design review lists it as open.
+
+Upstream switch and drain against a far-end interleaver
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The far end's interleaver leaves bubbles during a seamless switch and sends
+only stored bytes during a drain, so the upstream input lacks those slots. The
+deinterleaver must step its branch counter past every slot in which the far
+end's interleaver sent nothing, and it must switch branch ``j`` to the new
+depth when the first byte sent at the new depth arrives on it, which is at
+``sw = M_new * j`` in the far end's block count. Take ``I = N = 3`` and
+``M`` going from 1 to 2 at block 10: the line carries ``a10 b9 c8``,
+``a11 (bubble) c9``, ``a12 b10 (bubble)``, and a deinterleaver that counts the
+bytes it gets takes ``c9`` as branch 1. The upstream pipeline of this release
+mirrors the downstream one and does not yet skip those slots, so an upstream
+switch or drain is only correct against a far end that sends a byte in every
+slot. The design review lists this as open.

@@ -1,0 +1,26 @@
+# Dundalk-IMA sign-off configuration
+include = "signoff/ima.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/1_synth.v"
+def = "build/flow/results/6_final.def"
+gds = "build/flow/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ima_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ima_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
+# Scan chains are swapped in after the floorplan and stitched after placement
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "full scan is inserted by the layout flow; functional mode holds scan_en and scan_mode low"
