@@ -99,8 +99,9 @@ path. The slot carries:
 - the stored byte that is due, on any other branch;
 - the fill byte 0x00, when the due byte was never written because the path
   started less than the branch delay ago;
-- nothing (a bubble, no output transfer) during a switch, when neither the
-  old nor the new map has a byte due in that slot (see Reconfiguration).
+- nothing (a bubble, no output transfer) after a seamless switch, when
+  neither the old nor the new map has a byte due in that slot, and in a drain
+  slot with no stored byte due (see Reconfiguration).
 
 Without back-pressure, an output slot leaves a fixed number of cycles after
 its input transfer, the same for every byte, path and allocation, and at most

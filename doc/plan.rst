@@ -78,8 +78,9 @@ has ``s = 0``) or no write (this branch has ``s = 0``) simply leaves its bank
 idle.
 
 The byte read for slot ``(k', j')`` is a real byte when the path has run for
-at least ``M * s'`` blocks by block ``k'``. Otherwise the slot sends the fill
-byte 0x00. The context keeps the path's age in blocks, saturating at
+at least ``M * s'`` blocks by block ``k'``. Otherwise a path that started empty
+sends the fill byte 0x00, and a map that a seamless switch started sends a
+bubble. The context keeps each map's age in blocks, saturating at
 ``M * (I - 1)``, for this test.
 
 Reconfiguration per output slot
@@ -103,7 +104,7 @@ pages are then freed.
 Drain and restart. From ``k0`` on, the path takes only drain slots, which
 advance its branch counter and pointers like a byte and write nothing. A drain
 slot reads like a seamless switch with ``M_new`` taken as infinite, and it is a
-bubble when the old map has no byte due. The drain ends when the path's byte
+bubble unless the old map has a real byte due. The drain ends when the path's byte
 count reaches zero. The drain uses a cycle of its direction only when no input
 byte came in, and the input's ready is low in every second cycle while any
 path of the direction drains, so the drain always ends. A byte that arrives
@@ -120,30 +121,38 @@ slot enters it as an input byte or as a control slot (drain, commit at a
 boundary, discard), which is issued only in a cycle in which the input takes
 no byte.
 
-======  ===========================================================
-Stage   Work
-======  ===========================================================
+======  ============================================================
+Stage   Work, ending in the stage's register
+======  ============================================================
 0       input register; control slot issue
-1       context read, update and write-back for the slot's path
-2       ring, slot and space arithmetic for the write and the read
-3       virtual page; page-table lookup
-4       bank request register (physical bank, word, lane, data)
-5       SRAM access
-6       capture register at the macro
-7       lane and bank select; prefetch register read with the
-        forward from stage 8
-8       output register (into the output buffer)
-======  ===========================================================
+1       context read, update and write-back for the slot's path; what
+        the slot sends; byte count; map events
+2       ring, parity and slot arithmetic for the write and the read
+3       virtual page and offset (ring index times ring size plus slot)
+4       page-table lookup; bank request (bank, word, lane, data)
+5       bank request register for each bank, next to the crossbar
+6       byte fan-out and byte-lane mask at the bank port; SRAM access
+7       capture register at the macro
+8       bank and lane select; prefetch register; output register
+======  ============================================================
 
 The context read, update and write-back happen in stage 1, so a path's next
-byte in the next cycle sees the updated context without a bypass. Map events
-(activate, free) travel with the slot that causes them and take effect in the
-page table between that slot's stage 2 and stage 3, so earlier slots look up
-the old states and later ones the new. The output buffer holds 16 bytes. The
-input's ready is registered and counts the bytes in flight, so output
-back-pressure never stalls the pipeline. The added latency is fixed by the
-pipeline depth: stages 0 to 8 plus the output buffer's register, at most 10
-cycles, and the testbench measures it.
+byte in the next cycle sees the updated context without a bypass. The context
+keeps running sums (``M * s`` of the current branch, the ring pointers) so
+that stage 1 has no multiplier. The prefetch register of a path is read and
+written in stage 8, so the next byte of the path, one stage behind, always
+finds the byte that its predecessor fetched. Map events travel with the slot
+that causes them and take effect in the page table between that slot's stage 2
+and stage 3, so earlier slots look up the old states and later ones the new. A
+commit is applied by the first slot of the new codeword, a byte or a control
+slot, which carries the switch or drain event; its write looks up the new
+active map and its read the old map.
+
+The output buffer is the output register and 15 more entries. The input's
+ready is registered and counts the slots in flight, so output back-pressure
+never stalls the pipeline. The added latency is fixed by the pipeline: an
+output slot is valid at the output 8 cycles after its input transfer and
+leaves on the 9th edge, within the 10-cycle bound.
 
 Page table and allocator
 ------------------------
