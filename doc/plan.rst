@@ -223,6 +223,23 @@ no logic in front of it. SRAM hold at real slews is about 1.2 ns slow and
 0.5 ns fast on ``A_DIN``, ``A_BM`` and ``A_ADDR``; the SRAM clock pins are
 clocked early, and hold buffers go ahead of the bank port's fan-out.
 
+The chip around the block sets the port drivers and loads. A byte-stream
+output drives a neighbour's ``sg13g2_buf_4`` input (3.5 fF) over at most
+100 um of wire at 0.17 fF/um, so it is loaded with 20 fF. APB and scan
+outputs run about 300 um through the south channel to the bus bridge and the
+test controller, 55 fF. Data inputs are driven by ``sg13g2_buf_4`` and the
+clocks by ``sg13g2_buf_8``. In shift mode every scan port has a quarter of the
+40 ns period, 10 ns, and in functional mode the scan ports take the framer
+side's 4.1 ns.
+
+The outline follows from the first synthesis with scan flip-flops: the core
+is (3.933 mm2 of SRAM plus 1.443 mm2 of cells) / 0.52 = 10.34 mm2, which at
+3:2 is 3937.9 um x 2625.3 um; with the grid's margins the die is
+3958.56 um x 2649.78 um. The cell count (70,178 cells at ``PAGES`` = 128 and
+101,091 at 256, runs r01 and r02) is about twice the estimate, so the die is
+larger than the first guess of 3.75 mm x 2.5 mm. A flat block has no
+hierarchy to time across, so flat timing across levels does not apply.
+
 Units
 -----
 

@@ -48,7 +48,7 @@ step floorplan-check make check-floorplan
 step signoff-early make early
 
 # Equivalence of the last netlist of that flow with the RTL
-step equivalence make eqcheck
+step equivalence make equivalence
 
 if [ "$missed" -gt 0 ]; then
     echo "$missed listed misses (signoff/pending)"

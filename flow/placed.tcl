@@ -1,0 +1,4 @@
+# Supply pins of the placed design
+
+# Join the supply pins of the buffers that placement added
+global_connect

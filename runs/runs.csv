@@ -1,0 +1,11 @@
+run,date,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cells,cell_area_mm2,note
+r01,2026-12-20,uncommitted,synth,-,-,-,-,-,70178,1.2348,PAGES=128; 64222 cells and 1.1797 mm2 without buffers and ties
+r02,2026-12-20,uncommitted,synth,-,-,-,-,-,101091,1.6204,PAGES=256; 91197 cells and 1.5288 mm2 without buffers and ties
+r03,2026-12-20,uncommitted,place,0.416,0,-0.194,0.0989,0,85774,1.545,first placement of the complete RTL
+r04,2026-12-20,uncommitted,place,0.544,0,-0.189,0.0996,0,85788,1.546,output loads 55 fF; one shift budget for all ports
+r05,2026-12-20,uncommitted,global place,-,-,-,0.0984,-,-,-,false path on scan_in stopped by the constraint check
+r06,2026-12-20,uncommitted,place,0.858,0,-0.170,0.0994,0,85663,1.548,RTL of 16:45
+r07,2026-12-20,uncommitted,place,0.605,0,-0.172,0.0989,0,85876,1.547,RTL of 16:47; equivalent to the RTL
+r08,2026-12-20,uncommitted,place,-0.026,-0.026,-0.191,0.0973,0,85967,1.547,bank port regions; scan_in head 1 mm from its pin
+r09,2026-12-20,uncommitted,place,1.357,0,-0.169,0.0971,0,85597,1.549,chain heads nearest scan_in; func scan budget 4.1 ns; equivalent to the RTL
+r10,2026-12-20,uncommitted,place,1.157,0,-0.168,0.0999,0,80272,1.514,RTL of 17:03 (page table smaller); equivalent to the RTL
