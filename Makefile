@@ -126,6 +126,19 @@ equivalence: | $(PLACE_STAMP)
 	PAGES=$(PAGES) SYNTH_TOOL=$(SYNTH_TOOL) LAYOUT_TOOL=$(LAYOUT_TOOL) EQUIV_TOOL=$(EQUIV_TOOL) \
 	    SYNTH_STAGES=$(SYNTH_DIR)/stages sh tools/equiv.sh $(RESULTS)/3_place.odb build/equiv $(RTL_FILES)
 
+.PHONY: scan-shift reset-xcheck
+
+# Shift through every chain of the newest scanned netlist, then the broken chains
+scan-shift:
+	SIM_TOOL=$(SIM_TOOL) LAYOUT_TOOL=$(LAYOUT_TOOL) bash tools/scan_shift.sh \
+	    --case tests/cases/scan_swapped_inputs.tcl --case tests/cases/scan_tied_input.tcl \
+	    $(RESULTS) build/scan
+
+# Control outputs known from reset on in the RTL, then a register left out of reset
+reset-xcheck:
+	SIM_TOOL=$(SIM_TOOL) bash tools/reset_xcheck.sh --case tests/cases/in_ready_without_reset.sed \
+	    build/xcheck $(RTL_FILES)
+
 model:
 	$(MAKE) -C model
 
