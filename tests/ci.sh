@@ -44,6 +44,10 @@ step flow-place make place
 # Placed design against the floorplan and scan targets
 step floorplan-check make check-floorplan
 
+# Scan chains flushed on the placed netlist, and control outputs known after reset
+step scan-shift make scan-shift
+step reset-xcheck make reset-xcheck
+
 # Constraints and taps on the placed design in every mode
 step signoff-early make early
 
