@@ -52,7 +52,15 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reconfig",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=backpressure",
+      "+test=reset",
+      "+test=apb",
+      "+test=review"
     ],
     "timescale": "1ns/1ps"
   },

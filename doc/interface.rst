@@ -262,17 +262,23 @@ stream may present a byte in the first cycle after that; it is accepted when
 While the core is in reset, an APB access ends without wait states with
 ``apb_pslverr``. An access that is in flight when the core reset asserts ends
 with ``apb_pslverr``, and it either took effect before the reset (and the reset
-then cleared it) or did not take effect. After the core reset ends, the APB
-side keeps answering with ``apb_pslverr`` until the crossing has seen the core
-leave reset, which takes at most four ``apb_clk`` cycles. So ``apb_pslverr``
-after a core reset always means that the access was not performed on the
-running core.
+then cleared it) or did not take effect. The one exception is a reset that
+asserts in the last three ``apb_clk`` cycles before ``apb_pready`` rises: the
+core has then already performed the access, which may end without
+``apb_pslverr``, and the reset clears its effect as it would a moment later.
+After the core reset ends, the APB side keeps answering with ``apb_pslverr``
+until the crossing has seen the core leave reset, which takes at most four
+``apb_clk`` cycles. So ``apb_pslverr`` after a core reset always means that the
+access was not performed on the running core.
 
 ``apb_rst_n`` resets only the APB front end and its side of the crossing.
-Traffic and registers are untouched. An access in flight at the APB reset is
-abandoned by the bus; the core completes or has completed it, and the
-crossing returns to idle on both sides before it takes the next access. An
-access in the first APB cycle after the reset ends is served normally.
+Traffic and registers are untouched. An access starts at the first rising
+edge of ``apb_clk`` with ``apb_psel`` and ``apb_penable`` both high. An access
+still in its setup phase when ``apb_rst_n`` falls is never performed. An access
+that has started is abandoned by the bus, but the core performs it (or has
+already), and the crossing returns to idle on both sides before it takes the
+next access. An access in the first APB cycle after the reset ends is served
+normally.
 
 The scan ports do nothing in functional mode. ``scan_mode`` bypasses the reset
 synchronizers and enables every clock gate. ``scan_en`` turns the SRAMs off.
