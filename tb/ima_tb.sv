@@ -1,0 +1,2099 @@
+// Dundalk-IMA testbench
+
+`timescale 1ns/1ps
+
+module ima_tb;
+
+    import ima_model_pkg::*;
+
+    // Hold the run settings
+    string test_name;
+    int seed;
+    real period_ns;
+    real half_ns;
+    real apb_period_ns = 20.0;
+    real apb_phase_ns = 3.37;
+    longint watchdog_cycles = 100000;
+
+    // Connect the ports
+    logic        clk;
+    logic        rst_n;
+    logic        apb_clk;
+    logic        apb_rst_n;
+    logic        ds_in_valid;
+    wire         ds_in_ready;
+    logic [7:0]  ds_in_data;
+    logic [3:0]  ds_in_tag;
+    wire         ds_out_valid;
+    logic        ds_out_ready;
+    wire  [7:0]  ds_out_data;
+    wire  [3:0]  ds_out_tag;
+    logic        us_in_valid;
+    wire         us_in_ready;
+    logic [7:0]  us_in_data;
+    logic [3:0]  us_in_tag;
+    wire         us_out_valid;
+    logic        us_out_ready;
+    wire  [7:0]  us_out_data;
+    wire  [3:0]  us_out_tag;
+    logic [11:0] apb_paddr;
+    logic        apb_psel;
+    logic        apb_penable;
+    logic        apb_pwrite;
+    logic [31:0] apb_pwdata;
+    wire  [31:0] apb_prdata;
+    wire         apb_pready;
+    wire         apb_pslverr;
+    logic        scan_en;
+    logic        scan_mode;
+    logic [7:0]  scan_in;
+    wire  [7:0]  scan_out;
+
+    ima dut (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .apb_clk      (apb_clk),
+        .apb_rst_n    (apb_rst_n),
+        .ds_in_valid  (ds_in_valid),
+        .ds_in_ready  (ds_in_ready),
+        .ds_in_data   (ds_in_data),
+        .ds_in_tag    (ds_in_tag),
+        .ds_out_valid (ds_out_valid),
+        .ds_out_ready (ds_out_ready),
+        .ds_out_data  (ds_out_data),
+        .ds_out_tag   (ds_out_tag),
+        .us_in_valid  (us_in_valid),
+        .us_in_ready  (us_in_ready),
+        .us_in_data   (us_in_data),
+        .us_in_tag    (us_in_tag),
+        .us_out_valid (us_out_valid),
+        .us_out_ready (us_out_ready),
+        .us_out_data  (us_out_data),
+        .us_out_tag   (us_out_tag),
+        .apb_paddr    (apb_paddr),
+        .apb_psel     (apb_psel),
+        .apb_penable  (apb_penable),
+        .apb_pwrite   (apb_pwrite),
+        .apb_pwdata   (apb_pwdata),
+        .apb_prdata   (apb_prdata),
+        .apb_pready   (apb_pready),
+        .apb_pslverr  (apb_pslverr),
+        .scan_en      (scan_en),
+        .scan_mode    (scan_mode),
+        .scan_in      (scan_in),
+        .scan_out     (scan_out)
+    );
+
+    // Keep the model, the scoreboards and the tests
+    typedef class ima_bench;
+    ima_model model;
+    ima_scoreboard board[2];
+    ima_bench bench;
+
+    // Control traffic by direction and tag
+    bit traffic_on[2];
+    int load_percent[2];
+    int ready_percent[2];
+    int stall_per_mille[2];
+    int stall_length[2];
+    int stall_left[2];
+    bit round_robin[2];
+    bit source_on[2][16];
+    bit hold_start[2][16];
+    bit hold_all[2][16];
+    int weight[2][16];
+    longint credit[2][16];
+    ima_queue forced[2];
+    bit toggle_mid_cycle = 0;
+
+    // Track presented bytes and handshakes
+    bit present_valid[2];
+    int present_tag[2];
+    int present_data[2];
+    bit accepted[2];
+    bit out_ready_value[2];
+    bit stalled[2];
+    logic [11:0] stalled_word[2];
+    longint accepted_bytes[2];
+    int longest_stall[2];
+    int stall_run[2];
+    int stall_accepts[2];
+
+    // Keep time
+    longint cycle = 0;
+    realtime edge_time = -1.0;
+    realtime apb_edge_time = -1.0;
+    realtime core_release_time = 0.0;
+    int core_reset_epoch = 0;
+    int edges_since_release = 0;
+    bit outputs_checked = 0;
+    longint drain_start_cycle[32];
+    longint drain_start_stalls[32];
+
+    // Record the last APB transfer
+    int last_waits;
+    bit last_pulsed;
+
+    // Count errors
+    int bench_errors = 0;
+    string first_bench_error;
+    bit ending = 0;
+
+    // Report a mismatch
+    function automatic void error(string text);
+        bench_errors++;
+        if (bench_errors == 1)
+            first_bench_error = text;
+        if (bench_errors <= 20)
+            $display("ERROR at cycle %0d: %s", cycle, text);
+    endfunction
+
+    // Sum the errors
+    function automatic int total_errors();
+        return bench_errors + board[0].errors + board[1].errors + model.faults;
+    endfunction
+
+    // Name the first error
+    function automatic string first_error();
+        if (bench_errors > 0)
+            return first_bench_error;
+        if (board[0].errors > 0)
+            return {"ds: ", board[0].first_error};
+        if (board[1].errors > 0)
+            return {"us: ", board[1].first_error};
+        return {"model: ", model.last_fault};
+    endfunction
+
+    // Read the plusargs
+    function automatic void read_settings();
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "workload";
+        if (!$value$plusargs("seed=%d", seed))
+            seed = 1;
+        if (!$value$plusargs("period_ns=%f", period_ns))
+            period_ns = 11.764;
+        if (!$value$plusargs("watchdog_cycles=%d", watchdog_cycles))
+            case (test_name)
+                "workload": watchdog_cycles = 100000;
+                "reconfig", "backpressure": watchdog_cycles = 50000;
+                "random", "review": watchdog_cycles = 70000;
+                default: watchdog_cycles = 30000;
+            endcase
+        half_ns = period_ns / 2.0;
+    endfunction
+
+    // Drive the core clock. Inputs change and handshakes are sampled at the falling edge,
+    // so the bench never races the rising edge.
+    initial begin
+        clk = 1'b0;
+        #(0.5);
+        #(half_ns);
+        forever begin
+            edge_time = $realtime;
+            clk = 1'b1;
+            cycle++;
+            if (rst_n === 1'b1)
+                edges_since_release++;
+            if (toggle_mid_cycle) begin
+                #(half_ns / 3.0);
+                glitch_inputs();
+                #(half_ns / 3.0);
+                glitch_inputs();
+                #(half_ns / 3.0);
+            end else begin
+                #(half_ns);
+            end
+            clk = 1'b0;
+            drive_cycle();
+            sample_cycle();
+            #(half_ns);
+        end
+    end
+
+    // Drive the APB clock at an odd phase. The bus is driven and sampled at its falling edge.
+    initial begin
+        apb_clk = 1'b0;
+        #(apb_phase_ns);
+        forever begin
+            apb_edge_time = $realtime;
+            apb_clk = 1'b1;
+            #(apb_period_ns / 2.0);
+            apb_clk = 1'b0;
+            #(apb_period_ns / 2.0);
+        end
+    end
+
+    // Stop a hung run
+    initial begin
+        #(1.0);
+        while (cycle < watchdog_cycles)
+            @(posedge clk);
+        error($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle));
+        bench.end_run();
+    end
+
+    // End the run after twenty errors
+    initial begin
+        #(1.0);
+        while (total_errors() < 20)
+            @(posedge clk);
+        repeat (200) @(posedge clk);
+        if (!ending)
+            bench.end_run();
+    end
+
+    // Follow core resets
+    always @(negedge rst_n) begin
+        core_reset_epoch++;
+        edges_since_release = 0;
+        model.reset();
+        board[0].flush();
+        board[1].flush();
+        for (int number = 0; number < 32; number++)
+            drain_start_cycle[number] = 0;
+    end
+
+    always @(posedge rst_n) begin
+        core_release_time = $realtime;
+        edges_since_release = 0;
+    end
+
+    // Check that ready and valid change only at clock edges
+    always @(ds_in_ready or ds_out_valid or us_in_ready or us_out_valid) begin
+        if (outputs_checked && rst_n === 1'b1 && $realtime != edge_time)
+            error($sformatf("a ready or valid output changed %.3f ns after the clock edge",
+                            $realtime - edge_time));
+    end
+
+    always @(apb_pready or apb_pslverr) begin
+        if (outputs_checked && apb_rst_n === 1'b1 && $realtime != apb_edge_time)
+            error($sformatf("apb_pready or apb_pslverr changed %.3f ns after the APB clock edge",
+                            $realtime - apb_edge_time));
+    end
+
+    // Select ports by direction
+    function automatic logic in_ready_of(int direction);
+        return direction ? us_in_ready : ds_in_ready;
+    endfunction
+
+    function automatic logic out_valid_of(int direction);
+        return direction ? us_out_valid : ds_out_valid;
+    endfunction
+
+    function automatic logic [11:0] out_word_of(int direction);
+        return direction ? {us_out_tag, us_out_data} : {ds_out_tag, ds_out_data};
+    endfunction
+
+    // Hand new drains to the scoreboards
+    function automatic void take_drain_events();
+        int number;
+        while (model.drain_events.size() > 0) begin
+            number = model.drain_events.pop_front();
+            board[number / 16].begin_drain(number % 16, model.paths[number].drain_slots);
+            drain_start_cycle[number] = cycle + 1;
+            drain_start_stalls[number] = board[number / 16].stalls;
+        end
+    endfunction
+
+    // Sample the handshakes of the coming edge
+    function automatic void sample_cycle();
+        logic ready;
+        logic valid;
+        logic [11:0] word;
+        int kind;
+        int value;
+        model.now = cycle + 1;
+        for (int direction = 0; direction < 2; direction++) begin
+            ready = in_ready_of(direction);
+            valid = out_valid_of(direction);
+            word = out_word_of(direction);
+            accepted[direction] = 0;
+            if (outputs_checked) begin
+                if ($isunknown(ready) || $isunknown(valid))
+                    error($sformatf("%s_in_ready or %s_out_valid is unknown", board[direction].name, board[direction].name));
+                if (valid === 1'b1 && $isunknown(word))
+                    error($sformatf("%s_out_data or %s_out_tag is unknown while valid", board[direction].name, board[direction].name));
+                if ((rst_n !== 1'b1 || edges_since_release < 2) && (ready !== 1'b0 || valid !== 1'b0))
+                    error($sformatf("%s ready or valid high during reset or in the two edges after it", board[direction].name));
+            end
+
+            // Take the input transfer
+            if (present_valid[direction] && ready === 1'b1 && rst_n === 1'b1) begin
+                accepted[direction] = 1;
+                accepted_bytes[direction]++;
+                if (stalled[direction]) begin
+                    stall_accepts[direction]++;
+                    if (stall_accepts[direction] == 40)
+                        error($sformatf("%s_in_ready stays high through an output stall of %0d cycles",
+                                        board[direction].name, stall_run[direction]));
+                end
+                kind = model.input_byte(direction, present_tag[direction], present_data[direction], value);
+                if (kind == SLOT_BYTE || kind == SLOT_FILL)
+                    board[direction].push(present_tag[direction], value, kind == SLOT_FILL, cycle + 1);
+                take_drain_events();
+            end
+
+            // Take the output transfer, stall or idle
+            if (outputs_checked && stalled[direction] && valid === 1'b1 && word !== stalled_word[direction])
+                error($sformatf("%s_out_data or tag changed from 0x%03x to 0x%03x while not ready",
+                                board[direction].name, stalled_word[direction], word));
+            stalled[direction] = 0;
+            if (valid === 1'b1 && out_ready_value[direction]) begin
+                board[direction].output_transfer(int'(word[11:8]), int'(word[7:0]), cycle + 1);
+                stall_run[direction] = 0;
+                stall_accepts[direction] = 0;
+            end else if (valid === 1'b1) begin
+                board[direction].stall();
+                stalled[direction] = 1;
+                stalled_word[direction] = word;
+                stall_run[direction]++;
+                if (stall_run[direction] > longest_stall[direction])
+                    longest_stall[direction] = stall_run[direction];
+            end else begin
+                board[direction].idle();
+                stall_run[direction] = 0;
+                stall_accepts[direction] = 0;
+            end
+        end
+    endfunction
+
+    // Tell whether a path may send now
+    function automatic bit eligible(int direction, int tag);
+        ima_path path;
+        path = model.paths[16 * direction + tag];
+        if (!source_on[direction][tag] || weight[direction][tag] <= 0 || hold_all[direction][tag])
+            return 0;
+        if (hold_start[direction][tag] && path.position == 0)
+            return 0;
+        return 1;
+    endfunction
+
+    // Pick the next path by weight
+    function automatic int pick_path(int direction);
+        int total;
+        int draw;
+        int best;
+        total = 0;
+        best = -1;
+        for (int tag = 0; tag < 16; tag++)
+            if (eligible(direction, tag))
+                total += weight[direction][tag];
+        if (total == 0)
+            return -1;
+        if (round_robin[direction]) begin
+            for (int tag = 0; tag < 16; tag++)
+                if (eligible(direction, tag)) begin
+                    credit[direction][tag] += weight[direction][tag];
+                    if (best < 0 || credit[direction][tag] > credit[direction][best])
+                        best = tag;
+                end
+            credit[direction][best] -= total;
+            return best;
+        end
+        draw = $urandom_range(total - 1);
+        for (int tag = 0; tag < 16; tag++)
+            if (eligible(direction, tag)) begin
+                if (draw < weight[direction][tag])
+                    return tag;
+                draw -= weight[direction][tag];
+            end
+        return -1;
+    endfunction
+
+    // Present the next byte
+    function automatic void choose_byte(int direction);
+        int tag;
+        int entry;
+        present_valid[direction] = 0;
+        if (forced[direction].size() > 0) begin
+            entry = int'(forced[direction].pop());
+            present_valid[direction] = 1;
+            present_tag[direction] = entry >> 8;
+            present_data[direction] = entry & 255;
+            return;
+        end
+        if (!traffic_on[direction] || $urandom_range(99) >= load_percent[direction])
+            return;
+        tag = pick_path(direction);
+        if (tag < 0)
+            return;
+        present_valid[direction] = 1;
+        present_tag[direction] = tag;
+        present_data[direction] = $urandom_range(255);
+    endfunction
+
+    // Drive the inputs for the coming edge
+    function automatic void drive_cycle();
+        bit ready;
+        for (int direction = 0; direction < 2; direction++) begin
+            if (accepted[direction] || !present_valid[direction])
+                choose_byte(direction);
+            if (stall_left[direction] > 0) begin
+                ready = 0;
+                stall_left[direction]--;
+            end else if (stall_per_mille[direction] > 0 && $urandom_range(999) < stall_per_mille[direction]) begin
+                ready = 0;
+                stall_left[direction] = $urandom_range(stall_length[direction], 1);
+            end else begin
+                ready = $urandom_range(99) < ready_percent[direction];
+            end
+            out_ready_value[direction] = ready;
+        end
+        ds_in_valid = present_valid[0];
+        ds_in_tag = present_tag[0][3:0];
+        ds_in_data = present_data[0][7:0];
+        ds_out_ready = out_ready_value[0];
+        us_in_valid = present_valid[1];
+        us_in_tag = present_tag[1][3:0];
+        us_in_data = present_data[1][7:0];
+        us_out_ready = out_ready_value[1];
+    endfunction
+
+    // Flip the handshake inputs between edges. A second call restores them.
+    function automatic void glitch_inputs();
+        ds_out_ready = ~ds_out_ready;
+        us_out_ready = ~us_out_ready;
+        ds_in_valid = ~ds_in_valid;
+        us_in_valid = ~us_in_valid;
+    endfunction
+
+    // Keep the test procedures in a class, because Verilator inlines every call of a module
+    // task and the bench then takes many minutes to compile.
+    class ima_bench;
+
+        // Print the verdict and finish
+        task automatic end_run();
+            ending = 1;
+            progress($sformatf("ends after %0d cycles", cycle));
+            if (total_errors() > 0) begin
+                $display("BENCH FAIL: %0d errors, first: %s", total_errors(), first_error());
+                $error("BENCH FAIL");
+            end else begin
+                $display("BENCH PASS");
+            end
+            $finish;
+        endtask
+
+        // Wait whole core cycles
+        task automatic wait_cycles(int count);
+            repeat (count) @(posedge clk);
+        endtask
+
+        // Set the traffic
+        task automatic set_traffic(int load, int ready, int stall_chance, int stall_cycles);
+            for (int direction = 0; direction < 2; direction++) begin
+                load_percent[direction] = load;
+                ready_percent[direction] = ready;
+                stall_per_mille[direction] = stall_chance;
+                stall_length[direction] = stall_cycles;
+            end
+        endtask
+
+        // Stop the sources and let them empty
+        task automatic stop_traffic();
+            traffic_on[0] = 0;
+            traffic_on[1] = 0;
+            wait_cycles(2);
+            while (present_valid[0] || present_valid[1] || forced[0].size() > 0 || forced[1].size() > 0)
+                wait_cycles(1);
+            wait_cycles(2);
+        endtask
+
+        // Wait until the presented byte obeys the holds
+        task automatic wait_presentation_clear(int number);
+            int direction;
+            int tag;
+            direction = number / 16;
+            tag = number % 16;
+            wait_cycles(1);
+            while (present_valid[direction] && present_tag[direction] == tag
+                   && (hold_all[direction][tag] || model.paths[number].position == 0))
+                wait_cycles(1);
+            wait_cycles(4);
+        endtask
+
+        // Pulse the core reset. Without settle the caller takes the first cycles after the release.
+        task automatic core_reset(int low_cycles, bit settle = 1);
+            @(posedge clk);
+            #(half_ns * 0.8);
+            rst_n = 1'b0;
+            repeat (low_cycles) @(posedge clk);
+            #(half_ns * 0.8);
+            rst_n = 1'b1;
+            outputs_checked = 1;
+            if (settle)
+                #(13.0 * apb_period_ns);
+        endtask
+
+        // Pulse the APB reset with the bus idle
+        task automatic apb_reset(int low_cycles);
+            @(posedge apb_clk);
+            #(apb_period_ns * 0.3);
+            apb_rst_n = 1'b0;
+            apb_psel = 1'b0;
+            apb_penable = 1'b0;
+            repeat (low_cycles) @(posedge apb_clk);
+            #(apb_period_ns * 0.3);
+            apb_rst_n = 1'b1;
+        endtask
+
+        // Run one APB transfer. A positive pulse_wait starts a 1 ns core reset pulse after that
+        // many wait states.
+        task automatic apb_transfer(input bit write, input int address, input bit [31:0] data,
+                                    input int pulse_wait, input bit apply, input bit check, input bit [31:0] mask,
+                                    output bit [31:0] read_data, output bit slave_error);
+            int waits;
+            int epoch;
+            bit reset_at_start;
+            bit recent_reset;
+            bit expected_error;
+            bit [31:0] expected_value;
+            bit [31:0] compare_mask;
+            epoch = core_reset_epoch;
+            last_pulsed = 0;
+            @(negedge apb_clk);
+            reset_at_start = rst_n !== 1'b1;
+            recent_reset = $realtime - core_release_time < 12.0 * apb_period_ns;
+            apb_psel = 1'b1;
+            apb_penable = 1'b0;
+            apb_pwrite = write;
+            apb_paddr = address[11:0];
+            apb_pwdata = write ? data : $urandom;
+            @(negedge apb_clk);
+            apb_penable = 1'b1;
+            waits = 0;
+            forever begin
+                if (waits > 0)
+                    @(negedge apb_clk);
+                if (apb_pready === 1'b1)
+                    break;
+                if (apb_pready !== 1'b0)
+                    error($sformatf("apb_pready is unknown in an access to 0x%03x", address));
+                waits++;
+                if (waits == pulse_wait) begin
+                    last_pulsed = 1;
+                    #(0.1);
+                    rst_n = 1'b0;
+                    #(1.0);
+                    rst_n = 1'b1;
+                end
+                if (waits > 5000) begin
+                    error($sformatf("APB access to 0x%03x never completed", address));
+                    break;
+                end
+            end
+            read_data = apb_prdata;
+            slave_error = apb_pslverr === 1'b1;
+            last_waits = waits;
+            if ($isunknown(apb_pslverr))
+                error($sformatf("apb_pslverr is unknown in an access to 0x%03x", address));
+
+            // Judge the access against the model
+            if (reset_at_start) begin
+                if (!slave_error || waits != 0)
+                    error($sformatf("access to 0x%03x during core reset: pslverr %0d after %0d wait states", address, slave_error, waits));
+            end else if (epoch != core_reset_epoch) begin
+                if (!slave_error)
+                    error($sformatf("access to 0x%03x in flight at a core reset after %0d wait states ended without pslverr", address, waits));
+            end else if (recent_reset && slave_error) begin
+                $display("note: access to 0x%03x right after a core reset was refused", address);
+            end else if (apply) begin
+                model.now = cycle;
+                expected_error = model.access(write, address, data, expected_value);
+                take_drain_events();
+                if (slave_error != expected_error)
+                    error($sformatf("%s 0x%03x: pslverr %0d, expected %0d", write ? "write" : "read", address, slave_error, expected_error));
+                compare_mask = mask;
+                if (address == ADDRESS_RESULT)
+                    compare_mask &= (model.result_known ? 32'h7 : 32'h0) | (model.result_path_known ? 32'h1F00 : 32'h0);
+                if (!write && check && !expected_error && ((read_data ^ expected_value) & compare_mask) != 0)
+                    error($sformatf("read 0x%03x: 0x%08x, expected 0x%08x (mask 0x%08x)", address, read_data, expected_value, compare_mask));
+            end
+            @(negedge apb_clk);
+            apb_psel = 1'b0;
+            apb_penable = 1'b0;
+        endtask
+
+        // Access registers through the model
+        task automatic reg_write(int address, bit [31:0] data);
+            bit [31:0] read_data;
+            bit slave_error;
+            apb_transfer(1, address, data, -1, 1, 0, 0, read_data, slave_error);
+        endtask
+
+        task automatic reg_check(int address, bit [31:0] mask = 32'hFFFF_FFFF);
+            bit [31:0] read_data;
+            bit slave_error;
+            apb_transfer(0, address, 0, -1, 1, 1, mask, read_data, slave_error);
+        endtask
+
+        task automatic reg_read(int address, output bit [31:0] read_data);
+            bit slave_error;
+            apb_transfer(0, address, 0, -1, 1, 0, 0, read_data, slave_error);
+        endtask
+
+        // Issue a command and read RESULT
+        task automatic command(int number, int operation, bit [7:0] even_mask, bit [7:0] odd_mask, int expected_code = -1,
+                               bit read_result = 1);
+            reg_write(address_cmd(number), make_command(operation, even_mask, odd_mask));
+            if (expected_code >= 0 && model.result_code != expected_code)
+                error($sformatf("bench plan: command %0d on path %0d gives code %0d in the model, the test expected %0d",
+                                operation, number, model.result_code, expected_code));
+            if (read_result)
+                reg_check(ADDRESS_RESULT);
+        endtask
+
+        // Start an idle path at once. Its bytes are held during the commit, because the core
+        // applies the commit at an unknown cycle of the access.
+        task automatic start_path(int number, bit [31:0] value, bit [7:0] even_mask, bit [7:0] odd_mask);
+            int direction;
+            int tag;
+            direction = number / 16;
+            tag = number % 16;
+            reg_write(address_pcfg(number), value);
+            command(number, OP_ALLOC, even_mask, odd_mask, RESULT_DONE, 0);
+            hold_all[direction][tag] = 1;
+            wait_presentation_clear(number);
+            command(number, OP_COMMIT, 0, 0, RESULT_DONE, 0);
+            wait_cycles(4);
+            hold_all[direction][tag] = 0;
+            hold_start[direction][tag] = 0;
+            source_on[direction][tag] = 1;
+            if (weight[direction][tag] == 0)
+                weight[direction][tag] = 1;
+        endtask
+
+        // Commit a running path at its boundary. No byte that starts a codeword of the path is
+        // taken during the access, so the boundary does not depend on when the core sees the
+        // command.
+        task automatic commit_running(int number, bit keep_hold);
+            int direction;
+            int tag;
+            direction = number / 16;
+            tag = number % 16;
+            hold_start[direction][tag] = 1;
+            wait_presentation_clear(number);
+            command(number, OP_COMMIT, 0, 0, RESULT_DONE);
+            if (!keep_hold) begin
+                wait_cycles(2);
+                hold_start[direction][tag] = 0;
+            end
+        endtask
+
+        // Wait for a model state
+        task automatic wait_state(int number, int state, longint limit);
+            longint start;
+            start = cycle;
+            while (model.paths[number].state != state) begin
+                if (cycle - start > limit) begin
+                    error($sformatf("path %0d stays in %s, expected %s", number, state_name(model.paths[number].state), state_name(state)));
+                    return;
+                end
+                wait_cycles(1);
+            end
+        endtask
+
+        // Poll STATUS until the drain ends
+        task automatic wait_drain(int number);
+            bit [31:0] value;
+            longint start;
+            start = cycle;
+
+            // Let the boundary byte reach the context before the first poll
+            wait_cycles(16);
+            forever begin
+                reg_read(address_status(number), value);
+                if (int'(value[2:0]) == STATE_RUN || int'(value[2:0]) == STATE_IDLE)
+                    break;
+                if (cycle - start > 200000) begin
+                    error($sformatf("path %0d drain never ended", number));
+                    return;
+                end
+                wait_cycles(20);
+            end
+            if (model.paths[number].state == STATE_DRAIN)
+                model.finish_drain(number);
+            reg_check(address_status(number));
+            reg_check(address_acfg(number));
+
+            // Give the last drain bytes time to pass a stalled output
+            start = cycle;
+            while (board[number / 16].drain_queue[number % 16].size() != 0 && cycle - start < 2000)
+                wait_cycles(4);
+            if (board[number / 16].drain_queue[number % 16].size() != 0)
+                error($sformatf("path %0d left DRAIN with %0d stored bytes still unsent", number, board[number / 16].drain_queue[number % 16].size()));
+        endtask
+
+        // Check the drain time. Drains under back-pressure are skipped, and three cycles are
+        // allowed before the first drain slot.
+        function automatic void check_drain_time(int number, bit [31:0] old_config);
+            longint taken;
+            longint bound;
+            longint last;
+            int i;
+            int m;
+            i = config_i(old_config);
+            m = config_m(old_config);
+            bound = 2 * longint'(m) * (i - 1) * i + 10 + 3;
+            last = board[number / 16].last_drain_output[number % 16];
+            taken = last - drain_start_cycle[number];
+            if (board[number / 16].stalls != drain_start_stalls[number] || last <= drain_start_cycle[number])
+                return;
+            if (taken > bound)
+                error($sformatf("path %0d drain took %0d cycles, bound %0d", number, taken, bound));
+        endfunction
+
+        // Drain and restart a running path
+        task automatic drain_restart(int number, bit [31:0] value, bit [7:0] even_mask, bit [7:0] odd_mask, int dropped, bit resume = 1);
+            int direction;
+            int tag;
+            bit [31:0] old_config;
+            direction = number / 16;
+            tag = number % 16;
+            old_config = model.paths[number].acfg;
+            reg_write(address_pcfg(number), value);
+            command(number, OP_ALLOC, even_mask, odd_mask, RESULT_DONE);
+            commit_running(number, 1);
+            wait_state(number, STATE_DRAIN, 100000);
+            if (dropped > 0 && model.paths[number].drain_slots.size() > 64) begin
+                for (int index = 0; index < dropped; index++)
+                    forced[direction].push((tag << 8) | $urandom_range(255));
+            end
+            wait_drain(number);
+            check_drain_time(number, old_config);
+            if (!resume)
+                source_on[direction][tag] = 0;
+            hold_start[direction][tag] = 0;
+        endtask
+
+        // Stop a path's source and discard it
+        task automatic discard_path(int number);
+            int direction;
+            int tag;
+            bit draining;
+            direction = number / 16;
+            tag = number % 16;
+            hold_all[direction][tag] = 1;
+            wait_presentation_clear(number);
+            draining = model.paths[number].state == STATE_DRAIN;
+            command(number, OP_DISCARD, 0, 0, RESULT_DONE);
+            wait_cycles(30);
+            if (draining) begin
+                model.paths[number].discarded = board[direction].drain_queue[tag].size();
+                board[direction].drain_queue[tag].clear();
+            end
+            reg_check(address_discarded(number));
+            reg_check(address_status(number));
+            reg_check(address_acfg(number));
+            hold_all[direction][tag] = 0;
+        endtask
+
+        // Wait until a direction holds no old map
+        task automatic wait_no_old_maps(int direction, output bit clear, input longint limit = 300000);
+            longint start;
+            start = cycle;
+            clear = 1;
+            while (model.old_maps_in(direction)) begin
+                if (cycle - start > limit) begin
+                    clear = 0;
+                    return;
+                end
+                wait_cycles(8);
+            end
+            wait_cycles(24);
+        endtask
+
+        task automatic expect_no_old_maps(int direction);
+            bit clear;
+            wait_no_old_maps(direction, clear);
+            if (!clear)
+                error($sformatf("direction %0d keeps an old map", direction));
+        endtask
+
+        // Compare every register. A path that is not settled is compared only where nothing can change.
+        task automatic check_all_registers(bit settled);
+            bit steady;
+            reg_check(ADDRESS_ID);
+            reg_check(ADDRESS_BANK_DIR);
+            reg_check(ADDRESS_RESULT);
+            if (settled) begin
+                reg_check(ADDRESS_FREE_LO);
+                reg_check(ADDRESS_FREE_HI);
+                reg_check(ADDRESS_DROP_DS);
+                reg_check(ADDRESS_DROP_US);
+            end
+            for (int number = 0; number < 32; number++) begin
+                steady = settled || model.steady(number, 200);
+                reg_check(address_pcfg(number));
+                reg_check(address_acfg(number), steady ? 32'hFFFF_FFFF : 32'h0);
+                reg_check(address_status(number), settled ? 32'h1F : (steady ? 32'h0F : 32'h0));
+                reg_check(address_discarded(number));
+            end
+        endtask
+
+        // Finish the run
+        task automatic finish_run();
+            longint start;
+            int direction;
+            stop_traffic();
+            start = cycle;
+            while ((board[0].pending_total() > 0 || board[1].pending_total() > 0) && cycle - start < 20000)
+                wait_cycles(16);
+            for (direction = 0; direction < 2; direction++) begin
+                if (board[direction].expected.size() > 0)
+                    error($sformatf("%s path %0d: %0d bytes never left, the first input at cycle %0d", board[direction].name,
+                                    board[direction].expected[0].path, board[direction].expected.size(), board[direction].expected[0].cycle));
+                for (int tag = 0; tag < 16; tag++)
+                    if (board[direction].drain_queue[tag].size() > 0)
+                        error($sformatf("%s path %0d: %0d drain bytes never left", board[direction].name, tag, board[direction].drain_queue[tag].size()));
+            end
+            wait_cycles(40);
+            if (board[0].latency_count + board[1].latency_count == 0)
+                error("no byte left without back-pressure, so the added latency was not measured");
+            else
+                report_latency();
+            end_run();
+        endtask
+
+        // Print the added latency
+        function automatic void report_latency();
+            int low;
+            int high;
+            int value;
+            low = 1000;
+            high = -1;
+            for (int direction = 0; direction < 2; direction++)
+                if (board[direction].latency_count > 0) begin
+                    if (board[direction].latency_min < low)
+                        low = board[direction].latency_min;
+                    if (board[direction].latency_max > high)
+                        high = board[direction].latency_max;
+                end
+            if (low != high)
+                error($sformatf("added latency differs between directions: %0d and %0d cycles", low, high));
+            $display("FIGURE added_latency_cycles %0d", high);
+            $display("FIGURE max_added_latency_cycles %0d", high);
+            $display("FIGURE min_added_latency_cycles %0d", low);
+            if (high > 10)
+                error($sformatf("added latency %0d cycles exceeds 10", high));
+        endfunction
+
+        // Print progress
+        function automatic void progress(string text);
+            $display("[%0d] %s: %s", cycle, test_name, text);
+        endfunction
+
+        // Run all 32 paths at full rate
+        task automatic test_workload();
+            bit [31:0] table_config[16];
+            bit [7:0] even_mask;
+            bit [7:0] odd_mask;
+            longint start;
+            longint window_start;
+            longint window_end;
+            longint outputs_start[2];
+            longint outputs_end[2];
+            longint need[2];
+            bit done;
+            int number;
+            int spanning;
+            real rate;
+
+            // Fill 48 pages a direction
+            for (int tag = 0; tag < 16; tag++)
+                case (tag)
+                    0, 4, 8, 12: table_config[tag] = make_config(2, 1024, 4 * tag + 1, 1);
+                    1, 5, 9, 13: table_config[tag] = make_config(3, 512, tag + 1, 1);
+                    2, 6, 10: table_config[tag] = make_config(4, 256, tag % 5 + 1, 1);
+                    3, 7: table_config[tag] = make_config(65, 1, tag % 3 + 1, 1);
+                    11, 14: table_config[tag] = make_config(8, 86, tag % 4 + 1, 1);
+                    default: table_config[tag] = make_config(5, 171, 2, 1);
+                endcase
+
+            core_reset(8);
+            progress("configuring 32 paths");
+            for (int direction = 0; direction < 2; direction++) begin
+                need[direction] = 0;
+                for (int tag = 0; tag < 16; tag++) begin
+                    number = 16 * direction + tag;
+                    even_mask = direction ? 8'h30 : 8'h03;
+                    odd_mask = direction ? 8'hC0 : 8'h0C;
+                    start_path(number, table_config[tag], even_mask, odd_mask);
+                    weight[direction][tag] = bytes_to_fill(table_config[tag]);
+                    need[direction] += weight[direction][tag];
+                end
+            end
+            check_all_registers(1);
+
+            // Find the paths whose parts span two banks
+            spanning = 0;
+            for (number = 0; number < 32; number++)
+                for (int parity = 0; parity < 2; parity++)
+                    if ($countones(model.map_banks(number, PAGE_ACTIVE, parity)) > 1) begin
+                        progress($sformatf("path %0d keeps its %s part in banks 0x%02x", number, parity ? "odd" : "even",
+                                           model.map_banks(number, PAGE_ACTIVE, parity)));
+                        spanning++;
+                    end
+            if (spanning == 0)
+                error("no path of the workload spans two banks");
+
+            // Run until every branch sent a real byte
+            progress($sformatf("full rate, %0d and %0d bytes to fill every branch", need[0], need[1]));
+            round_robin[0] = 1;
+            round_robin[1] = 1;
+            set_traffic(100, 100, 0, 0);
+            traffic_on[0] = 1;
+            traffic_on[1] = 1;
+            start = cycle;
+            wait_cycles(200);
+            window_start = cycle;
+            outputs_start[0] = board[0].outputs;
+            outputs_start[1] = board[1].outputs;
+            done = 0;
+            while (!done && cycle - start < 2 * need[0] + 20000) begin
+                wait_cycles(512);
+                done = 1;
+                for (number = 0; number < 32; number++)
+                    if (!model.paths[number].all_branches_real())
+                        done = 0;
+                if ((cycle - start) % 8192 < 512)
+                    progress($sformatf("%0d bytes in, %0d out", accepted_bytes[0] + accepted_bytes[1], board[0].outputs + board[1].outputs));
+            end
+            window_end = cycle;
+            outputs_end[0] = board[0].outputs;
+            outputs_end[1] = board[1].outputs;
+            for (number = 0; number < 32; number++)
+                if (!model.paths[number].all_branches_real())
+                    error($sformatf("path %0d (%s) has a branch that sent no real byte", number, config_text(model.paths[number].acfg)));
+            rate = real'(outputs_end[0] - outputs_start[0]) / real'(window_end - window_start) * 8.0 * 1000.0 / period_ns;
+            $display("FIGURE ds_mbps %.2f", rate);
+            rate = real'(outputs_end[1] - outputs_start[1]) / real'(window_end - window_start) * 8.0 * 1000.0 / period_ns;
+            $display("FIGURE us_mbps %.2f", rate);
+            progress($sformatf("window %0d cycles", window_end - window_start));
+            stop_traffic();
+            wait_cycles(40);
+            check_all_registers(1);
+        endtask
+
+        // Hold a path's source in mid-codeword
+        task automatic stop_mid_codeword(int number);
+            int direction;
+            int tag;
+            direction = number / 16;
+            tag = number % 16;
+            forever begin
+                while (model.paths[number].position == 0)
+                    wait_cycles(1);
+                hold_all[direction][tag] = 1;
+                wait_presentation_clear(number);
+                if (model.paths[number].position != 0)
+                    break;
+                hold_all[direction][tag] = 0;
+            end
+        endtask
+
+        // Raise D seamlessly
+        task automatic seamless(int number, int new_m, int new_q, bit [7:0] even_mask, bit [7:0] odd_mask);
+            bit [31:0] active;
+            active = model.paths[number].acfg;
+            reg_write(address_pcfg(number), make_config(config_i(active), new_m, new_q, 1));
+            command(number, OP_ALLOC, even_mask, odd_mask, RESULT_DONE);
+            commit_running(number, 0);
+        endtask
+
+        // Wait until a switch and its bubbles end
+        task automatic wait_switch_over(int number);
+            longint start;
+            start = cycle;
+            while (model.paths[number].switch_on || model.paths[number].old_live || model.paths[number].state != STATE_RUN) begin
+                if (cycle - start > 200000) begin
+                    error($sformatf("path %0d switch never ended", number));
+                    return;
+                end
+                wait_cycles(16);
+            end
+        endtask
+
+        // Reconfigure under full load
+        task automatic test_reconfig();
+            int direction;
+            core_reset(8);
+            progress("starting paths");
+            start_path(0, make_config(8, 2, 2, 1), 8'h01, 8'h02);
+            start_path(1, make_config(16, 2, 1, 1), 8'h04, 8'h08);
+            start_path(2, make_config(5, 3, 2, 1), 8'h01, 8'h04);
+            start_path(3, make_config(4, 0, 3, 1), 8'h00, 8'h00);
+            start_path(4, make_config(6, 1, 1, 1), 8'h02, 8'h01);
+            start_path(5, make_config(3, 2, 4, 1), 8'h04, 8'h02);
+            start_path(6, make_config(2, 5, 3, 1), 8'h08, 8'h04);
+            start_path(7, make_config(7, 1, 1, 1), 8'h01, 8'h08);
+            start_path(8, make_config(1, 9, 5, 1), 8'h00, 8'h00);
+            start_path(9, make_config(12, 1, 2, 1), 8'h02, 8'h04);
+            start_path(16, make_config(8, 1, 3, 1), 8'h10, 8'h20);
+            start_path(17, make_config(10, 2, 1, 1), 8'h40, 8'h80);
+            start_path(19, make_config(4, 2, 2, 1), 8'h10, 8'h40);
+            start_path(20, make_config(6, 2, 1, 1), 8'h20, 8'h80);
+            start_path(21, make_config(3, 4, 2, 1), 8'h80, 8'h10);
+            start_path(22, make_config(9, 1, 1, 1), 8'h40, 8'h20);
+            start_path(23, make_config(1, 0, 1, 1), 8'h00, 8'h00);
+            start_path(24, make_config(2, 3, 7, 1), 8'h10, 8'h80);
+            set_traffic(100, 100, 0, 0);
+            traffic_on[0] = 1;
+            traffic_on[1] = 1;
+            wait_cycles(8000);
+
+            // Raise D and test the bank rule
+            progress("seamless increases of D");
+            reg_write(address_pcfg(0), make_config(8, 4, 2, 1));
+            command(0, OP_ALLOC, 8'h02, 8'h01, RESULT_BAD_MASKS);
+            command(0, OP_ALLOC, 8'h01, 8'h02, RESULT_DONE);
+            commit_running(0, 0);
+            seamless(3, 2, 3, 8'h04, 8'h08);
+            seamless(5, 2, 1, 8'h04, 8'h02);
+            seamless(16, 3, 3, 8'h10, 8'h20);
+            reg_check(address_status(0), 32'h0F);
+
+            // Discard a line that stops during a switch
+            progress("switch of a stopped line");
+            seamless(19, 4, 2, 8'h10, 8'h40);
+            while (model.paths[19].block - model.paths[19].switch_block < 2)
+                wait_cycles(1);
+            hold_all[1][3] = 1;
+            wait_presentation_clear(19);
+            wait_cycles(200);
+            reg_check(address_status(19), 32'h1F);
+            discard_path(19);
+            source_on[1][3] = 0;
+            wait_switch_over(0);
+            wait_switch_over(3);
+            wait_switch_over(5);
+            wait_switch_over(16);
+            reg_check(address_status(0), 32'h0F);
+            reg_check(address_acfg(0));
+
+            // Drain to a lower D
+            progress("drain to a lower D");
+            expect_no_old_maps(0);
+            reg_write(address_pcfg(1), make_config(16, 1, 1, 1));
+            command(1, OP_ALLOC, 8'h04, 8'h08, RESULT_DONE);
+            commit_running(1, 1);
+            wait_state(1, STATE_DRAIN, 100000);
+            for (int index = 0; index < 3; index++)
+                forced[0].push((1 << 8) | $urandom_range(255));
+            command(1, OP_COMMIT, 0, 0, RESULT_REFUSED);
+            command(1, OP_ALLOC, 8'h04, 8'h08, RESULT_REFUSED);
+            command(1, OP_RELEASE, 0, 0, RESULT_REFUSED);
+            reg_check(address_status(1), 32'h0F);
+            wait_drain(1);
+            check_drain_time(1, make_config(16, 2, 1, 1));
+            hold_start[0][1] = 0;
+            reg_check(ADDRESS_DROP_DS);
+            reg_write(ADDRESS_DROP_DS, 32'h1234);
+            reg_check(ADDRESS_DROP_DS);
+
+            // Drain to a new I and to a stop
+            progress("drain to a new I");
+            drain_restart(2, make_config(6, 2, 2, 1), 8'h01, 8'h04, 0);
+            drain_restart(17, make_config(10, 2, 1, 0), 8'h00, 8'h00, 2, 0);
+            reg_check(address_status(17));
+            reg_check(address_acfg(17));
+            expect_no_old_maps(1);
+            start_path(17, make_config(9, 1, 2, 1), 8'h40, 8'h80);
+
+            // Drain a young path
+            progress("drain of a young path");
+            start_path(18, make_config(5, 2, 1, 1), 8'h20, 8'h10);
+            while (model.paths[18].accepted < 15)
+                wait_cycles(1);
+            drain_restart(18, make_config(5, 1, 1, 1), 8'h20, 8'h10, 0);
+
+            // Discard a commit that never reaches its boundary
+            progress("discard in WAIT");
+            stop_mid_codeword(20);
+            reg_write(address_pcfg(20), make_config(6, 3, 1, 1));
+            command(20, OP_ALLOC, 8'h20, 8'h80, RESULT_DONE);
+            command(20, OP_COMMIT, 0, 0, RESULT_DONE);
+            reg_check(address_status(20));
+            command(20, OP_RELEASE, 0, 0, RESULT_REFUSED);
+            command(20, OP_ALLOC, 8'h20, 8'h80, RESULT_REFUSED);
+            command(20, OP_COMMIT, 0, 0, RESULT_REFUSED);
+            discard_path(20);
+            source_on[1][4] = 0;
+            command(20, OP_RELEASE, 0, 0, RESULT_DONE);
+            reg_check(address_status(20));
+
+            // Discard a running path
+            progress("discard while running");
+            discard_path(4);
+            source_on[0][4] = 0;
+            command(4, OP_DISCARD, 0, 0, RESULT_REFUSED);
+
+            // Fail allocations without side effects
+            progress("allocation failures");
+            expect_no_old_maps(0);
+            reg_write(address_pcfg(10), make_config(254, 1, 1, 1));
+            command(10, OP_ALLOC, 8'h01, 8'h02, RESULT_NO_PAGES);
+            reg_check(ADDRESS_FREE_LO);
+            command(10, OP_ALLOC, 8'h03, 8'h02, RESULT_BAD_MASKS);
+            command(10, OP_ALLOC, 8'h10, 8'h02, RESULT_BAD_MASKS);
+            command(10, OP_ALLOC, 8'h01, 8'h20, RESULT_BAD_MASKS);
+            reg_write(address_pcfg(10), make_config(0, 1, 1, 1));
+            command(10, OP_ALLOC, 8'h01, 8'h02, RESULT_BAD_CONFIG);
+            reg_write(address_pcfg(10), make_config(5, 820, 1, 1));
+            command(10, OP_ALLOC, 8'h01, 8'h02, RESULT_BAD_CONFIG);
+            reg_write(address_pcfg(10), make_config(5, 819, 0, 1));
+            command(10, OP_ALLOC, 8'h01, 8'h02, RESULT_BAD_CONFIG);
+            reg_write(address_pcfg(10), make_config(4, 1, 1, 1));
+            command(10, OP_COMMIT, 0, 0, RESULT_REFUSED);
+            command(10, OP_ALLOC, 8'h04, 8'h08, RESULT_DONE);
+            reg_check(ADDRESS_FREE_LO);
+            reg_check(address_status(10));
+            command(10, OP_ALLOC, 8'h04, 8'h08, RESULT_REFUSED);
+            command(10, OP_RELEASE, 0, 0, RESULT_DONE);
+            command(10, OP_RELEASE, 0, 0, RESULT_REFUSED);
+            command(10, OP_DISCARD, 0, 0, RESULT_REFUSED);
+            reg_check(ADDRESS_FREE_LO);
+            wait_cycles(2000);
+            stop_traffic();
+            wait_cycles(100);
+            check_all_registers(1);
+        endtask
+
+        // Draw bank masks for a direction
+        function automatic void random_masks(int direction, output bit [7:0] even_mask, output bit [7:0] odd_mask);
+            bit [7:0] banks;
+            banks = model.direction_banks(direction);
+            even_mask = 0;
+            odd_mask = 0;
+            for (int bank = 0; bank < 8; bank++)
+                if (banks[bank])
+                    case ($urandom_range(2))
+                        0: even_mask[bank] = 1;
+                        1: odd_mask[bank] = 1;
+                        default: ;
+                    endcase
+            if ($urandom_range(19) == 0)
+                odd_mask |= even_mask & -even_mask;
+            if ($urandom_range(19) == 0)
+                even_mask |= ~banks & -(~banks);
+        endfunction
+
+        // Draw a random configuration
+        function automatic bit [31:0] random_config(int largest_pages);
+            int i;
+            int m;
+            int even_pages;
+            int odd_pages;
+            bit [31:0] value;
+            do begin
+                case ($urandom_range(5))
+                    0: i = 1;
+                    1: i = 2;
+                    2: i = $urandom_range(3, 8);
+                    3: i = $urandom_range(9, 40);
+                    default: i = $urandom_range(3, 16);
+                endcase
+                case ($urandom_range(7))
+                    0: m = 0;
+                    1: m = 4095 / i;
+                    default: m = $urandom_range(1, 6);
+                endcase
+                if (m * i > 4095)
+                    m = 4095 / i;
+                value = make_config(i, m, $urandom_range(1, ($urandom_range(3) == 0) ? 255 : 6), 1);
+                page_needs(value, even_pages, odd_pages);
+            end while (even_pages + odd_pages > largest_pages || bytes_to_fill(value) > 40000);
+            return value;
+        endfunction
+
+        // Allocate with random masks. The model judges every attempt.
+        task automatic random_alloc(int number, output bit done);
+            bit [7:0] even_mask;
+            bit [7:0] odd_mask;
+            done = 0;
+            for (int attempt = 0; attempt < 4 && !done; attempt++) begin
+                random_masks(number / 16, even_mask, odd_mask);
+                if (attempt == 3) begin
+                    even_mask = model.map_banks(number, PAGE_ACTIVE, 0) | (model.direction_banks(number / 16) & 8'h55
+                                & ~model.map_banks(number, PAGE_ACTIVE, 1));
+                    odd_mask = model.map_banks(number, PAGE_ACTIVE, 1) | (model.direction_banks(number / 16) & 8'hAA
+                               & ~model.map_banks(number, PAGE_ACTIVE, 0) & ~even_mask);
+                end
+                command(number, OP_ALLOC, even_mask, odd_mask);
+                done = model.result_code == RESULT_DONE;
+            end
+        endtask
+
+        // Start an idle path with random masks
+        task automatic random_start(int number, bit [31:0] value);
+            bit done;
+            int direction;
+            int tag;
+            direction = number / 16;
+            tag = number % 16;
+            if (model.paths[number].state != STATE_IDLE || model.paths[number].pending)
+                return;
+            wait_no_old_maps(direction, done, 500);
+            if (!done)
+                return;
+            reg_write(address_pcfg(number), value);
+            random_alloc(number, done);
+            if (!done)
+                return;
+            hold_all[direction][tag] = 1;
+            wait_presentation_clear(number);
+            command(number, OP_COMMIT, 0, 0, RESULT_DONE);
+            wait_cycles(4);
+            hold_all[direction][tag] = 0;
+            hold_start[direction][tag] = 0;
+            source_on[direction][tag] = 1;
+            weight[direction][tag] = $urandom_range(1, 8);
+            progress($sformatf("path %0d starts with %s", number, config_text(value)));
+        endtask
+
+        // Pick a path in a state
+        function automatic int random_in_state(int state);
+            int candidates[$];
+            for (int number = 0; number < 32; number++)
+                if (model.paths[number].state == state && !model.paths[number].pending)
+                    candidates.push_back(number);
+            if (candidates.size() == 0)
+                return -1;
+            return candidates[$urandom_range(candidates.size() - 1)];
+        endfunction
+
+        // Pick a path to switch or drain
+        function automatic int random_candidate(bit drain);
+            int candidates[$];
+            ima_path path;
+            int i;
+            int m;
+            for (int number = 0; number < 32; number++) begin
+                path = model.paths[number];
+                i = config_i(path.acfg);
+                m = config_m(path.acfg);
+                if (path.state != STATE_RUN || path.switch_on || path.old_live || model.old_maps_in(number / 16))
+                    continue;
+                if (!source_on[number / 16][number % 16] || weight[number / 16][number % 16] == 0)
+                    continue;
+                if (config_q(path.acfg) * i - path.position > 300)
+                    continue;
+                if (drain && path.block >= m * (i - 1) && 2 * m * (i - 1) * i <= 8000)
+                    candidates.push_back(number);
+                if (!drain && i > 1 && (m + 2) * (i - 1) * i <= 3000 && (m + 2) * i <= 4095)
+                    candidates.push_back(number);
+            end
+            if (candidates.size() == 0)
+                return -1;
+            return candidates[$urandom_range(candidates.size() - 1)];
+        endfunction
+
+        // Randomize configurations and gaps
+        task automatic test_random();
+            bit [31:0] special[$];
+            bit [31:0] value;
+            bit [31:0] active;
+            bit [7:0] split;
+            int number;
+            int action;
+            int i;
+            int m;
+            int even_pages;
+            int odd_pages;
+            bit done;
+            core_reset(8);
+            case ($urandom_range(3))
+                0: split = 8'hF0;
+                1: split = 8'hF8;
+                2: split = 8'hE0;
+                default: split = 8'h5A;
+            endcase
+            reg_write(ADDRESS_BANK_DIR, split);
+            progress($sformatf("BANK_DIR 0x%02x", split));
+
+            // Spread range limits over the seeds
+            case (seed % 3)
+                1: special = '{make_config(254, 1, 1, 1), make_config(1, 4095, 3, 1), make_config(3, 1365, 2, 1),
+                               make_config(255, 1, 1, 1), make_config(2, 0, 9, 1), make_config(5, 0, 1, 1)};
+                2: special = '{make_config(255, 1, 2, 1), make_config(2, 2047, 1, 1), make_config(4, 0, 2, 1),
+                               make_config(254, 1, 1, 1), make_config(7, 585, 1, 1), make_config(1, 1, 1, 1)};
+                default: special = '{make_config(13, 315, 1, 1), make_config(2, 0, 1, 1), make_config(1, 4095, 1, 1),
+                                     make_config(3, 1365, 1, 1), make_config(16, 255, 1, 1), make_config(2, 1, 255, 1)};
+            endcase
+            for (int index = 0; index < 6; index++)
+                random_start((index < 3 ? 0 : 16) + index % 3 + 3 * $urandom_range(4), special[index]);
+            for (int index = 0; index < 10; index++) begin
+                number = $urandom_range(31);
+                if (model.paths[number].state == STATE_IDLE)
+                    random_start(number, random_config(12));
+            end
+
+            // Send some bytes to idle paths
+            for (int index = 0; index < 3; index++) begin
+                number = $urandom_range(31);
+                if (model.paths[number].state == STATE_IDLE) begin
+                    source_on[number / 16][number % 16] = 1;
+                    weight[number / 16][number % 16] = 1;
+                end
+            end
+            set_traffic($urandom_range(60, 100), $urandom_range(70, 100), $urandom_range(3), 40);
+            traffic_on[0] = 1;
+            traffic_on[1] = 1;
+            wait_cycles(1500);
+
+            for (int round = 0; round < 40 && cycle < 24000; round++) begin
+                wait_cycles($urandom_range(200, 700));
+                action = $urandom_range(9);
+                case (action)
+                    0, 1: begin
+                        number = random_candidate(0);
+                        if (number < 0)
+                            continue;
+                        active = model.paths[number].acfg;
+                        i = config_i(active);
+                        m = config_m(active) + $urandom_range(2);
+                        value = make_config(i, m, $urandom_range(1, 6), 1);
+                        page_needs(value, even_pages, odd_pages);
+                        if (even_pages + odd_pages > 12)
+                            continue;
+                        wait_no_old_maps(number / 16, done, 500);
+                        if (!done)
+                            continue;
+                        progress($sformatf("path %0d seamless to %s", number, config_text(value)));
+                        reg_write(address_pcfg(number), value);
+                        random_alloc(number, done);
+                        if (done)
+                            commit_running(number, 0);
+                    end
+                    2, 3: begin
+                        number = random_candidate(1);
+                        if (number < 0)
+                            continue;
+                        active = model.paths[number].acfg;
+                        i = config_i(active);
+                        m = config_m(active);
+                        case ($urandom_range(2))
+                            0: value = make_config(i, m > 0 ? m - 1 : 0, $urandom_range(1, 4), 1);
+                            1: value = random_config(10);
+                            default: value = make_config(i, m, 1, 0);
+                        endcase
+                        if (is_seamless(active, value))
+                            continue;
+                        wait_no_old_maps(number / 16, done, 500);
+                        if (!done)
+                            continue;
+                        progress($sformatf("path %0d drains to %s", number, config_text(value)));
+                        reg_write(address_pcfg(number), value);
+                        random_alloc(number, done);
+                        if (!done)
+                            continue;
+                        hold_start[number / 16][number % 16] = 1;
+                        commit_running(number, 1);
+                        wait_state(number, STATE_DRAIN, 200000);
+                        if (model.paths[number].drain_slots.size() > 64)
+                            for (int index = 0; index < $urandom_range(3); index++)
+                                forced[number / 16].push(((number % 16) << 8) | $urandom_range(255));
+                        wait_drain(number);
+                        check_drain_time(number, active);
+                        hold_start[number / 16][number % 16] = 0;
+                        if (!config_enable(value))
+                            source_on[number / 16][number % 16] = 0;
+                    end
+                    4: begin
+                        number = random_in_state(STATE_RUN);
+                        if (number < 0)
+                            continue;
+                        progress($sformatf("path %0d discarded", number));
+                        discard_path(number);
+                        source_on[number / 16][number % 16] = 0;
+                    end
+                    5: begin
+                        number = random_in_state(STATE_IDLE);
+                        if (number >= 0)
+                            random_start(number, random_config(12));
+                    end
+                    6: begin
+                        number = $urandom_range(31);
+                        if (model.paths[number].pending || model.paths[number].state == STATE_WAIT
+                            || model.paths[number].state == STATE_DRAIN)
+                            continue;
+                        wait_no_old_maps(number / 16, done, 500);
+                        if (!done)
+                            continue;
+                        reg_write(address_pcfg(number), random_config(40));
+                        random_alloc(number, done);
+                        if (!model.old_maps_in(0) && !model.old_maps_in(1)) begin
+                            reg_check(ADDRESS_FREE_LO);
+                            reg_check(ADDRESS_FREE_HI);
+                        end
+                        if (done)
+                            command(number, OP_RELEASE, 0, 0, RESULT_DONE);
+                    end
+                    7: set_traffic($urandom_range(50, 100), $urandom_range(60, 100), $urandom_range(4), $urandom_range(1, 60));
+                    8: check_all_registers(0);
+                    default: begin
+                        stall_left[$urandom_range(1)] = $urandom_range(20, 120);
+                    end
+                endcase
+            end
+            set_traffic(100, 100, 0, 0);
+            wait_cycles(1000);
+            stop_traffic();
+            for (number = 0; number < 32; number++)
+                if (model.paths[number].state == STATE_SWITCH)
+                    progress($sformatf("path %0d ends in SWITCH", number));
+            wait_cycles(100);
+            check_all_registers(1);
+        endtask
+
+        // Stall both outputs
+        task automatic test_backpressure();
+            core_reset(8);
+            for (int tag = 0; tag < 8; tag++) begin
+                start_path(tag, make_config(3 + tag, 1 + tag % 3, 2, 1), 8'h01 << (tag % 2), 8'h04 << (tag % 2));
+                start_path(16 + tag, make_config(2 + tag, 2, 1 + tag % 3, 1), 8'h10 << (tag % 2), 8'h40 << (tag % 2));
+            end
+            set_traffic(100, 100, 0, 0);
+            traffic_on[0] = 1;
+            traffic_on[1] = 1;
+            wait_cycles(2000);
+
+            progress("random ready with long stalls");
+            set_traffic(100, 50, 6, 300);
+            wait_cycles(4000);
+            seamless(2, 3, 2, 8'h01, 8'h04);
+            drain_restart(19, make_config(4, 1, 1, 1), 8'h20, 8'h80, 2);
+            wait_cycles(4000);
+
+            progress("input gaps with stalls");
+            set_traffic(40, 30, 10, 100);
+            wait_cycles(4000);
+            for (int direction = 0; direction < 2; direction++)
+                if (longest_stall[direction] < 100)
+                    error($sformatf("%s output was never stalled for 100 cycles", board[direction].name));
+            set_traffic(100, 100, 0, 0);
+            wait_cycles(1000);
+        endtask
+
+        // Abandon an APB access by an APB reset
+        task automatic apb_abandon(bit write, int address, bit [31:0] data, int waits_before, real offset_ns);
+            bit [31:0] expected_value;
+            bit finished;
+            @(negedge apb_clk);
+            apb_psel = 1'b1;
+            apb_penable = 1'b0;
+            apb_pwrite = write;
+            apb_paddr = address[11:0];
+            apb_pwdata = data;
+            @(negedge apb_clk);
+            apb_penable = 1'b1;
+            finished = 0;
+            for (int waits = 0; waits <= waits_before; waits++) begin
+                if (waits > 0)
+                    @(negedge apb_clk);
+                if (apb_pready === 1'b1)
+                    finished = 1;
+            end
+            if (finished)
+                error($sformatf("access to 0x%03x ended before its APB reset", address));
+            #(offset_ns);
+            apb_rst_n = 1'b0;
+            apb_psel = 1'b0;
+            apb_penable = 1'b0;
+            model.now = cycle;
+            void'(model.access(write, address, data, expected_value));
+            take_drain_events();
+            repeat (3) @(posedge apb_clk);
+            #(apb_period_ns * 0.3);
+            apb_rst_n = 1'b1;
+        endtask
+
+        // Reset in mid-traffic
+        task automatic test_reset();
+            bit [31:0] value;
+            bit slave_error;
+            bit pulsed;
+            int pulses;
+            core_reset(8);
+            for (int tag = 0; tag < 5; tag++) begin
+                start_path(tag, make_config(4 + tag, 2, 1, 1), 8'h01, 8'h02);
+                start_path(16 + tag, make_config(3 + tag, 1, 2, 1), 8'h10, 8'h20);
+            end
+            set_traffic(100, 100, 0, 0);
+            traffic_on[0] = 1;
+            traffic_on[1] = 1;
+            wait_cycles(1500);
+
+            // Reset the APB side alone
+            progress("APB reset");
+            apb_reset(5);
+            reg_check(ADDRESS_ID);
+            reg_check(address_pcfg(3));
+            wait_cycles(500);
+            progress("APB resets with a write in flight");
+            for (int waits = 0; waits <= 4; waits++)
+                for (int phase = 0; phase < 3; phase++) begin
+                    apb_abandon(1, address_pcfg(6), make_config(9, 3 * waits + phase, 9, 1), waits, 0.2 + 6.5 * phase);
+                    reg_check(address_pcfg(6));
+                end
+
+            // R4: check that nothing else was written
+            check_all_registers(0);
+            reg_write(address_pcfg(7), make_config(4, 1, 1, 1));
+            progress("APB reset with an allocation in flight");
+            apb_abandon(1, address_cmd(7), make_command(OP_ALLOC, 8'h04, 8'h08), 2, 0.2);
+            reg_check(address_status(7));
+            reg_check(ADDRESS_RESULT);
+            reg_check(ADDRESS_FREE_LO);
+            wait_cycles(500);
+
+            // Reset the core in mid-traffic
+            progress("core reset in mid-traffic");
+            @(posedge clk);
+            #(half_ns * 0.7);
+            rst_n = 1'b0;
+            wait_cycles(3);
+            reg_check(ADDRESS_ID);
+            reg_write(ADDRESS_BANK_DIR, 32'h0F);
+            wait_cycles(10);
+            #(half_ns * 0.9);
+            rst_n = 1'b1;
+            apb_transfer(1, ADDRESS_BANK_DIR, 32'h3C, -1, 1, 0, 0, value, slave_error);
+            progress($sformatf("write in the first APB cycle after the core reset: pslverr %0d", slave_error));
+            #(13.0 * apb_period_ns);
+            reg_check(ADDRESS_BANK_DIR);
+            reg_write(ADDRESS_BANK_DIR, 32'hF0);
+            wait_cycles(300);
+            stop_traffic();
+            wait_cycles(50);
+            reg_check(ADDRESS_DROP_DS);
+            reg_check(ADDRESS_DROP_US);
+            check_all_registers(1);
+
+            // Cut APB wait states with 1 ns core resets
+            progress("1 ns core reset pulses during APB wait states");
+            pulses = 0;
+            for (int waits = 1; waits <= 8; waits++) begin
+                apb_transfer(1, ADDRESS_BANK_DIR, 32'h10 + waits, waits, 1, 0, 0, value, slave_error);
+                pulsed = last_pulsed;
+                pulses += pulsed;
+                progress($sformatf("pulse after %0d wait states: %s, pslverr %0d after %0d wait states",
+                                   waits, pulsed ? "sent" : "not sent", slave_error, last_waits));
+                apb_transfer(0, ADDRESS_BANK_DIR, 0, -1, 1, 0, 0, value, slave_error);
+                if (pulsed && !slave_error && value[7:0] == 8'h10 + waits)
+                    error($sformatf("a write cut by a core reset after %0d wait states took effect on the running core", waits));
+                #(13.0 * apb_period_ns);
+                reg_check(ADDRESS_BANK_DIR);
+            end
+            if (pulses == 0)
+                error("every write ended before its core reset pulse");
+            for (int waits = 1; waits <= 6; waits++) begin
+                reg_write(address_pcfg(5), make_config(16, 2, 1, 1));
+                apb_transfer(1, address_cmd(5), make_command(OP_ALLOC, 8'h01, 8'h02), waits * 3, 1, 0, 0, value, slave_error);
+                #(13.0 * apb_period_ns);
+                reg_check(address_status(5));
+                reg_check(ADDRESS_FREE_LO);
+            end
+
+            // Restart traffic after the resets
+            progress("recovery");
+            core_reset(3);
+            for (int tag = 0; tag < 4; tag++) begin
+                start_path(tag + 8, make_config(5, tag, 3, 1), 8'h04, 8'h08);
+                start_path(tag + 24, make_config(6, tag, 1, 1), 8'h40, 8'h80);
+            end
+            for (int tag = 0; tag < 16; tag++) begin
+                source_on[0][tag] = tag >= 8 && tag < 12;
+                source_on[1][tag] = tag >= 8 && tag < 12;
+            end
+            traffic_on[0] = 1;
+            traffic_on[1] = 1;
+            wait_cycles(2000);
+        endtask
+
+        // Exercise the register map and APB errors
+        task automatic test_apb();
+            core_reset(8);
+            reg_check(ADDRESS_ID);
+            reg_write(ADDRESS_ID, 32'h0);
+            reg_check(ADDRESS_RESULT);
+            reg_check(ADDRESS_ID);
+            reg_check(ADDRESS_BANK_DIR);
+            reg_write(ADDRESS_BANK_DIR, 32'hFFFF_FF0F);
+            reg_check(ADDRESS_BANK_DIR);
+            reg_write(ADDRESS_BANK_DIR, 32'hF0);
+            reg_check(ADDRESS_FREE_LO);
+            reg_check(ADDRESS_FREE_HI);
+
+            // Write read-only registers
+            progress("writes to read-only registers");
+            reg_write(ADDRESS_FREE_LO, 32'h0);
+            reg_check(ADDRESS_RESULT);
+            reg_write(ADDRESS_FREE_HI, 32'h0);
+            reg_write(ADDRESS_RESULT, 32'h0);
+            reg_check(ADDRESS_RESULT);
+            reg_write(address_acfg(3), 32'h8000_0104);
+            reg_check(ADDRESS_RESULT);
+            reg_check(address_acfg(3));
+            reg_write(address_status(7), 32'h1);
+            reg_check(address_status(7));
+            reg_write(address_discarded(9), 32'h5);
+            reg_check(address_discarded(9));
+            reg_check(ADDRESS_FREE_LO);
+            reg_check(ADDRESS_FREE_HI);
+
+            // Access unmapped and misaligned addresses
+            progress("unmapped and misaligned addresses");
+            for (int index = 0; index < 8; index++) begin
+                int address;
+                case (index)
+                    0: address = 'h01C;
+                    1: address = 'h100;
+                    2: address = 'h1FC;
+                    3: address = 'h480;
+                    4: address = 'h800;
+                    5: address = 'hFFC;
+                    6: address = 'h47C + 4;
+                    default: address = 'h020;
+                endcase
+                reg_check(address);
+                reg_check(ADDRESS_RESULT);
+                reg_write(address, 32'hFFFF_FFFF);
+                reg_check(ADDRESS_RESULT);
+            end
+            reg_write(ADDRESS_BANK_DIR + 1, 32'h0);
+            reg_check(ADDRESS_BANK_DIR);
+            reg_write(address_pcfg(2) + 2, 32'hFFFF_FFFF);
+            reg_check(address_pcfg(2));
+            reg_check(ADDRESS_DISCARDED + 3);
+            reg_write(ADDRESS_FREE_LO + 1, 32'h0);
+            reg_check(ADDRESS_FREE_LO);
+
+            // Decode every path register
+            progress("path registers");
+            for (int number = 0; number < 32; number++)
+                reg_write(address_pcfg(number), {number[0], 3'b111, 28'h0} | make_config(number + 1, 31 - number, 2 * number + 1, number[1]) | 32'h7000_0000);
+            for (int number = 0; number < 32; number++) begin
+                reg_check(address_pcfg(number));
+                reg_check(address_acfg(number));
+                reg_check(address_cmd(number));
+                reg_check(address_status(number));
+                reg_check(address_discarded(number));
+            end
+
+            // Refuse and fail commands
+            progress("command results");
+            for (int operation = 0; operation < 8; operation++)
+                if (operation == 0 || operation > 4) begin
+                    command(operation + 3, operation, 8'h00, 8'h00, RESULT_BAD_ACCESS);
+                    reg_check(address_status(operation + 3));
+                end
+            for (int number = 0; number < 32; number += 5) begin
+                command(number, OP_RELEASE, 0, 0, RESULT_REFUSED);
+                command(number, OP_COMMIT, 0, 0, RESULT_REFUSED);
+                command(number, OP_DISCARD, 0, 0, RESULT_REFUSED);
+            end
+            reg_write(address_pcfg(30), make_config(0, 0, 1, 1));
+            command(30, OP_ALLOC, 8'h10, 8'h20, RESULT_BAD_CONFIG);
+            reg_write(address_pcfg(30), make_config(255, 17, 1, 1));
+            command(30, OP_ALLOC, 8'h10, 8'h20, RESULT_BAD_CONFIG);
+            reg_write(address_pcfg(30), make_config(255, 16, 0, 1));
+            command(30, OP_ALLOC, 8'h10, 8'h20, RESULT_BAD_CONFIG);
+            reg_write(address_pcfg(30), make_config(3, 1365, 1, 1));
+            command(30, OP_ALLOC, 8'h30, 8'h20, RESULT_BAD_MASKS);
+            command(30, OP_ALLOC, 8'h01, 8'h20, RESULT_BAD_MASKS);
+            command(30, OP_ALLOC, 8'h10, 8'h02, RESULT_BAD_MASKS);
+            command(30, OP_ALLOC, 8'h00, 8'h20, RESULT_NO_PAGES);
+            command(30, OP_ALLOC, 8'h10, 8'h20, RESULT_DONE);
+            reg_check(address_status(30));
+            reg_check(ADDRESS_FREE_HI);
+            reg_write(address_pcfg(31), make_config(255, 1, 1, 1));
+            command(31, OP_ALLOC, 8'h10, 8'h40, RESULT_NO_PAGES);
+            command(31, OP_ALLOC, 8'h40, 8'h80, RESULT_DONE);
+            reg_check(ADDRESS_FREE_HI);
+            command(31, OP_ALLOC, 8'h40, 8'h80, RESULT_REFUSED);
+            command(31, OP_RELEASE, 0, 0, RESULT_DONE);
+            reg_check(ADDRESS_FREE_HI);
+            reg_write(address_pcfg(13), make_config(4, 1, 1, 0));
+            command(13, OP_ALLOC, 8'hFF, 8'hFF, RESULT_DONE);
+            command(13, OP_COMMIT, 0, 0, RESULT_DONE);
+            reg_check(address_status(13));
+            reg_check(address_acfg(13));
+            command(13, OP_DISCARD, 0, 0, RESULT_REFUSED);
+
+            // Keep RESULT on a good access
+            reg_write(address_pcfg(12), make_config(4, 1, 1, 1));
+            reg_check(ADDRESS_RESULT);
+            reg_check(ADDRESS_ID);
+            reg_check(ADDRESS_RESULT);
+
+            // Count and clear drops
+            progress("drop counters");
+            for (int tag = 0; tag < 16; tag++) begin
+                source_on[0][tag] = tag != 13;
+                source_on[1][tag] = 1;
+                weight[0][tag] = 1;
+                weight[1][tag] = 1;
+            end
+            set_traffic(100, 100, 0, 0);
+            traffic_on[0] = 1;
+            traffic_on[1] = 1;
+            wait_cycles(3000);
+            stop_traffic();
+            wait_cycles(30);
+            reg_check(ADDRESS_DROP_DS);
+            reg_check(ADDRESS_DROP_US);
+            reg_write(ADDRESS_DROP_US, 32'h0);
+            reg_check(ADDRESS_DROP_US);
+            reg_check(ADDRESS_DROP_DS);
+            reg_write(ADDRESS_DROP_DS, 32'hFFFF_FFFF);
+            reg_check(ADDRESS_DROP_DS);
+            check_all_registers(1);
+
+            // Measure the added latency
+            start_path(0, make_config(4, 1, 1, 1), 8'h01, 8'h02);
+            start_path(16, make_config(4, 1, 1, 1), 8'h10, 8'h20);
+            for (int tag = 0; tag < 16; tag++) begin
+                source_on[0][tag] = tag == 0;
+                source_on[1][tag] = tag == 0;
+            end
+            traffic_on[0] = 1;
+            traffic_on[1] = 1;
+            wait_cycles(500);
+        endtask
+
+        // Keep one source a direction
+        task automatic only_sources(int ds_tag, int us_tag);
+            for (int tag = 0; tag < 16; tag++) begin
+                source_on[0][tag] = tag == ds_tag;
+                source_on[1][tag] = tag == us_tag;
+            end
+        endtask
+
+        // Cover the design-review findings
+        task automatic test_review();
+            bit [7:0] even_mask;
+            bit [7:0] odd_mask;
+            core_reset(8);
+
+            // O1, O2, O3: run one path at full rate each way
+            progress("O1, O2, O3: one path at full rate in each direction");
+            start_path(0, make_config(4, 1, 1, 1), 8'h01, 8'h02);
+            start_path(16, make_config(5, 1, 1, 1), 8'h10, 8'h20);
+            only_sources(0, 0);
+            set_traffic(100, 100, 0, 0);
+            traffic_on[0] = 1;
+            traffic_on[1] = 1;
+            wait_cycles(800);
+
+            // O2: allocate D = 1 without pages
+            progress("O2: D = 1 with I = 8");
+            stop_traffic();
+            reg_write(address_pcfg(1), make_config(8, 0, 1, 1));
+            command(1, OP_ALLOC, 8'h03, 8'h03, RESULT_DONE);
+            reg_check(ADDRESS_FREE_LO);
+            hold_all[0][1] = 1;
+            command(1, OP_COMMIT, 0, 0, RESULT_DONE);
+            hold_all[0][1] = 0;
+            start_path(17, make_config(4, 1, 3, 1), 8'h40, 8'h80);
+            only_sources(1, 1);
+            traffic_on[0] = 1;
+            traffic_on[1] = 1;
+            wait_cycles(800);
+            stop_traffic();
+
+            // O4: fit 17 + 17 and 33 + 33 pages
+            progress("O4: 17 + 17 and 33 + 33 pages");
+            core_reset(4);
+            reg_write(ADDRESS_BANK_DIR, 32'hF8);
+            start_path(0, make_config(170, 1, 1, 1), 8'h04, 8'h01);
+            start_path(1, make_config(170, 1, 1, 1), 8'h02, 8'h04);
+            start_path(2, make_config(4, 1, 1, 1), 8'h01, 8'h02);
+            start_path(16, make_config(249, 1, 1, 1), 8'h08, 8'h10);
+            start_path(17, make_config(170, 1, 1, 1), 8'h20, 8'h80);
+            start_path(18, make_config(170, 1, 1, 1), 8'h40, 8'h20);
+            start_path(19, make_config(4, 1, 1, 1), 8'h80, 8'h40);
+            reg_check(ADDRESS_FREE_LO);
+            reg_check(ADDRESS_FREE_HI);
+            for (int tag = 0; tag < 16; tag++) begin
+                source_on[0][tag] = tag < 3;
+                source_on[1][tag] = tag < 4;
+            end
+            traffic_on[0] = 1;
+            traffic_on[1] = 1;
+            wait_cycles(1500);
+            stop_traffic();
+
+            // L4: leave room for pending maps
+            progress("L4: 32 paths with I = 4, D = 5");
+            core_reset(4);
+            for (int number = 0; number < 32; number++) begin
+                even_mask = 8'h01 << (4 * (number / 16) + number % 4);
+                odd_mask = 8'h01 << (4 * (number / 16) + (number + 1) % 4);
+                start_path(number, make_config(4, 1, 1, 1), even_mask, odd_mask);
+            end
+            reg_check(ADDRESS_FREE_LO);
+            reg_check(ADDRESS_FREE_HI);
+            for (int tag = 0; tag < 16; tag++) begin
+                source_on[0][tag] = 1;
+                source_on[1][tag] = 1;
+            end
+            traffic_on[0] = 1;
+            traffic_on[1] = 1;
+            wait_cycles(600);
+            for (int number = 0; number < 32; number += 4) begin
+                even_mask = 8'h01 << (4 * (number / 16) + number % 4);
+                odd_mask = 8'h01 << (4 * (number / 16) + (number + 1) % 4);
+                seamless(number, 2, 1, even_mask, odd_mask);
+            end
+            wait_cycles(1500);
+            stop_traffic();
+            check_all_registers(1);
+
+            // L1, L2: drain D = 33 to 17 at full load
+            progress("L1: drain from D = 33 to D = 17 at full load");
+            core_reset(4);
+            start_path(0, make_config(16, 2, 1, 1), 8'h01, 8'h02);
+            start_path(1, make_config(16, 3, 1, 1), 8'h04, 8'h08);
+            start_path(2, make_config(16, 9, 1, 1), 8'h04, 8'h08);
+            for (int tag = 3; tag < 16; tag++)
+                start_path(tag, make_config(2 + tag % 5, tag % 3, 1, 1), 8'h04 << (tag % 2), 8'h01 << (tag % 2));
+            for (int tag = 0; tag < 16; tag++)
+                weight[0][tag] = tag < 2 ? 6 : (tag == 2 ? 10 : 1);
+            only_sources(-1, -1);
+            for (int tag = 0; tag < 16; tag++)
+                source_on[0][tag] = 1;
+            traffic_on[0] = 1;
+            wait_cycles(3000);
+            reg_write(address_pcfg(0), make_config(16, 1, 1, 1));
+            command(0, OP_ALLOC, 8'h01, 8'h02, RESULT_DONE);
+            commit_running(0, 1);
+            wait_state(0, STATE_DRAIN, 100000);
+            progress("L2: no allocation while the path drains");
+            command(0, OP_ALLOC, 8'h01, 8'h02, RESULT_REFUSED);
+            command(0, OP_RELEASE, 0, 0, RESULT_REFUSED);
+            wait_drain(0);
+            check_drain_time(0, make_config(16, 2, 1, 1));
+            hold_start[0][0] = 0;
+            wait_cycles(1000);
+            expect_no_old_maps(0);
+            seamless(0, 2, 1, 8'h01, 8'h02);
+            wait_switch_over(0);
+
+            // L1: discard a drain half way
+            progress("L1: discard during a drain");
+            reg_write(address_pcfg(1), make_config(8, 1, 1, 1));
+            command(1, OP_ALLOC, 8'h04, 8'h08, RESULT_DONE);
+            commit_running(1, 1);
+            wait_state(1, STATE_DRAIN, 100000);
+            wait_cycles(300);
+            discard_path(1);
+            hold_start[0][1] = 0;
+            reg_check(address_status(1));
+            command(1, OP_RELEASE, 0, 0, RESULT_DONE);
+
+            // R3: drain a thousand bytes at full load
+            progress("R3: long drain at full load");
+            while (model.paths[2].block < 9 * 15)
+                wait_cycles(64);
+            drain_restart(2, make_config(16, 8, 1, 1), 8'h04, 8'h08, 3);
+            wait_cycles(500);
+
+            // B4: flip inputs between edges
+            progress("B4: inputs flipped between clock edges");
+            set_traffic(100, 60, 0, 0);
+            toggle_mid_cycle = 1;
+            wait_cycles(600);
+            toggle_mid_cycle = 0;
+            set_traffic(100, 100, 0, 0);
+            wait_cycles(300);
+            stop_traffic();
+            check_all_registers(1);
+
+            // R5: raise D past the old banks
+            progress("R5: I = 64, D from 577 to 641");
+            core_reset(4);
+            start_path(0, make_config(64, 9, 1, 1), 8'h01, 8'h02);
+            start_path(1, make_config(4, 1, 1, 1), 8'h04, 8'h08);
+            reg_write(address_pcfg(0), make_config(32, 2, 1, 1));
+            command(0, OP_ALLOC, 8'h02, 8'h01, RESULT_DONE);
+            reg_check(ADDRESS_FREE_LO);
+            command(0, OP_RELEASE, 0, 0, RESULT_DONE);
+            reg_write(address_pcfg(0), make_config(64, 10, 1, 1));
+            command(0, OP_ALLOC, 8'h03, 8'h0C, RESULT_BAD_MASKS);
+            command(0, OP_ALLOC, 8'h01, 8'h02, RESULT_NO_PAGES);
+            command(0, OP_ALLOC, 8'h05, 8'h0A, RESULT_DONE);
+            reg_check(ADDRESS_FREE_LO);
+            only_sources(0, -1);
+            source_on[0][1] = 1;
+            traffic_on[0] = 1;
+            commit_running(0, 0);
+            wait_cycles(1500);
+            reg_check(address_status(0), 32'h0F);
+            discard_path(0);
+            source_on[0][0] = 0;
+            reg_check(ADDRESS_FREE_LO);
+            wait_cycles(200);
+        endtask
+
+        // Replay protocol counterexamples by number
+        task automatic protocol_counterexample(int number);
+            case (number)
+                default: error($sformatf("no protocol counterexample number %0d", number));
+            endcase
+        endtask
+
+        // Chain an interleaver and a deinterleaver. The input returns after (D - 1)(I - 1) bytes.
+        function automatic bit model_self_test();
+            ima_model chain;
+            int cases_i[6];
+            int cases_m[6];
+            int value;
+            int middle;
+            int kind;
+            int delay;
+            int sent[$];
+            int received[$];
+            bit ok;
+            cases_i = '{4, 5, 8, 1, 2, 17};
+            cases_m = '{1, 1, 0, 9, 3, 2};
+            ok = 1;
+            for (int index = 0; index < 6; index++) begin
+                chain = new();
+                chain.paths[0].pcfg = make_config(cases_i[index], cases_m[index], 2, 1);
+                chain.paths[16].pcfg = chain.paths[0].pcfg;
+                void'(chain.alloc(0, 8'h03, 8'h0C));
+                void'(chain.alloc(16, 8'h30, 8'hC0));
+                void'(chain.commit(0));
+                void'(chain.commit(16));
+                sent.delete();
+                received.delete();
+                for (int count = 0; count < 40 * cases_i[index] * (cases_m[index] + 1) + 200; count++) begin
+                    sent.push_back($urandom_range(255));
+                    kind = chain.input_byte(0, 0, sent[$], middle);
+                    if (kind != SLOT_BYTE && kind != SLOT_FILL)
+                        ok = 0;
+                    kind = chain.input_byte(1, 0, middle, value);
+                    received.push_back(value);
+                end
+                delay = cases_m[index] * cases_i[index] * (cases_i[index] - 1);
+                for (int count = 0; count < received.size(); count++)
+                    if (received[count] != (count < delay ? 0 : sent[count - delay]))
+                        ok = 0;
+            end
+
+            // Keep every branch in order through a switch
+            chain = new();
+            chain.paths[0].pcfg = make_config(4, 1, 1, 1);
+            void'(chain.alloc(0, 8'h01, 8'h02));
+            void'(chain.commit(0));
+            sent.delete();
+            for (int count = 0; count < 64; count++) begin
+                sent.push_back(count + 1);
+                void'(chain.input_byte(0, 0, count + 1, value));
+            end
+            chain.paths[0].pcfg = make_config(4, 3, 1, 1);
+            void'(chain.alloc(0, 8'h01, 8'h02));
+            if (chain.commit(0) != RESULT_DONE || chain.paths[0].state != STATE_SWITCH)
+                ok = 0;
+            received.delete();
+            for (int count = 64; count < 200; count++) begin
+                kind = chain.input_byte(0, 0, count + 1, value);
+                if (kind == SLOT_BYTE && count % 4 == 3)
+                    received.push_back(value);
+                if (kind == SLOT_BUBBLE && count % 4 == 0)
+                    ok = 0;
+            end
+            foreach (received[index])
+                if (index > 0 && received[index] != received[index - 1] + 4)
+                    ok = 0;
+            if (chain.faults != 0)
+                ok = 0;
+            return ok;
+        endfunction
+
+        // Run the selected test
+        task automatic run();
+            case (test_name)
+                "workload": test_workload();
+                "reconfig": test_reconfig();
+                "random": test_random();
+                "backpressure": test_backpressure();
+                "reset": test_reset();
+                "apb": test_apb();
+                "review": test_review();
+                "protocol": begin
+                    int number;
+                    if (!$value$plusargs("case=%d", number))
+                        number = -1;
+                    protocol_counterexample(number);
+                end
+                default: error($sformatf("unknown test %s", test_name));
+            endcase
+            finish_run();
+        endtask
+    endclass
+
+    // Select and run the test
+    initial begin
+        read_settings();
+        model = new();
+        bench = new();
+        board[0] = new(0);
+        board[1] = new(1);
+        forced[0] = new();
+        forced[1] = new();
+        for (int direction = 0; direction < 2; direction++) begin
+            traffic_on[direction] = 0;
+            present_valid[direction] = 0;
+            present_tag[direction] = 0;
+            present_data[direction] = 0;
+            accepted[direction] = 0;
+            stalled[direction] = 0;
+            stall_left[direction] = 0;
+            round_robin[direction] = 0;
+            out_ready_value[direction] = 1;
+            accepted_bytes[direction] = 0;
+            longest_stall[direction] = 0;
+            stall_run[direction] = 0;
+            stall_accepts[direction] = 0;
+            for (int tag = 0; tag < 16; tag++) begin
+                source_on[direction][tag] = 0;
+                hold_start[direction][tag] = 0;
+                hold_all[direction][tag] = 0;
+                weight[direction][tag] = 0;
+                credit[direction][tag] = 0;
+            end
+        end
+        bench.set_traffic(100, 100, 0, 0);
+        rst_n = 1'b0;
+        apb_rst_n = 1'b0;
+        scan_en = 1'b0;
+        scan_mode = 1'b0;
+        scan_in = 8'd0;
+        ds_in_valid = 1'b0;
+        ds_in_data = 8'd0;
+        ds_in_tag = 4'd0;
+        ds_out_ready = 1'b1;
+        us_in_valid = 1'b0;
+        us_in_data = 8'd0;
+        us_in_tag = 4'd0;
+        us_out_ready = 1'b1;
+        apb_paddr = 12'd0;
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        apb_pwrite = 1'b0;
+        apb_pwdata = 32'd0;
+        void'($urandom(seed));
+        #(1.0);
+        bench.progress($sformatf("seed %0d, clock period %.3f ns", seed, period_ns));
+        if (!bench.model_self_test())
+            error("the reference model fails its own test");
+
+        // Release the APB reset first
+        bench.wait_cycles(6);
+        bench.apb_reset(4);
+        bench.run();
+    end
+
+endmodule
