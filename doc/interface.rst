@@ -275,10 +275,12 @@ access was not performed on the running core.
 Traffic and registers are untouched. An access starts at the first rising
 edge of ``apb_clk`` with ``apb_psel`` and ``apb_penable`` both high. An access
 still in its setup phase when ``apb_rst_n`` falls is never performed. An access
-that has started is abandoned by the bus, but the core performs it (or has
-already), and the crossing returns to idle on both sides before it takes the
-next access. An access in the first APB cycle after the reset ends is served
-normally.
+that has started is abandoned by the bus, and the core performs it exactly as
+issued or not at all: it is not performed when the reset clears the request
+before the core has taken it, which can happen up to three ``clk`` cycles
+after the access started. No other register ever changes. The crossing
+returns to idle on both sides before it takes the next access. An access in
+the first APB cycle after the reset ends is served normally.
 
 The scan ports do nothing in functional mode. ``scan_mode`` bypasses the reset
 synchronizers and enables every clock gate. ``scan_en`` turns the SRAMs off.
