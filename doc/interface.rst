@@ -145,7 +145,9 @@ Address                Access  Register
 =====================  ======  ====================================================
 
 ``PCFG`` and ``ACFG`` share one layout: ``I`` [7:0], ``M`` [19:8], ``Q``
-[27:20], ``EN`` [31]. Reset clears both.
+[27:20], ``EN`` [31]. Reset clears both. A write to ``PCFG`` is refused
+(code 1) while the path has a pending map, allocated or committed (WAIT,
+DRAIN).
 
 ``STATUS`` fields:
 
@@ -153,7 +155,8 @@ Address                Access  Register
 Bits         Meaning
 ===========  ===========================================================
 [2:0]        state: 0 IDLE, 1 RUN, 2 WAIT, 3 SWITCH, 4 DRAIN
-[3]          a pending map is allocated
+[3]          a pending map is allocated, from ``ALLOC`` until it is
+             released or becomes active
 [4]          the path stores no byte (empty)
 ===========  ===========================================================
 

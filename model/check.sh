@@ -1,0 +1,164 @@
+#!/bin/sh
+# Protocol model checks
+
+set -u
+here=$(cd "$(dirname "$0")" && pwd)
+build=$here/../build/model
+threads=4
+failed=0
+
+if ! command -v rumur >/dev/null 2>&1; then
+    echo "model: rumur not found; install the Debian package rumur" >&2
+    exit 1
+fi
+mkdir -p "$build"
+
+# run NAME MODEL EXPECT [CONSTANT=VALUE ...]
+# EXPECT is "pass", or the text of the error that the run must report.
+run() {
+    name=$1
+    model=$2
+    expect=$3
+    shift 3
+
+    # Set the constants in a copy of the model
+    cp "$here/$model" "$build/$name.m"
+    for setting in "$@"; do
+        constant=${setting%%=*}
+        value=${setting#*=}
+        if ! grep -q "^  $constant: " "$build/$name.m"; then
+            echo "model: $name: no constant $constant in $model" >&2
+            failed=1
+            return
+        fi
+        sed -i "s/^  $constant: .*;/  $constant: $value;/" "$build/$name.m"
+    done
+
+    # Generate, compile and run the checker
+    echo "model: $name ($model $*)"
+    if ! rumur --threads "$threads" --output "$build/$name.c" \
+            "$build/$name.m" > "$build/$name.gen.log" 2>&1; then
+        cat "$build/$name.gen.log" >&2
+        failed=1
+        return
+    fi
+    if ! cc -O2 -mcx16 -pthread -o "$build/$name" "$build/$name.c"; then
+        failed=1
+        return
+    fi
+    start=$(date +%s)
+    "$build/$name" > "$build/$name.log" 2>&1
+    status=$?
+    seconds=$(( $(date +%s) - start ))
+    explored=$(grep -h "states, " "$build/$name.log" | tr -s ' \t' ' ')
+
+    if [ "$expect" = pass ]; then
+        if [ $status -eq 0 ] \
+                && grep -q "No error found" "$build/$name.log"; then
+            echo "model: $name passed in ${seconds} s:$explored"
+        else
+            echo "model: $name FAILED, see $build/$name.log" >&2
+            grep -A 2 "error trace for\|violated" "$build/$name.log" >&2
+            failed=1
+        fi
+    else
+        if [ $status -ne 0 ] && grep -q "$expect" "$build/$name.log"; then
+            echo "model: $name found the fault in ${seconds} s: $expect"
+        else
+            echo "model: $name did NOT report \"$expect\"," \
+                 "see $build/$name.log" >&2
+            failed=1
+        fi
+    fi
+}
+
+crossing="CHECK_COMMANDS=false CHECK_CROSSING=true"
+pairs="BLOCK_0=4 MAX_BLOCK=4 MAX_L=8 VIRTUAL_PAGES=3 RECONFIGURE=false"
+quiet="CHECK_LIVENESS=false"
+
+if [ "${1:-}" = faults ]; then
+    # One thread gives the shortest counterexample, the same on every run
+    threads=1
+
+    # Message model
+    run messages_alloc_while_drain ima_messages.m \
+        "no pending map is allocated while its path waits or drains" \
+        FAULT_ALLOC_WHILE_DRAIN=true
+    run messages_switch_keeps_active ima_messages.m \
+        "no lookup matches two entries" \
+        FAULT_SWITCH_KEEPS_ACTIVE=true
+    run messages_restart_before_empty ima_messages.m \
+        "old map freed while it still holds bytes" \
+        FAULT_RESTART_BEFORE_EMPTY=true
+    run messages_no_drain_slots ima_messages.m \
+        "deadlock" \
+        FAULT_NO_DRAIN_SLOTS=true
+    run messages_config_write ima_messages.m \
+        "every map owns exactly its pages" \
+        FAULT_CONFIG_WRITE_WHILE_COMMITTED=true
+    run messages_take_after_reset ima_messages.m \
+        "access performed after it was answered with pslverr" \
+        $crossing FAULT_TAKE_REQUEST_AFTER_RESET=true
+    run messages_flag_synchronized ima_messages.m \
+        "OKAY for an access that a core reset had already cleared" \
+        $crossing FAULT_FLAG_SYNCHRONIZED_ONLY=true
+    run messages_fresh_acknowledge ima_messages.m \
+        "liveness property \"the crossing can return to idle\" violated" \
+        $crossing FAULT_FLAG_NEEDS_FRESH_ACKNOWLEDGE=true
+    run messages_no_settle ima_messages.m \
+        "acknowledge rises while the front end has no request" \
+        $crossing FAULT_NO_SETTLE_AFTER_APB_RESET=true
+
+    # Pipeline model
+    run pipeline_prefetch_at_stage_1 ima_pipeline.m \
+        "data: fill byte sent by a path that has run longer" \
+        $pairs $quiet FAULT_PREFETCH_AT_STAGE_1=true
+    run pipeline_no_forward ima_pipeline.m \
+        "data: fill byte sent by a path that has run longer" \
+        $quiet FAULT_NO_FORWARD=true
+    run pipeline_no_forward_watched ima_pipeline.m \
+        "data: the due byte is not sent" \
+        $quiet FAULT_NO_FORWARD=true CHECK_FILL=false
+    run pipeline_no_forward_order ima_pipeline.m \
+        "order: the watched byte leaves before an earlier byte" \
+        $quiet FAULT_NO_FORWARD=true CHECK_FILL=false CHECK_DATA=false
+    run pipeline_forward_any_path ima_pipeline.m \
+        "data: fill byte sent by a path that has run longer" \
+        $quiet RECONFIGURE=false SECOND_PATH=1 FAULT_FORWARD_ANY_PATH=true
+    run pipeline_event_at_stage_1 ima_pipeline.m \
+        "read of a location that was never written" \
+        $quiet EVENT_STAGE=1
+    run pipeline_event_at_stage_3 ima_pipeline.m \
+        "lookup finds no entry" \
+        $quiet EVENT_STAGE=3
+    run pipeline_shared_bank ima_pipeline.m \
+        "ownership: read and write of one cycle in one bank" \
+        $quiet FAULT_NEW_MAP_SWAPS_BANKS=true
+    run pipeline_pair_roles ima_pipeline.m \
+        "data: a byte is sent in a slot that is not its own" \
+        $pairs $quiet DIRECTION=1 FAULT_PAIR_ROLES_AS_DOWNSTREAM=true
+    run pipeline_no_bubbles ima_pipeline.m \
+        "a byte leaves a map that holds none" \
+        $quiet FAULT_NO_BUBBLES=true
+    run pipeline_switch_ends_with_old_map ima_pipeline.m \
+        "data: fill byte sent by a path that has run longer" \
+        $quiet FAULT_SWITCH_ENDS_WITH_OLD_MAP=true
+    run pipeline_no_drain_slots ima_pipeline.m \
+        "liveness property \"path 0 can always return to RUN\" violated" \
+        FAULT_NO_DRAIN_SLOTS=true
+else
+    run messages_commands ima_messages.m pass
+    run messages_crossing ima_messages.m pass $crossing
+    run pipeline_reconfigure ima_pipeline.m pass
+    run pipeline_upstream ima_pipeline.m pass $quiet DIRECTION=1
+    run pipeline_two_paths ima_pipeline.m pass \
+        $quiet RECONFIGURE=false SECOND_PATH=1
+    run pipeline_pairs ima_pipeline.m pass $pairs $quiet
+    run pipeline_pairs_upstream ima_pipeline.m pass $pairs $quiet DIRECTION=1
+fi
+
+if [ $failed -ne 0 ]; then
+    echo "model: FAILED" >&2
+    exit 1
+fi
+echo "model: all runs as expected"
