@@ -281,7 +281,10 @@ still in its setup phase when ``apb_rst_n`` falls is never performed. An access
 that has started is abandoned by the bus, and the core performs it exactly as
 issued or not at all: it is not performed when the reset clears the request
 before the core has taken it, which can happen up to three ``clk`` cycles
-after the access started. No other register ever changes. The crossing
+after the access started. For an access that starts within four ``apb_clk``
+cycles after an earlier APB reset ended, the crossing first settles, and
+those three cycles count from the end of the four. No other register ever
+changes. The crossing
 returns to idle on both sides before it takes the next access. An access in
 the first APB cycle after the reset ends is served normally.
 

@@ -805,6 +805,7 @@ package ima_model_pkg;
         int path_count[16];
         int ahead_of_drain[16];
         ima_queue drain_queue[16];
+        ima_queue early[16];
         int outputs_of_path[16];
         longint last_drain_output[16];
         longint stalls;
@@ -820,8 +821,10 @@ package ima_model_pkg;
         function new(int direction);
             this.direction = direction;
             this.name = direction ? "us" : "ds";
-            foreach (drain_queue[tag])
+            foreach (drain_queue[tag]) begin
                 drain_queue[tag] = new();
+                early[tag] = new();
+            end
             errors = 0;
             outputs = 0;
             latency_count = 0;
@@ -839,6 +842,7 @@ package ima_model_pkg;
                 path_count[tag] = 0;
                 ahead_of_drain[tag] = 0;
                 drain_queue[tag].clear();
+                early[tag].clear();
                 outputs_of_path[tag] = 0;
                 last_drain_output[tag] = 0;
             end
@@ -865,11 +869,32 @@ package ima_model_pkg;
             path_count[path]++;
         endfunction
 
+        // Drain bytes may leave before the commit access has ended, so the bytes that came early
+        // are matched first.
         function void begin_drain(int path, int slots[$]);
+            longint entry;
+            int expected_byte;
             ahead_of_drain[path] = path_count[path];
             foreach (slots[index])
                 if (slots[index] >= 0)
                     drain_queue[path].push(slots[index]);
+            while (early[path].size() > 0 && drain_queue[path].size() > 0 && ahead_of_drain[path] == 0) begin
+                entry = early[path].pop();
+                expected_byte = int'(drain_queue[path].pop());
+                last_drain_output[path] = entry >> 8;
+                if (expected_byte != int'(entry & 255))
+                    error($sformatf("path %0d early drain output: expected 0x%02x, got 0x%02x", path, expected_byte, int'(entry & 255)));
+            end
+        endfunction
+
+        // Report bytes that no drain has claimed within limit cycles
+        function void check_early(longint cycle, longint limit);
+            longint entry;
+            for (int tag = 0; tag < 16; tag++)
+                while (early[tag].size() > 0 && cycle - (early[tag].head() >> 8) > limit) begin
+                    entry = early[tag].pop();
+                    error($sformatf("path %0d: unexpected byte 0x%02x at cycle %0d", tag, int'(entry & 255), entry >> 8));
+                end
         endfunction
 
         function int pending_total();
@@ -942,7 +967,7 @@ package ima_model_pkg;
             end else if (path_count[tag] > 0) begin
                 take_global(tag, data, cycle);
             end else begin
-                error($sformatf("path %0d output %0d: unexpected byte 0x%02x", tag, outputs_of_path[tag], data));
+                early[tag].push((cycle << 8) | longint'(data & 255));
             end
             outputs_of_path[tag]++;
         endfunction

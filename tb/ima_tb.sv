@@ -20,6 +20,7 @@ module ima_tb;
     logic        rst_n;
     logic        apb_clk;
     logic        apb_rst_n;
+    realtime     apb_release_time = 0.0;
     logic        ds_in_valid;
     wire         ds_in_ready;
     logic [7:0]  ds_in_data;
@@ -124,6 +125,7 @@ module ima_tb;
     realtime edge_time = -1.0;
     realtime apb_edge_time = -1.0;
     realtime core_release_time = 0.0;
+    realtime core_assert_time = 0.0;
     int core_reset_epoch = 0;
     int edges_since_release = 0;
     bit outputs_checked = 0;
@@ -133,6 +135,10 @@ module ima_tb;
     // Record the last APB transfer
     int last_waits;
     bit last_pulsed;
+    int quickest_waits = 1000;
+
+    // Number the protocol counterexamples
+    localparam int PROTOCOL_CASES = 19;
 
     // Count errors
     int bench_errors = 0;
@@ -176,7 +182,8 @@ module ima_tb;
             case (test_name)
                 "workload": watchdog_cycles = 100000;
                 "reconfig", "backpressure": watchdog_cycles = 50000;
-                "random", "review": watchdog_cycles = 70000;
+                "review": watchdog_cycles = 120000;
+                "random", "apb": watchdog_cycles = 70000;
                 default: watchdog_cycles = 30000;
             endcase
         half_ns = period_ns / 2.0;
@@ -243,7 +250,13 @@ module ima_tb;
     end
 
     // Follow core resets
+    // Note when the APB reset ends
+    always @(posedge apb_rst_n) begin
+        apb_release_time = $realtime;
+    end
+
     always @(negedge rst_n) begin
+        core_assert_time = $realtime;
         core_reset_epoch++;
         edges_since_release = 0;
         model.reset();
@@ -354,6 +367,7 @@ module ima_tb;
                 stall_run[direction] = 0;
                 stall_accepts[direction] = 0;
             end
+            board[direction].check_early(cycle + 1, 64);
         end
     endfunction
 
@@ -546,6 +560,8 @@ module ima_tb;
             int epoch;
             bit reset_at_start;
             bit recent_reset;
+            bit late_reset;
+            realtime rise_time;
             bit expected_error;
             bit [31:0] expected_value;
             bit [31:0] compare_mask;
@@ -562,11 +578,14 @@ module ima_tb;
             @(negedge apb_clk);
             apb_penable = 1'b1;
             waits = 0;
+            rise_time = 0.0;
             forever begin
                 if (waits > 0)
                     @(negedge apb_clk);
-                if (apb_pready === 1'b1)
+                if (apb_pready === 1'b1) begin
+                    rise_time = apb_edge_time;
                     break;
+                end
                 if (apb_pready !== 1'b0)
                     error($sformatf("apb_pready is unknown in an access to 0x%03x", address));
                 waits++;
@@ -593,11 +612,21 @@ module ima_tb;
                 if (!slave_error || waits != 0)
                     error($sformatf("access to 0x%03x during core reset: pslverr %0d after %0d wait states", address, slave_error, waits));
             end else if (epoch != core_reset_epoch) begin
-                if (!slave_error)
-                    error($sformatf("access to 0x%03x in flight at a core reset after %0d wait states ended without pslverr", address, waits));
+                // An OKAY is allowed only when the core had already performed the access, so
+                // pready must rise at most three APB cycles after the reset and no sooner than
+                // in any undisturbed access.
+                late_reset = rise_time - core_assert_time <= 3.0 * apb_period_ns;
+                if (!slave_error && !late_reset)
+                    error($sformatf("access to 0x%03x in flight at a core reset %.1f ns before pready ended without pslverr",
+                                    address, rise_time - core_assert_time));
+                else if (!slave_error && waits < quickest_waits)
+                    error($sformatf("access to 0x%03x cut by a core reset ended without pslverr after %0d wait states, undisturbed ones take %0d",
+                                    address, waits, quickest_waits));
             end else if (recent_reset && slave_error) begin
                 $display("note: access to 0x%03x right after a core reset was refused", address);
             end else if (apply) begin
+                if (!slave_error && waits < quickest_waits)
+                    quickest_waits = waits;
                 model.now = cycle;
                 expected_error = model.access(write, address, data, expected_value);
                 take_drain_events();
@@ -848,6 +877,8 @@ module ima_tb;
                         error($sformatf("%s path %0d: %0d drain bytes never left", board[direction].name, tag, board[direction].drain_queue[tag].size()));
             end
             wait_cycles(40);
+            board[0].check_early(cycle, 0);
+            board[1].check_early(cycle, 0);
             if (board[0].latency_count + board[1].latency_count == 0)
                 error("no byte left without back-pressure, so the added latency was not measured");
             else
@@ -1100,11 +1131,16 @@ module ima_tb;
             expect_no_old_maps(1);
             start_path(17, make_config(9, 1, 2, 1), 8'h40, 8'h80);
 
-            // Drain a young path
+            // Drain a young path. Its source stops at the end of its third codeword, so its
+            // longest branch has sent only fill bytes when the drain starts.
             progress("drain of a young path");
             start_path(18, make_config(5, 2, 1, 1), 8'h20, 8'h10);
-            while (model.paths[18].accepted < 15)
+            while (model.paths[18].accepted < 12)
                 wait_cycles(1);
+            hold_start[1][2] = 1;
+            wait_cycles(200);
+            if (model.paths[18].accepted != 15)
+                error($sformatf("path 18 took %0d bytes before its drain, not 15", model.paths[18].accepted));
             drain_restart(18, make_config(5, 1, 1, 1), 8'h20, 8'h10, 0);
 
             // Discard a commit that never reaches its boundary
@@ -1475,43 +1511,93 @@ module ima_tb;
             wait_cycles(1000);
         endtask
 
-        // Abandon an APB access by an APB reset
-        task automatic apb_abandon(bit write, int address, bit [31:0] data, int waits_before, real offset_ns);
-            bit [31:0] expected_value;
+        // Abandon an APB access by an APB reset. A negative waits_before resets it in its setup
+        // phase. The access has started once an APB edge saw psel and penable high.
+        task automatic apb_abandon(bit write, int address, bit [31:0] data, int waits_before, real offset_ns,
+                                   output bit started, output real started_ns);
             bit finished;
+            realtime enable_time;
             @(negedge apb_clk);
             apb_psel = 1'b1;
             apb_penable = 1'b0;
             apb_pwrite = write;
             apb_paddr = address[11:0];
             apb_pwdata = data;
-            @(negedge apb_clk);
-            apb_penable = 1'b1;
+            enable_time = 1.0e12;
             finished = 0;
-            for (int waits = 0; waits <= waits_before; waits++) begin
-                if (waits > 0)
-                    @(negedge apb_clk);
-                if (apb_pready === 1'b1)
-                    finished = 1;
+            if (waits_before >= 0) begin
+                @(negedge apb_clk);
+                apb_penable = 1'b1;
+                enable_time = $realtime;
+                for (int waits = 0; waits <= waits_before; waits++) begin
+                    if (waits > 0)
+                        @(negedge apb_clk);
+                    if (apb_pready === 1'b1)
+                        finished = 1;
+                end
             end
             if (finished)
                 error($sformatf("access to 0x%03x ended before its APB reset", address));
             #(offset_ns);
             apb_rst_n = 1'b0;
+            started = apb_edge_time > enable_time;
+            // Count from the start, or from the end of the crossing's settling after an APB reset
+            started_ns = $realtime - max_time(enable_time + apb_period_ns / 2.0, apb_release_time + 4.0 * apb_period_ns);
             apb_psel = 1'b0;
             apb_penable = 1'b0;
-            model.now = cycle;
-            void'(model.access(write, address, data, expected_value));
-            take_drain_events();
             repeat (3) @(posedge apb_clk);
             #(apb_period_ns * 0.3);
             apb_rst_n = 1'b1;
+        endtask
+
+        // Take the later of two times
+        function automatic real max_time(real first, real second);
+            return (first > second) ? first : second;
+        endfunction
+
+        // Apply an access that the bus abandoned
+        function automatic void apply_abandoned(bit write, int address, bit [31:0] data);
+            bit [31:0] expected_value;
+            model.now = cycle;
+            void'(model.access(write, address, data, expected_value));
+            take_drain_events();
+        endfunction
+
+        // Cut a write to PCFG(6) by an APB reset. One cut within three clk cycles of its start, or of
+        // the crossing's settling after an earlier APB reset, may be lost as a whole, and one still in
+        // its setup phase must be.
+        task automatic abandon_pcfg_write(int waits, real offset_ns, bit [31:0] written);
+            bit [31:0] previous;
+            bit [31:0] value;
+            bit started;
+            real started_ns;
+            previous = model.paths[6].pcfg;
+            apb_abandon(1, address_pcfg(6), written, waits, offset_ns, started, started_ns);
+            if (waits < 0 && started)
+                error("an APB reset in the setup phase was judged to hit a started access");
+            reg_read(address_pcfg(6), value);
+            if (!started) begin
+                if (value != previous)
+                    error($sformatf("a PCFG write still in its setup phase at an APB reset (%0d wait states, %.1f ns) was performed",
+                                    waits, offset_ns));
+            end else if (value == written) begin
+                apply_abandoned(1, address_pcfg(6), written);
+            end else if (value != previous) begin
+                error($sformatf("PCFG reads 0x%08x after an APB reset cut a write of 0x%08x over 0x%08x", value, written, previous));
+            end else if (started_ns > 3.0 * period_ns) begin
+                error($sformatf("a PCFG write that could reach the core %.1f ns before apb_rst_n fell was never performed",
+                                started_ns));
+            end else begin
+                progress($sformatf("a PCFG write cut %.1f ns after its start was not performed", started_ns));
+            end
         endtask
 
         // Reset in mid-traffic
         task automatic test_reset();
             bit [31:0] value;
             bit slave_error;
+            bit started;
+            real started_ns;
             bit pulsed;
             int pulses;
             core_reset(8);
@@ -1531,17 +1617,26 @@ module ima_tb;
             reg_check(address_pcfg(3));
             wait_cycles(500);
             progress("APB resets with a write in flight");
-            for (int waits = 0; waits <= 4; waits++)
+            for (int waits = -1; waits <= 4; waits++)
                 for (int phase = 0; phase < 3; phase++) begin
-                    apb_abandon(1, address_pcfg(6), make_config(9, 3 * waits + phase, 9, 1), waits, 0.2 + 6.5 * phase);
-                    reg_check(address_pcfg(6));
+                    abandon_pcfg_write(waits, 0.2 + 6.5 * phase, make_config(9, 3 * waits + phase + 3, 9, 1));
                 end
+
+            // Cut the first write after an APB reset, which waits for the crossing to settle
+            progress("APB resets during the first write after an APB reset");
+            for (int waits = 0; waits <= 6; waits++) begin
+                apb_reset(2);
+                abandon_pcfg_write(waits, 0.2, make_config(9, 100 + waits, 9, 1));
+            end
 
             // R4: check that nothing else was written
             check_all_registers(0);
             reg_write(address_pcfg(7), make_config(4, 1, 1, 1));
             progress("APB reset with an allocation in flight");
-            apb_abandon(1, address_cmd(7), make_command(OP_ALLOC, 8'h04, 8'h08), 2, 0.2);
+            apb_abandon(1, address_cmd(7), make_command(OP_ALLOC, 8'h04, 8'h08), 3, 0.2, started, started_ns);
+            if (started_ns <= 3.0 * period_ns)
+                error("bench plan: the allocation must be cut over three clk cycles after its start");
+            apply_abandoned(1, address_cmd(7), make_command(OP_ALLOC, 8'h04, 8'h08));
             reg_check(address_status(7));
             reg_check(ADDRESS_RESULT);
             reg_check(ADDRESS_FREE_LO);
@@ -1587,6 +1682,20 @@ module ima_tb;
             end
             if (pulses == 0)
                 error("every write ended before its core reset pulse");
+
+            // Pulse the core reset while the first write after an APB reset waits for the crossing
+            progress("1 ns core reset pulses during the first write after an APB reset");
+            for (int waits = 1; waits <= 6; waits++) begin
+                apb_reset(2);
+                apb_transfer(1, ADDRESS_BANK_DIR, 32'h50 + waits, waits, 1, 0, 0, value, slave_error);
+                progress($sformatf("pulse after %0d wait states: pslverr %0d after %0d wait states", waits, slave_error, last_waits));
+                if (!last_pulsed)
+                    error($sformatf("the write after an APB reset ended before its core reset pulse after %0d wait states", waits));
+                #(13.0 * apb_period_ns);
+                reg_check(ADDRESS_BANK_DIR);
+            end
+
+            // Cut allocations by 1 ns core resets
             for (int waits = 1; waits <= 6; waits++) begin
                 reg_write(address_pcfg(5), make_config(16, 2, 1, 1));
                 apb_transfer(1, address_cmd(5), make_command(OP_ALLOC, 8'h01, 8'h02), waits * 3, 1, 0, 0, value, slave_error);
@@ -1750,6 +1859,39 @@ module ima_tb;
             reg_check(ADDRESS_DROP_DS);
             check_all_registers(1);
 
+            // Check the allocator and page table on every bank
+            core_reset(4);
+            progress("seamless bank rule on every bank");
+            for (int bank = 0; bank < 8; bank++)
+                bank_rule(bank);
+            progress("commit at a codeword boundary with the source stopped, on every path");
+            for (int number = 0; number < 32; number++)
+                commit_at_boundary(number);
+            check_all_registers(1);
+            progress("allocations of exactly the free pages of each bank");
+            for (int bank = 0; bank < 8; bank++)
+                for (int parity = 0; parity < 2; parity++)
+                    fill_bank(bank, parity, parity == 0);
+
+            // Repeat with the banks' owners swapped and one page of each bank taken
+            reg_write(ADDRESS_BANK_DIR, 32'h0F);
+            for (int number = 14; number < 32; number += 16) begin
+                reg_write(address_pcfg(number), make_config(4, 1, 1, 1));
+                command(number, OP_ALLOC, number < 16 ? 8'h10 : 8'h01, number < 16 ? 8'h20 : 8'h02, RESULT_DONE);
+                reg_write(address_pcfg(number + 1), make_config(4, 1, 1, 1));
+                command(number + 1, OP_ALLOC, number < 16 ? 8'h40 : 8'h04, number < 16 ? 8'h80 : 8'h08, RESULT_DONE);
+            end
+            reg_check(ADDRESS_FREE_LO);
+            reg_check(ADDRESS_FREE_HI);
+            for (int bank = 0; bank < 8; bank++)
+                for (int parity = 0; parity < 2; parity++)
+                    fill_bank(bank, parity, parity == 1);
+            for (int number = 14; number < 32; number++)
+                if (model.paths[number].pending)
+                    command(number, OP_RELEASE, 0, 0, RESULT_DONE);
+            reg_write(ADDRESS_BANK_DIR, 32'hF0);
+            check_all_registers(1);
+
             // Measure the added latency
             start_path(0, make_config(4, 1, 1, 1), 8'h01, 8'h02);
             start_path(16, make_config(4, 1, 1, 1), 8'h10, 8'h20);
@@ -1760,6 +1902,96 @@ module ima_tb;
             traffic_on[0] = 1;
             traffic_on[1] = 1;
             wait_cycles(500);
+        endtask
+
+        // Find a configuration by its page needs in one parity, with room for the other
+        function automatic bit [31:0] config_for_pages(int parity, int pages, int room);
+            bit [31:0] value;
+            int even_pages;
+            int odd_pages;
+            int own;
+            int other;
+            for (int i = 4; i <= 255; i++)
+                for (int m = 1; m * i <= 4095; m++) begin
+                    value = make_config(i, m, 1, 1);
+                    page_needs(value, even_pages, odd_pages);
+                    own = parity ? odd_pages : even_pages;
+                    other = parity ? even_pages : odd_pages;
+                    if (own == pages && other <= room)
+                        return value;
+                    if (own > pages)
+                        break;
+                end
+            error($sformatf("bench plan: no configuration needs %0d pages of parity %0d", pages, parity));
+            return 0;
+        endfunction
+
+        // Allocate exactly the free pages of one bank, free them by a release or by a commit and a
+        // discard, then ask for one page more
+        task automatic fill_bank(int bank, int parity, bit by_release);
+            int direction;
+            int number;
+            int free;
+            int room;
+            bit [7:0] own_mask;
+            bit [7:0] other_mask;
+            bit [7:0] even_mask;
+            bit [7:0] odd_mask;
+            direction = model.bank_direction[bank];
+            number = 16 * direction + 9 + bank % 4;
+            own_mask = 8'h01 << bank;
+            other_mask = model.direction_banks(direction) & ~own_mask;
+            free = model.free_in_bank(bank);
+            room = model.free_pages_in(other_mask);
+            even_mask = parity ? other_mask : own_mask;
+            odd_mask = parity ? own_mask : other_mask;
+            reg_write(address_pcfg(number), config_for_pages(parity, free, room));
+            command(number, OP_ALLOC, even_mask, odd_mask, RESULT_DONE);
+            reg_check(ADDRESS_FREE_LO);
+            reg_check(ADDRESS_FREE_HI);
+            if (by_release) begin
+                command(number, OP_RELEASE, 0, 0, RESULT_DONE);
+            end else begin
+                command(number, OP_COMMIT, 0, 0, RESULT_DONE);
+                reg_check(address_status(number));
+                command(number, OP_DISCARD, 0, 0, RESULT_DONE);
+            end
+            reg_check(ADDRESS_FREE_LO);
+            reg_check(ADDRESS_FREE_HI);
+            reg_write(address_pcfg(number), config_for_pages(parity, free + 1, room));
+            command(number, OP_ALLOC, even_mask, odd_mask, RESULT_NO_PAGES);
+        endtask
+
+        // Refuse seamless masks that reach into the active map's banks of the other parity
+        task automatic bank_rule(int bank);
+            int direction;
+            int number;
+            int partner;
+            int third;
+            direction = model.bank_direction[bank];
+            number = 16 * direction + 10;
+            partner = bank ^ 1;
+            third = bank ^ 2;
+            start_path(number, make_config(4, 1, 1, 1), 8'h01 << bank, 8'h01 << partner);
+            reg_write(address_pcfg(number), make_config(4, 2, 1, 1));
+            command(number, OP_ALLOC, 8'h01 << partner, 8'h01 << third, RESULT_BAD_MASKS);
+            command(number, OP_ALLOC, 8'h01 << third, 8'h01 << bank, RESULT_BAD_MASKS);
+            command(number, OP_ALLOC, 8'h01 << bank, 8'h01 << partner, RESULT_DONE);
+            command(number, OP_RELEASE, 0, 0, RESULT_DONE);
+            discard_path(number);
+            source_on[direction][10] = 0;
+        endtask
+
+        // Commit a stopped path whose last byte ended a codeword. The change must not wait for a byte.
+        task automatic commit_at_boundary(int number);
+            start_path(number, make_config(1, 0, 1, 1), 8'h00, 8'h00);
+            source_on[number / 16][number % 16] = 0;
+            reg_write(address_pcfg(number), make_config(1, 0, 2, 1));
+            command(number, OP_ALLOC, 8'h00, 8'h00, RESULT_DONE, 0);
+            command(number, OP_COMMIT, 0, 0, RESULT_DONE, 0);
+            reg_check(address_status(number));
+            reg_check(address_acfg(number));
+            command(number, OP_DISCARD, 0, 0, RESULT_DONE, 0);
         endtask
 
         // Keep one source a direction
@@ -1934,11 +2166,256 @@ module ima_tb;
             source_on[0][0] = 0;
             reg_check(ADDRESS_FREE_LO);
             wait_cycles(200);
+
+            // Replay the protocol models' counterexamples
+            for (int number = 1; number <= PROTOCOL_CASES; number++)
+                protocol_counterexample(number);
         endtask
 
-        // Replay protocol counterexamples by number
+        // Wait until a direction's forced bytes are taken
+        task automatic wait_sent(int direction);
+            while (forced[direction].size() > 0 || present_valid[direction])
+                wait_cycles(1);
+        endtask
+
+        // Present bytes of one path in consecutive cycles
+        task automatic send_bytes(int number, int count, int first);
+            for (int index = 0; index < count; index++)
+                forced[number / 16].push(((number % 16) << 8) | ((first + index) & 255));
+            wait_sent(number / 16);
+        endtask
+
+        // Start a protocol case on a fresh core with every source off
+        task automatic protocol_start(string name);
+            longint start;
+            stop_traffic();
+            start = cycle;
+            while ((board[0].pending_total() > 0 || board[1].pending_total() > 0) && cycle - start < 5000)
+                wait_cycles(8);
+            if (board[0].pending_total() > 0 || board[1].pending_total() > 0)
+                error("bytes of the last case never left");
+            only_sources(-1, -1);
+            for (int direction = 0; direction < 2; direction++)
+                for (int tag = 0; tag < 16; tag++) begin
+                    hold_start[direction][tag] = 0;
+                    hold_all[direction][tag] = 0;
+                end
+            set_traffic(100, 100, 0, 0);
+            progress($sformatf("protocol case %s", name));
+            core_reset(4);
+        endtask
+
+        // Send bytes through a fresh path after a case of resets
+        task automatic protocol_traffic();
+            start_path(0, make_config(4, 1, 1, 1), 8'h01, 8'h02);
+            source_on[0][0] = 0;
+            send_bytes(0, 12, 8'h60);
+        endtask
+
+        // Raise D of path 0 from I = 3, D = 4 at a stopped codeword boundary
+        task automatic protocol_switch(bit try_swapped_banks);
+            reg_write(address_pcfg(0), make_config(3, 2, 1, 1));
+            if (try_swapped_banks) begin
+                command(0, OP_ALLOC, 8'h02, 8'h01, RESULT_BAD_MASKS);
+                reg_check(ADDRESS_FREE_LO);
+            end
+            command(0, OP_ALLOC, 8'h01, 8'h02, RESULT_DONE);
+            command(0, OP_COMMIT, 0, 0, RESULT_DONE);
+        endtask
+
+        // Replay the counterexamples of Dundalk-IMA protocol models by number, in their order there
         task automatic protocol_counterexample(int number);
+            bit [31:0] value;
+            bit [31:0] written;
+            bit slave_error;
+            bit started;
+            bit pulsed;
+            real started_ns;
             case (number)
+                1: begin
+                    protocol_start("1: prefetch read at stage 1, I = 4, D = 5");
+                    start_path(0, make_config(4, 1, 1, 1), 8'h01, 8'h02);
+                    send_bytes(0, 6, 8'h40);
+                end
+                2: begin
+                    protocol_start("2: no forward from stage 8 to stage 7, I = 3, D = 4");
+                    start_path(0, make_config(3, 1, 1, 1), 8'h01, 8'h02);
+                    send_bytes(0, 5, 8'h40);
+                end
+                3: begin
+                    protocol_start("3: forward of another path's byte");
+                    start_path(0, make_config(3, 1, 1, 1), 8'h01, 8'h02);
+                    start_path(1, make_config(2, 1, 1, 1), 8'h04, 8'h08);
+                    for (int index = 0; index < 4; index++)
+                        forced[0].push(8'h40 + index);
+                    forced[0].push((1 << 8) | 8'h80);
+                    forced[0].push(8'h44);
+                    wait_sent(0);
+                end
+                4, 5, 6: begin
+                    case (number)
+                        4: protocol_start("4: map events one stage early");
+                        5: protocol_start("5: map events one stage late");
+                        default: protocol_start("6: new map in the old map's banks of the other parity");
+                    endcase
+                    start_path(0, make_config(3, 1, 1, 1), 8'h01, 8'h02);
+                    send_bytes(0, 1, 8'h40);
+                    wait_cycles(5);
+                    send_bytes(0, 2, 8'h41);
+                    protocol_switch(number == 6);
+                    send_bytes(0, number == 5 ? 2 : 9, 8'h43);
+                end
+                7: begin
+                    protocol_start("7: upstream pairs in the downstream roles, I = 4, D = 5");
+                    start_path(16, make_config(4, 1, 1, 1), 8'h10, 8'h20);
+                    send_bytes(16, 7, 8'h40);
+                end
+                8, 9: begin
+                    protocol_start(number == 8 ? "8: seamless switch without bubbles" : "9: switch that ends with the old map");
+                    start_path(0, make_config(3, 1, 1, 1), 8'h01, 8'h02);
+                    send_bytes(0, 3, 8'h40);
+                    protocol_switch(0);
+                    send_bytes(0, number == 8 ? 30 : 6, 8'h43);
+                    if (number == 8) begin
+                        wait_switch_over(0);
+                        reg_check(address_status(0));
+                        reg_check(ADDRESS_FREE_LO);
+                    end
+                end
+                10, 15: begin
+                    protocol_start($sformatf("%0d: drain slots while the input is busy", number));
+                    start_path(0, make_config(4, 2, 1, 1), 8'h01, 8'h02);
+                    for (int tag = 1; tag < 4; tag++)
+                        start_path(tag, make_config(2 + tag, 1, 1, 1), 8'h04, 8'h08);
+                    only_sources(0, -1);
+                    for (int tag = 1; tag < 4; tag++)
+                        source_on[0][tag] = 1;
+                    traffic_on[0] = 1;
+                    wait_cycles(400);
+                    drain_restart(0, make_config(4, 1, 1, 1), 8'h01, 8'h02, 0);
+                    wait_cycles(200);
+                end
+                11: begin
+                    protocol_start("11: allocation while the path drains");
+                    start_path(0, make_config(16, 4, 1, 1), 8'h01, 8'h02);
+                    start_path(1, make_config(4, 1, 1, 1), 8'h04, 8'h08);
+                    traffic_on[0] = 1;
+                    wait_cycles(1500);
+                    reg_write(address_pcfg(0), make_config(16, 4, 1, 0));
+                    command(0, OP_ALLOC, 8'h00, 8'h00, RESULT_DONE);
+                    commit_running(0, 1);
+                    wait_state(0, STATE_DRAIN, 100000);
+                    command(0, OP_ALLOC, 8'h01, 8'h02, RESULT_REFUSED);
+                    reg_check(ADDRESS_FREE_LO);
+                    reg_check(ADDRESS_FREE_HI);
+                    wait_drain(0);
+                    source_on[0][0] = 0;
+                    hold_start[0][0] = 0;
+                    wait_cycles(200);
+                end
+                12: begin
+                    // The refusal is a decision of Dundalk-IMA protocol models, Decisions
+                    protocol_start("12: configuration write while a commit waits");
+                    start_path(0, make_config(4, 1, 2, 1), 8'h01, 8'h02);
+                    send_bytes(0, 3, 8'h40);
+                    reg_write(address_pcfg(0), make_config(4, 2, 2, 1));
+                    command(0, OP_ALLOC, 8'h01, 8'h02, RESULT_DONE);
+                    command(0, OP_COMMIT, 0, 0, RESULT_DONE);
+                    reg_check(address_status(0));
+                    apb_transfer(1, address_pcfg(0), make_config(4, 1, 2, 0), -1, 0, 0, 0, value, slave_error);
+                    if (!slave_error)
+                        error("a PCFG write in WAIT was accepted, which leaves a pending map that does not fit PCFG");
+                    model.set_result(RESULT_REFUSED, 0, 1);
+                    reg_check(ADDRESS_RESULT);
+                    reg_check(address_pcfg(0));
+                    command(0, OP_DISCARD, 0, 0, RESULT_DONE);
+                    reg_check(address_status(0));
+                    reg_check(ADDRESS_FREE_LO);
+                    command(0, OP_RELEASE, 0, 0, RESULT_DONE);
+                    reg_check(ADDRESS_FREE_LO);
+                end
+                13: begin
+                    protocol_start("13: seamless switch that leaves the old map active");
+                    start_path(0, make_config(4, 1, 1, 1), 8'h01, 8'h02);
+                    send_bytes(0, 16, 8'h40);
+                    reg_write(address_pcfg(0), make_config(4, 2, 1, 1));
+                    command(0, OP_ALLOC, 8'h01, 8'h02, RESULT_DONE);
+                    command(0, OP_COMMIT, 0, 0, RESULT_DONE);
+                    send_bytes(0, 80, 8'h50);
+                    wait_switch_over(0);
+                    reg_check(address_status(0));
+                    reg_check(ADDRESS_FREE_LO);
+                end
+                14: begin
+                    protocol_start("14: restart before the drain has sent every byte");
+                    start_path(0, make_config(4, 2, 1, 1), 8'h01, 8'h02);
+                    send_bytes(0, 40, 8'h40);
+                    reg_write(address_pcfg(0), make_config(4, 1, 1, 1));
+                    command(0, OP_ALLOC, 8'h01, 8'h02, RESULT_DONE);
+                    command(0, OP_COMMIT, 0, 0, RESULT_DONE);
+                    wait_drain(0);
+                    send_bytes(0, 12, 8'h80);
+                end
+                16: begin
+                    protocol_start("16: request taken after a core reset");
+                    apb_transfer(1, address_pcfg(3), make_config(5, 1, 1, 1), 2, 1, 0, 0, value, slave_error);
+                    if (!last_pulsed || !slave_error)
+                        error("a PCFG write cut by a core reset after 2 wait states did not end with pslverr");
+                    #(13.0 * apb_period_ns);
+                    reg_check(address_pcfg(3));
+                    protocol_traffic();
+                end
+                17: begin
+                    // The interface allows an OKAY here, since the reset falls in the last three APB
+                    // cycles, but the write must still be cleared.
+                    protocol_start("17: core reset while the acknowledge crosses");
+                    reg_check(address_pcfg(3));
+                    pulsed = 0;
+                    for (int waits = quickest_waits - 2; waits < quickest_waits; waits++) begin
+                        apb_transfer(1, address_pcfg(3), make_config(5, waits, 1, 1), waits, 1, 0, 0, value, slave_error);
+                        pulsed |= last_pulsed;
+                        progress($sformatf("pulse after %0d wait states: pslverr %0d after %0d wait states", waits, slave_error, last_waits));
+                        #(13.0 * apb_period_ns);
+                        reg_check(address_pcfg(3));
+                    end
+                    if (!pulsed)
+                        error("every write ended before its core reset pulse");
+                    protocol_traffic();
+                end
+                18: begin
+                    protocol_start("18: first access after an APB reset that cut a write");
+                    written = make_config(6, 1, 1, 1);
+                    apb_abandon(1, address_pcfg(4), written, 3, 0.2, started, started_ns);
+                    reg_write(address_pcfg(5), make_config(7, 1, 1, 1));
+                    reg_check(address_pcfg(5));
+                    reg_read(address_pcfg(4), value);
+                    if (value == written)
+                        apply_abandoned(1, address_pcfg(4), written);
+                    else
+                        error($sformatf("a PCFG write whose access phase began %.1f ns before apb_rst_n fell was never performed", started_ns));
+                    reg_check(address_pcfg(4));
+                    protocol_traffic();
+                end
+                19: begin
+                    protocol_start("19: second core reset within the flag handshake");
+                    for (int gap = 1; gap <= 4; gap++) begin
+                        @(posedge apb_clk);
+                        #(3.0);
+                        rst_n = 1'b0;
+                        #(1.0);
+                        rst_n = 1'b1;
+                        repeat (gap) @(posedge apb_clk);
+                        #(3.0);
+                        rst_n = 1'b0;
+                        #(1.0);
+                        rst_n = 1'b1;
+                        #(13.0 * apb_period_ns);
+                        reg_write(ADDRESS_BANK_DIR, 32'h30 + gap);
+                        reg_check(ADDRESS_BANK_DIR);
+                    end
+                    reg_write(ADDRESS_BANK_DIR, 32'hF0);
+                    protocol_traffic();
+                end
                 default: error($sformatf("no protocol counterexample number %0d", number));
             endcase
         endtask

@@ -1,0 +1,164 @@
+Dundalk-IMA design review
+=========================
+
+The plan was reviewed before design work by reading concrete cases through it:
+ordinary operation, limits and mode changes, and budgets. A second review of
+the plan added cases R1 to R5. Each row gives the failing case, its severity,
+the fix or the reason for none, and the bench run, model property or flow run
+that covers it. A row whose cover says "open" is not yet covered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - One path at full rate, ``I = 4``, ``D = 5``: byte (2,2) reads its
+       departing byte from the context at stage 1 before byte (2,1) has read
+       it from the SRAM, so one byte is lost and an older one sent twice.
+     - blocking
+     - The prefetched byte lives in a per-path register at the output end,
+       read at stage 7 and written at stage 8, with a forward from 8 to 7.
+     - bench run review, case O1 to O3 (downstream ``I = 4``, ``D = 5`` at full
+       rate, every byte compared); protocol case 1 in the same run
+   * - O2
+     - Zero-delay branches used memory: upstream ``I = 5``, branch 4 shares a
+       ring with branch 0 and meets its prefetch in one bank; ``D = 1``,
+       ``I = 8`` sends bytes of the previous block.
+     - major
+     - Branches with no delay pass straight through; ``D = 1`` owns no pages;
+       ``L = M * I`` for even ``I`` and ``M * (I - 1)`` for odd ``I``.
+     - bench run review, cases O1 to O3 (upstream ``I = 5`` at full rate) and
+       O2 (``I = 8``, ``D = 1`` allocates no page and passes every byte
+       straight through)
+   * - O3
+     - Upstream ``I = 5``, ``M = 1``: with the pair's first branch taken as
+       the one of delay ``M * j``, branch 3 writes slot 0 in block 0 and
+       branch 1 overwrites it in block 1.
+     - major
+     - The first branch of a pair is the earlier byte of the block in both
+       directions.
+     - bench run review, case O1 to O3 (upstream ``I = 5``, ``M = 1`` at full
+       rate); protocol case 7 in the same run (upstream ``I = 4``, ``D = 5``)
+   * - O4
+     - ``PAGES = 128``, downstream 17 + 17 pages and upstream 33 + 33: ten
+       banks by parity class, only eight by the bank rule.
+     - major
+     - Parity is chosen per path, by the bank masks of each allocation.
+     - bench run review, case O4 (``BANK_DIR`` 0xF8, downstream 17 + 17 and
+       upstream 33 + 33 pages at full rate)
+   * - L1
+     - ``I = 16``, ``D`` from 33 to 17 at full load: old bytes cannot all
+       leave, leave after newer ones, and a stopped line blocks the path.
+     - blocking
+     - A rise of ``D`` at the same ``I`` is seamless; any other change drains
+       and restarts; a discard frees the map of a stopped line.
+     - bench run review, cases L1 (``D`` from 33 to 17 at full load, and a
+       discard in mid-drain); bench run reconfig (drains, and discards of a
+       line stopped in SWITCH and in WAIT)
+   * - L2
+     - A pending map allocated during a drain shares the draining map's
+       generation bit, so two entries match one lookup.
+     - major
+     - Entries carry a state (free, pending, active, old); allocation is
+       refused while the path drains; a pending map can be released.
+     - bench run review, case L2 (``ALLOC`` and ``RELEASE`` refused while the
+       path drains); bench run reconfig, drain to a lower ``D``; bench run
+       review, protocol case 11
+   * - L3
+     - A 1 ns ``rst_n`` pulse during an APB wait state: the core performs the
+       write after its reset, and the APB side reports OKAY on a cleared core
+       or an error for a write that took effect.
+     - major
+     - After reset the core side takes no request until it has seen it low;
+       its reset flag stays set until the APB side has acknowledged it.
+     - bench run reset, cases of 1 ns core reset pulses during APB wait states
+       (after 1 to 8 wait states of a ``BANK_DIR`` write and 3 to 18 of an
+       ``ALLOC``) and during the first write after an APB reset (after 1 to 6
+       wait states); bench run review, protocol cases 16, 17 and 19
+   * - L4
+     - ``PAGES = 64``: 32 paths with ``I = 4``, ``D = 5`` need 64 pages, so no
+       pending map can be allocated.
+     - major
+     - ``PAGES`` is 128; 64 still builds and the plan states its limit.
+     - bench run review, case L4 (32 paths with ``I = 4``, ``D = 5`` hold 64
+       pages, the whole pool at ``PAGES = 64``, then ``D`` rises seamlessly on
+       every fourth path, whose pending maps take further pages)
+   * - B1
+     - Four associative lookups over 128 entries come to about 18,000 cells;
+       the design is near 36,000 cells, not 31,000.
+     - major
+     - The cell count is measured at 128 and 256 pages and recorded.
+     - synthesis runs r01 and r02 (cell counts at 128 and 256 pages)
+   * - B2
+     - 31,000 cells at 63.5 um2 give 0.75 to 1.0 mm2, so 3.6 mm x 2.4 mm is
+       over 52% utilization.
+     - minor
+     - The outline is derived from the synthesized scan netlist's area.
+     - synthesis run r01 and the outline derived from its scan netlist's cell
+       area (Dundalk-IMA plan, Budgets)
+   * - B3
+     - ``A_DIN`` and ``A_BM`` need about 1.1 ns of hold at the slow corner
+       against a 0.6 ns shortest path from the request register.
+     - minor
+     - Budget 1.2 ns slow and 0.5 ns fast on every SRAM input; clock the
+       SRAMs early or buffer ahead of the bank port's fan-out.
+     - open: measured after the clock tree
+   * - B4
+     - A ``ds_in_ready`` computed from ``ds_out_ready`` in the same cycle has
+       1.41 ns for 3.4 mm of wire.
+     - minor
+     - Every ready output comes from a register; the output buffer holds 16
+       bytes.
+     - bench run review, case B4 (inputs flipped between clock edges); in every
+       run, ready and valid are checked to change only at clock edges; bench
+       run backpressure (output stalls of up to 300 cycles)
+   * - R1
+     - ``I = 255``, ``D = 32`` on all 32 paths fits the pool (125,984 bytes),
+       but only ``D - 1`` multiples of ``I`` are accepted.
+     - major
+     - Not fixed. The plan (Open points) shows that arrival-parity colouring
+       covers every odd ``D``; odd ``I`` with even ``D`` is still unsolved.
+     - open
+   * - R2
+     - Upstream ``I = N = 3``, ``M`` from 1 to 2 at block 10: the far end's
+       bubbles are missing from the input, so the deinterleaver takes ``c9``
+       as branch 1.
+     - major
+     - Not fixed. The plan (Open points) states the rule: skip the far end's
+       empty slots and switch each branch on its first new byte.
+     - open
+   * - R3
+     - A downstream path drains 8,000 bytes while the other paths keep
+       ``ds_in_valid`` high in every cycle: the drain never gets a slot.
+     - major
+     - While a path of the direction drains, its input's ready is low in
+       every second cycle, which bounds the drain.
+     - bench run review, case R3 (a path with 1,080 stored bytes drains while
+       the other paths keep the input full, within its time bound); protocol
+       cases 10 and 15 in the same run
+   * - R4
+     - ``apb_rst_n`` falls just before the core samples a request: the APB
+       side's address and data clear bit by bit and the core may write
+       another register.
+     - major
+     - The crossing's address, data, direction and read data sit in
+       flip-flops without reset that load only while both sides are idle.
+     - bench run reset, APB resets at 18 points of a ``PCFG`` write and at 7
+       points of the first write after an APB reset, each followed by a read of
+       ``PCFG``, then a comparison of every register; bench run review,
+       protocol case 18
+   * - R5
+     - Downstream ``I = 64``, ``D`` from 577 to 641: the rule "same banks per
+       parity" refuses it with banks 2 and 3 empty, and a map with a new
+       ``I`` can never be allocated when the old map uses both banks.
+     - major
+     - A rise of ``D`` only keeps the new even space out of the old odd banks
+       and the reverse; a change that drains has no rule against the old
+       map's banks.
+     - bench run review, case R5 (``I = 64``, ``D`` from 577 to 641: refused
+       masks, too few pages, then the allocation and the switch)
