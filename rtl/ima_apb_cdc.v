@@ -23,9 +23,14 @@ module ima_apb_cdc (
     input  wire [31:0] reg_read_data
 );
 
-    // Six cycles cover the core's synchronizer and acceptance of a request
-    // that was dropped by the APB reset, for any clk faster than apb_clk / 2.
-    localparam SETTLE_CYCLES = 3'd6;
+    // Start nothing after an APB reset before the synchronizers hold samples
+    // taken after it. With clk faster than apb_clk, a request that the reset
+    // dropped but the core still took then shows as busy in time.
+    localparam SETTLE_CYCLES = 2'd2;
+
+    localparam APB_IDLE     = 2'd0;
+    localparam APB_REQUEST  = 2'd1;
+    localparam APB_RETURN   = 2'd2;
 
     localparam CORE_FLAGGED = 3'd0;
     localparam CORE_RELEASE = 3'd1;
@@ -34,10 +39,12 @@ module ima_apb_cdc (
     localparam CORE_DONE    = 3'd4;
 
     // APB side handshake
+    reg [1:0]  apb_state;
     reg        request;
     reg        reset_ack;
     reg        start_pending;
-    reg [2:0]  settle_count;
+    reg        failed;
+    reg [1:0]  settle_count;
     reg        hold_write;
     reg [11:2] hold_address;
     reg [31:0] hold_write_data;
@@ -97,43 +104,72 @@ module ima_apb_cdc (
     assign core_available   = !core_flag_sync;
     assign access_read_data = hold_read_data;
 
-    // Start a waiting access once both sides are seen idle
-    wire start_wanted = settle_count == SETTLE_CYCLES && (start_pending || access_start);
-    wire start_now    = start_wanted && !request && !core_flag_sync && !core_busy_sync && !core_done_sync;
+    // Start a waiting access once both sides are seen idle, and refuse it at
+    // once while the core is flagged, also before the synchronizers have settled.
+    wire waiting    = apb_state == APB_IDLE && (start_pending || access_start);
+    wire settled    = settle_count == SETTLE_CYCLES;
+    wire start_now  = waiting && settled && !core_flag_sync && !core_busy_sync && !core_done_sync;
+    wire refuse_now = waiting && core_flag_sync;
 
-    // End the access on the edge that sees the core answer or its reset flag,
-    // to keep the window in which a core reset goes unreported short.
-    assign access_done  = request ? core_flag_sync || core_done_sync : start_wanted && core_flag_sync;
-    assign access_error = core_flag_sync || hold_error;
+    // The answer goes out only once the handshake is back to idle, so the next
+    // access always finds the crossing free and raises its request at once.
+    wire returned = apb_state == APB_RETURN && !core_busy_sync && !core_done_sync;
+
+    assign access_done  = refuse_now || returned;
+    assign access_error = refuse_now || failed || core_flag_sync || hold_error;
 
     // Run the APB side of the handshake
     always @(posedge apb_clk or negedge apb_rst_n) begin
         if (!apb_rst_n) begin
+            apb_state     <= APB_IDLE;
             request       <= 1'b0;
             reset_ack     <= 1'b0;
             start_pending <= 1'b0;
-            settle_count  <= 3'd0;
+            failed        <= 1'b0;
+            settle_count  <= 2'd0;
         end else begin
             reset_ack <= core_flag_sync;
 
-            if (settle_count != SETTLE_CYCLES) begin
-                settle_count <= settle_count + 3'd1;
+            if (!settled) begin
+                settle_count <= settle_count + 2'd1;
             end
 
             if (access_start) begin
                 start_pending <= 1'b1;
             end
 
-            if (request) begin
-                if (core_flag_sync || core_done_sync) begin
-                    request <= 1'b0;
+            case (apb_state)
+                APB_IDLE: begin
+                    if (refuse_now) begin
+                        start_pending <= 1'b0;
+                    end else if (start_now) begin
+                        start_pending <= 1'b0;
+                        failed        <= 1'b0;
+                        request       <= 1'b1;
+                        apb_state     <= APB_REQUEST;
+                    end
                 end
-            end else if (start_wanted && core_flag_sync) begin
-                start_pending <= 1'b0;
-            end else if (start_now) begin
-                start_pending <= 1'b0;
-                request       <= 1'b1;
-            end
+
+                // A core reset fails the access, which then still waits for the return
+                APB_REQUEST: begin
+                    if (core_flag_sync) begin
+                        failed    <= 1'b1;
+                        request   <= 1'b0;
+                        apb_state <= APB_RETURN;
+                    end else if (core_done_sync) begin
+                        request   <= 1'b0;
+                        apb_state <= APB_RETURN;
+                    end
+                end
+
+                // The core's reset flag stays up until acknowledged, so the
+                // error term above still sees a reset during the return
+                default: begin
+                    if (returned) begin
+                        apb_state <= APB_IDLE;
+                    end
+                end
+            endcase
         end
     end
 
@@ -161,6 +197,9 @@ module ima_apb_cdc (
         end else begin
             reg_request <= 1'b0;
             case (core_state)
+                // After a reset the flag stays up until the APB side has seen it, and
+                // no request is taken before that acknowledge has fallen again and
+                // the request has been seen low.
                 CORE_FLAGGED: begin
                     if (reset_ack_sync) begin
                         core_flag  <= 1'b0;
@@ -188,8 +227,7 @@ module ima_apb_cdc (
                     end
                 end
 
-                // An access dropped by an APB reset still finishes here, and the
-                // APB side waits for busy and done to fall before its next one.
+                // An access whose request an APB reset dropped still finishes here
                 CORE_BUSY: begin
                     if (reg_done) begin
                         core_done  <= 1'b1;
