@@ -29,20 +29,49 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(ORFS_H
         FLOW_VARIANT=$(VARIANT) SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_DIR)/ima.v \
         YOSYS_EXE=$(shell command -v yosys)
 
+# Scripts of each stage
+FLOORPLAN_FILES := flow/config.mk flow/geometry.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl \
+                   flow/rows.tcl flow/tracks.tcl flow/route_layers.tcl flow/pdn.tcl flow/write_def.tcl \
+                   flow/check_floorplan.tcl flow/feed_points.tcl
+PLACE_FILES := flow/config.mk flow/scan_stitch.tcl flow/placed.tcl flow/checks.tcl flow/check_floorplan.tcl \
+               flow/report_timing.tcl flow/picture.tcl
+CTS_FILES := flow/clock.mk tools/layout.mk flow/sram_clock.tcl flow/clock_tree.tcl flow/clock_report.tcl \
+             flow/report_timing.tcl flow/write_def.tcl
+GRT_FILES := flow/route.mk flow/sram_antennas.tcl flow/congestion.py
+ROUTE_FILES := flow/route.mk flow/fill.tcl flow/report_timing.tcl flow/write_def.tcl
+FINAL_FILES := flow/report_timing.tcl flow/picture.tcl
+GDS_FILES := flow/gds_pins.py
+
 # A stage reruns when the hash of its inputs' content changes
 fingerprint = $(shell { echo '$(2)'; cat $(1); } | sha256sum | cut -c1-16)
 SYNTH_KEY := $(call fingerprint,$(RTL_FILES) tools/synth.tcl $(FUNC_SDC),$(PAGES) $(RTL_FILES) $(shell $(SYNTH_TOOL) --version))
-FLOORPLAN_KEY := $(call fingerprint,flow/config.mk $(wildcard flow/*.tcl) $(FUNC_SDC),$(SYNTH_KEY) $(shell $(LAYOUT_TOOL) --version))
-PLACE_KEY := $(call fingerprint,flow/config.mk $(wildcard flow/*.tcl) $(FUNC_SDC) $(SHIFT_SDC),$(FLOORPLAN_KEY))
+FLOORPLAN_KEY := $(call fingerprint,$(FLOORPLAN_FILES) $(FUNC_SDC),$(SYNTH_KEY) $(shell $(LAYOUT_TOOL) --version))
+PLACE_KEY := $(call fingerprint,$(PLACE_FILES) $(FUNC_SDC) $(SHIFT_SDC),$(FLOORPLAN_KEY))
+CTS_KEY := $(call fingerprint,$(CTS_FILES) $(FUNC_SDC),$(PLACE_KEY))
+GRT_KEY := $(call fingerprint,$(GRT_FILES),$(CTS_KEY))
+ROUTE_KEY := $(call fingerprint,$(ROUTE_FILES) $(FUNC_SDC),$(GRT_KEY))
+FINAL_KEY := $(call fingerprint,$(FINAL_FILES),$(ROUTE_KEY))
+GDS_KEY := $(call fingerprint,$(GDS_FILES),$(FINAL_KEY))
 SYNTH_STAMP := $(STAMPS)/synth-$(SYNTH_KEY)
 FLOORPLAN_STAMP := $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
 PLACE_STAMP := $(STAMPS)/place-$(PLACE_KEY)
+CTS_STAMP := $(STAMPS)/cts-$(CTS_KEY)
+GRT_STAMP := $(STAMPS)/grt-$(GRT_KEY)
+ROUTE_STAMP := $(STAMPS)/route-$(ROUTE_KEY)
+FINAL_STAMP := $(STAMPS)/final-$(FINAL_KEY)
+GDS_STAMP := $(STAMPS)/gds-$(GDS_KEY)
 
-.PHONY: synth floorplan place check-floorplan check-cases early equivalence model bench clean
+.PHONY: synth floorplan place cts grt route final gds check-floorplan check-cases early equivalence \
+        signoff slack model bench clean
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
 place: $(PLACE_STAMP)
+cts: $(CTS_STAMP)
+grt: $(GRT_STAMP)
+route: $(ROUTE_STAMP)
+final: $(FINAL_STAMP)
+gds: $(GDS_STAMP)
 
 # Synthesis of the RTL with the functional constraints
 $(SYNTH_STAMP):
@@ -93,6 +122,69 @@ $(PLACE_STAMP): | $(FLOORPLAN_STAMP)
 	$(MAKE) --no-print-directory check-floorplan VARIANT=$(VARIANT)
 	touch $@
 
+# Clock trees, SRAM clock lead, repair and legalization
+$(CTS_STAMP): | $(PLACE_STAMP)
+	@echo "== clock tree in $(ORFS_RESULTS)"
+	rm -f $(STAMPS)/cts-*
+	$(ORFS) do-4_1_cts do-4_cts
+	IMA_DB=$(ORFS_RESULTS)/4_cts.odb IMA_DEF=$(ORFS_RESULTS)/4_cts.def \
+	    $(LAYOUT_TOOL) -exit flow/write_def.tcl > /dev/null
+	cp $(ORFS_RESULTS)/4_cts.odb $(ORFS_RESULTS)/4_cts.def $(RESULTS)/
+	IMA_DB=$(RESULTS)/4_cts.odb IMA_SDC=$(FUNC_SDC) \
+	    $(LAYOUT_TOOL) -exit flow/clock_report.tcl | grep "PASS\|FAIL\|failed" | tee $(RESULTS)/4_cts.clock
+	IMA_STAGE=cts IMA_DB=$(RESULTS)/4_cts.odb IMA_SDC=$(FUNC_SDC) IMA_REPORT=$(RESULTS)/4_cts_func \
+	    $(LAYOUT_TOOL) -exit flow/report_timing.tcl > $(RESULTS)/4_cts_func.log 2>&1
+	cat $(RESULTS)/4_cts_func.summary
+	touch $@
+
+# Global routing, judged by its overflow, congestion map and timing
+$(GRT_STAMP): | $(CTS_STAMP)
+	@echo "== global routing in $(ORFS_RESULTS)"
+	rm -f $(STAMPS)/grt-*
+	$(ORFS) do-5_1_grt
+	python3 flow/congestion.py $(ORFS_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(VARIANT) $(ORFS_REPORTS) \
+	    $(ORFS_RESULTS)/route.guide flow/route_layers.tcl $(RESULTS)/4_cts.def $(RESULTS)/5_1_grt \
+	    | tee $(RESULTS)/5_1_grt.judged
+	touch $@
+
+# Fillers and detailed routing, only after a clean global route
+$(ROUTE_STAMP): | $(GRT_STAMP)
+	@echo "== detailed routing in $(ORFS_RESULTS)"
+	rm -f $(STAMPS)/route-*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	IMA_DB=$(ORFS_RESULTS)/5_route.odb IMA_DEF=$(ORFS_RESULTS)/5_route.def \
+	    $(LAYOUT_TOOL) -exit flow/write_def.tcl > /dev/null
+	cp $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route.def $(RESULTS)/
+	grep -c "violation type" $(ORFS_REPORTS)/5_route_drc.rpt > $(RESULTS)/5_route.drc_count || true
+	echo "router violations: $$(cat $(RESULTS)/5_route.drc_count)"
+	IMA_STAGE=route IMA_DB=$(RESULTS)/5_route.odb IMA_SDC=$(FUNC_SDC) IMA_REPORT=$(RESULTS)/5_route_func \
+	    $(LAYOUT_TOOL) -exit flow/report_timing.tcl > $(RESULTS)/5_route_func.log 2>&1
+	cat $(RESULTS)/5_route_func.summary
+	touch $@
+
+# Final database, netlist, extraction and the routed picture
+$(FINAL_STAMP): | $(ROUTE_STAMP)
+	@echo "== final in $(ORFS_RESULTS)"
+	rm -f $(STAMPS)/final-*
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	cp $(ORFS_RESULTS)/6_final.odb $(ORFS_RESULTS)/6_final.def $(ORFS_RESULTS)/6_final.v $(RESULTS)/
+	IMA_STAGE=route IMA_DB=$(RESULTS)/6_final.odb IMA_SDC=$(FUNC_SDC) IMA_REPORT=$(RESULTS)/6_final_func \
+	    $(LAYOUT_TOOL) -exit flow/report_timing.tcl > $(RESULTS)/6_final_func.log 2>&1
+	cat $(RESULTS)/6_final_func.summary
+	for width in 1600 640; do \
+	    IMA_DEF=$(RESULTS)/6_final.def IMA_PICTURE=$(RESULTS)/routed_$$width.png IMA_WIRES=1 IMA_PICTURE_WIDTH=$$width \
+	    QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -gui -exit flow/picture.tcl > $(RESULTS)/routed_$$width.png.log 2>&1; \
+	done
+	touch $@
+
+# GDS streamed from the final DEF, with the pins drawn on the metal layers
+$(GDS_STAMP): | $(FINAL_STAMP)
+	@echo "== GDS in $(ORFS_RESULTS)"
+	rm -f $(STAMPS)/gds-*
+	$(ORFS) do-gds
+	python3 flow/gds_pins.py $(ORFS_RESULTS)/6_final.gds $(RESULTS)/6_final.gds
+	touch $@
+
 # The placed design against the floorplan, scan and supply targets
 check-floorplan:
 	@test -f $(RESULTS)/3_place.odb || { echo "no placed design in $(RESULTS): make place"; exit 1; }
@@ -121,6 +213,26 @@ check-cases:
 early: | $(PLACE_STAMP)
 	signoff run signoff/ima.toml --early $(RESULTS)/3_place.def --out build/signoff_early -j 8
 
+# Whole sign-off of the final layout, then the project's own checks
+# The run takes about an hour; its output goes to build/signoff/ima.log and
+# the verdict is printed at the end, so it can run in the background.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_CHECKS ?= $(wildcard tests/signoff/*.sh)
+signoff: | $(GDS_STAMP)
+	@mkdir -p build/signoff
+	@status=0; \
+	echo "== signoff run signoff/ima.toml -j $(SIGNOFF_JOBS), log in build/signoff/ima.log"; \
+	signoff run signoff/ima.toml -j $(SIGNOFF_JOBS) > build/signoff/ima.log 2>&1 || status=$$?; \
+	tail -n 60 build/signoff/ima.log; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    echo "== $$check"; sh $$check || status=1; \
+	done; \
+	exit $$status
+
+# Slack and electrical checks alone, between layouts
+slack: | $(FINAL_STAMP)
+	signoff run signoff/ima.toml --only slack,electrical --out build/signoff_slack -j $(SIGNOFF_JOBS)
+
 # Equivalence of the placed netlist with the RTL
 equivalence: | $(PLACE_STAMP)
 	PAGES=$(PAGES) SYNTH_TOOL=$(SYNTH_TOOL) LAYOUT_TOOL=$(LAYOUT_TOOL) EQUIV_TOOL=$(EQUIV_TOOL) \
@@ -142,9 +254,10 @@ reset-xcheck:
 model:
 	$(MAKE) -C model
 
+# Every bench run, in the sign-off command's build and in the four-state simulator
 bench:
-	@test -f tests/run_bench.sh || { echo "tests/run_bench.sh is not there yet"; exit 1; }
-	sh tests/run_bench.sh
+	signoff run signoff/ima.toml --only lock,design,bench --out build/bench_signoff -j 4
+	SIM_TOOL=$(SIM_TOOL) bash tools/bench_sim.sh build/bench_sim
 
 clean:
-	rm -rf build/flow build/signoff_early build/equiv
+	rm -rf build/flow build/signoff_early build/signoff_slack build/signoff build/equiv

@@ -223,6 +223,16 @@ no logic in front of it. SRAM hold at real slews is about 1.2 ns slow and
 0.5 ns fast on ``A_DIN``, ``A_BM`` and ``A_ADDR``; the SRAM clock pins are
 clocked early, and hold buffers go ahead of the bank port's fan-out.
 
+The SRAM clock pins lead the registers' mean clock arrival by at least
+0.8 ns at the slow corner and 0.35 ns at the fast corner. The clock tree
+builds this lead as skew, and the flow measures it on every tree. At
+placement the SRAM hold at the real slews came to 0.91 ns slow and 0.29 ns
+fast, and the shortest path from a bank request register to an SRAM input
+took 0.55 ns and 0.18 ns. With the lead, every SRAM input therefore meets
+hold by about 0.4 ns slow and 0.2 ns fast before any hold buffer. The read
+gains the same time, and the SRAM inputs, with over 6.7 ns of setup slack at
+placement, can spare it.
+
 The chip around the block sets the port drivers and loads. A byte-stream
 output drives a neighbour's ``sg13g2_buf_4`` input (3.5 fF) over at most
 100 um of wire at 0.17 fF/um, so it is loaded with 20 fF. APB and scan

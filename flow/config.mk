@@ -52,6 +52,8 @@ export POST_FLOORPLAN_TCL = $(IMA_FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(IMA_FLOW_DIR)/macros.tcl
 export TAPCELL_TCL = $(IMA_FLOW_DIR)/rows.tcl
 export PDN_TCL = $(IMA_FLOW_DIR)/pdn.tcl
+export MAKE_TRACKS = $(IMA_FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(IMA_FLOW_DIR)/route_layers.tcl
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
 
@@ -61,4 +63,11 @@ export IMA_SCAN_CHAINS = 8
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.45
+# Global placement pads every cell by a site on each side. Unpadded, the
+# page table's four lookups packed into bands whose wires overflowed global
+# routing, across the bands in whichever direction they lay.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export POST_DETAIL_PLACE_TCL = $(IMA_FLOW_DIR)/placed.tcl
+
+# Clock tree, routing and finishing, each keyed apart from the earlier stages
+include $(IMA_FLOW_DIR)/clock.mk $(IMA_FLOW_DIR)/route.mk $(PROJECT_DIR)/tools/layout.mk

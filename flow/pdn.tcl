@@ -13,7 +13,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 20.0 -spacing 33.8
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# Join rails and straps by stacks two cuts wide
+# Stacks as wide as the 4 um strap close every vertical track under it on
+# Metal2 to Metal4 at each rail, and global routing overflowed along the
+# straps in the page table. Two cuts a layer carry the rail current easily.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 
 # Cross each SRAM's Metal4 supply pins with Metal5 straps.
 # VDD! only reaches 38.8 um into the macro from its pin edge, so a pitch of

@@ -8,14 +8,19 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(IMA_DEF)
 
-# Show cells, macros and blockages without wires
-gui::set_display_controls "Layers/*" visible false
+# Show cells, macros and blockages, and the signal wires only of a routed
+# design, without the grid's top straps that would hide them
+set wires [expr {[info exists ::env(IMA_WIRES)] && $::env(IMA_WIRES)}]
+gui::set_display_controls "Layers/*" visible $wires
 gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Nets/*" visible $wires
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Instances/names" visible false
 
 # Write the whole die
 set die [[ord::get_db_block] getDieArea]
 set micron [[ord::get_db_block] getDefUnits]
+set width [expr {[info exists ::env(IMA_PICTURE_WIDTH)] ? $::env(IMA_PICTURE_WIDTH) : 1600}]
 save_image -area [list 0 0 [expr {[$die xMax] / $micron}] [expr {[$die yMax] / $micron}]] \
-    -width 1600 $::env(IMA_PICTURE)
+    -width $width $::env(IMA_PICTURE)
