@@ -36,7 +36,7 @@ step() {
 }
 
 # Function: lock, design, bench and mutants in the sign-off command
-step signoff-function signoff run signoff/ima.toml --only lock,design,bench,mutants --out build/ci/signoff_function -j 8
+step signoff-function signoff run signoff/ima.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_function -j 8
 
 # Flow through global placement, with its own checks
 step flow-place make place
