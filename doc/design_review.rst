@@ -107,7 +107,9 @@ that covers it. A row whose cover says "open" is not yet covered.
      - minor
      - Budget 1.2 ns slow and 0.5 ns fast on every SRAM input; clock the
        SRAMs early or buffer ahead of the bank port's fan-out.
-     - open: measured after the clock tree
+     - flow run r11: the SRAM clocks lead the registers by 0.89 to 0.95 ns
+       (slow) and 0.38 to 0.44 ns (fast), and sign-off hold slack is
+       +0.116 ns fast and +0.354 ns slow over every endpoint
    * - B4
      - A ``ds_in_ready`` computed from ``ds_out_ready`` in the same cycle has
        1.41 ns for 3.4 mm of wire.
