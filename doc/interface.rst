@@ -270,8 +270,9 @@ asserts in the last three ``apb_clk`` cycles before ``apb_pready`` rises: the
 core has then already performed the access, which may end without
 ``apb_pslverr``, and the reset clears its effect as it would a moment later.
 After the core reset ends, the APB side keeps answering with ``apb_pslverr``
-until the crossing has seen the core leave reset, which takes at most four
-``apb_clk`` cycles. So ``apb_pslverr`` after a core reset always means that the
+until the crossing has seen the core leave reset, which takes at most six
+``apb_clk`` cycles (the core's reset synchronizer, the flag handshake and the
+APB side's synchronizer). So ``apb_pslverr`` after a core reset always means that the
 access was not performed on the running core.
 
 ``apb_rst_n`` resets only the APB front end and its side of the crossing.

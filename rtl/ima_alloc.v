@@ -201,7 +201,7 @@ module ima_alloc #(
                     end
                 end
 
-                // Size each space: paired rings of L + 1 slots, top ring of L / 2 + 1
+                // Size each space from its paired rings and its top ring
                 SIZE: begin
                     if (top_odd) begin
                         even_size <= even_rings * ({7'd0, length} + 20'd1);
@@ -213,7 +213,7 @@ module ima_alloc #(
                     state <= NEEDS;
                 end
 
-                // Round up to pages; a map with nothing stored needs none
+                // Round each space up to whole pages
                 NEEDS: begin
                     if (!enabled || length == 13'd0) begin
                         result <= DONE;

@@ -91,8 +91,8 @@ module ima_ptab #(
         end
     endfunction
 
-    // Entries: the state behind one clock gate, the rest behind a second one
-    // that only the allocator's write opens, so those bits need no hold mux.
+    // Keep the state behind one clock gate and the rest behind a second one,
+    // which only the allocator's write opens, so that those bits need no hold mux.
     genvar entry;
     generate
         for (entry = 0; entry < PAGES; entry = entry + 1) begin : gen_entry
@@ -171,7 +171,7 @@ module ima_ptab #(
         end
     endgenerate
 
-    // Associative lookups: match on path, parity, virtual page and state
+    // Match path, parity, virtual page and state in every entry
     genvar port;
     generate
         for (port = 0; port < 4; port = port + 1) begin : gen_lookup

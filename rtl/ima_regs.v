@@ -110,7 +110,7 @@ module ima_regs #(
     reg [4:0]   command_owner;
     reg [2:0]   command_kind;
 
-    // Both directions side by side, path p = {direction, tag}
+    // Join both directions, path p being {direction, tag}
     wire [95:0]  path_state  = {us_path_state, ds_path_state};
     wire [31:0]  path_empty  = {us_path_empty, ds_path_empty};
     wire [927:0] path_config = {us_path_config, ds_path_config};
@@ -136,7 +136,7 @@ module ima_regs #(
     wire [7:0] even_mask = reg_write_data[15:8];
     wire [7:0] odd_mask  = reg_write_data[23:16];
 
-    // Seamless change: both enabled, same I, M not lower, path running
+    // Detect a seamless change on a running path
     wire running  = state_of_path == RUN || state_of_path == SWITCH;
     wire seamless = active_of_path[28] && pending_of_path[28]
                  && active_of_path[7:0] == pending_of_path[7:0]
@@ -333,7 +333,7 @@ module ima_regs #(
             previous_state    <= path_state;
             pending_allocated <= (pending_allocated & ~allocated_clear) | allocated_set;
 
-            // Count dropped bytes, saturating; a write clears the count
+            // Count dropped bytes up to saturation
             if (clear_drop_ds) begin
                 drop_downstream <= {15'd0, ds_drop_pulse};
             end else if (ds_drop_pulse && drop_downstream != 16'hFFFF) begin
