@@ -217,15 +217,17 @@ early: | $(PLACE_STAMP)
 # The run takes about an hour; its output goes to build/signoff/ima.log and
 # the verdict is printed at the end, so it can run in the background.
 SIGNOFF_JOBS ?= 8
-SIGNOFF_CHECKS ?= $(wildcard tests/signoff/*.sh)
+# The project's own checks after the command; SIGNOFF_FLAGS=--record writes runs/signoff.csv
+SIGNOFF_CHECKS ?= scan-shift reset-xcheck check-floorplan
+SIGNOFF_FLAGS ?=
 signoff: | $(GDS_STAMP)
 	@mkdir -p build/signoff
 	@status=0; \
 	echo "== signoff run signoff/ima.toml -j $(SIGNOFF_JOBS), log in build/signoff/ima.log"; \
-	signoff run signoff/ima.toml -j $(SIGNOFF_JOBS) > build/signoff/ima.log 2>&1 || status=$$?; \
+	signoff run signoff/ima.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff/ima.log 2>&1 || status=$$?; \
 	tail -n 60 build/signoff/ima.log; \
 	for check in $(SIGNOFF_CHECKS); do \
-	    echo "== $$check"; sh $$check || status=1; \
+	    echo "== $$check"; $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
 
