@@ -256,32 +256,32 @@ Units
 Every unit is one module in its own file under rtl/. Both directions use the
 same ``ima_pipe`` with a ``DIRECTION`` parameter (0 downstream, 1 upstream).
 
-================  ===========================================================
-Module            Job
-================  ===========================================================
-``ima``           ports, reset synchronizers, instances, tie-offs
-``ima_apb``       APB3 slave in the ``apb_clk`` domain, wait states while a
-                  core access is in flight
-``ima_apb_cdc``   request and acknowledge handshake between ``apb_clk`` and
-                  ``clk``, data held in flip-flops without reset
-``ima_regs``      core-side register map, commands, result, drop counters
-``ima_alloc``     page needs, bank-mask checks, page claims and release
-``ima_ptab``      page-table entries, four associative lookups, map events
-``ima_pipe``      one a direction: input stage, control slots, stage control,
-                  prefetch registers, output buffer and ready
-``ima_ctx``       one a direction: 16 path contexts (state, configurations,
-                  counters, pointers, ages, byte count)
-``ima_agen``      one a direction: ring, slot and virtual address of the
-                  write and the read of each slot
-``ima_xbar``      routes the four bank requests to the eight banks and the
-                  read data back
-``ima_bank``      input fan-out, byte-lane mask, read-data capture register
-                  next to its SRAM, SRAM off in scan shift
-``ima_sram``      SRAM wrapper (BIST port off, ``A_DLY`` tied to 1)
+==================  ===========================================================
+Module              Job
+==================  ===========================================================
+``ima``             ports, reset synchronizers, instances, tie-offs
+``ima_apb``         APB3 slave in the ``apb_clk`` domain, wait states while a
+                    core access is in flight
+``ima_apb_cdc``     request and acknowledge handshake between ``apb_clk`` and
+                    ``clk``, data held in flip-flops without reset
+``ima_regs``        core-side register map, commands, result, drop counters
+``ima_alloc``       page needs, bank-mask checks, page claims and release
+``ima_ptab``        page-table entries, four associative lookups, map events
+``ima_pipe``        one a direction: input stage, control slots, stage control,
+                    prefetch registers, output buffer and ready
+``ima_ctx``         one a direction: 16 path contexts (state, configurations,
+                    counters, pointers, ages, byte count)
+``ima_agen``        one a direction: ring, slot and virtual address of the
+                    write and the read of each slot
+``ima_xbar``        routes the four bank requests to the eight banks and the
+                    read data back
+``ima_bank``        input fan-out, byte-lane mask, read-data capture register
+                    next to its SRAM, SRAM off in scan shift
+``ima_sram``        SRAM wrapper (BIST port off, ``A_DLY`` tied to 1)
 ``ima_clock_gate``  clock gate with test enable
-``ima_sync``      two-stage synchronizer
+``ima_sync``        two-stage synchronizer
 ``ima_reset_sync``  reset synchronizer with scan bypass
-================  ===========================================================
+==================  ===========================================================
 
 Internal interfaces
 ~~~~~~~~~~~~~~~~~~~
@@ -326,10 +326,10 @@ path_config         out   [463:0] 29 bits a path, the active configuration
 drop_pulse          out   one cycle for each dropped input byte
 ==================  ====  ===================================================
 
-A commit in IDLE is taken and applied by a control slot; the state is RUN (or
-IDLE when ``EN = 0``) from the cycle after ``command_taken``. A commit in RUN
-is taken at once and the state becomes WAIT. A discard is applied by a control
-slot and taken when that slot passes stage 1.
+Every command is taken by a control slot when that slot passes stage 1, and
+the new state shows from the next cycle. A commit in IDLE makes the path RUN
+(or IDLE when ``EN = 0``), a commit in RUN makes it WAIT, and a discard makes
+it IDLE.
 
 Page-table lookups, from each ``ima_pipe`` to ``ima_ptab``, two a direction
 (port 0 the write, port 1 the read). The result comes back in the same cycle

@@ -1,5 +1,5 @@
 r11: clock trees, routing, GDS and the first whole sign-off
-==========================================================
+===========================================================
 
 r11 takes the RTL of 17:03 (as r10) from synthesis through the new stages
 to a GDS, with ``make signoff``, and runs the whole sign-off once on the
@@ -11,7 +11,7 @@ little from r10's.
 Clock trees
 -----------
 
-Each clock has its own tree, with leaves of at most eight sinks. A first
+Each clock has its own tree, with leaves of at most eight sinks. A trial
 tree with a buffer distance of 200 um had 32 levels and 3.0 ns of latency at
 the slow corner. Without the distance the tree builder made 11 levels and
 1.9 ns, so the distance is left out.
@@ -24,9 +24,9 @@ the flow measures the lead on the built tree (``4_cts.clock``)::
     PASS sram_lead_fast: registers at 1.052 ns, SRAM clocks ahead by 0.378 0.383
       0.397 0.443 0.375 0.4 0.399 0.392 ns, at least 0.35 wanted
 
-Before repair the worst hold slack was -0.02 ns, and no SRAM input was
-among the misses. The hold margin of 0.1 ns then padded 4,029 endpoints
-with 4,517 buffers, and global routing added 686 more.
+Before repair the worst hold slack was -0.02 ns. The hold margin of 0.1 ns
+then padded 4,029 endpoints with 4,517 buffers, and global routing added 686
+more.
 
 Global routing
 --------------
@@ -73,10 +73,9 @@ Detailed routing and GDS
 1,648 antenna diodes stand beside the SRAMs' inputs and the gates their
 outputs drive, and antenna repair added 22 more. Detailed routing found
 315 antenna violations, bridged them with 316 jumpers, and ended after 30 s
-with no violation. The GDS is
-streamed from ``6_final.def`` by the stock flow. Its pins already lie on the
-metal layers, so ``gds_pins.py`` added none. ``doc/layout.png`` is
-``routed_700.png``, drawn by ``flow/picture.tcl`` in ``make final``.
+with no violation. The GDS is streamed from ``6_final.def`` by the stock
+flow. Its pins already lie on the metal layers, so ``gds_pins.py`` added
+none.
 
 =========================  ============  ===========  ============  ==========
 Stage (flow's own timing)  Setup WNS     Setup TNS    Hold, fast    Hold, slow
@@ -88,9 +87,9 @@ Routed, extracted          +2.190 ns     0            +0.084 ns     +0.264 ns
 Sign-off                   +1.963 ns     0            +0.116 ns     +0.354 ns
 =========================  ============  ===========  ============  ==========
 
-The final layout holds 90,052 instances without the 360,341 fillers, 1.628
-mm2 of cells and 7.84 m of signal wire. The worst setup path at sign-off
-runs from ``u_ds_pipe.u_agen.read_lookup_page[5]`` to
+The final layout holds 90,044 cells besides the SRAMs and the 360,341
+fillers, 1.628 mm2 of them, and 7.84 m of signal wire. The worst setup path
+at sign-off runs from ``u_ds_pipe.u_agen.read_lookup_page[5]`` to
 ``u_ds_pipe.stage4_read_valid``, with 1.96 ns to spare.
 
 Sign-off
@@ -115,7 +114,8 @@ crossings, structure, routing, antennas, the grid, a drop of 1.1 mV (0.09%)
 at 57.2 mW on the workload, DRC without the extra rules and LVS. What failed
 comes from the testbench's ``test=reset`` run, which fails on the RTL, on
 both netlists and so also stops coverage and mutants, and from the missing
-row in ``runs/signoff.csv``. Each is listed in ``signoff/pending``.
+row in ``runs/signoff.csv``. The register crossing fix of 19:24 cleared the
+first (r12), so only the record is left in ``signoff/pending``.
 
 Not checked: the kit's extra DRC rules and metal density, the stricter
 antenna deck of the kit's notes, and the SRAMs' insides. Detailed routing

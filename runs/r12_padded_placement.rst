@@ -31,17 +31,16 @@ Global placement now pads every cell by one site on each side
 but not the padding, so the utilization stays at 52.7% (51% to 57%
 allowed).
 
-=====================================  ==============  ==============
-Global route, RTL of 19:24             r11 settings    r12 (padded)
-=====================================  ==============  ==============
-Overflow of the first routes (tracks)  not kept        4,958
-Overflow at the end (tracks)           199             0
-Gcells over after the repairs          166             0
-Gcells at 100% of their tracks or      not kept        181
-more (``congestion.py``)
-Demand, in gcell tracks                1,122,243       1,173,724
-Setup WNS after repair                 +2.166 ns       +2.230 ns
-=====================================  ==============  ==============
+======================================  ==============  ==============
+Global route, RTL of 19:24              r11 settings    r12 (padded)
+======================================  ==============  ==============
+Overflow of the first routes (tracks)   not kept        4,958
+Overflow at the end (tracks)            199             0
+Gcells over after the repairs           166             0
+Gcells at 100% of their tracks or more  not kept        181
+Demand, in gcell tracks                 1,122,243       1,173,724
+Setup WNS after repair                  +2.166 ns       +2.230 ns
+======================================  ==============  ==============
 
 The demand grows by 5%, and the slack does not suffer from it.
 
@@ -64,8 +63,53 @@ and 820 more after global routing. Detailed routing found 357 antenna
 violations, bridged them with 348 jumpers and ended after 31 s with no
 violation. ``doc/layout.png`` is ``routed_640.png`` of this run, drawn by
 ``flow/picture.tcl`` in ``make final``; at 700 pixels it came to 318 KB.
+A later rewording of comments in the RTL (20:23) rebuilt the same layout,
+with a final DEF and netlist equal to these byte for byte.
 
 Sign-off
 --------
 
-SIGNOFF_RESULT
+The whole run took 58 minutes with 8 cores, and every check but the record
+passed::
+
+    PASS  bench        13 of 13 items passed, 57 s
+    PASS  coverage     4 of 4 items passed, 437 s
+    PASS  slack        39 of 39 items passed, 556 s
+    PASS  gatesim      18 of 18 items passed, 1347 s
+    PASS  mutants      3 of 3 items passed, 2913 s
+    PASS  lvs          10 of 10 items passed, 3318 s
+    PASS  drc          3 of 3 items passed, 3352 s
+    PASS  rtl          7 of 7 items passed, 3456 s
+    OPEN  record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for ima: run once with
+            --record, and commit it
+    SIGNOFF OPEN ima (not signed off): 29 passed; open: record; not
+      applicable: frozen, rebuilt, levels, faults
+
+With the crossing fix the testbench's ``test=reset`` passes, and with it
+coverage, mutants and gate simulation, which failed in r11. The only row
+left in ``signoff/pending`` is the missing record, since no run has been
+made with ``--record`` yet.
+
+=========================  ============  ============
+Sign-off figure            r11           r12
+=========================  ============  ============
+Setup slack                +1.963 ns     +2.225 ns
+Hold slack                 +0.116 ns     +0.086 ns
+Synthesized cells          65,759        66,533
+Placed cells, SRAMs aside  90,044        89,721
+Cell area                  1.628 mm2     1.633 mm2
+Signal wire                7.84 m        8.56 m
+Power on the workload      57.2 mW       56.7 mW
+Supply drop                1.11 mV       1.07 mV
+DRC markers and shorts     0             0
+=========================  ============  ============
+
+The worst setup path runs from ``u_us_pipe.stage3_path[2]`` to
+``u_us_pipe.stage4_write_page[6]``, and the worst hold path at the fast
+corner is a scan hop between two page-table entries, at +0.086 ns.
+
+Not checked, as in r11: the kit's extra DRC rules and metal density, the
+stricter antenna deck of the kit's notes, and the SRAMs' insides. The
+mutant analysis leaves ``ima_regs`` out, because of the way its part-select
+stores reach the simulator, and six mutants survived within the bars.

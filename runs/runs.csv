@@ -9,4 +9,5 @@ r07,2026-12-20,uncommitted,place,0.605,0,-0.172,0.0989,0,85876,1.547,RTL of 16:4
 r08,2026-12-20,uncommitted,place,-0.026,-0.026,-0.191,0.0973,0,85967,1.547,bank port regions; scan_in head 1 mm from its pin
 r09,2026-12-20,uncommitted,place,1.357,0,-0.169,0.0971,0,85597,1.549,chain heads nearest scan_in; func scan budget 4.1 ns; equivalent to the RTL
 r10,2026-12-20,uncommitted,place,1.157,0,-0.168,0.0999,0,80272,1.514,RTL of 17:03 (page table smaller); equivalent to the RTL
-r11,2026-12-20,uncommitted,signoff,1.963,0,0.116,0,0,90052,1.628,routed to GDS; sign-off slack; overflow in global route tracks and drc in deck markers; sign-off fails only on bench test=reset and the missing record row
+r11,2026-12-20,uncommitted,signoff,1.963,0,0.116,0,0,90044,1.628,routed to GDS; sign-off slack; overflow in global route tracks and drc in deck markers; sign-off fails only on bench test=reset and the missing record row
+r12,2026-12-20,2339058,signoff,2.225,0,0.086,0,0,89721,1.633,RTL of 19:24 (crossing fix); global placement padded by a site; sign-off OPEN on the missing record row alone

@@ -13,33 +13,37 @@ The design is **not signed off**: see "What is open" below.
 
 ## Targets and results
 
-Figures come from commit FIGURE_COMMIT and the runs named beside them (run
-records in `runs/`).
+Figures come from commit 2339058 (layout flow) with the RTL of commit 1e748f6,
+as built and judged in run r12 (records in `runs/`); later commits change only
+comments, documents and scripts around them.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.35 ns uncertainty | 11.764 ns, setup slack >= 0 | +1.963 ns, TNS 0 | r11 sign-off |
-| Hold, fast corner, 50 ps uncertainty | >= 0 | +0.116 ns (slow +0.354 ns) | r11 sign-off |
-| Port budgets: framer 4.1 ns, modem 5.9 ns, APB 8.0 ns | met in `func` | met (sdc, slack, clocks checks pass) | r11 sign-off |
-| Throughput, each direction | 680 Mb/s | 680.04 Mb/s both ways | bench `workload` |
-| Added latency, input register to output register | <= 10 cycles, the same for every allocation | 9 cycles in every run, spread 0 | bench, all nine runs |
-| Starting utilization | 52% | 52.2% at the floorplan | r10 |
-| Static IR drop per rail | <= 36 mV (3%) | 1.1 mV (0.09%) at 57.2 mW | r11 sign-off |
-| North-east keep-out 300 um x 300 um | no cells, no Metal1-5, no grid | empty | floorplan check, r11 |
-| Signals Metal1-5; grid Metal5 and TopMetal1 | no other layer | as limited | routing check, r11 |
-| Cells (planned 31,000; sign-off bar 1.5 x 62,000) | <= 93,000 logic cells | 65,759 synthesized | r11 sign-off (`size`) |
-| DRC and LVS (IHP, no waiver) | clean | clean (extra rules and density not run) | r11 sign-off |
+| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.35 ns uncertainty | 11.764 ns, setup slack >= 0 | +2.225 ns, TNS 0 | r12 sign-off |
+| Hold, fast corner, 50 ps uncertainty | >= 0 | +0.086 ns (slow +0.291 ns) | r12 sign-off |
+| Port budgets: framer 4.1 ns, modem 5.9 ns, APB 8.0 ns | met in `func` | met; port skew 0.102 ns | r12 sign-off |
+| Throughput, each direction | 680 Mb/s | 680.04 Mb/s both ways | bench `workload`, r12 |
+| Added latency, input register to output register | <= 10 cycles, the same for every allocation | 9 cycles in every run, spread 0 | bench, r12 |
+| Starting utilization | 52% | 52.2% at the floorplan, 53.8% routed | r10, r12 |
+| Static IR drop per rail | <= 36 mV (3%) | 1.07 mV (0.09%) at 56.7 mW | r12 sign-off |
+| North-east keep-out 300 um x 300 um | no cells, no Metal1-5, no grid | empty | floorplan check, r12 |
+| Signals Metal1-5; grid Metal5 and TopMetal1 | no other layer | as limited | routing check, r12 |
+| Cells (planned 31,000; sign-off bar 1.5 x 62,000) | <= 93,000 logic cells | 61,083 logic cells, 66,533 synthesized | r12 sign-off (`size`) |
+| DRC and LVS (IHP, no waiver) | clean | clean (extra rules and density not run) | r12 sign-off |
 | Coverage, lines and branches | >= 90% | 99.28% and 98.25% | sign-off `coverage` |
 | Mutants caught, all and control | >= 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | sign-off `mutants` |
 | ECO on the kit update | no banned cell, <= 10% changed | not started | -- |
 
+The die is 3958.56 um x 2649.78 um and the core 3938.4 um x 2627.1 um. The
+placed picture of the same flow is `doc/placed.png`; both pictures are drawn
+by `flow/picture.tcl` from the flow's DEF and scaled down.
+
 ## What is open
 
-- The design is not signed off. The last whole sign-off run (r11) passed
-  every layout, timing, logic and deck check; it failed on the testbench's
-  reset run, which the settled reset rules and the crossing fix in this
-  commit mend, and on the missing row of `runs/signoff.csv`.
-  `signoff/pending` lists what is still open.
+- The design is not signed off. The whole sign-off run r12 ended
+  `SIGNOFF OPEN` with 29 checks passed and one open: `record`, because
+  `runs/signoff.csv` has no row yet. A whole run with `make signoff
+  SIGNOFF_FLAGS=--record` writes it. `signoff/pending` lists it.
 - Depths with `D - 1` not a multiple of `I` are refused, although G.993.2
   allows every `D` co-prime with `I` (review case R1, plan "Open points").
 - The upstream deinterleaver does not yet step past the far end's empty
@@ -47,8 +51,10 @@ records in `runs/`).
 - The register map carries no mutants: synthesis writes its indexed stores in
   a form the sign-off command's simulator evaluates wrongly, so it is kept
   out of the draw with that reason in `signoff/ima.toml`.
-- The kit update and its ECO, the RTL freeze and the hand-off views are not
-  done yet. The kit's extra DRC rules and metal density were not run.
+- The RTL freeze (and with it the frozen outline), the kit update and its
+  ECO, the `ima-eco` variant and the hand-off views (LEF, Liberty, SPEF, SDC
+  as make targets) are not done yet. The kit's extra DRC rules and metal
+  density were not run.
 
 ## Using it
 
