@@ -97,9 +97,9 @@ module ima_regs #(
     localparam [1:0] COMMANDING = 2'd2;
 
     reg [1:0]   sequence_state;
-    reg [927:0] pending_config;
+    wire [927:0] pending_config;
     reg [31:0]  pending_allocated;
-    reg [575:0] discarded_count;
+    wire [575:0] discarded_count;
     reg [15:0]  drop_downstream;
     reg [15:0]  drop_upstream;
     reg [2:0]   result_code;
@@ -252,6 +252,39 @@ module ima_regs #(
     wire [17:0] command_count    = command_upstream ? us_command_discarded : ds_command_discarded;
     wire        command_finished = sequence_state == COMMANDING && command_taken;
     wire        discard_accepted = command_finished && !command_blocked && command_kind == DISCARD;
+
+    // Store each path's configuration and discard count in its own registers.
+    // A store through a variable part-select is written out by synthesis in a
+    // form that the sign-off simulator evaluates wrongly.
+    wire pcfg_store    = sequence_state == READY && reg_request && reg_write
+                      && write_allowed && !write_bank_dir && write_pcfg && !allocated;
+    wire discard_store = sequence_state != READY && sequence_state != ALLOCATING
+                      && command_taken && !command_blocked && command_kind == DISCARD;
+
+    genvar stored;
+    generate
+        for (stored = 0; stored < 32; stored = stored + 1) begin : g_path_store
+            localparam [4:0] PATH = stored;
+            reg [28:0] config_q;
+            reg [17:0] discarded_q;
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    config_q    <= 29'd0;
+                    discarded_q <= 18'd0;
+                end else begin
+                    if (pcfg_store && path == PATH) begin
+                        config_q <= {reg_write_data[31], reg_write_data[27:0]};
+                    end
+                    if (discard_store && command_owner == PATH) begin
+                        discarded_q <= command_count;
+                    end
+                end
+            end
+            assign pending_config[29*stored+:29]  = config_q;
+            assign discarded_count[18*stored+:18] = discarded_q;
+        end
+    endgenerate
+
     wire [2:0]  owner_state      = path_state[3*command_owner+:3];
 
     // Track the pending map of every path
@@ -315,9 +348,7 @@ module ima_regs #(
             alloc_even_mask      <= 8'd0;
             alloc_odd_mask       <= 8'd0;
             bank_direction       <= 8'hF0;
-            pending_config       <= 928'd0;
             pending_allocated    <= 32'd0;
-            discarded_count      <= 576'd0;
             drop_downstream      <= 16'd0;
             drop_upstream        <= 16'd0;
             result_code          <= DONE;
@@ -390,8 +421,6 @@ module ima_regs #(
                                 reg_error   <= 1'b1;
                                 result_code <= REFUSED;
                                 result_path <= path;
-                            end else begin
-                                pending_config[29*path+:29] <= {reg_write_data[31], reg_write_data[27:0]};
                             end
                         end else if (write_cmd) begin
                             result_path <= path;
@@ -449,9 +478,6 @@ module ima_regs #(
                         reg_done         <= 1'b1;
                         reg_error        <= command_blocked;
                         result_code      <= command_blocked ? REFUSED : DONE;
-                        if (!command_blocked && command_kind == DISCARD) begin
-                            discarded_count[18*command_owner+:18] <= command_count;
-                        end
                         sequence_state <= READY;
                     end
                 end

@@ -225,11 +225,6 @@ load_ff = 20
 [decks]
 extra_rules = false
 
-# Register map kept unmutated
-[[mutants.keep]]
-module = "ima_regs"
-reason = "Yosys writes the indexed part-select stores into PCFG and DISCARDED as part-selects with a negative base, which Verilator evaluates wrongly, so the unmutated map fails every run (PCFG of paths 1 to 31 reads 0)"
-
 # Coverage left out where no input reaches
 [[coverage.exclude]]
 module = "ima_ptab"
