@@ -242,13 +242,16 @@ clocks by ``sg13g2_buf_8``. In shift mode every scan port has a quarter of the
 40 ns period, 10 ns, and in functional mode the scan ports take the framer
 side's 4.1 ns.
 
-The outline follows from the first synthesis with scan flip-flops: the core
-is (3.933 mm2 of SRAM plus 1.443 mm2 of cells) / 0.52 = 10.34 mm2, which at
-3:2 is 3937.9 um x 2625.3 um; with the grid's margins the die is
-3958.56 um x 2649.78 um. The cell count (70,178 cells at ``PAGES`` = 128 and
-101,091 at 256, runs r01 and r02) is about twice the estimate, so the die is
-larger than the first guess of 3.75 mm x 2.5 mm. A flat block has no
-hierarchy to time across, so flat timing across levels does not apply.
+The outline was fixed at the RTL freeze from the freeze netlist with scan
+flip-flops (run r13). The core is (3.933 mm2 of SRAM plus 1.415 mm2 of
+cells) / 0.52 = 10.28 mm2, which at 3:2 is 3927.7 um x 2618.5 um. On the
+site and row grid the core is 3927.84 um x 2619.54 um, and with the margins
+that keep the rows off the pins the die is 3948.00 um x 2642.22 um. The cell
+count (66,398 cells at ``PAGES`` = 128) is about twice the estimate of
+31,000, so the die is larger than the first guess of 3.75 mm x 2.5 mm.
+
+A flat block has no hierarchy to time across, so flat timing across levels
+does not apply.
 
 Units
 -----
@@ -364,6 +367,16 @@ Operation   Cause               Change to the path's entries
 ``ima_alloc`` reaches the entries through a port of its own in ``ima_ptab``:
 an index to read one entry, a write of one entry, and ``release_valid`` with
 ``release_path`` (pending to free).
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that fixed the outline (run r13). From then
+on an RTL change needs a reason from a report, a review finding or a failing
+test, and the commit message gives it. The outline above, the macro
+placement and the pins stay as they are for such a change. The open points
+below are known gaps in the frozen RTL; fixing either one is an RTL change
+under this rule, and its architecture change is reviewed again first.
 
 Open points
 -----------

@@ -36,8 +36,8 @@ export DONT_USE_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate
                         sg13g2_buf_1 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
 # Outline, derived in the flow guide (Outline)
-export DIE_AREA = 0 0 3958.56 2649.78
-export CORE_AREA = 10.08 11.34 3948.48 2638.44
+export DIE_AREA = 0 0 3948.00 2642.22
+export CORE_AREA = 10.08 11.34 3937.92 2630.88
 export IMA_SRAM_CELL = $(SRAM_CELL)
 export IMA_KEEPOUT = 300
 export IMA_HALO = 20
@@ -63,10 +63,11 @@ export IMA_SCAN_CHAINS = 8
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.45
-# Global placement pads every cell by a site on each side. Unpadded, the
+# Global placement pads every cell by two sites on each side. With less, the
 # page table's four lookups packed into bands whose wires overflowed global
-# routing, across the bands in whichever direction they lay.
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+# routing: unpadded across the bands, and by a track on Metal1 in the
+# second band with one site (run r13).
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
 export POST_DETAIL_PLACE_TCL = $(IMA_FLOW_DIR)/placed.tcl
 
 # Clock tree, routing and finishing, each keyed apart from the earlier stages

@@ -9,116 +9,117 @@ def = "build/flow/results/6_final.def"
 gds = "build/flow/results/6_final.gds"
 
 # Workload and the chip's feed points, every 500 um along each TopMetal1 strap
+# (written by flow/feed_points.tcl at the floorplan, as feed_points.toml)
 [power]
 mode = "func"
 workload = "test=workload"
 sources.VDD = [
-    ["TopMetal1", 30.08, 324.89], ["TopMetal1", 30.08, 824.89], ["TopMetal1", 30.08, 1324.89], ["TopMetal1", 30.08, 1824.89], ["TopMetal1", 30.08, 2324.89],
-    ["TopMetal1", 105.68, 324.89], ["TopMetal1", 105.68, 824.89], ["TopMetal1", 105.68, 1324.89], ["TopMetal1", 105.68, 1824.89], ["TopMetal1", 105.68, 2324.89],
-    ["TopMetal1", 181.28, 324.89], ["TopMetal1", 181.28, 824.89], ["TopMetal1", 181.28, 1324.89], ["TopMetal1", 181.28, 1824.89], ["TopMetal1", 181.28, 2324.89],
-    ["TopMetal1", 256.88, 324.89], ["TopMetal1", 256.88, 824.89], ["TopMetal1", 256.88, 1324.89], ["TopMetal1", 256.88, 1824.89], ["TopMetal1", 256.88, 2324.89],
-    ["TopMetal1", 332.48, 324.89], ["TopMetal1", 332.48, 824.89], ["TopMetal1", 332.48, 1324.89], ["TopMetal1", 332.48, 1824.89], ["TopMetal1", 332.48, 2324.89],
-    ["TopMetal1", 408.08, 324.89], ["TopMetal1", 408.08, 824.89], ["TopMetal1", 408.08, 1324.89], ["TopMetal1", 408.08, 1824.89], ["TopMetal1", 408.08, 2324.89],
-    ["TopMetal1", 483.68, 324.89], ["TopMetal1", 483.68, 824.89], ["TopMetal1", 483.68, 1324.89], ["TopMetal1", 483.68, 1824.89], ["TopMetal1", 483.68, 2324.89],
-    ["TopMetal1", 559.28, 324.89], ["TopMetal1", 559.28, 824.89], ["TopMetal1", 559.28, 1324.89], ["TopMetal1", 559.28, 1824.89], ["TopMetal1", 559.28, 2324.89],
-    ["TopMetal1", 634.88, 324.89], ["TopMetal1", 634.88, 824.89], ["TopMetal1", 634.88, 1324.89], ["TopMetal1", 634.88, 1824.89], ["TopMetal1", 634.88, 2324.89],
-    ["TopMetal1", 710.48, 324.89], ["TopMetal1", 710.48, 824.89], ["TopMetal1", 710.48, 1324.89], ["TopMetal1", 710.48, 1824.89], ["TopMetal1", 710.48, 2324.89],
-    ["TopMetal1", 786.08, 324.89], ["TopMetal1", 786.08, 824.89], ["TopMetal1", 786.08, 1324.89], ["TopMetal1", 786.08, 1824.89], ["TopMetal1", 786.08, 2324.89],
-    ["TopMetal1", 861.68, 324.89], ["TopMetal1", 861.68, 824.89], ["TopMetal1", 861.68, 1324.89], ["TopMetal1", 861.68, 1824.89], ["TopMetal1", 861.68, 2324.89],
-    ["TopMetal1", 937.28, 324.89], ["TopMetal1", 937.28, 824.89], ["TopMetal1", 937.28, 1324.89], ["TopMetal1", 937.28, 1824.89], ["TopMetal1", 937.28, 2324.89],
-    ["TopMetal1", 1012.88, 324.89], ["TopMetal1", 1012.88, 824.89], ["TopMetal1", 1012.88, 1324.89], ["TopMetal1", 1012.88, 1824.89], ["TopMetal1", 1012.88, 2324.89],
-    ["TopMetal1", 1088.48, 324.89], ["TopMetal1", 1088.48, 824.89], ["TopMetal1", 1088.48, 1324.89], ["TopMetal1", 1088.48, 1824.89], ["TopMetal1", 1088.48, 2324.89],
-    ["TopMetal1", 1164.08, 324.89], ["TopMetal1", 1164.08, 824.89], ["TopMetal1", 1164.08, 1324.89], ["TopMetal1", 1164.08, 1824.89], ["TopMetal1", 1164.08, 2324.89],
-    ["TopMetal1", 1239.68, 324.89], ["TopMetal1", 1239.68, 824.89], ["TopMetal1", 1239.68, 1324.89], ["TopMetal1", 1239.68, 1824.89], ["TopMetal1", 1239.68, 2324.89],
-    ["TopMetal1", 1315.28, 324.89], ["TopMetal1", 1315.28, 824.89], ["TopMetal1", 1315.28, 1324.89], ["TopMetal1", 1315.28, 1824.89], ["TopMetal1", 1315.28, 2324.89],
-    ["TopMetal1", 1390.88, 324.89], ["TopMetal1", 1390.88, 824.89], ["TopMetal1", 1390.88, 1324.89], ["TopMetal1", 1390.88, 1824.89], ["TopMetal1", 1390.88, 2324.89],
-    ["TopMetal1", 1466.48, 324.89], ["TopMetal1", 1466.48, 824.89], ["TopMetal1", 1466.48, 1324.89], ["TopMetal1", 1466.48, 1824.89], ["TopMetal1", 1466.48, 2324.89],
-    ["TopMetal1", 1542.08, 324.89], ["TopMetal1", 1542.08, 824.89], ["TopMetal1", 1542.08, 1324.89], ["TopMetal1", 1542.08, 1824.89], ["TopMetal1", 1542.08, 2324.89],
-    ["TopMetal1", 1617.68, 324.89], ["TopMetal1", 1617.68, 824.89], ["TopMetal1", 1617.68, 1324.89], ["TopMetal1", 1617.68, 1824.89], ["TopMetal1", 1617.68, 2324.89],
-    ["TopMetal1", 1693.28, 324.89], ["TopMetal1", 1693.28, 824.89], ["TopMetal1", 1693.28, 1324.89], ["TopMetal1", 1693.28, 1824.89], ["TopMetal1", 1693.28, 2324.89],
-    ["TopMetal1", 1768.88, 324.89], ["TopMetal1", 1768.88, 824.89], ["TopMetal1", 1768.88, 1324.89], ["TopMetal1", 1768.88, 1824.89], ["TopMetal1", 1768.88, 2324.89],
-    ["TopMetal1", 1844.48, 324.89], ["TopMetal1", 1844.48, 824.89], ["TopMetal1", 1844.48, 1324.89], ["TopMetal1", 1844.48, 1824.89], ["TopMetal1", 1844.48, 2324.89],
-    ["TopMetal1", 1920.08, 324.89], ["TopMetal1", 1920.08, 824.89], ["TopMetal1", 1920.08, 1324.89], ["TopMetal1", 1920.08, 1824.89], ["TopMetal1", 1920.08, 2324.89],
-    ["TopMetal1", 1995.68, 324.89], ["TopMetal1", 1995.68, 824.89], ["TopMetal1", 1995.68, 1324.89], ["TopMetal1", 1995.68, 1824.89], ["TopMetal1", 1995.68, 2324.89],
-    ["TopMetal1", 2071.28, 324.89], ["TopMetal1", 2071.28, 824.89], ["TopMetal1", 2071.28, 1324.89], ["TopMetal1", 2071.28, 1824.89], ["TopMetal1", 2071.28, 2324.89],
-    ["TopMetal1", 2146.88, 324.89], ["TopMetal1", 2146.88, 824.89], ["TopMetal1", 2146.88, 1324.89], ["TopMetal1", 2146.88, 1824.89], ["TopMetal1", 2146.88, 2324.89],
-    ["TopMetal1", 2222.48, 324.89], ["TopMetal1", 2222.48, 824.89], ["TopMetal1", 2222.48, 1324.89], ["TopMetal1", 2222.48, 1824.89], ["TopMetal1", 2222.48, 2324.89],
-    ["TopMetal1", 2298.08, 324.89], ["TopMetal1", 2298.08, 824.89], ["TopMetal1", 2298.08, 1324.89], ["TopMetal1", 2298.08, 1824.89], ["TopMetal1", 2298.08, 2324.89],
-    ["TopMetal1", 2373.68, 324.89], ["TopMetal1", 2373.68, 824.89], ["TopMetal1", 2373.68, 1324.89], ["TopMetal1", 2373.68, 1824.89], ["TopMetal1", 2373.68, 2324.89],
-    ["TopMetal1", 2449.28, 324.89], ["TopMetal1", 2449.28, 824.89], ["TopMetal1", 2449.28, 1324.89], ["TopMetal1", 2449.28, 1824.89], ["TopMetal1", 2449.28, 2324.89],
-    ["TopMetal1", 2524.88, 324.89], ["TopMetal1", 2524.88, 824.89], ["TopMetal1", 2524.88, 1324.89], ["TopMetal1", 2524.88, 1824.89], ["TopMetal1", 2524.88, 2324.89],
-    ["TopMetal1", 2600.48, 324.89], ["TopMetal1", 2600.48, 824.89], ["TopMetal1", 2600.48, 1324.89], ["TopMetal1", 2600.48, 1824.89], ["TopMetal1", 2600.48, 2324.89],
-    ["TopMetal1", 2676.08, 324.89], ["TopMetal1", 2676.08, 824.89], ["TopMetal1", 2676.08, 1324.89], ["TopMetal1", 2676.08, 1824.89], ["TopMetal1", 2676.08, 2324.89],
-    ["TopMetal1", 2751.68, 324.89], ["TopMetal1", 2751.68, 824.89], ["TopMetal1", 2751.68, 1324.89], ["TopMetal1", 2751.68, 1824.89], ["TopMetal1", 2751.68, 2324.89],
-    ["TopMetal1", 2827.28, 324.89], ["TopMetal1", 2827.28, 824.89], ["TopMetal1", 2827.28, 1324.89], ["TopMetal1", 2827.28, 1824.89], ["TopMetal1", 2827.28, 2324.89],
-    ["TopMetal1", 2902.88, 324.89], ["TopMetal1", 2902.88, 824.89], ["TopMetal1", 2902.88, 1324.89], ["TopMetal1", 2902.88, 1824.89], ["TopMetal1", 2902.88, 2324.89],
-    ["TopMetal1", 2978.48, 324.89], ["TopMetal1", 2978.48, 824.89], ["TopMetal1", 2978.48, 1324.89], ["TopMetal1", 2978.48, 1824.89], ["TopMetal1", 2978.48, 2324.89],
-    ["TopMetal1", 3054.08, 324.89], ["TopMetal1", 3054.08, 824.89], ["TopMetal1", 3054.08, 1324.89], ["TopMetal1", 3054.08, 1824.89], ["TopMetal1", 3054.08, 2324.89],
-    ["TopMetal1", 3129.68, 324.89], ["TopMetal1", 3129.68, 824.89], ["TopMetal1", 3129.68, 1324.89], ["TopMetal1", 3129.68, 1824.89], ["TopMetal1", 3129.68, 2324.89],
-    ["TopMetal1", 3205.28, 325.10], ["TopMetal1", 3205.28, 825.10], ["TopMetal1", 3205.28, 1325.10], ["TopMetal1", 3205.28, 1825.10], ["TopMetal1", 3205.28, 2325.09],
-    ["TopMetal1", 3280.88, 325.10], ["TopMetal1", 3280.88, 825.10], ["TopMetal1", 3280.88, 1325.10], ["TopMetal1", 3280.88, 1825.10], ["TopMetal1", 3280.88, 2325.09],
-    ["TopMetal1", 3356.48, 325.10], ["TopMetal1", 3356.48, 825.10], ["TopMetal1", 3356.48, 1325.10], ["TopMetal1", 3356.48, 1825.10], ["TopMetal1", 3356.48, 2325.09],
-    ["TopMetal1", 3432.08, 325.10], ["TopMetal1", 3432.08, 825.10], ["TopMetal1", 3432.08, 1325.10], ["TopMetal1", 3432.08, 1825.10], ["TopMetal1", 3432.08, 2325.09],
-    ["TopMetal1", 3507.68, 325.10], ["TopMetal1", 3507.68, 825.10], ["TopMetal1", 3507.68, 1325.10], ["TopMetal1", 3507.68, 1825.10], ["TopMetal1", 3507.68, 2325.09],
-    ["TopMetal1", 3583.28, 325.10], ["TopMetal1", 3583.28, 825.10], ["TopMetal1", 3583.28, 1325.10], ["TopMetal1", 3583.28, 1825.10], ["TopMetal1", 3583.28, 2325.09],
-    ["TopMetal1", 3658.88, 179.63], ["TopMetal1", 3658.88, 679.63], ["TopMetal1", 3658.88, 1179.63], ["TopMetal1", 3658.88, 1679.63], ["TopMetal1", 3658.88, 2179.63],
-    ["TopMetal1", 3734.48, 179.63], ["TopMetal1", 3734.48, 679.63], ["TopMetal1", 3734.48, 1179.63], ["TopMetal1", 3734.48, 1679.63], ["TopMetal1", 3734.48, 2179.63],
-    ["TopMetal1", 3810.08, 179.63], ["TopMetal1", 3810.08, 679.63], ["TopMetal1", 3810.08, 1179.63], ["TopMetal1", 3810.08, 1679.63], ["TopMetal1", 3810.08, 2179.63],
-    ["TopMetal1", 3885.68, 179.63], ["TopMetal1", 3885.68, 679.63], ["TopMetal1", 3885.68, 1179.63], ["TopMetal1", 3885.68, 1679.63], ["TopMetal1", 3885.68, 2179.63],
+    ["TopMetal1", 30.08, 321.11], ["TopMetal1", 30.08, 821.11], ["TopMetal1", 30.08, 1321.11], ["TopMetal1", 30.08, 1821.11], ["TopMetal1", 30.08, 2321.11],
+    ["TopMetal1", 105.68, 321.11], ["TopMetal1", 105.68, 821.11], ["TopMetal1", 105.68, 1321.11], ["TopMetal1", 105.68, 1821.11], ["TopMetal1", 105.68, 2321.11],
+    ["TopMetal1", 181.28, 321.11], ["TopMetal1", 181.28, 821.11], ["TopMetal1", 181.28, 1321.11], ["TopMetal1", 181.28, 1821.11], ["TopMetal1", 181.28, 2321.11],
+    ["TopMetal1", 256.88, 321.11], ["TopMetal1", 256.88, 821.11], ["TopMetal1", 256.88, 1321.11], ["TopMetal1", 256.88, 1821.11], ["TopMetal1", 256.88, 2321.11],
+    ["TopMetal1", 332.48, 321.11], ["TopMetal1", 332.48, 821.11], ["TopMetal1", 332.48, 1321.11], ["TopMetal1", 332.48, 1821.11], ["TopMetal1", 332.48, 2321.11],
+    ["TopMetal1", 408.08, 321.11], ["TopMetal1", 408.08, 821.11], ["TopMetal1", 408.08, 1321.11], ["TopMetal1", 408.08, 1821.11], ["TopMetal1", 408.08, 2321.11],
+    ["TopMetal1", 483.68, 321.11], ["TopMetal1", 483.68, 821.11], ["TopMetal1", 483.68, 1321.11], ["TopMetal1", 483.68, 1821.11], ["TopMetal1", 483.68, 2321.11],
+    ["TopMetal1", 559.28, 321.11], ["TopMetal1", 559.28, 821.11], ["TopMetal1", 559.28, 1321.11], ["TopMetal1", 559.28, 1821.11], ["TopMetal1", 559.28, 2321.11],
+    ["TopMetal1", 634.88, 321.11], ["TopMetal1", 634.88, 821.11], ["TopMetal1", 634.88, 1321.11], ["TopMetal1", 634.88, 1821.11], ["TopMetal1", 634.88, 2321.11],
+    ["TopMetal1", 710.48, 321.11], ["TopMetal1", 710.48, 821.11], ["TopMetal1", 710.48, 1321.11], ["TopMetal1", 710.48, 1821.11], ["TopMetal1", 710.48, 2321.11],
+    ["TopMetal1", 786.08, 321.11], ["TopMetal1", 786.08, 821.11], ["TopMetal1", 786.08, 1321.11], ["TopMetal1", 786.08, 1821.11], ["TopMetal1", 786.08, 2321.11],
+    ["TopMetal1", 861.68, 321.11], ["TopMetal1", 861.68, 821.11], ["TopMetal1", 861.68, 1321.11], ["TopMetal1", 861.68, 1821.11], ["TopMetal1", 861.68, 2321.11],
+    ["TopMetal1", 937.28, 321.11], ["TopMetal1", 937.28, 821.11], ["TopMetal1", 937.28, 1321.11], ["TopMetal1", 937.28, 1821.11], ["TopMetal1", 937.28, 2321.11],
+    ["TopMetal1", 1012.88, 321.11], ["TopMetal1", 1012.88, 821.11], ["TopMetal1", 1012.88, 1321.11], ["TopMetal1", 1012.88, 1821.11], ["TopMetal1", 1012.88, 2321.11],
+    ["TopMetal1", 1088.48, 321.11], ["TopMetal1", 1088.48, 821.11], ["TopMetal1", 1088.48, 1321.11], ["TopMetal1", 1088.48, 1821.11], ["TopMetal1", 1088.48, 2321.11],
+    ["TopMetal1", 1164.08, 321.11], ["TopMetal1", 1164.08, 821.11], ["TopMetal1", 1164.08, 1321.11], ["TopMetal1", 1164.08, 1821.11], ["TopMetal1", 1164.08, 2321.11],
+    ["TopMetal1", 1239.68, 321.11], ["TopMetal1", 1239.68, 821.11], ["TopMetal1", 1239.68, 1321.11], ["TopMetal1", 1239.68, 1821.11], ["TopMetal1", 1239.68, 2321.11],
+    ["TopMetal1", 1315.28, 321.11], ["TopMetal1", 1315.28, 821.11], ["TopMetal1", 1315.28, 1321.11], ["TopMetal1", 1315.28, 1821.11], ["TopMetal1", 1315.28, 2321.11],
+    ["TopMetal1", 1390.88, 321.11], ["TopMetal1", 1390.88, 821.11], ["TopMetal1", 1390.88, 1321.11], ["TopMetal1", 1390.88, 1821.11], ["TopMetal1", 1390.88, 2321.11],
+    ["TopMetal1", 1466.48, 321.11], ["TopMetal1", 1466.48, 821.11], ["TopMetal1", 1466.48, 1321.11], ["TopMetal1", 1466.48, 1821.11], ["TopMetal1", 1466.48, 2321.11],
+    ["TopMetal1", 1542.08, 321.11], ["TopMetal1", 1542.08, 821.11], ["TopMetal1", 1542.08, 1321.11], ["TopMetal1", 1542.08, 1821.11], ["TopMetal1", 1542.08, 2321.11],
+    ["TopMetal1", 1617.68, 321.11], ["TopMetal1", 1617.68, 821.11], ["TopMetal1", 1617.68, 1321.11], ["TopMetal1", 1617.68, 1821.11], ["TopMetal1", 1617.68, 2321.11],
+    ["TopMetal1", 1693.28, 321.11], ["TopMetal1", 1693.28, 821.11], ["TopMetal1", 1693.28, 1321.11], ["TopMetal1", 1693.28, 1821.11], ["TopMetal1", 1693.28, 2321.11],
+    ["TopMetal1", 1768.88, 321.11], ["TopMetal1", 1768.88, 821.11], ["TopMetal1", 1768.88, 1321.11], ["TopMetal1", 1768.88, 1821.11], ["TopMetal1", 1768.88, 2321.11],
+    ["TopMetal1", 1844.48, 321.11], ["TopMetal1", 1844.48, 821.11], ["TopMetal1", 1844.48, 1321.11], ["TopMetal1", 1844.48, 1821.11], ["TopMetal1", 1844.48, 2321.11],
+    ["TopMetal1", 1920.08, 321.11], ["TopMetal1", 1920.08, 821.11], ["TopMetal1", 1920.08, 1321.11], ["TopMetal1", 1920.08, 1821.11], ["TopMetal1", 1920.08, 2321.11],
+    ["TopMetal1", 1995.68, 321.11], ["TopMetal1", 1995.68, 821.11], ["TopMetal1", 1995.68, 1321.11], ["TopMetal1", 1995.68, 1821.11], ["TopMetal1", 1995.68, 2321.11],
+    ["TopMetal1", 2071.28, 321.11], ["TopMetal1", 2071.28, 821.11], ["TopMetal1", 2071.28, 1321.11], ["TopMetal1", 2071.28, 1821.11], ["TopMetal1", 2071.28, 2321.11],
+    ["TopMetal1", 2146.88, 321.11], ["TopMetal1", 2146.88, 821.11], ["TopMetal1", 2146.88, 1321.11], ["TopMetal1", 2146.88, 1821.11], ["TopMetal1", 2146.88, 2321.11],
+    ["TopMetal1", 2222.48, 321.11], ["TopMetal1", 2222.48, 821.11], ["TopMetal1", 2222.48, 1321.11], ["TopMetal1", 2222.48, 1821.11], ["TopMetal1", 2222.48, 2321.11],
+    ["TopMetal1", 2298.08, 321.11], ["TopMetal1", 2298.08, 821.11], ["TopMetal1", 2298.08, 1321.11], ["TopMetal1", 2298.08, 1821.11], ["TopMetal1", 2298.08, 2321.11],
+    ["TopMetal1", 2373.68, 321.11], ["TopMetal1", 2373.68, 821.11], ["TopMetal1", 2373.68, 1321.11], ["TopMetal1", 2373.68, 1821.11], ["TopMetal1", 2373.68, 2321.11],
+    ["TopMetal1", 2449.28, 321.11], ["TopMetal1", 2449.28, 821.11], ["TopMetal1", 2449.28, 1321.11], ["TopMetal1", 2449.28, 1821.11], ["TopMetal1", 2449.28, 2321.11],
+    ["TopMetal1", 2524.88, 321.11], ["TopMetal1", 2524.88, 821.11], ["TopMetal1", 2524.88, 1321.11], ["TopMetal1", 2524.88, 1821.11], ["TopMetal1", 2524.88, 2321.11],
+    ["TopMetal1", 2600.48, 321.11], ["TopMetal1", 2600.48, 821.11], ["TopMetal1", 2600.48, 1321.11], ["TopMetal1", 2600.48, 1821.11], ["TopMetal1", 2600.48, 2321.11],
+    ["TopMetal1", 2676.08, 321.11], ["TopMetal1", 2676.08, 821.11], ["TopMetal1", 2676.08, 1321.11], ["TopMetal1", 2676.08, 1821.11], ["TopMetal1", 2676.08, 2321.11],
+    ["TopMetal1", 2751.68, 321.11], ["TopMetal1", 2751.68, 821.11], ["TopMetal1", 2751.68, 1321.11], ["TopMetal1", 2751.68, 1821.11], ["TopMetal1", 2751.68, 2321.11],
+    ["TopMetal1", 2827.28, 321.11], ["TopMetal1", 2827.28, 821.11], ["TopMetal1", 2827.28, 1321.11], ["TopMetal1", 2827.28, 1821.11], ["TopMetal1", 2827.28, 2321.11],
+    ["TopMetal1", 2902.88, 321.11], ["TopMetal1", 2902.88, 821.11], ["TopMetal1", 2902.88, 1321.11], ["TopMetal1", 2902.88, 1821.11], ["TopMetal1", 2902.88, 2321.11],
+    ["TopMetal1", 2978.48, 321.11], ["TopMetal1", 2978.48, 821.11], ["TopMetal1", 2978.48, 1321.11], ["TopMetal1", 2978.48, 1821.11], ["TopMetal1", 2978.48, 2321.11],
+    ["TopMetal1", 3054.08, 321.11], ["TopMetal1", 3054.08, 821.11], ["TopMetal1", 3054.08, 1321.11], ["TopMetal1", 3054.08, 1821.11], ["TopMetal1", 3054.08, 2321.11],
+    ["TopMetal1", 3129.68, 321.11], ["TopMetal1", 3129.68, 821.11], ["TopMetal1", 3129.68, 1321.11], ["TopMetal1", 3129.68, 1821.11], ["TopMetal1", 3129.68, 2321.11],
+    ["TopMetal1", 3205.28, 321.31], ["TopMetal1", 3205.28, 821.32], ["TopMetal1", 3205.28, 1321.32], ["TopMetal1", 3205.28, 1821.32], ["TopMetal1", 3205.28, 2321.32],
+    ["TopMetal1", 3280.88, 321.31], ["TopMetal1", 3280.88, 821.32], ["TopMetal1", 3280.88, 1321.32], ["TopMetal1", 3280.88, 1821.32], ["TopMetal1", 3280.88, 2321.32],
+    ["TopMetal1", 3356.48, 321.31], ["TopMetal1", 3356.48, 821.32], ["TopMetal1", 3356.48, 1321.32], ["TopMetal1", 3356.48, 1821.32], ["TopMetal1", 3356.48, 2321.32],
+    ["TopMetal1", 3432.08, 321.31], ["TopMetal1", 3432.08, 821.32], ["TopMetal1", 3432.08, 1321.32], ["TopMetal1", 3432.08, 1821.32], ["TopMetal1", 3432.08, 2321.32],
+    ["TopMetal1", 3507.68, 321.31], ["TopMetal1", 3507.68, 821.32], ["TopMetal1", 3507.68, 1321.32], ["TopMetal1", 3507.68, 1821.32], ["TopMetal1", 3507.68, 2321.32],
+    ["TopMetal1", 3583.28, 321.31], ["TopMetal1", 3583.28, 821.32], ["TopMetal1", 3583.28, 1321.32], ["TopMetal1", 3583.28, 1821.32], ["TopMetal1", 3583.28, 2321.32],
+    ["TopMetal1", 3658.88, 175.85], ["TopMetal1", 3658.88, 675.85], ["TopMetal1", 3658.88, 1175.85], ["TopMetal1", 3658.88, 1675.85], ["TopMetal1", 3658.88, 2175.85],
+    ["TopMetal1", 3734.48, 175.85], ["TopMetal1", 3734.48, 675.85], ["TopMetal1", 3734.48, 1175.85], ["TopMetal1", 3734.48, 1675.85], ["TopMetal1", 3734.48, 2175.85],
+    ["TopMetal1", 3810.08, 175.85], ["TopMetal1", 3810.08, 675.85], ["TopMetal1", 3810.08, 1175.85], ["TopMetal1", 3810.08, 1675.85], ["TopMetal1", 3810.08, 2175.85],
+    ["TopMetal1", 3885.68, 175.85], ["TopMetal1", 3885.68, 675.85], ["TopMetal1", 3885.68, 1175.85], ["TopMetal1", 3885.68, 1675.85], ["TopMetal1", 3885.68, 2175.85],
 ]
 sources.VSS = [
-    ["TopMetal1", 67.88, 324.89], ["TopMetal1", 67.88, 824.89], ["TopMetal1", 67.88, 1324.89], ["TopMetal1", 67.88, 1824.89], ["TopMetal1", 67.88, 2324.89],
-    ["TopMetal1", 143.48, 324.89], ["TopMetal1", 143.48, 824.89], ["TopMetal1", 143.48, 1324.89], ["TopMetal1", 143.48, 1824.89], ["TopMetal1", 143.48, 2324.89],
-    ["TopMetal1", 219.08, 324.89], ["TopMetal1", 219.08, 824.89], ["TopMetal1", 219.08, 1324.89], ["TopMetal1", 219.08, 1824.89], ["TopMetal1", 219.08, 2324.89],
-    ["TopMetal1", 294.68, 324.89], ["TopMetal1", 294.68, 824.89], ["TopMetal1", 294.68, 1324.89], ["TopMetal1", 294.68, 1824.89], ["TopMetal1", 294.68, 2324.89],
-    ["TopMetal1", 370.28, 324.89], ["TopMetal1", 370.28, 824.89], ["TopMetal1", 370.28, 1324.89], ["TopMetal1", 370.28, 1824.89], ["TopMetal1", 370.28, 2324.89],
-    ["TopMetal1", 445.88, 324.89], ["TopMetal1", 445.88, 824.89], ["TopMetal1", 445.88, 1324.89], ["TopMetal1", 445.88, 1824.89], ["TopMetal1", 445.88, 2324.89],
-    ["TopMetal1", 521.48, 324.89], ["TopMetal1", 521.48, 824.89], ["TopMetal1", 521.48, 1324.89], ["TopMetal1", 521.48, 1824.89], ["TopMetal1", 521.48, 2324.89],
-    ["TopMetal1", 597.08, 324.89], ["TopMetal1", 597.08, 824.89], ["TopMetal1", 597.08, 1324.89], ["TopMetal1", 597.08, 1824.89], ["TopMetal1", 597.08, 2324.89],
-    ["TopMetal1", 672.68, 324.89], ["TopMetal1", 672.68, 824.89], ["TopMetal1", 672.68, 1324.89], ["TopMetal1", 672.68, 1824.89], ["TopMetal1", 672.68, 2324.89],
-    ["TopMetal1", 748.28, 324.89], ["TopMetal1", 748.28, 824.89], ["TopMetal1", 748.28, 1324.89], ["TopMetal1", 748.28, 1824.89], ["TopMetal1", 748.28, 2324.89],
-    ["TopMetal1", 823.88, 324.89], ["TopMetal1", 823.88, 824.89], ["TopMetal1", 823.88, 1324.89], ["TopMetal1", 823.88, 1824.89], ["TopMetal1", 823.88, 2324.89],
-    ["TopMetal1", 899.48, 324.89], ["TopMetal1", 899.48, 824.89], ["TopMetal1", 899.48, 1324.89], ["TopMetal1", 899.48, 1824.89], ["TopMetal1", 899.48, 2324.89],
-    ["TopMetal1", 975.08, 324.89], ["TopMetal1", 975.08, 824.89], ["TopMetal1", 975.08, 1324.89], ["TopMetal1", 975.08, 1824.89], ["TopMetal1", 975.08, 2324.89],
-    ["TopMetal1", 1050.68, 324.89], ["TopMetal1", 1050.68, 824.89], ["TopMetal1", 1050.68, 1324.89], ["TopMetal1", 1050.68, 1824.89], ["TopMetal1", 1050.68, 2324.89],
-    ["TopMetal1", 1126.28, 324.89], ["TopMetal1", 1126.28, 824.89], ["TopMetal1", 1126.28, 1324.89], ["TopMetal1", 1126.28, 1824.89], ["TopMetal1", 1126.28, 2324.89],
-    ["TopMetal1", 1201.88, 324.89], ["TopMetal1", 1201.88, 824.89], ["TopMetal1", 1201.88, 1324.89], ["TopMetal1", 1201.88, 1824.89], ["TopMetal1", 1201.88, 2324.89],
-    ["TopMetal1", 1277.48, 324.89], ["TopMetal1", 1277.48, 824.89], ["TopMetal1", 1277.48, 1324.89], ["TopMetal1", 1277.48, 1824.89], ["TopMetal1", 1277.48, 2324.89],
-    ["TopMetal1", 1353.08, 324.89], ["TopMetal1", 1353.08, 824.89], ["TopMetal1", 1353.08, 1324.89], ["TopMetal1", 1353.08, 1824.89], ["TopMetal1", 1353.08, 2324.89],
-    ["TopMetal1", 1428.68, 324.89], ["TopMetal1", 1428.68, 824.89], ["TopMetal1", 1428.68, 1324.89], ["TopMetal1", 1428.68, 1824.89], ["TopMetal1", 1428.68, 2324.89],
-    ["TopMetal1", 1504.28, 324.89], ["TopMetal1", 1504.28, 824.89], ["TopMetal1", 1504.28, 1324.89], ["TopMetal1", 1504.28, 1824.89], ["TopMetal1", 1504.28, 2324.89],
-    ["TopMetal1", 1579.88, 324.89], ["TopMetal1", 1579.88, 824.89], ["TopMetal1", 1579.88, 1324.89], ["TopMetal1", 1579.88, 1824.89], ["TopMetal1", 1579.88, 2324.89],
-    ["TopMetal1", 1655.48, 324.69], ["TopMetal1", 1655.48, 824.68], ["TopMetal1", 1655.48, 1324.68], ["TopMetal1", 1655.48, 1824.68], ["TopMetal1", 1655.48, 2324.68],
-    ["TopMetal1", 1731.08, 324.69], ["TopMetal1", 1731.08, 824.68], ["TopMetal1", 1731.08, 1324.68], ["TopMetal1", 1731.08, 1824.68], ["TopMetal1", 1731.08, 2324.68],
-    ["TopMetal1", 1806.68, 324.69], ["TopMetal1", 1806.68, 824.68], ["TopMetal1", 1806.68, 1324.68], ["TopMetal1", 1806.68, 1824.68], ["TopMetal1", 1806.68, 2324.68],
-    ["TopMetal1", 1882.28, 324.69], ["TopMetal1", 1882.28, 824.68], ["TopMetal1", 1882.28, 1324.68], ["TopMetal1", 1882.28, 1824.68], ["TopMetal1", 1882.28, 2324.68],
-    ["TopMetal1", 1957.88, 324.69], ["TopMetal1", 1957.88, 824.68], ["TopMetal1", 1957.88, 1324.68], ["TopMetal1", 1957.88, 1824.68], ["TopMetal1", 1957.88, 2324.68],
-    ["TopMetal1", 2033.48, 324.69], ["TopMetal1", 2033.48, 824.68], ["TopMetal1", 2033.48, 1324.68], ["TopMetal1", 2033.48, 1824.68], ["TopMetal1", 2033.48, 2324.68],
-    ["TopMetal1", 2109.08, 324.69], ["TopMetal1", 2109.08, 824.68], ["TopMetal1", 2109.08, 1324.68], ["TopMetal1", 2109.08, 1824.68], ["TopMetal1", 2109.08, 2324.68],
-    ["TopMetal1", 2184.68, 324.69], ["TopMetal1", 2184.68, 824.68], ["TopMetal1", 2184.68, 1324.68], ["TopMetal1", 2184.68, 1824.68], ["TopMetal1", 2184.68, 2324.68],
-    ["TopMetal1", 2260.28, 324.69], ["TopMetal1", 2260.28, 824.68], ["TopMetal1", 2260.28, 1324.68], ["TopMetal1", 2260.28, 1824.68], ["TopMetal1", 2260.28, 2324.68],
-    ["TopMetal1", 2335.88, 324.69], ["TopMetal1", 2335.88, 824.68], ["TopMetal1", 2335.88, 1324.68], ["TopMetal1", 2335.88, 1824.68], ["TopMetal1", 2335.88, 2324.68],
-    ["TopMetal1", 2411.48, 324.89], ["TopMetal1", 2411.48, 824.89], ["TopMetal1", 2411.48, 1324.89], ["TopMetal1", 2411.48, 1824.89], ["TopMetal1", 2411.48, 2324.89],
-    ["TopMetal1", 2487.08, 324.89], ["TopMetal1", 2487.08, 824.89], ["TopMetal1", 2487.08, 1324.89], ["TopMetal1", 2487.08, 1824.89], ["TopMetal1", 2487.08, 2324.89],
-    ["TopMetal1", 2562.68, 324.89], ["TopMetal1", 2562.68, 824.89], ["TopMetal1", 2562.68, 1324.89], ["TopMetal1", 2562.68, 1824.89], ["TopMetal1", 2562.68, 2324.89],
-    ["TopMetal1", 2638.28, 324.89], ["TopMetal1", 2638.28, 824.89], ["TopMetal1", 2638.28, 1324.89], ["TopMetal1", 2638.28, 1824.89], ["TopMetal1", 2638.28, 2324.89],
-    ["TopMetal1", 2713.88, 324.89], ["TopMetal1", 2713.88, 824.89], ["TopMetal1", 2713.88, 1324.89], ["TopMetal1", 2713.88, 1824.89], ["TopMetal1", 2713.88, 2324.89],
-    ["TopMetal1", 2789.48, 324.89], ["TopMetal1", 2789.48, 824.89], ["TopMetal1", 2789.48, 1324.89], ["TopMetal1", 2789.48, 1824.89], ["TopMetal1", 2789.48, 2324.89],
-    ["TopMetal1", 2865.08, 324.89], ["TopMetal1", 2865.08, 824.89], ["TopMetal1", 2865.08, 1324.89], ["TopMetal1", 2865.08, 1824.89], ["TopMetal1", 2865.08, 2324.89],
-    ["TopMetal1", 2940.68, 324.89], ["TopMetal1", 2940.68, 824.89], ["TopMetal1", 2940.68, 1324.89], ["TopMetal1", 2940.68, 1824.89], ["TopMetal1", 2940.68, 2324.89],
-    ["TopMetal1", 3016.28, 324.89], ["TopMetal1", 3016.28, 824.89], ["TopMetal1", 3016.28, 1324.89], ["TopMetal1", 3016.28, 1824.89], ["TopMetal1", 3016.28, 2324.89],
-    ["TopMetal1", 3091.88, 324.89], ["TopMetal1", 3091.88, 824.89], ["TopMetal1", 3091.88, 1324.89], ["TopMetal1", 3091.88, 1824.89], ["TopMetal1", 3091.88, 2324.89],
-    ["TopMetal1", 3167.48, 324.89], ["TopMetal1", 3167.48, 824.89], ["TopMetal1", 3167.48, 1324.89], ["TopMetal1", 3167.48, 1824.89], ["TopMetal1", 3167.48, 2324.89],
-    ["TopMetal1", 3243.08, 324.89], ["TopMetal1", 3243.08, 824.89], ["TopMetal1", 3243.08, 1324.89], ["TopMetal1", 3243.08, 1824.89], ["TopMetal1", 3243.08, 2324.89],
-    ["TopMetal1", 3318.68, 324.89], ["TopMetal1", 3318.68, 824.89], ["TopMetal1", 3318.68, 1324.89], ["TopMetal1", 3318.68, 1824.89], ["TopMetal1", 3318.68, 2324.89],
-    ["TopMetal1", 3394.28, 324.89], ["TopMetal1", 3394.28, 824.89], ["TopMetal1", 3394.28, 1324.89], ["TopMetal1", 3394.28, 1824.89], ["TopMetal1", 3394.28, 2324.89],
-    ["TopMetal1", 3469.88, 324.89], ["TopMetal1", 3469.88, 824.89], ["TopMetal1", 3469.88, 1324.89], ["TopMetal1", 3469.88, 1824.89], ["TopMetal1", 3469.88, 2324.89],
-    ["TopMetal1", 3545.48, 324.89], ["TopMetal1", 3545.48, 824.89], ["TopMetal1", 3545.48, 1324.89], ["TopMetal1", 3545.48, 1824.89], ["TopMetal1", 3545.48, 2324.89],
-    ["TopMetal1", 3621.08, 324.89], ["TopMetal1", 3621.08, 824.89], ["TopMetal1", 3621.08, 1324.89], ["TopMetal1", 3621.08, 1824.89], ["TopMetal1", 3621.08, 2324.89],
-    ["TopMetal1", 3696.68, 179.63], ["TopMetal1", 3696.68, 679.63], ["TopMetal1", 3696.68, 1179.63], ["TopMetal1", 3696.68, 1679.63], ["TopMetal1", 3696.68, 2179.63],
-    ["TopMetal1", 3772.28, 179.63], ["TopMetal1", 3772.28, 679.63], ["TopMetal1", 3772.28, 1179.63], ["TopMetal1", 3772.28, 1679.63], ["TopMetal1", 3772.28, 2179.63],
-    ["TopMetal1", 3847.88, 179.63], ["TopMetal1", 3847.88, 679.63], ["TopMetal1", 3847.88, 1179.63], ["TopMetal1", 3847.88, 1679.63], ["TopMetal1", 3847.88, 2179.63],
-    ["TopMetal1", 3923.48, 179.63], ["TopMetal1", 3923.48, 679.63], ["TopMetal1", 3923.48, 1179.63], ["TopMetal1", 3923.48, 1679.63], ["TopMetal1", 3923.48, 2179.63],
+    ["TopMetal1", 67.88, 321.11], ["TopMetal1", 67.88, 821.11], ["TopMetal1", 67.88, 1321.11], ["TopMetal1", 67.88, 1821.11], ["TopMetal1", 67.88, 2321.11],
+    ["TopMetal1", 143.48, 321.11], ["TopMetal1", 143.48, 821.11], ["TopMetal1", 143.48, 1321.11], ["TopMetal1", 143.48, 1821.11], ["TopMetal1", 143.48, 2321.11],
+    ["TopMetal1", 219.08, 321.11], ["TopMetal1", 219.08, 821.11], ["TopMetal1", 219.08, 1321.11], ["TopMetal1", 219.08, 1821.11], ["TopMetal1", 219.08, 2321.11],
+    ["TopMetal1", 294.68, 321.11], ["TopMetal1", 294.68, 821.11], ["TopMetal1", 294.68, 1321.11], ["TopMetal1", 294.68, 1821.11], ["TopMetal1", 294.68, 2321.11],
+    ["TopMetal1", 370.28, 321.11], ["TopMetal1", 370.28, 821.11], ["TopMetal1", 370.28, 1321.11], ["TopMetal1", 370.28, 1821.11], ["TopMetal1", 370.28, 2321.11],
+    ["TopMetal1", 445.88, 321.11], ["TopMetal1", 445.88, 821.11], ["TopMetal1", 445.88, 1321.11], ["TopMetal1", 445.88, 1821.11], ["TopMetal1", 445.88, 2321.11],
+    ["TopMetal1", 521.48, 321.11], ["TopMetal1", 521.48, 821.11], ["TopMetal1", 521.48, 1321.11], ["TopMetal1", 521.48, 1821.11], ["TopMetal1", 521.48, 2321.11],
+    ["TopMetal1", 597.08, 321.11], ["TopMetal1", 597.08, 821.11], ["TopMetal1", 597.08, 1321.11], ["TopMetal1", 597.08, 1821.11], ["TopMetal1", 597.08, 2321.11],
+    ["TopMetal1", 672.68, 321.11], ["TopMetal1", 672.68, 821.11], ["TopMetal1", 672.68, 1321.11], ["TopMetal1", 672.68, 1821.11], ["TopMetal1", 672.68, 2321.11],
+    ["TopMetal1", 748.28, 321.11], ["TopMetal1", 748.28, 821.11], ["TopMetal1", 748.28, 1321.11], ["TopMetal1", 748.28, 1821.11], ["TopMetal1", 748.28, 2321.11],
+    ["TopMetal1", 823.88, 321.11], ["TopMetal1", 823.88, 821.11], ["TopMetal1", 823.88, 1321.11], ["TopMetal1", 823.88, 1821.11], ["TopMetal1", 823.88, 2321.11],
+    ["TopMetal1", 899.48, 321.11], ["TopMetal1", 899.48, 821.11], ["TopMetal1", 899.48, 1321.11], ["TopMetal1", 899.48, 1821.11], ["TopMetal1", 899.48, 2321.11],
+    ["TopMetal1", 975.08, 321.11], ["TopMetal1", 975.08, 821.11], ["TopMetal1", 975.08, 1321.11], ["TopMetal1", 975.08, 1821.11], ["TopMetal1", 975.08, 2321.11],
+    ["TopMetal1", 1050.68, 321.11], ["TopMetal1", 1050.68, 821.11], ["TopMetal1", 1050.68, 1321.11], ["TopMetal1", 1050.68, 1821.11], ["TopMetal1", 1050.68, 2321.11],
+    ["TopMetal1", 1126.28, 321.11], ["TopMetal1", 1126.28, 821.11], ["TopMetal1", 1126.28, 1321.11], ["TopMetal1", 1126.28, 1821.11], ["TopMetal1", 1126.28, 2321.11],
+    ["TopMetal1", 1201.88, 321.11], ["TopMetal1", 1201.88, 821.11], ["TopMetal1", 1201.88, 1321.11], ["TopMetal1", 1201.88, 1821.11], ["TopMetal1", 1201.88, 2321.11],
+    ["TopMetal1", 1277.48, 321.11], ["TopMetal1", 1277.48, 821.11], ["TopMetal1", 1277.48, 1321.11], ["TopMetal1", 1277.48, 1821.11], ["TopMetal1", 1277.48, 2321.11],
+    ["TopMetal1", 1353.08, 321.11], ["TopMetal1", 1353.08, 821.11], ["TopMetal1", 1353.08, 1321.11], ["TopMetal1", 1353.08, 1821.11], ["TopMetal1", 1353.08, 2321.11],
+    ["TopMetal1", 1428.68, 321.11], ["TopMetal1", 1428.68, 821.11], ["TopMetal1", 1428.68, 1321.11], ["TopMetal1", 1428.68, 1821.11], ["TopMetal1", 1428.68, 2321.11],
+    ["TopMetal1", 1504.28, 321.11], ["TopMetal1", 1504.28, 821.11], ["TopMetal1", 1504.28, 1321.11], ["TopMetal1", 1504.28, 1821.11], ["TopMetal1", 1504.28, 2321.11],
+    ["TopMetal1", 1579.88, 321.11], ["TopMetal1", 1579.88, 821.11], ["TopMetal1", 1579.88, 1321.11], ["TopMetal1", 1579.88, 1821.11], ["TopMetal1", 1579.88, 2321.11],
+    ["TopMetal1", 1655.48, 320.90], ["TopMetal1", 1655.48, 820.90], ["TopMetal1", 1655.48, 1320.90], ["TopMetal1", 1655.48, 1820.90], ["TopMetal1", 1655.48, 2320.91],
+    ["TopMetal1", 1731.08, 320.90], ["TopMetal1", 1731.08, 820.90], ["TopMetal1", 1731.08, 1320.90], ["TopMetal1", 1731.08, 1820.90], ["TopMetal1", 1731.08, 2320.91],
+    ["TopMetal1", 1806.68, 320.90], ["TopMetal1", 1806.68, 820.90], ["TopMetal1", 1806.68, 1320.90], ["TopMetal1", 1806.68, 1820.90], ["TopMetal1", 1806.68, 2320.91],
+    ["TopMetal1", 1882.28, 320.90], ["TopMetal1", 1882.28, 820.90], ["TopMetal1", 1882.28, 1320.90], ["TopMetal1", 1882.28, 1820.90], ["TopMetal1", 1882.28, 2320.91],
+    ["TopMetal1", 1957.88, 320.90], ["TopMetal1", 1957.88, 820.90], ["TopMetal1", 1957.88, 1320.90], ["TopMetal1", 1957.88, 1820.90], ["TopMetal1", 1957.88, 2320.91],
+    ["TopMetal1", 2033.48, 320.90], ["TopMetal1", 2033.48, 820.90], ["TopMetal1", 2033.48, 1320.90], ["TopMetal1", 2033.48, 1820.90], ["TopMetal1", 2033.48, 2320.91],
+    ["TopMetal1", 2109.08, 320.90], ["TopMetal1", 2109.08, 820.90], ["TopMetal1", 2109.08, 1320.90], ["TopMetal1", 2109.08, 1820.90], ["TopMetal1", 2109.08, 2320.91],
+    ["TopMetal1", 2184.68, 320.90], ["TopMetal1", 2184.68, 820.90], ["TopMetal1", 2184.68, 1320.90], ["TopMetal1", 2184.68, 1820.90], ["TopMetal1", 2184.68, 2320.91],
+    ["TopMetal1", 2260.28, 320.90], ["TopMetal1", 2260.28, 820.90], ["TopMetal1", 2260.28, 1320.90], ["TopMetal1", 2260.28, 1820.90], ["TopMetal1", 2260.28, 2320.91],
+    ["TopMetal1", 2335.88, 320.90], ["TopMetal1", 2335.88, 820.90], ["TopMetal1", 2335.88, 1320.90], ["TopMetal1", 2335.88, 1820.90], ["TopMetal1", 2335.88, 2320.91],
+    ["TopMetal1", 2411.48, 321.11], ["TopMetal1", 2411.48, 821.11], ["TopMetal1", 2411.48, 1321.11], ["TopMetal1", 2411.48, 1821.11], ["TopMetal1", 2411.48, 2321.11],
+    ["TopMetal1", 2487.08, 321.11], ["TopMetal1", 2487.08, 821.11], ["TopMetal1", 2487.08, 1321.11], ["TopMetal1", 2487.08, 1821.11], ["TopMetal1", 2487.08, 2321.11],
+    ["TopMetal1", 2562.68, 321.11], ["TopMetal1", 2562.68, 821.11], ["TopMetal1", 2562.68, 1321.11], ["TopMetal1", 2562.68, 1821.11], ["TopMetal1", 2562.68, 2321.11],
+    ["TopMetal1", 2638.28, 321.11], ["TopMetal1", 2638.28, 821.11], ["TopMetal1", 2638.28, 1321.11], ["TopMetal1", 2638.28, 1821.11], ["TopMetal1", 2638.28, 2321.11],
+    ["TopMetal1", 2713.88, 321.11], ["TopMetal1", 2713.88, 821.11], ["TopMetal1", 2713.88, 1321.11], ["TopMetal1", 2713.88, 1821.11], ["TopMetal1", 2713.88, 2321.11],
+    ["TopMetal1", 2789.48, 321.11], ["TopMetal1", 2789.48, 821.11], ["TopMetal1", 2789.48, 1321.11], ["TopMetal1", 2789.48, 1821.11], ["TopMetal1", 2789.48, 2321.11],
+    ["TopMetal1", 2865.08, 321.11], ["TopMetal1", 2865.08, 821.11], ["TopMetal1", 2865.08, 1321.11], ["TopMetal1", 2865.08, 1821.11], ["TopMetal1", 2865.08, 2321.11],
+    ["TopMetal1", 2940.68, 321.11], ["TopMetal1", 2940.68, 821.11], ["TopMetal1", 2940.68, 1321.11], ["TopMetal1", 2940.68, 1821.11], ["TopMetal1", 2940.68, 2321.11],
+    ["TopMetal1", 3016.28, 321.11], ["TopMetal1", 3016.28, 821.11], ["TopMetal1", 3016.28, 1321.11], ["TopMetal1", 3016.28, 1821.11], ["TopMetal1", 3016.28, 2321.11],
+    ["TopMetal1", 3091.88, 321.11], ["TopMetal1", 3091.88, 821.11], ["TopMetal1", 3091.88, 1321.11], ["TopMetal1", 3091.88, 1821.11], ["TopMetal1", 3091.88, 2321.11],
+    ["TopMetal1", 3167.48, 321.11], ["TopMetal1", 3167.48, 821.11], ["TopMetal1", 3167.48, 1321.11], ["TopMetal1", 3167.48, 1821.11], ["TopMetal1", 3167.48, 2321.11],
+    ["TopMetal1", 3243.08, 321.11], ["TopMetal1", 3243.08, 821.11], ["TopMetal1", 3243.08, 1321.11], ["TopMetal1", 3243.08, 1821.11], ["TopMetal1", 3243.08, 2321.11],
+    ["TopMetal1", 3318.68, 321.11], ["TopMetal1", 3318.68, 821.11], ["TopMetal1", 3318.68, 1321.11], ["TopMetal1", 3318.68, 1821.11], ["TopMetal1", 3318.68, 2321.11],
+    ["TopMetal1", 3394.28, 321.11], ["TopMetal1", 3394.28, 821.11], ["TopMetal1", 3394.28, 1321.11], ["TopMetal1", 3394.28, 1821.11], ["TopMetal1", 3394.28, 2321.11],
+    ["TopMetal1", 3469.88, 321.11], ["TopMetal1", 3469.88, 821.11], ["TopMetal1", 3469.88, 1321.11], ["TopMetal1", 3469.88, 1821.11], ["TopMetal1", 3469.88, 2321.11],
+    ["TopMetal1", 3545.48, 321.11], ["TopMetal1", 3545.48, 821.11], ["TopMetal1", 3545.48, 1321.11], ["TopMetal1", 3545.48, 1821.11], ["TopMetal1", 3545.48, 2321.11],
+    ["TopMetal1", 3621.08, 321.11], ["TopMetal1", 3621.08, 821.11], ["TopMetal1", 3621.08, 1321.11], ["TopMetal1", 3621.08, 1821.11], ["TopMetal1", 3621.08, 2321.11],
+    ["TopMetal1", 3696.68, 175.85], ["TopMetal1", 3696.68, 675.85], ["TopMetal1", 3696.68, 1175.85], ["TopMetal1", 3696.68, 1675.85], ["TopMetal1", 3696.68, 2175.85],
+    ["TopMetal1", 3772.28, 175.85], ["TopMetal1", 3772.28, 675.85], ["TopMetal1", 3772.28, 1175.85], ["TopMetal1", 3772.28, 1675.85], ["TopMetal1", 3772.28, 2175.85],
+    ["TopMetal1", 3847.88, 175.85], ["TopMetal1", 3847.88, 675.85], ["TopMetal1", 3847.88, 1175.85], ["TopMetal1", 3847.88, 1675.85], ["TopMetal1", 3847.88, 2175.85],
+    ["TopMetal1", 3923.48, 175.85], ["TopMetal1", 3923.48, 675.85], ["TopMetal1", 3923.48, 1175.85], ["TopMetal1", 3923.48, 1675.85], ["TopMetal1", 3923.48, 2175.85],
 ]
 
 [[mode]]
