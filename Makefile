@@ -41,6 +41,7 @@ GRT_FILES := flow/route.mk flow/sram_antennas.tcl flow/congestion.py
 ROUTE_FILES := flow/route.mk flow/fill.tcl flow/report_timing.tcl flow/write_def.tcl
 FINAL_FILES := flow/report_timing.tcl flow/picture.tcl
 GDS_FILES := flow/gds_pins.py
+HANDOFF_FILES := flow/handoff.tcl
 
 # A stage reruns when the hash of its inputs' content changes
 fingerprint = $(shell { echo '$(2)'; cat $(1); } | sha256sum | cut -c1-16)
@@ -52,6 +53,7 @@ GRT_KEY := $(call fingerprint,$(GRT_FILES),$(CTS_KEY))
 ROUTE_KEY := $(call fingerprint,$(ROUTE_FILES) $(FUNC_SDC),$(GRT_KEY))
 FINAL_KEY := $(call fingerprint,$(FINAL_FILES),$(ROUTE_KEY))
 GDS_KEY := $(call fingerprint,$(GDS_FILES),$(FINAL_KEY))
+HANDOFF_KEY := $(call fingerprint,$(HANDOFF_FILES) $(FUNC_SDC) $(SHIFT_SDC),$(GDS_KEY))
 SYNTH_STAMP := $(STAMPS)/synth-$(SYNTH_KEY)
 FLOORPLAN_STAMP := $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
 PLACE_STAMP := $(STAMPS)/place-$(PLACE_KEY)
@@ -60,8 +62,9 @@ GRT_STAMP := $(STAMPS)/grt-$(GRT_KEY)
 ROUTE_STAMP := $(STAMPS)/route-$(ROUTE_KEY)
 FINAL_STAMP := $(STAMPS)/final-$(FINAL_KEY)
 GDS_STAMP := $(STAMPS)/gds-$(GDS_KEY)
+HANDOFF_STAMP := $(STAMPS)/handoff-$(HANDOFF_KEY)
 
-.PHONY: synth floorplan place cts grt route final gds check-floorplan check-cases early equivalence \
+.PHONY: synth floorplan place cts grt route final gds handoff check-floorplan check-cases early equivalence \
         signoff slack model bench clean
 
 synth: $(SYNTH_STAMP)
@@ -72,6 +75,7 @@ grt: $(GRT_STAMP)
 route: $(ROUTE_STAMP)
 final: $(FINAL_STAMP)
 gds: $(GDS_STAMP)
+handoff: $(HANDOFF_STAMP)
 
 # Synthesis of the RTL with the functional constraints
 $(SYNTH_STAMP):
@@ -183,6 +187,29 @@ $(GDS_STAMP): | $(FINAL_STAMP)
 	rm -f $(STAMPS)/gds-*
 	$(ORFS) do-gds
 	python3 flow/gds_pins.py $(ORFS_RESULTS)/6_final.gds $(RESULTS)/6_final.gds
+	touch $@
+
+# Hand-off views: GDS, netlist, abstract, nominal parasitics, both modes'
+# constraints, and a timing model for each corner, each written in a session
+# of its own so that no corner's delays leak into another's model
+HANDOFF := $(OUT)/handoff
+HANDOFF_VIEW = IMA_DB=$(RESULTS)/6_final.odb IMA_HANDOFF=$(HANDOFF) $(LAYOUT_TOOL) -exit flow/handoff.tcl
+$(HANDOFF_STAMP): | $(GDS_STAMP)
+	@echo "== hand-off views in $(HANDOFF)"
+	rm -rf $(HANDOFF) $(STAMPS)/handoff-*
+	mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/ima.gds
+	IMA_CORNER=typ IMA_MODE=func IMA_VIEWS="netlist lef spef sdc" IMA_LIB_FILES="$(TYP_LIB_FILES)" \
+	    $(HANDOFF_VIEW) > $(HANDOFF)/views.log 2>&1 || { tail -20 $(HANDOFF)/views.log; exit 1; }
+	IMA_CORNER=typ IMA_MODE=shift IMA_VIEWS="sdc" IMA_LIB_FILES="$(TYP_LIB_FILES)" \
+	    $(HANDOFF_VIEW) > $(HANDOFF)/shift.log 2>&1 || { tail -20 $(HANDOFF)/shift.log; exit 1; }
+	IMA_CORNER=slow IMA_MODE=func IMA_VIEWS=liberty IMA_LIB_FILES="$(SLOW_LIB_FILES)" \
+	    $(HANDOFF_VIEW) > $(HANDOFF)/slow.log 2>&1 || { tail -20 $(HANDOFF)/slow.log; exit 1; }
+	IMA_CORNER=fast IMA_MODE=func IMA_VIEWS=liberty IMA_LIB_FILES="$(FAST_LIB_FILES)" \
+	    $(HANDOFF_VIEW) > $(HANDOFF)/fast.log 2>&1 || { tail -20 $(HANDOFF)/fast.log; exit 1; }
+	IMA_CORNER=typ IMA_MODE=func IMA_VIEWS=liberty IMA_LIB_FILES="$(TYP_LIB_FILES)" \
+	    $(HANDOFF_VIEW) > $(HANDOFF)/typ.log 2>&1 || { tail -20 $(HANDOFF)/typ.log; exit 1; }
+	ls -l $(HANDOFF) | grep -v "\.log$$"
 	touch $@
 
 # The placed design against the floorplan, scan and supply targets
