@@ -1867,6 +1867,8 @@ module ima_tb;
             progress("commit at a codeword boundary with the source stopped, on every path");
             for (int number = 0; number < 32; number++)
                 commit_at_boundary(number);
+            progress("discard count of path 13");
+            discard_stored(13);
             check_all_registers(1);
             progress("allocations of exactly the free pages of each bank");
             for (int bank = 0; bank < 8; bank++)
@@ -1902,6 +1904,56 @@ module ima_tb;
             traffic_on[0] = 1;
             traffic_on[1] = 1;
             wait_cycles(500);
+            stop_traffic();
+
+            // Cross a discard with the end of a drain in the other direction
+            progress("discard while the other direction ends a drain");
+            core_reset(4);
+            for (int stored = 11; stored <= 12; stored++)
+                for (int late = 0; late < 3; late++)
+                    discard_at_drain_end(stored, late);
+
+            // Store a downstream even part in bank 4 behind nine pages of another map
+            progress("downstream even part in page 9 of bank 4");
+            core_reset(4);
+            reg_write(ADDRESS_BANK_DIR, 32'hE0);
+            reg_write(address_pcfg(9), config_for_pages(0, 9, 64));
+            command(9, OP_ALLOC, 8'h10, 8'h0F, RESULT_DONE);
+            start_path(1, make_config(4, 1, 1, 1), 8'h10, 8'h01);
+            reg_check(ADDRESS_FREE_LO);
+            reg_check(ADDRESS_FREE_HI);
+            only_sources(1, -1);
+            traffic_on[0] = 1;
+            wait_cycles(400);
+        endtask
+
+        // Start a path, store bytes in it and discard it
+        task automatic discard_stored(int number);
+            start_path(number, make_config(4, 1, 1, 1), 8'h01 << (4 * (number / 16)), 8'h02 << (4 * (number / 16)));
+            source_on[number / 16][number % 16] = 0;
+            send_bytes(number, 14, 8'h20);
+            if (model.paths[number].stored == 0)
+                error($sformatf("bench plan: path %0d stores no byte before its discard", number));
+            discard_path(number);
+        endtask
+
+        // Discard downstream path 0 right after a commit that drains upstream path 31 to a stop.
+        // The drain length and an APB delay before the discard are swept, so that the end of the
+        // drain meets the discard in the same clk cycle.
+        task automatic discard_at_drain_end(int stored, int late);
+            start_path(31, make_config(2, stored, 1, 1), 8'h10, 8'h20);
+            source_on[1][15] = 0;
+            send_bytes(31, 2 * stored, 8'h30);
+            start_path(0, make_config(1, 0, 1, 1), 8'h00, 8'h00);
+            source_on[0][0] = 0;
+            reg_write(address_pcfg(31), make_config(2, stored, 1, 0));
+            command(31, OP_ALLOC, 8'h00, 8'h00, RESULT_DONE, 0);
+            command(31, OP_COMMIT, 0, 0, RESULT_DONE, 0);
+            repeat (late) @(negedge apb_clk);
+            command(0, OP_DISCARD, 0, 0, RESULT_DONE, 0);
+            wait_drain(31);
+            reg_check(address_status(0));
+            reg_check(address_discarded(0));
         endtask
 
         // Find a configuration by its page needs in one parity, with room for the other
