@@ -1,12 +1,9 @@
 # Dundalk-IMA sign-off configuration
-include = "signoff/ima.limits.toml"
+# The ECO on the kit update is the variant ima-eco, run with -D variant=-eco
+name = "ima$variant"
+include = ["signoff/ima.limits.toml", "signoff/variant$variant.toml"]
 design = "design.json"
 patience = 2
-
-[files]
-synth = "build/flow/results/1_synth.v"
-def = "build/flow/results/6_final.def"
-gds = "build/flow/results/6_final.gds"
 
 # Workload and the chip's feed points, every 500 um along each TopMetal1 strap
 # (written by flow/feed_points.tcl at the floorplan, as feed_points.toml)
@@ -231,3 +228,6 @@ extra_rules = false
 module = "ima_ptab"
 text = ["default: begin"]
 reason = "the contexts raise a map event only with operations 1 to 5, so the default arm of the event decoder is never taken"
+
+[vars]
+variant = ""
