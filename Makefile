@@ -64,7 +64,7 @@ FINAL_STAMP := $(STAMPS)/final-$(FINAL_KEY)
 GDS_STAMP := $(STAMPS)/gds-$(GDS_KEY)
 HANDOFF_STAMP := $(STAMPS)/handoff-$(HANDOFF_KEY)
 
-.PHONY: synth floorplan place cts grt route final gds handoff check-floorplan check-cases early equivalence \
+.PHONY: synth floorplan place cts grt route final gds handoff kit-update kit-update-cases check-floorplan check-cases early equivalence \
         signoff slack model bench clean
 
 synth: $(SYNTH_STAMP)
@@ -261,6 +261,22 @@ signoff: | $(GDS_STAMP)
 # Slack and electrical checks alone, between layouts
 slack: | $(FINAL_STAMP)
 	signoff run signoff/ima.toml --only slack,electrical --out build/signoff_slack -j $(SIGNOFF_JOBS)
+
+# Updated-kit views, rebuilt when the scripts or the installed views change
+KIT_UPDATE_DIR := build/kit_update
+KIT_UPDATE_INPUTS := flow/kit_update.py flow/check_kit_update.py $(TECH_LEF) $(PLATFORM_DIR)/rcx_patterns.rules
+KIT_UPDATE_STAMP := $(KIT_UPDATE_DIR)/stamp-$(call fingerprint,$(KIT_UPDATE_INPUTS),$(FLOW_HOME) $(PDK_ROOT))
+kit-update: $(KIT_UPDATE_STAMP)
+$(KIT_UPDATE_STAMP):
+	@echo "== updated-kit views in $(KIT_UPDATE_DIR)"
+	rm -rf $(KIT_UPDATE_DIR)
+	python3 flow/kit_update.py $(KIT_UPDATE_DIR)
+	python3 flow/check_kit_update.py $(KIT_UPDATE_DIR)
+	touch $@
+
+# The kit-update check must reject scaled, missing and unscaled values
+kit-update-cases:
+	bash tests/kit_update_cases.sh
 
 # Equivalence of the placed netlist with the RTL
 equivalence: | $(PLACE_STAMP)
