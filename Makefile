@@ -63,8 +63,12 @@ ROUTE_STAMP := $(STAMPS)/route-$(ROUTE_KEY)
 FINAL_STAMP := $(STAMPS)/final-$(FINAL_KEY)
 GDS_STAMP := $(STAMPS)/gds-$(GDS_KEY)
 HANDOFF_STAMP := $(STAMPS)/handoff-$(HANDOFF_KEY)
+# Updated-kit views, rebuilt when the scripts or the installed views change
+KIT_UPDATE_DIR := build/kit_update
+KIT_UPDATE_INPUTS := flow/kit_update.py flow/check_kit_update.py $(TECH_LEF) $(PLATFORM_DIR)/rcx_patterns.rules
+KIT_UPDATE_STAMP := $(KIT_UPDATE_DIR)/stamp-$(call fingerprint,$(KIT_UPDATE_INPUTS),$(FLOW_HOME) $(PDK_ROOT))
 
-.PHONY: synth floorplan place cts grt route final gds handoff kit-update kit-update-cases check-floorplan check-cases early equivalence \
+.PHONY: synth floorplan place cts grt route final gds handoff kit-update kit-update-cases eco eco-banned check-floorplan check-cases early equivalence \
         signoff slack model bench clean
 
 synth: $(SYNTH_STAMP)
@@ -224,7 +228,7 @@ check-floorplan:
 	done
 
 # The checks must reject a flipped SRAM and constraints that miss ports
-check-cases:
+check-cases: | $(KIT_UPDATE_STAMP)
 	@mkdir -p $(OUT)
 	@if IMA_STAGE=floorplan IMA_DEF=tests/cases/flipped_sram.def \
 	    $(LAYOUT_TOOL) -exit flow/check_floorplan.tcl > $(OUT)/flipped_sram.check 2>&1; then \
@@ -235,37 +239,19 @@ check-cases:
 	    IMA_REPORT=$(OUT)/unmatched_names $(LAYOUT_TOOL) -exit flow/checks.tcl > $(OUT)/unmatched_names.checks 2>&1; then \
 	    echo "the constraint checks passed a misspelt port"; exit 1; fi
 	grep "FAIL sdc_read\|FAIL check_setup" $(OUT)/unmatched_names.checks | cut -c1-160
+	@if python3 flow/banned_cells.py $(KIT_UPDATE_DIR)/banned.txt tests/cases/banned_cell.v; then \
+	    echo "the banned cell check passed a drive-1 buffer"; exit 1; fi
 
 # Constraints and taps of the placed design in every mode
 early: | $(PLACE_STAMP)
 	signoff run signoff/ima.toml --early $(RESULTS)/3_place.def --out build/signoff_early -j 8
 
-# Whole sign-off of the final layout, then the project's own checks
-# The run takes about an hour; its output goes to build/signoff/ima.log and
-# the verdict is printed at the end, so it can run in the background.
-SIGNOFF_JOBS ?= 8
-# The project's own checks after the command; SIGNOFF_FLAGS=--record writes runs/signoff.csv
-SIGNOFF_CHECKS ?= scan-shift reset-xcheck check-floorplan
-SIGNOFF_FLAGS ?=
-signoff: | $(GDS_STAMP)
-	@mkdir -p build/signoff
-	@status=0; \
-	echo "== signoff run signoff/ima.toml -j $(SIGNOFF_JOBS), log in build/signoff/ima.log"; \
-	signoff run signoff/ima.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff/ima.log 2>&1 || status=$$?; \
-	tail -n 60 build/signoff/ima.log; \
-	for check in $(SIGNOFF_CHECKS); do \
-	    echo "== $$check"; $(MAKE) --no-print-directory $$check || status=1; \
-	done; \
-	exit $$status
 
 # Slack and electrical checks alone, between layouts
 slack: | $(FINAL_STAMP)
 	signoff run signoff/ima.toml --only slack,electrical --out build/signoff_slack -j $(SIGNOFF_JOBS)
 
-# Updated-kit views, rebuilt when the scripts or the installed views change
-KIT_UPDATE_DIR := build/kit_update
-KIT_UPDATE_INPUTS := flow/kit_update.py flow/check_kit_update.py $(TECH_LEF) $(PLATFORM_DIR)/rcx_patterns.rules
-KIT_UPDATE_STAMP := $(KIT_UPDATE_DIR)/stamp-$(call fingerprint,$(KIT_UPDATE_INPUTS),$(FLOW_HOME) $(PDK_ROOT))
+# Updated-kit views and their check
 kit-update: $(KIT_UPDATE_STAMP)
 $(KIT_UPDATE_STAMP):
 	@echo "== updated-kit views in $(KIT_UPDATE_DIR)"
@@ -277,6 +263,65 @@ $(KIT_UPDATE_STAMP):
 # The kit-update check must reject scaled, missing and unscaled values
 kit-update-cases:
 	bash tests/kit_update_cases.sh
+
+# ECO on the kit update: a script on the frozen routed database, read with
+# the updated kit's views, then the stock flow's last steps in the variant eco
+ECO_OUT := $(OUT)/eco
+ECO_ORFS_RESULTS := $(ORFS_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/eco
+ECO_PLATFORM := $(CURDIR)/$(KIT_UPDATE_DIR)/platform
+ECO_KEY := $(call fingerprint,flow/eco.tcl flow/route_layers.tcl flow/gds_pins.py $(FUNC_SDC),$(GDS_KEY) $(KIT_UPDATE_STAMP))
+ECO_STAMP := $(STAMPS)/eco-$(ECO_KEY)
+ORFS_ECO := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(ORFS_HOME) FLOW_VARIANT=eco \
+            PLATFORM_DIR=$(ECO_PLATFORM) TECH_LEF=$(ECO_PLATFORM)/lef/sg13g2_tech.lef \
+            SC_LEF=$(ECO_PLATFORM)/lef/sg13g2_stdcell.lef SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_DIR)/ima.v \
+            YOSYS_EXE=$(shell command -v yosys)
+# The ECO repairs hold only below 0.05 ns, half the flow's margin: the flow's
+# margin also covers the wires that detailed routing moves, and the ECO
+# times the extracted final wires.
+eco: $(ECO_STAMP)
+$(ECO_STAMP): | $(GDS_STAMP) $(KIT_UPDATE_STAMP)
+	@echo "== ECO on the kit update in $(ECO_OUT)"
+	rm -rf $(ECO_OUT) $(ECO_ORFS_RESULTS) $(STAMPS)/eco-*
+	mkdir -p $(ECO_OUT) $(ECO_ORFS_RESULTS)
+	IMA_KIT_PLATFORM=$(ECO_PLATFORM) IMA_KIT_DIR=$(KIT_UPDATE_DIR) IMA_FROZEN_DEF=$(RESULTS)/6_final.def \
+	    IMA_SDC=$(FUNC_SDC) IMA_ECO_DIR=$(ECO_OUT) IMA_ECO_DB=$(ECO_ORFS_RESULTS)/6_1_fill.odb \
+	    IMA_ECO_HOLD_MARGIN=0.05 $(LAYOUT_TOOL) -exit flow/eco.tcl > $(ECO_OUT)/eco.log 2>&1 \
+	    || { tail -20 $(ECO_OUT)/eco.log; exit 1; }
+	grep "^eco:" $(ECO_OUT)/eco.log
+	cp $(ORFS_RESULTS)/6_1_fill.sdc $(ECO_ORFS_RESULTS)/6_1_fill.sdc
+	cp $(ORFS_RESULTS)/6_final.sdc $(ECO_ORFS_RESULTS)/6_final.sdc
+	$(ORFS_ECO) do-6_report do-gds
+	cp $(ECO_ORFS_RESULTS)/6_final.odb $(ECO_ORFS_RESULTS)/6_final.def $(ECO_ORFS_RESULTS)/6_final.v $(ECO_OUT)/
+	python3 flow/gds_pins.py $(ECO_ORFS_RESULTS)/6_final.gds $(ECO_OUT)/6_final.gds
+	touch $@
+
+# No banned cell in the ECO's netlist
+eco-banned: | $(ECO_STAMP)
+	python3 flow/banned_cells.py $(KIT_UPDATE_DIR)/banned.txt $(ECO_OUT)/6_final.v
+
+# Whole sign-off of the final layout and of the ECO, then the project's own
+# checks. Each run takes about an hour; their output goes to
+# build/signoff/ima.log and ima-eco.log, and the verdicts are printed at the
+# end, so they can run in the background.
+SIGNOFF_JOBS ?= 8
+# The project's own checks after the command; SIGNOFF_FLAGS=--record writes runs/signoff.csv
+SIGNOFF_CHECKS ?= scan-shift reset-xcheck check-floorplan eco-banned
+SIGNOFF_FLAGS ?=
+SIGNOFF_VARIANTS ?= base eco
+signoff: | $(GDS_STAMP) $(ECO_STAMP)
+	@mkdir -p build/signoff
+	@status=0; \
+	for variant in $(SIGNOFF_VARIANTS); do \
+	    name=ima$$([ $$variant = base ] || echo -$$variant); \
+	    echo "== signoff run signoff/ima.toml for $$name -j $(SIGNOFF_JOBS), log in build/signoff/$$name.log"; \
+	    signoff run signoff/ima.toml -D variant=$${name#ima} -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	        > build/signoff/$$name.log 2>&1 || status=1; \
+	    tail -n 60 build/signoff/$$name.log; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    echo "== $$check"; $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
 
 # Equivalence of the placed netlist with the RTL
 equivalence: | $(PLACE_STAMP)

@@ -54,6 +54,10 @@ step signoff-early make early
 # Equivalence of the last netlist of that flow with the RTL
 step equivalence make equivalence
 
+# The updated kit's views, and their check on damaged copies
+step kit-update make kit-update
+step kit-update-cases make kit-update-cases
+
 if [ "$missed" -gt 0 ]; then
     echo "$missed listed misses (signoff/pending)"
 fi
