@@ -1,0 +1,20 @@
+name,figure,value
+ima,added_latency_spread_cycles,0
+ima,bench_added_latency_cycles,9
+ima,bench_ds_mbps,680.04
+ima,bench_max_added_latency_cycles,9
+ima,bench_min_added_latency_cycles,9
+ima,bench_us_mbps,680.04
+ima,cell_area_um2,1.66044e+06
+ima,core_area_um2,1.02891e+07
+ima,die_area_um2,1.04315e+07
+ima,excepted_endpoints,24458
+ima,exceptions,21
+ima,hold_slack_ns,0.086159
+ima,max_delays_ns,71.764
+ima,period_ns,11.764
+ima,power_mw,57.7156
+ima,setup_slack_ns,2.26826
+ima,synth_cells,66398
+ima,timed_endpoints,83282
+ima,wire_length_um,9.19915e+06
