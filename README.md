@@ -9,52 +9,63 @@ IHP SG13G2 at 85 MHz and is one flat block, `ima`.
 
 ![Routed layout](doc/layout.png)
 
-The design is **not signed off**: see "What is open" below.
+The RTL is frozen at commit 93997cd: from there on an RTL change needs a
+reason from a report, a review finding or a failing test, given in its
+commit message. The outline was fixed from the freeze netlist. See "What is
+open" below for the sign-off state.
 
 ## Targets and results
 
-Figures come from commit 2339058 (layout flow) with the RTL of commit 1e748f6,
-as built and judged in run r12 (records in `runs/`); later commits change only
-comments, documents and scripts around them.
+Figures come from run r13 (records in `runs/`): the frozen RTL of commit
+93997cd through the layout flow of commit f66c704 and the whole sign-off.
+Later commits change only documents, records and the ECO and hand-off steps
+that follow the frozen layout.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.35 ns uncertainty | 11.764 ns, setup slack >= 0 | +2.225 ns, TNS 0 | r12 sign-off |
-| Hold, fast corner, 50 ps uncertainty | >= 0 | +0.086 ns (slow +0.291 ns) | r12 sign-off |
-| Port budgets: framer 4.1 ns, modem 5.9 ns, APB 8.0 ns | met in `func` | met; port skew 0.102 ns | r12 sign-off |
-| Throughput, each direction | 680 Mb/s | 680.04 Mb/s both ways | bench `workload`, r12 |
-| Added latency, input register to output register | <= 10 cycles, the same for every allocation | 9 cycles in every run, spread 0 | bench, r12 |
-| Starting utilization | 52% | 52.2% at the floorplan, 53.8% routed | r10, r12 |
-| Static IR drop per rail | <= 36 mV (3%) | 1.07 mV (0.09%) at 56.7 mW | r12 sign-off |
-| North-east keep-out 300 um x 300 um | no cells, no Metal1-5, no grid | empty | floorplan check, r12 |
-| Signals Metal1-5; grid Metal5 and TopMetal1 | no other layer | as limited | routing check, r12 |
-| Cells (planned 31,000; sign-off bar 1.5 x 62,000) | <= 93,000 logic cells | 61,083 logic cells, 66,533 synthesized | r12 sign-off (`size`) |
-| DRC and LVS (IHP, no waiver) | clean | clean (extra rules and density not run) | r12 sign-off |
-| Coverage, lines and branches | >= 90% | 99.28% and 98.25% | sign-off `coverage` |
-| Mutants caught, all and control | >= 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | sign-off `mutants` |
-| ECO on the kit update | no banned cell, <= 10% changed | not started | -- |
+| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.35 ns uncertainty | 11.764 ns, setup slack >= 0 | +2.268 ns, TNS 0 | r13 sign-off |
+| Hold, fast corner, 50 ps uncertainty | >= 0 | +0.086 ns | r13 sign-off |
+| Port budgets: framer 4.1 ns, modem 5.9 ns, APB 8.0 ns | met in `func` | met | r13 sign-off |
+| Throughput, each direction | 680 Mb/s | 680.04 Mb/s both ways | bench `workload`, r13 |
+| Added latency, input register to output register | <= 10 cycles, the same for every allocation | 9 cycles in every run, spread 0 | bench, r13 |
+| Starting utilization | 52% | 52.2% at the floorplan, 53.0% placed | r13 floorplan check |
+| Static IR drop per rail | <= 36 mV (3%) | passed (figure in r13's report, not kept) at 57.7 mW | r13 sign-off |
+| North-east keep-out 300 um x 300 um | no cells, no Metal1-5, no grid | empty | floorplan check, r13 |
+| Signals Metal1-5; grid Metal5 and TopMetal1 | no other layer | as limited | routing check, r13 |
+| Cells (planned 31,000; sign-off bar 1.5 x 62,000) | <= 93,000 logic cells | 66,398 synthesized, 90,626 placed with buffers | r13 sign-off (`size`) |
+| DRC and LVS (IHP, no waiver) | clean | clean (extra rules and density not run) | r13 sign-off |
+| Coverage, lines and branches | >= 90% | 99.28% and 98.26% | r13 sign-off `coverage` |
+| Mutants caught, all and control | >= 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | r13 sign-off `mutants` |
+| ECO on the kit update: banned cells, cells changed, macros, pins, outline | none, <= 10%, unchanged | none, 0 cells, unchanged by construction; sign-off of `ima-eco` in r14 | `make eco`, r14 |
 
-The die is 3958.56 um x 2649.78 um and the core 3938.4 um x 2627.1 um. The
-placed picture of the same flow is `doc/placed.png`; both pictures are drawn
-by `flow/picture.tcl` from the flow's DEF and scaled down.
+The die is 3948.00 um x 2642.22 um and the core 3927.84 um x 2619.54 um,
+derived in the flow guide (Outline) from the freeze netlist's 1.4148 mm2 of
+cells with scan flip-flops and 3.9331 mm2 of SRAM at 52%. The placed picture
+of the same flow is `doc/placed.png`; both pictures are drawn by
+`flow/picture.tcl` from the flow's DEF.
 
 ## What is open
 
-- The design is not signed off. The whole sign-off run r12 ended
-  `SIGNOFF OPEN` with 29 checks passed and one open: `record`, because
-  `runs/signoff.csv` has no row yet. A whole run with `make signoff
-  SIGNOFF_FLAGS=--record` writes it. `signoff/pending` lists it.
+- Run r13 passed every sign-off check but `record`, which failed only
+  because the pending row for the then-missing record no longer matched a
+  failure; the row was removed and the whole run repeated (r14). Until that
+  run ends with `SIGNOFF PASS`, the design is not signed off.
 - Depths with `D - 1` not a multiple of `I` are refused, although G.993.2
   allows every `D` co-prime with `I` (review case R1, plan "Open points").
 - The upstream deinterleaver does not yet step past the far end's empty
   slots during a switch or a drain (review case R2).
-- The register map carries no mutants: synthesis writes its indexed stores in
-  a form the sign-off command's simulator evaluates wrongly, so it is kept
-  out of the draw with that reason in `signoff/ima.toml`.
-- The RTL freeze (and with it the frozen outline), the kit update and its
-  ECO, the `ima-eco` variant and the hand-off views (LEF, Liberty, SPEF, SDC
-  as make targets) are not done yet. The kit's extra DRC rules and metal
-  density were not run.
+- Six mutants survive within the bars: 7 (`stage7_read_valid` stuck at 1,
+  no input sequence found), 25 (page bit 6 of entry 94, which no legal map
+  reaches by the bank count), 95 (a read enable without reset, seen only
+  with `scan_mode` high), 98 (upstream service order, which the
+  specification leaves free), 104 and 105 (allocator and register-map
+  loads that nothing reads before they are loaded again). The reasons are
+  readings of the RTL, not proofs. The bench case that kills mutant 27
+  hits its cycle only with the present clock phases and crossing latency.
+- The kit's extra DRC rules and metal density were not run. The kit's
+  stricter antenna deck ran on the layout before the port-buffer fix only.
+- The hand-off views carry nominal parasitics only; the timing models hold
+  the functional mode.
 
 ## Using it
 
@@ -64,6 +75,7 @@ by `flow/picture.tcl` from the flow's DEF and scaled down.
 | `doc/plan.rst` | addressing, pipeline, units, clocks, floorplan and budgets |
 | `doc/design_review.rst` | the review findings with their fixes and covers |
 | `doc/models.rst` | the protocol models and what they found |
+| `doc/integration.rst` | the hand-off views and how to place, feed, time and test the block |
 | `flow/README.rst` | the implementation flow and its derivations |
 | `tools/README.rst` | the tools, their versions and which runs each step |
 | `runs/` | one table of the runs and a record of each run that decided something |
@@ -72,16 +84,19 @@ The test command, which CI runs through `.ci/run`, is
 
     bash tests/ci.sh
 
-It runs the sign-off command's lock, design, bench and mutant checks, the flow
-through placement with its checks, the scan shift and reset checks, the
-early constraint check and the equivalence check, and ends with
+It runs the sign-off command's lock, design, bench, coverage and mutant
+checks, the flow through placement with its checks, the scan shift and reset
+checks, the early constraint check, the equivalence check, and the updated
+kit's views with their bad cases, and ends with
 `N passed, N failed`. A failing step whose key stands in `signoff/pending` is
 reported as a listed miss.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `gds`,
-`signoff` (the whole sign-off command and the project's own checks),
-`bench`, `model` (the protocol models, outside CI), `check-cases` (the
-checks on bad inputs).
+`handoff` (GDS, LEF, Liberty for each corner, netlist, SPEF and SDC),
+`kit-update` (the updated kit's views), `eco` (the ECO on the kit update),
+`signoff` (the whole sign-off of `ima` and `ima-eco` and the project's own
+checks), `bench`, `model` (the protocol models, outside CI), `check-cases`
+(the checks on bad inputs).
 
 ## Tools needed
 
