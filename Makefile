@@ -68,7 +68,7 @@ KIT_UPDATE_DIR := build/kit_update
 KIT_UPDATE_INPUTS := flow/kit_update.py flow/check_kit_update.py $(TECH_LEF) $(PLATFORM_DIR)/rcx_patterns.rules
 KIT_UPDATE_STAMP := $(KIT_UPDATE_DIR)/stamp-$(call fingerprint,$(KIT_UPDATE_INPUTS),$(FLOW_HOME) $(PDK_ROOT))
 
-.PHONY: synth floorplan place cts grt route final gds handoff kit-update kit-update-cases eco eco-banned check-floorplan check-cases early equivalence \
+.PHONY: synth floorplan place cts grt route final gds handoff handoff-eco kit-update kit-update-cases eco eco-banned check-floorplan check-cases early equivalence \
         signoff slack model bench clean
 
 synth: $(SYNTH_STAMP)
@@ -195,25 +195,31 @@ $(GDS_STAMP): | $(FINAL_STAMP)
 
 # Hand-off views: GDS, netlist, abstract, nominal parasitics, both modes'
 # constraints, and a timing model for each corner, each written in a session
-# of its own so that no corner's delays leak into another's model
+# of its own so that no corner's delays leak into another's model. The
+# arguments are the final database, its GDS, the output folder and the
+# platform whose extraction rules apply.
 HANDOFF := $(OUT)/handoff
-HANDOFF_VIEW = IMA_DB=$(RESULTS)/6_final.odb IMA_HANDOFF=$(HANDOFF) $(LAYOUT_TOOL) -exit flow/handoff.tcl
+HANDOFF_ECO := $(OUT)/eco/handoff
+define handoff_views
+	@echo "== hand-off views in $(3)"
+	rm -rf $(3)
+	mkdir -p $(3)
+	cp $(2) $(3)/ima.gds
+	for view in "typ func netlist,lef,spef,sdc views" "typ shift sdc shift" "slow func liberty slow" \
+	            "fast func liberty fast" "typ func liberty typ"; do \
+	    set -- $$view; \
+	    lib_files="$(TYP_LIB_FILES)"; \
+	    [ $$1 = slow ] && lib_files="$(SLOW_LIB_FILES)"; \
+	    [ $$1 = fast ] && lib_files="$(FAST_LIB_FILES)"; \
+	    IMA_CORNER=$$1 IMA_MODE=$$2 IMA_VIEWS="$${3//,/ }" IMA_LIB_FILES="$$lib_files" IMA_DB=$(1) \
+	        IMA_HANDOFF=$(3) PLATFORM_DIR=$(4) $(LAYOUT_TOOL) -exit flow/handoff.tcl > $(3)/$$4.log 2>&1 \
+	        || { tail -20 $(3)/$$4.log; exit 1; }; \
+	done
+	ls -l $(3) | grep -v "\.log$$"
+endef
 $(HANDOFF_STAMP): | $(GDS_STAMP)
-	@echo "== hand-off views in $(HANDOFF)"
-	rm -rf $(HANDOFF) $(STAMPS)/handoff-*
-	mkdir -p $(HANDOFF)
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/ima.gds
-	IMA_CORNER=typ IMA_MODE=func IMA_VIEWS="netlist lef spef sdc" IMA_LIB_FILES="$(TYP_LIB_FILES)" \
-	    $(HANDOFF_VIEW) > $(HANDOFF)/views.log 2>&1 || { tail -20 $(HANDOFF)/views.log; exit 1; }
-	IMA_CORNER=typ IMA_MODE=shift IMA_VIEWS="sdc" IMA_LIB_FILES="$(TYP_LIB_FILES)" \
-	    $(HANDOFF_VIEW) > $(HANDOFF)/shift.log 2>&1 || { tail -20 $(HANDOFF)/shift.log; exit 1; }
-	IMA_CORNER=slow IMA_MODE=func IMA_VIEWS=liberty IMA_LIB_FILES="$(SLOW_LIB_FILES)" \
-	    $(HANDOFF_VIEW) > $(HANDOFF)/slow.log 2>&1 || { tail -20 $(HANDOFF)/slow.log; exit 1; }
-	IMA_CORNER=fast IMA_MODE=func IMA_VIEWS=liberty IMA_LIB_FILES="$(FAST_LIB_FILES)" \
-	    $(HANDOFF_VIEW) > $(HANDOFF)/fast.log 2>&1 || { tail -20 $(HANDOFF)/fast.log; exit 1; }
-	IMA_CORNER=typ IMA_MODE=func IMA_VIEWS=liberty IMA_LIB_FILES="$(TYP_LIB_FILES)" \
-	    $(HANDOFF_VIEW) > $(HANDOFF)/typ.log 2>&1 || { tail -20 $(HANDOFF)/typ.log; exit 1; }
-	ls -l $(HANDOFF) | grep -v "\.log$$"
+	rm -f $(STAMPS)/handoff-*
+	$(call handoff_views,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.gds,$(HANDOFF),$(PLATFORM_DIR))
 	touch $@
 
 # The placed design against the floorplan, scan and supply targets
@@ -293,6 +299,14 @@ $(ECO_STAMP): | $(GDS_STAMP) $(KIT_UPDATE_STAMP)
 	$(ORFS_ECO) do-6_report do-gds
 	cp $(ECO_ORFS_RESULTS)/6_final.odb $(ECO_ORFS_RESULTS)/6_final.def $(ECO_ORFS_RESULTS)/6_final.v $(ECO_OUT)/
 	python3 flow/gds_pins.py $(ECO_ORFS_RESULTS)/6_final.gds $(ECO_OUT)/6_final.gds
+	touch $@
+
+# Hand-off views of the ECO, with the updated kit's extraction rules
+HANDOFF_ECO_STAMP := $(STAMPS)/ecoviews-$(call fingerprint,$(HANDOFF_FILES) $(FUNC_SDC) $(SHIFT_SDC),$(ECO_KEY))
+handoff-eco: $(HANDOFF_ECO_STAMP)
+$(HANDOFF_ECO_STAMP): | $(ECO_STAMP)
+	rm -f $(STAMPS)/ecoviews-*
+	$(call handoff_views,$(ECO_OUT)/6_final.odb,$(ECO_OUT)/6_final.gds,$(HANDOFF_ECO),$(ECO_PLATFORM))
 	touch $@
 
 # No banned cell in the ECO's netlist

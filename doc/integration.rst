@@ -9,10 +9,13 @@ it at the chip level. The ports and their behaviour are specified in
 Views
 -----
 
-``make handoff`` builds every view from the routed database into
-``build/flow/handoff``. Each timing model is written in a session of its own,
-with one corner's libraries loaded, so that no corner's delays reach another
-corner's model.
+Two blocks are handed over: the block closed on the released kit, and the
+same block re-closed by ECO on the kit update. ``make handoff`` builds every
+view of the first from its routed database into ``build/flow/handoff``, and
+``make handoff-eco`` those of the second into ``build/flow/eco/handoff``,
+with the updated kit's extraction rules. Each timing model is written in a
+session of its own, with one corner's libraries loaded, so that no corner's
+delays reach another corner's model.
 
 ==========================  ===============================================
 File                        Contents
@@ -37,7 +40,8 @@ the port drivers, because a model counts the clock port's driver into every
 arc; the chip's own drivers come on top. Exceptions with ``-through`` or
 ``-to`` are left out of the models, so a model can be tighter than the block.
 Only the nominal parasitics are delivered; sign-off extracts the slow and
-fast corners itself.
+fast corners itself. The ECO's parasitics carry the update's added
+capacitance (15.0% more over all nets of the same layout).
 
 Outline and pins
 ----------------
