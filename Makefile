@@ -68,8 +68,12 @@ KIT_UPDATE_DIR := build/kit_update
 KIT_UPDATE_INPUTS := flow/kit_update.py flow/check_kit_update.py $(TECH_LEF) $(PLATFORM_DIR)/rcx_patterns.rules
 KIT_UPDATE_STAMP := $(KIT_UPDATE_DIR)/stamp-$(call fingerprint,$(KIT_UPDATE_INPUTS),$(FLOW_HOME) $(PDK_ROOT))
 
-.PHONY: synth floorplan place cts grt route final gds handoff handoff-eco kit-update kit-update-cases eco eco-banned check-floorplan check-cases early equivalence \
+.PHONY: all synth floorplan place cts grt route final gds handoff handoff-eco kit-update kit-update-cases eco eco-banned check-floorplan check-cases early equivalence \
         signoff slack model bench clean
+
+# Everything up to both blocks' hand-off views
+.DEFAULT_GOAL := all
+all: handoff handoff-eco
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
