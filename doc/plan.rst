@@ -233,6 +233,13 @@ hold by about 0.4 ns slow and 0.2 ns fast before any hold buffer. The read
 gains the same time, and the SRAM inputs, with over 6.7 ns of setup slack at
 placement, can spare it.
 
+The kit update is planned for from the first synthesis: no delay cell and
+no ``sg13g2_buf_1`` is ever used, so hold repairs are made of buffers, and
+the update changes only wire capacitance. On the frozen layout its 15% on
+Metal1 to Metal5 takes 0.138 ns of setup slack (+1.949 ns by the flow's
+timing at the slow corner) and leaves hold at +0.076 ns at the fast corner,
+with no slew, capacitance or fanout violation, so the ECO changes no cell.
+
 The chip around the block sets the port drivers and loads. A byte-stream
 output drives a neighbour's ``sg13g2_buf_4`` input (3.5 fF) over at most
 100 um of wire at 0.17 fF/um, so it is loaded with 20 fF. APB and scan
