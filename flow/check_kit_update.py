@@ -7,6 +7,7 @@ import sys
 from pathlib import Path
 
 FACTOR = 1.15
+CORNER_FACTORS = {"max": 1.12, "min": 0.88}
 TOLERANCE = 1e-6
 SCALED_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 NAMED_BANNED = ["sg13g2_dlygate4sd1_1", "sg13g2_dlygate4sd2_1", "sg13g2_dlygate4sd3_1", "sg13g2_buf_1"]
@@ -18,7 +19,8 @@ NUMBER = re.compile(r"[-+]?(?:\d+\.?\d*|\.\d+)(?:[eE][-+]?\d+)?")
 class Report:
     def __init__(self):
         self.problems = []
-        self.counts = {"files": 0, "lef_scaled": 0, "lef_lines": 0, "rules_scaled": 0, "rules_lines": 0}
+        self.counts = {"files": 0, "lef_scaled": 0, "lef_lines": 0, "rules_scaled": 0, "rules_lines": 0,
+                       "corner_scaled": 0}
 
     def fail(self, text):
         self.problems.append(text)
@@ -129,7 +131,7 @@ def rule_kind(line):
     return None, None
 
 
-def check_rules(report, stock_path, copy_path, scaled_levels):
+def check_rules(report, stock_path, copy_path, scaled_levels, factor=FACTOR, counter="rules_scaled"):
     old_lines = read_lines(report, stock_path)
     new_lines = read_lines(report, copy_path)
     if old_lines is None or new_lines is None:
@@ -172,8 +174,8 @@ def check_rules(report, stock_path, copy_path, scaled_levels):
 
         # Expect coupling and ground at x1.15 on Metal1 to Metal5. RESOVER rows hold
         # two spacings and a resistance, so they stay.
-        factors = {1: FACTOR, 2: FACTOR} if level in scaled_levels and kind != "RESOVER" else {}
-        report.counts["rules_scaled"] += compare_numbers(report, where, old, new, factors)
+        factors = {1: factor, 2: factor} if level in scaled_levels and kind != "RESOVER" else {}
+        report.counts[counter] += compare_numbers(report, where, old, new, factors)
 
 
 # Check the banned cells
@@ -271,6 +273,17 @@ def main():
             report.fail(f"{copy}/{name}: no capacitance scaled")
         print(f"  {scaled_here} nonzero capacitances compared at x{FACTOR}")
 
+    # Compare the corners' rules with the updated nominal ones, every layer scaled
+    all_levels = set(range(1, len(routing) + 1))
+    for name, factor in CORNER_FACTORS.items():
+        path = out_dir / "rc_corners" / f"{name}.rules"
+        print(f"checking {path}")
+        before = report.counts["corner_scaled"]
+        check_rules(report, copy / "rcx_patterns.rules", path, all_levels, factor, "corner_scaled")
+        if report.counts["corner_scaled"] == before:
+            report.fail(f"{path}: no capacitance scaled")
+        print(f"  {report.counts['corner_scaled'] - before} nonzero capacitances compared at x{factor}")
+
     # Compare every other platform file
     print(f"checking the other files of {copy}")
     changed = rules_names | {"lef/sg13g2_tech.lef"}
@@ -296,7 +309,7 @@ def main():
     print(f"PASS: {counts['lef_scaled']} LEF and {counts['rules_scaled'] // len(rules_names)} rules capacitances "
           f"at x{FACTOR} (rules under {len(rules_names)} names), "
           f"{counts['lef_lines']} LEF and {counts['rules_lines']} rules lines compared, "
-          f"{counts['files']} platform files, {banned} banned cells")
+          f"{counts['files']} platform files, {counts['corner_scaled']} corner capacitances, {banned} banned cells")
     return 0
 
 

@@ -8,6 +8,9 @@ from decimal import Decimal
 from pathlib import Path
 
 FACTOR = Decimal("1.15")
+# Sign-off derives the released kit's slow and fast corners from its nominal
+# rules with these capacitance factors; the updated rules get the same spread.
+CORNER_FACTORS = {"max": Decimal("1.12"), "min": Decimal("0.88")}
 SCALED_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 NAMED_DELAY_CELLS = ["sg13g2_dlygate4sd1_1", "sg13g2_dlygate4sd2_1", "sg13g2_dlygate4sd3_1"]
 BANNED_BUFFER = "sg13g2_buf_1"
@@ -28,19 +31,19 @@ def environment_path(name):
     return Path(value)
 
 
-def scale_text(text):
-    """Return text times FACTOR, exact, in the style of text (LEF 'E' or C '%g')."""
+def scale_text(text, factor=FACTOR):
+    """Return text times factor, exact, in the style of text (LEF 'E' or C '%g')."""
     value = Decimal(text)
     if value == 0:
         return text
-    product = (value * FACTOR).normalize()
+    product = (value * factor).normalize()
     digits = len(product.as_tuple().digits)
     if "E" in text:
         result = f"{float(product):.{max(digits - 1, 0)}E}"
     else:
         result = f"{float(product):.{digits}g}"
     if Decimal(result) != product:
-        raise KitError(f"cannot write {text} x {FACTOR} exactly (got {result})")
+        raise KitError(f"cannot write {text} x {factor} exactly (got {result})")
     return result
 
 
@@ -124,7 +127,7 @@ def rule_line_kind(line):
     return None, None
 
 
-def update_rules(text, scaled_levels, level_count):
+def update_rules(text, scaled_levels, level_count, factor=FACTOR):
     output = []
     table = None
     rows_expected = None
@@ -164,7 +167,7 @@ def update_rules(text, scaled_levels, level_count):
                 tokens = list(re.finditer(NUMBER, line))
                 for column in (2, 1):
                     token = tokens[column]
-                    new_value = scale_text(token.group())
+                    new_value = scale_text(token.group(), factor)
                     values_changed += new_value != token.group()
                     line = line[:token.start()] + new_value + line[token.end():]
         output.append(line)
@@ -294,6 +297,18 @@ def main():
             raise KitError(f"{path} lies outside the platform")
     mirror(stock, platform, Path("."), changed, out_dir)
     print(f"platform: {platform}, written {' '.join(sorted(changed))}, the rest linked")
+
+    # Write the slow and fast corners' rules from the updated nominal ones
+    corners = out_dir / "rc_corners"
+    if corners.is_symlink():
+        raise KitError(f"{corners} is a link")
+    if corners.exists():
+        shutil.rmtree(corners)
+    corners.mkdir()
+    all_levels = set(range(1, len(layers) + 1))
+    for name, factor in CORNER_FACTORS.items():
+        print(f"rules: {name} corner, every layer's capacitance x{factor}")
+        write_new(corners / f"{name}.rules", update_rules(new_rules, all_levels, len(layers), factor), out_dir)
 
     # Write the banned list
     banned_path = out_dir / "banned.txt"

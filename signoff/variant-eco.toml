@@ -8,10 +8,13 @@ gds = "build/flow/eco/6_final.gds"
 [platform]
 lef = ["build/kit_update/platform/lef/sg13g2_tech.lef", "build/kit_update/platform/lef/sg13g2_stdcell.lef"]
 
-# Extraction rules with the same change, at every corner
+# Extraction rules with the same change. Sign-off spreads the released
+# kit's nominal rules to the slow and fast corners by 1.12 and 0.88 in
+# capacitance, but takes a project's rules as given, so each corner gets the
+# updated rules with that spread (make kit-update).
 [[corner]]
 name = "slow_1p08V_125C"
-rcx = "build/kit_update/platform/rcx_patterns.rules"
+rcx = "build/kit_update/rc_corners/max.rules"
 
 [[corner]]
 name = "typ_1p20V_25C"
@@ -19,7 +22,7 @@ rcx = "build/kit_update/platform/rcx_patterns.rules"
 
 [[corner]]
 name = "fast_1p32V_m40C"
-rcx = "build/kit_update/platform/rcx_patterns.rules"
+rcx = "build/kit_update/rc_corners/min.rules"
 
 # The ECO keeps the logic, clock tree, placement, pins and outline of the
 # frozen routed design

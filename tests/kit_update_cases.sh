@@ -114,6 +114,11 @@ run_case rules_unparsed fail sed -i 's/^Metal 3 UNDER$/Metal 3 SIDEWALL/' platfo
 run_case rules_stale_link fail ln -sfn "$FLOW_HOME/platforms/ihp-sg13g2/IHP_rcx_patterns.rules" platform/rcx_patterns.rules
 run_case rules_missing fail rm platform/IHP_rcx_patterns.rules
 
+# Break the corners' rules
+run_case corner_max_unscaled fail scale_number rc_corners/max.rules \
+    "$(line_of "$cases/good/rc_corners/max.rules" "Metal 6 OVER 5" 2)" 3 "$(python3 -c 'print(1 / 1.12)')"
+run_case corner_min_missing fail rm rc_corners/min.rules
+
 # Break the technology LEF
 run_case lef_edgecap_unscaled fail scale_lef Metal4 EDGECAPACITANCE "$(python3 -c 'print(1 / 1.15)')"
 run_case lef_topmetal1 fail scale_lef TopMetal1 CPERSQDIST 1.15
