@@ -236,9 +236,9 @@ placement, can spare it.
 The kit update is planned for from the first synthesis: no delay cell and
 no ``sg13g2_buf_1`` is ever used, so hold repairs are made of buffers, and
 the update changes only wire capacitance. On the frozen layout its 15% on
-Metal1 to Metal5 takes 0.138 ns of setup slack (+1.949 ns by the flow's
-timing at the slow corner) and leaves hold at +0.076 ns at the fast corner,
-with no slew, capacitance or fanout violation, so the ECO changes no cell.
+Metal1 to Metal5 takes setup from +2.268 ns to +1.490 ns at sign-off's slow
+corner and leaves hold at +0.100 ns at the fast corner, with no slew,
+capacitance or fanout violation, so the ECO changes no cell (run r14).
 
 The chip around the block sets the port drivers and loads. A byte-stream
 output drives a neighbour's ``sg13g2_buf_4`` input (3.5 fF) over at most

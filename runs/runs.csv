@@ -12,3 +12,4 @@ r10,2026-12-20,uncommitted,place,1.157,0,-0.168,0.0999,0,80272,1.514,RTL of 17:0
 r11,2026-12-20,uncommitted,signoff,1.963,0,0.116,0,0,90044,1.628,routed to GDS; sign-off slack; overflow in global route tracks and drc in deck markers; sign-off fails only on bench test=reset and the missing record row
 r12,2026-12-20,2339058,signoff,2.225,0,0.086,0,0,89721,1.633,RTL of 19:24 (crossing fix); global placement padded by a site; sign-off OPEN on the missing record row alone
 r13,2026-12-20,f66c704,signoff,2.268,0,0.086,0,0,90626,1.660,freeze RTL 93997cd and its outline; global placement padded by two sites; port buffers kept; every check passes but record (stale pending row)
+r14,2026-12-21,4e817ee,signoff,2.268,0,0.086,0,0,90626,1.660,same layout as r13: SIGNOFF PASS ima; ECO on the kit update SIGNOFF PASS ima-eco with setup +1.490 and hold +0.100 and no cell changed

@@ -18,3 +18,23 @@ ima,setup_slack_ns,2.26826
 ima,synth_cells,66398
 ima,timed_endpoints,83282
 ima,wire_length_um,9.19915e+06
+ima-eco,added_latency_spread_cycles,0
+ima-eco,bench_added_latency_cycles,9
+ima-eco,bench_ds_mbps,680.04
+ima-eco,bench_max_added_latency_cycles,9
+ima-eco,bench_min_added_latency_cycles,9
+ima-eco,bench_us_mbps,680.04
+ima-eco,cell_area_um2,1.66044e+06
+ima-eco,core_area_um2,1.02891e+07
+ima-eco,die_area_um2,1.04315e+07
+ima-eco,eco_changed_pct,0
+ima-eco,excepted_endpoints,24458
+ima-eco,exceptions,21
+ima-eco,hold_slack_ns,0.099913
+ima-eco,max_delays_ns,71.764
+ima-eco,period_ns,11.764
+ima-eco,power_mw,58.6713
+ima-eco,setup_slack_ns,1.49041
+ima-eco,synth_cells,66398
+ima-eco,timed_endpoints,83282
+ima-eco,wire_length_um,9.19915e+06

@@ -11,32 +11,39 @@ IHP SG13G2 at 85 MHz and is one flat block, `ima`.
 
 The RTL is frozen at commit 93997cd: from there on an RTL change needs a
 reason from a report, a review finding or a failing test, given in its
-commit message. The outline was fixed from the freeze netlist. See "What is
-open" below for the sign-off state.
+commit message. The outline was fixed from the freeze netlist.
+
+The block on the released kit is **signed off**: the whole sign-off run r14
+ended `SIGNOFF PASS ima`, and the project's own scripts passed. The ECO
+block on the kit update is **signed off** as well: `SIGNOFF PASS ima-eco` in
+the same run, with no cell changed. See "What is open" for the rest.
 
 ## Targets and results
 
-Figures come from run r13 (records in `runs/`): the frozen RTL of commit
-93997cd through the layout flow of commit f66c704 and the whole sign-off.
-Later commits change only documents, records and the ECO and hand-off steps
-that follow the frozen layout.
+Figures come from run r14 (records in `runs/`): the frozen RTL of commit
+93997cd through the layout flow of commit f66c704, and the ECO stage and
+sign-off configuration of commit b6ffae9 and later. Later commits change
+only documents, records, the hand-off views and make targets around them.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.35 ns uncertainty | 11.764 ns, setup slack >= 0 | +2.268 ns, TNS 0 | r13 sign-off |
-| Hold, fast corner, 50 ps uncertainty | >= 0 | +0.086 ns | r13 sign-off |
-| Port budgets: framer 4.1 ns, modem 5.9 ns, APB 8.0 ns | met in `func` | met | r13 sign-off |
-| Throughput, each direction | 680 Mb/s | 680.04 Mb/s both ways | bench `workload`, r13 |
-| Added latency, input register to output register | <= 10 cycles, the same for every allocation | 9 cycles in every run, spread 0 | bench, r13 |
-| Starting utilization | 52% | 52.2% at the floorplan, 53.0% placed | r13 floorplan check |
-| Static IR drop per rail | <= 36 mV (3%) | passed (figure in r13's report, not kept) at 57.7 mW | r13 sign-off |
-| North-east keep-out 300 um x 300 um | no cells, no Metal1-5, no grid | empty | floorplan check, r13 |
-| Signals Metal1-5; grid Metal5 and TopMetal1 | no other layer | as limited | routing check, r13 |
-| Cells (planned 31,000; sign-off bar 1.5 x 62,000) | <= 93,000 logic cells | 66,398 synthesized, 90,626 placed with buffers | r13 sign-off (`size`) |
-| DRC and LVS (IHP, no waiver) | clean | clean (extra rules and density not run) | r13 sign-off |
-| Coverage, lines and branches | >= 90% | 99.28% and 98.26% | r13 sign-off `coverage` |
-| Mutants caught, all and control | >= 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | r13 sign-off `mutants` |
-| ECO on the kit update: banned cells, cells changed, macros, pins, outline | none, <= 10%, unchanged | none, 0 cells, unchanged by construction; sign-off of `ima-eco` in r14 | `make eco`, r14 |
+| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.35 ns uncertainty | 11.764 ns, setup slack >= 0 | +2.268 ns, TNS 0 | r14 sign-off |
+| Hold, fast corner, 50 ps uncertainty | >= 0 | +0.086 ns (slow +0.292 ns) | r14 sign-off |
+| Port budgets: framer 4.1 ns, modem 5.9 ns, APB 8.0 ns | met in `func` | met; port skew 0.092 ns | r14 sign-off |
+| Throughput, each direction | 680 Mb/s | 680.04 Mb/s both ways | bench `workload`, r14 |
+| Added latency, input register to output register | <= 10 cycles, the same for every allocation | 9 cycles in every run, spread 0 | bench, r14 |
+| Starting utilization | 52% | 52.2% at the floorplan, 53.0% placed | floorplan check, r14 |
+| Static IR drop per rail | <= 36 mV (3%) | 0.91 mV (0.08%) at 57.7 mW | r14 sign-off |
+| North-east keep-out 300 um x 300 um | no cells, no Metal1-5, no grid | empty | floorplan check, r14 |
+| Signals Metal1-5; grid Metal5 and TopMetal1 | no other layer | as limited | routing check, r14 |
+| Cells (planned 31,000; sign-off bar 1.5 x 62,000) | <= 93,000 logic cells | 61,335 logic cells; 66,398 synthesized | r14 sign-off (`size`) |
+| DRC and LVS (IHP, no waiver) | clean | clean (extra rules and density not run) | r14 sign-off |
+| Coverage, lines and branches | >= 90% | 99.28% and 98.26% | r14 sign-off `coverage` |
+| Mutants caught, all and control | >= 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | r14 sign-off `mutants` |
+| ECO: no banned cell | none | none (banned-cell check) | r14 |
+| ECO: instances added, removed or resized | <= 10% | 0 of 92,296 (0%) | r14 `ima-eco` (`frozen`, goal) |
+| ECO: macros, pins and outline | unchanged | unchanged (logic, clock tree, placement, pins, pin order, outline kept) | r14 `ima-eco` (`frozen`) |
+| ECO: setup and hold on the updated kit | >= 0 | setup +1.490 ns, hold +0.100 ns | r14 `ima-eco` |
 
 The die is 3948.00 um x 2642.22 um and the core 3927.84 um x 2619.54 um,
 derived in the flow guide (Outline) from the freeze netlist's 1.4148 mm2 of
@@ -46,10 +53,9 @@ of the same flow is `doc/placed.png`; both pictures are drawn by
 
 ## What is open
 
-- Run r13 passed every sign-off check but `record`, which failed only
-  because the pending row for the then-missing record no longer matched a
-  failure; the row was removed and the whole run repeated (r14). Until that
-  run ends with `SIGNOFF PASS`, the design is not signed off.
+- The ECO sign-off takes the updated rules with the same corner spread
+  (capacitance times 1.12 slow and 0.88 fast) that sign-off gives the
+  released kit's nominal rules; the project writes those corner rules itself.
 - Depths with `D - 1` not a multiple of `I` are refused, although G.993.2
   allows every `D` co-prime with `I` (review case R1, plan "Open points").
 - The upstream deinterleaver does not yet step past the far end's empty
@@ -63,7 +69,8 @@ of the same flow is `doc/placed.png`; both pictures are drawn by
   readings of the RTL, not proofs. The bench case that kills mutant 27
   hits its cycle only with the present clock phases and crossing latency.
 - The kit's extra DRC rules and metal density were not run. The kit's
-  stricter antenna deck ran on the layout before the port-buffer fix only.
+  stricter antenna deck ran on the layout before the port-buffer fix only
+  (no marker).
 - The hand-off views carry nominal parasitics only; the timing models hold
   the functional mode.
 
