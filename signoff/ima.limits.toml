@@ -84,3 +84,10 @@ max = 10
 figure = "added_latency_spread_cycles"
 value = "bench_max_added_latency_cycles - bench_min_added_latency_cycles"
 max = 0
+
+# Outline fixed at RTL freeze: die 3948.00 um x 2642.22 um (3:2, long side
+# east-west), from 52% utilization of the freeze netlist's cells and the SRAMs
+[[goal]]
+figure = "die_area_um2"
+min = 10430500
+max = 10432500
