@@ -219,10 +219,6 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# DRC without the extra rules, as at a release of this size
-[decks]
-extra_rules = false
-
 # Coverage left out where no input reaches
 [[coverage.exclude]]
 module = "ima_ptab"

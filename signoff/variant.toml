@@ -1,5 +1,6 @@
-# Released kit: the routed design of make gds
-[files]
-synth = "build/flow/results/1_synth.v"
-def = "build/flow/results/6_final.def"
-gds = "build/flow/results/6_final.gds"
+# Released kit
+include = ["signoff/layout.toml"]
+
+# DRC without the extra rules, as at a release of this size
+[decks]
+extra_rules = false
