@@ -21,8 +21,7 @@ configured with:
 Field            Range        Meaning
 ===============  ===========  ==============================================
 ``I``            1 to 255     interleaver block length in bytes
-``M``            0 to 4095    depth multiplier, with ``D = M * I + 1``
-                              and ``M * I`` at most 4095
+``D``            1 to 4096    interleaver depth, co-prime with ``I``
 ``Q``            1 to 255     blocks in one RS codeword, so ``N = Q * I``
 ``EN``           0 or 1       path enabled
 ===============  ===========  ==============================================
@@ -31,8 +30,9 @@ Byte ``j`` of a block (``j`` from 0 to ``I - 1``) is delayed by
 ``(D - 1) * j`` bytes of its path in the interleaver, and by
 ``(D - 1) * (I - 1 - j)`` bytes in the deinterleaver. A byte is a "tick" of
 its path: each byte that enters a path produces the path's next output slot.
-The block does not accept every depth that G.993.2 allows. Only depths with
-``D - 1`` a multiple of ``I`` can be set, which the design review lists as
+G.993.2 allows every ``D`` that is co-prime with ``I``. The block takes every
+such ``D`` that is odd, and every ``D`` when ``I = 1``. An even ``D`` with an
+odd ``I`` above 1 is refused (see Commands); the design review lists it as
 open.
 
 Ports
@@ -95,7 +95,7 @@ Each accepted byte of an enabled path produces one output slot of the same
 path. The slot carries:
 
 - the arriving byte itself, on a branch with no delay (interleaver branch 0,
-  deinterleaver branch ``I - 1``, every branch when ``M = 0``);
+  deinterleaver branch ``I - 1``, every branch when ``D = 1`` or ``I = 1``);
 - the stored byte that is due, on any other branch;
 - the fill byte 0x00, when the due byte was never written because the path
   started less than the branch delay ago;
@@ -112,7 +112,7 @@ low early enough that no byte is ever lost. ``*_in_ready`` also goes low in
 every second cycle while a path of that direction drains or waits for a control
 slot.
 
-A byte for a path that is not running (state IDLE, or DRAIN) is accepted and
+A byte for a path that is not running (state IDLE, or DRAIN downstream) is accepted and
 dropped, and counted in ``DROP_DS`` or ``DROP_US``. It produces no output.
 
 Registers
@@ -144,8 +144,8 @@ Address                Access  Register
                                discard of path p [17:0]
 =====================  ======  ====================================================
 
-``PCFG`` and ``ACFG`` share one layout: ``I`` [7:0], ``M`` [19:8], ``Q``
-[27:20], ``EN`` [31]. Reset clears both. A write to ``PCFG`` is refused
+``PCFG`` and ``ACFG`` share one layout: ``I`` [7:0], ``D`` [20:8], ``Q``
+[28:21], ``EN`` [31]. Reset clears both. A write to ``PCFG`` is refused
 (code 1) while the path has a pending map, allocated or committed (WAIT,
 DRAIN).
 
@@ -181,7 +181,8 @@ RUN       bytes are interleaved with the active configuration and map
 WAIT      a commit waits for the next codeword boundary; bytes flow as in RUN
 SWITCH    a seamless increase of D is in progress: new bytes go into the new
           map while the old map's bytes leave on the old schedule
-DRAIN     the old map's bytes leave in drain slots; bytes are dropped
+DRAIN     the old map's bytes leave; downstream in drain slots while bytes are
+          dropped, upstream with the far end's drain slots as they arrive
 ========  ==================================================================
 
 Commands
@@ -190,21 +191,27 @@ Commands
 A path holds up to three maps: the active one, the old one that still sends
 its bytes (SWITCH or DRAIN) and a pending one. The pool has ``PAGES`` pages
 of 128 KB / ``PAGES`` each (128 pages of 1 KB in this build), ``PAGES`` / 8 in
-each bank. Each map has an
-even-ring part and an odd-ring part, and the plan (Interleaver addressing)
-gives their sizes.
+each bank. Each map has an even part and an odd part. For ``I > 1`` and
+``D > 1`` each part holds rings of ``(D + 1) / 2`` bytes, ``floor(I / 2)``
+rings in the odd part and ``floor((I - 1) / 2)`` in the even part, and takes
+whole pages. A map therefore stores ``(I - 1) * (D + 1) / 2`` bytes, the
+``(I - 1) * (D - 1) / 2`` bytes that G.993.2 needs plus ``I - 1``. For
+example ``I = 255``, ``D = 31`` takes 2,032 bytes in each part, two pages
+each.
 
 ``ALLOC`` allocates the pending map for ``PCFG``. It is refused (code 1) while
 the path is in DRAIN or WAIT, or already has a pending map. It is refused
-(code 2) when ``PCFG`` is out of range. The bank masks must not overlap, and
+(code 2) when ``PCFG`` is out of range (``I``, ``D`` or ``Q`` zero, ``D``
+above 4096), when ``D`` is not co-prime with ``I``, or when ``D`` is even and
+``I`` is above 1. ``ALLOC`` takes up to about 600 ``clk`` cycles longer than
+before for the depth's constants. The bank masks must not overlap, and
 every bank in them must belong to the path's direction (code 3). When the
-change from ``ACFG`` to ``PCFG`` is a seamless one (both enabled, same ``I``,
-``M`` not lower) and the path is in RUN or SWITCH, no bank in the even mask may
+change from ``ACFG`` to ``PCFG`` is a seamless one (see Reconfiguration) and the path is in RUN or SWITCH, no bank in the even mask may
 hold odd-ring pages of the active map, and no bank in the odd mask may hold
 even-ring pages of the active map (code 3). The even part then takes the
 lowest-numbered free pages of the even mask's banks, in bank order, and the
 odd part those of the odd mask (code 4 if too few are free; nothing is
-allocated). A map that needs no page (``M = 0``, ``I = 1`` or ``EN = 0``)
+allocated). A map that needs no page (``D = 1``, ``I = 1`` or ``EN = 0``)
 allocates nothing and succeeds with any masks.
 
 ``RELEASE`` frees the pending map. It is refused in WAIT and DRAIN, where the
@@ -231,26 +238,51 @@ Reconfiguration
 
 At the boundary the change is one of two kinds.
 
-A seamless switch is a change with the same ``I`` and a ``D`` that is not
-lower, both enabled. The path goes to SWITCH and takes bytes at full rate. The
-first block of the new codeword and every later block go into the new map.
-Bytes written before the boundary leave exactly when the old configuration
-would have sent them. In a slot where the old map has no byte due any more and
-the new map has none due yet, the path sends nothing (a bubble). For branch
-``s`` (its delay being ``M * s`` blocks) there are ``(M_new - M_old) * s``
-such bubbles. When the last old byte has left, the old map's pages are freed
-and the path returns to RUN.
+A seamless switch is a change with the same ``I``, both enabled, and a new
+``D`` that is not lower than the old one and leaves the same remainder when
+divided by ``I`` (so ``D_new - D_old`` is a multiple of ``I``). Every slot then
+keeps its branch and only its delay grows. The path goes to SWITCH and takes
+bytes at full rate. The bytes of the new codeword and every later byte go into
+the new map. Bytes written before the boundary leave exactly when the old
+configuration would have sent them. In a slot where the old map has no byte
+due any more and the new map has none due yet, the path sends nothing (a
+bubble). A branch whose delay grows by ``x`` slots gets ``x / I`` such
+bubbles. When the last old byte has left, ``span_old = (D_old - 1) * (I - 1)``
+slots after the boundary, the old map's pages are freed and the path returns
+to RUN.
 
-Every other change is a drain and restart. Stop the path's source at the
-codeword boundary first. The path goes to DRAIN, its old map sends its stored
+Every other change is a drain and restart, and the two directions drain
+differently.
+
+Downstream, stop the path's source at the codeword boundary first. The path goes to DRAIN, its old map sends its stored
 bytes in their old order in drain slots, and bytes that arrive for the path
 are dropped and counted. A drain slot is taken in a cycle with no input byte
 for that direction. While any path of a direction drains, that direction's
 ``*_in_ready`` is low in every second cycle, so a drain of ``B`` stored bytes
-in a path with ``I`` and ``M`` takes at most ``2 * M * (I - 1) * I`` cycles
+in a path with ``I`` and ``D`` takes at most ``2 * (D - 1) * (I - 1)`` cycles
 plus the pipeline depth. When the path is empty the old pages are freed, the
 pending map becomes active, ``ACFG`` takes the new configuration and the path
 starts empty at branch 0 of block 0 (RUN, or IDLE when ``EN = 0``).
+
+Upstream, the input comes from the far end's G.993.2 interleaver through the
+line, whose byte rate does not change during a change of depth. So this block
+takes the far end to change depth as its own interleaver does, at the same
+codeword boundary, and to send a filler byte in every slot that its
+interleaver leaves empty: the bubbles of a seamless switch, and the slots of
+its drain in which no stored byte falls due. The trellis decoder delivers the
+filler bytes as ordinary transfers on ``us_in``, so every slot of the far end
+arrives and the branch count stays in step. In SWITCH, each arriving byte is
+classified by the far end's schedule: a byte sent at the old depth goes into
+the old map, one sent at the new depth into the new map (each branch changes
+with the first byte sent at the new depth), and a filler byte is discarded
+without a count. The output then carries the old bytes, bubbles, and the new
+bytes, each codeword in order. In an upstream DRAIN the path keeps taking
+bytes at full rate for exactly ``span_old`` slots after the boundary, the far
+end's drain. Stored bytes arriving in those slots are deinterleaved, filler
+bytes are discarded, and no byte is dropped or counted; ``us_in_ready`` is not
+lowered for it. The new configuration starts empty with the next byte. Keep
+the far end's input running through the drain: the path counts slots, not
+time.
 
 Resets
 ------

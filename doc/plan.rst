@@ -11,104 +11,165 @@ where its main sizes and margins come from.
 Interleaver addressing
 ----------------------
 
-A path has block length ``I``, depth multiplier ``M`` (``D - 1 = M * I``) and
-``Q`` blocks a codeword. Its branch counter ``j`` runs from 0 to ``I - 1``
-within a block, and the block counter ``k`` counts blocks. The stored index of
-a branch is ``s = j`` downstream and ``s = I - 1 - j`` upstream, and its delay
-is ``d = M * s`` blocks. A branch with ``s = 0`` passes its byte straight to
-the output and never touches memory.
+A path has block length ``I``, depth ``D`` (co-prime with ``I``) and ``Q``
+blocks a codeword. Its byte count ``t`` starts at 0 when the map starts. In
+the interleaver, byte ``t`` is on branch ``j = t mod I`` and is delayed by
+``(D - 1) * j`` slots, so the byte that departs in slot ``t`` comes from
+branch ``t * D^-1 mod I``. In the deinterleaver the byte that arrives in slot
+``t`` was byte ``j = t * D^-1 mod I`` of its block at the far end and is
+delayed by ``(D - 1) * (I - 1 - j)``, so every byte leaves
+``span = (D - 1) * (I - 1)`` slots after it entered the far end's
+interleaver. A byte with no delay passes straight to the output and never
+touches memory, and a map with ``I = 1`` or ``D = 1`` owns no pages. The block
+stores only odd depths for ``I > 1`` (see Open points for even ones).
 
-The departing byte of slot ``(k, j)`` is always from branch ``j`` itself,
-because ``D = 1 (mod I)``: it is the byte that branch ``j`` wrote ``M * s``
-blocks earlier. So a branch is a FIFO of ``M * s`` bytes.
+Super-blocks
+~~~~~~~~~~~~
 
-Branches are stored in rings. Let ``L = M * I`` for even ``I`` and
-``L = M * (I - 1)`` for odd ``I``, and ``r_top = floor(I / 2)``. The ring of
-a stored branch is
+The slots of a map are counted in super-blocks of ``2 * I`` slots: the
+framed position ``w`` (0 to ``2I - 1``) and the super-block count ``K``. The
+interleaver frames at the map's start (``w = t mod 2I``). The deinterleaver
+frames ``D mod 2I`` slots earlier (``w = (t + D) mod 2I``), so its map
+starts at ``w = D mod 2I`` in super-block 0. In both directions the
+positions ``w = 0`` and ``w = I`` hold the bytes with no delay.
 
-- for even ``I``: ``r = min(s, I - s)``;
-- for odd ``I``: ``r = 0`` when ``s = I - 1``, else ``r = min(s, I - 1 - s)``.
+A stored byte is described by three numbers: its framed arrival position
+``a``, its framed departure position ``p`` and its lag ``q``, the number of
+super-blocks from its arrival to its departure. With ``d`` its delay in
+slots, ``a + d = 2I * q + p``. For odd ``D`` every delay is even, so ``a`` and
+``p`` have the same parity, and so does the arrival slot itself.
 
-Rings below ``r_top`` hold two branches whose delays add up to ``L`` (for odd
-``I``, ring 0 holds branch ``s = I - 1`` alone, with delay ``L``), in
-``L + 1`` one-byte slots. Ring ``r_top`` holds one branch with delay ``L / 2``
-in ``L / 2 + 1`` slots. The first branch of a ring is the earlier byte of the
-block: the one with ``s = r`` downstream and the other one upstream. With
-``d1`` the delay of the first branch, ``c = k mod (L + 1)`` and
-``c2 = k mod (L / 2 + 1)``, the slots are:
+Rings
+~~~~~
 
-============================  =================  ==================
-Branch                        Writes slot        Reads slot
-============================  =================  ==================
-first branch of a ring        ``c``              ``c - d1``
-second branch of a ring       ``c - d1``         ``c + 1``
-ring ``r_top``                ``c2``             ``c2 + 1``
-============================  =================  ==================
+The bytes that arrive at positions ``w`` and ``2I - w`` of every
+super-block share one ring of ``S = (D + 1) / 2`` one-byte slots, for
+``w = 1`` to ``I - 1``. Their lags add up to ``(D - 1) / 2``, and their
+departure positions to ``2I``, in both directions. The ring's index is
+``r = min(a, 2I - a)``, its parity is that of ``r`` (and of ``a``), and
+within the path's space of that parity it starts at
+``x * S`` with ``x = floor((r - 1) / 2)``. The odd space holds
+``floor(I / 2)`` rings and the even space ``floor((I - 1) / 2)``, so a map
+needs ``(I - 1) * (D + 1) / 2`` bytes, which is the ``(I - 1)(D - 1)/2`` bytes
+in flight plus ``I - 1``, one free slot a ring and a side.
 
-all modulo the ring size. Ring 0 of an odd ``I`` gives the same slots whether
-its branch is taken as first (``d1 = L``) or second (``d1 = 0``). A ring's
-occupancy never exceeds its size less one, because each pair reads a slot
-before it writes it within one block.
+Of the two members of a ring, the *first* is the one whose byte departs no
+later in the super-block than the other one's arrives: a member with
+positions ``(a, p)`` is first when ``p < 2I - a``, or when ``p = 2I - a`` and
+``a < I``. With ``c = K mod S`` the ring pointer of the super-block in which
+the access happens:
 
-Rings of even ``r`` form the path's even space and rings of odd ``r`` its odd
-space. Within its space, ring ``r`` starts at ``x * (L + 1)``, where ``x`` is
-the number of rings of the same parity below ``r``:
-``x = floor(r / 2)``, less one for even ``r`` when ``I`` is even (ring 0 does
-not exist then). The ring ``r_top`` is always the last of its space. The
-virtual address is ``x * (L + 1) + slot``. Its low bits are the offset in a
-page (bits [9:0] for the 1 KB pages of ``PAGES`` = 128) and the bits above are
-the virtual page. The space sizes are
-``F_p * (L + 1)`` plus ``L / 2 + 1`` for the space that holds ``r_top``, where
-``F_p`` is the number of rings below ``r_top`` of parity ``p``. The whole path
-needs ``(I - 1)(D - 1) / 2`` bytes plus one free slot a ring.
+============  ========================  ========================
+Member        Writes slot               Reads slot
+============  ========================  ========================
+first         ``c``                     ``c - q``
+second        ``c + 1 + q``             ``c + 1``
+============  ========================  ========================
+
+all modulo ``S``. The first member frees a slot in each super-block, which
+the second member fills later in the same super-block, and the second member
+reads the slot that the first fills in the next super-block. A slot is never
+written before its byte has been read, and the ring pointer is the only
+pointer a map has. The virtual address is ``x * S + slot`` in the space of the
+ring's parity.
+
+Running sums
+~~~~~~~~~~~~
+
+Each map tracks ``(a, p, q)`` twice: for the byte that arrives in the current
+slot (the write) and for the byte that departs in the slot after it (the
+read). One side of each pair is a plain counter; the other moves by a
+constant modulo ``2I``, and ``q`` changes by a constant plus corrections for
+the wraps of ``a``, ``p`` and the branch ``j``:
+
+==================  =======  ============  ===========  ====================
+Side                ``a``    ``p``         ``j``        ``q`` base
+==================  =======  ============  ===========  ====================
+interleaver write   ``+1``   ``+D``        ``a mod I``  ``floor(D / 2I)``
+interleaver read    ``+E``   ``+1``        ``a mod I``  ``(E + (D-1) * F - 1) / 2I``
+deinterleaver write ``+1``   ``+G``        ``p - 1``    ``(1 - (D-1) * F - G) / 2I``
+deinterleaver read  ``+D``   ``+1``        ``p - 1``    ``-floor(D / 2I)``
+==================  =======  ============  ===========  ====================
+
+Here ``E = D^-1 mod 2I``, ``F = D^-1 mod I``, ``G = (1 - (D - 1) * F) mod 2I``,
+steps of ``a`` and ``p`` are modulo ``2I`` and ``j`` is taken modulo ``I``. The
+branch ``j`` moves by 1 where ``a`` or ``p`` moves by 1, and by ``F``
+otherwise. In each step ``q`` gains the base, loses 1 if ``a`` wrapped, gains 1
+if ``p`` wrapped, and loses (interleaver) or gains (deinterleaver)
+``(D - 1) / 2`` if ``j`` wrapped. The configuration unit derives ``E``,
+``F``, ``G``, both bases and the starting values at ``ALLOC``, with a search
+for ``E`` (at most ``2I`` steps) and a shift-and-subtract divider, and finds a
+``D`` that is not co-prime with ``I`` by the search's failure. The model of
+these rules (model/addressing) checks the running sums against the closed
+forms and every departing byte against the schedule, for every odd ``D``
+below 80 with ``I`` below 64 and for large settings, in both directions.
 
 One-ahead prefetch
 ~~~~~~~~~~~~~~~~~~
 
-In the cycle that writes byte ``(k, j)``, the block reads the departing byte
-of the path's next slot: ``(k, j + 1)``, or ``(k + 1, 0)`` after the last
-branch, with ``c`` and ``c2`` of block ``k + 1``. It keeps that byte in the
-path's prefetch register at the output end until the next byte of the path
-arrives. Consecutive branches lie in rings of consecutive ``r``, so the read
-and the write of one cycle are always in rings of opposite parity. The
-allocator keeps every map's even and odd spaces in different banks, and each
-bank serves one direction, so the four accesses of a cycle (a read and a write
-a direction) never meet in one bank. A slot that has no read (the next branch
-has ``s = 0``) or no write (this branch has ``s = 0``) simply leaves its bank
-idle.
+In the cycle that writes the byte of slot ``t``, the block reads the byte that
+departs in slot ``t + 1`` and keeps it in the path's prefetch register at the
+output end until the path's next byte arrives. The write is in the space of
+the parity of ``t`` (its arrival slot) and the read in that of ``t + 1 - d``,
+which is the parity of ``t + 1`` because ``d`` is even. The allocator keeps
+every map's even and odd spaces in different banks, and each bank serves one
+direction, so the four accesses of a cycle never meet in one bank. A slot
+whose byte has no delay leaves its bank idle.
 
-The byte read for slot ``(k', j')`` is a real byte when the path has run for
-at least ``M * s'`` blocks by block ``k'``. Otherwise a path that started empty
-sends the fill byte 0x00, and a map that a seamless switch started sends a
-bubble. The context keeps each map's age in blocks, saturating at
-``M * (I - 1)``, for this test.
+The byte read for a slot is a real byte when it arrived after the map
+started, that is when the map's super-block count at the read is above
+``q``, or equal to it with ``a`` at or after the map's starting position.
+Otherwise a path that started empty sends the fill byte 0x00, and a map that a
+switch started sends a bubble. The context keeps each map's super-block
+count, saturating above the largest lag.
 
 Reconfiguration per output slot
 -------------------------------
 
-Let ``k0`` be the first block after the boundary and ``sw = k - k0``.
+A seamless switch needs the same ``I``, both maps enabled, a new ``D`` not
+lower than the old one, and ``D_new = D_old (mod I)``, so that each slot of
+the block keeps its branch and only its delay grows. Any other change is a
+drain and restart. Let ``t0`` be the first slot of the new codeword. The old
+map keeps its read side, its pointer and its super-block count, and records
+its *end*, the framed position of slot ``t0 + span_old``, which it finds at
+the boundary from ``span_old = 2I * Qs + Ps`` (derived at ``ALLOC``).
 
-Seamless switch (same ``I``, ``M_new >= M_old``). The context keeps the old
-map's ``M_old``, pointers and age beside the new ones. The write of every slot
-from ``k0`` on goes to the new map. The read for slot ``(k, j)`` with stored
-index ``s`` goes to
+Downstream switch. From ``t0`` on, every write goes to the new map. The read
+for slot ``t`` goes to the old map when its byte arrived before ``t0``, to the
+new map when its byte arrived at or after ``t0``, and nowhere (a bubble)
+otherwise. Because the delay of every slot grows, the old map's due bytes all
+come first. The switch ends at the old map's end, and its pages are freed.
 
-- the old map, when ``sw < M_old * s`` (a real byte or a fill byte as the old
-  age says);
-- the new map, when ``sw >= M_new * s`` (real or fill as the new age says);
-- nowhere, otherwise, and the slot is a bubble.
+Upstream switch. The far end switches at the same codeword boundary of its
+input, which is slot ``t0`` of this block's input, and fills the slots that it
+leaves empty with filler bytes (Dundalk-IMA interface, Reconfiguration). The
+byte that arrives in slot ``t`` was sent at the old depth when it departs
+before the old map's end, at the new depth when it departs at or after the new
+map's end of start-up (the framed position of ``t0 + span_new`` in the new
+map), and it is a filler otherwise. An old byte is written to the old map, a
+new one to the new map, and a filler to neither. So each branch changes to
+the new depth with the first byte that the far end sent at the new depth. The
+read for slot ``t`` goes to the old map before the old map's end, to the new
+map from the new map's end of start-up, and is a bubble in between. The
+switch ends at the old map's end.
 
-The switch ends at the first block with ``sw = M_old * (I - 1)``. The old
-pages are then freed.
+Downstream drain and restart. From ``t0`` on, the path takes only drain
+slots, which advance its counters like a byte and write nothing. A drain slot
+reads the old map while the old map has a real byte due, and is a bubble
+otherwise. The drain ends when the path's byte count reaches zero. Drain slots
+use a cycle of the direction only when no input byte came in, and the input's
+ready is low in every second cycle while any downstream path drains, so the
+drain always ends. A byte that arrives for a draining path is dropped and
+counted.
 
-Drain and restart. From ``k0`` on, the path takes only drain slots, which
-advance its branch counter and pointers like a byte and write nothing. A drain
-slot reads like a seamless switch with ``M_new`` taken as infinite, and it is a
-bubble unless the old map has a real byte due. The drain ends when the path's byte
-count reaches zero. The drain uses a cycle of its direction only when no input
-byte came in, and the input's ready is low in every second cycle while any
-path of the direction drains, so the drain always ends. A byte that arrives
-for a draining path is dropped and counted.
+Upstream drain and restart. The far end drains its interleaver in exactly
+``span_old`` slots after ``t0``, sending its stored bytes as they fall due and
+filler bytes in the other slots, and starts the new configuration empty in
+the slot after. The upstream path therefore keeps taking bytes through the
+drain: a byte that departs before the old map's end is written to the old
+map, a filler is discarded, and each slot reads the old map or is a bubble.
+At the old map's end the new configuration starts empty with the next byte.
+No drain slot is issued and no byte is dropped.
 
 Discard. A control slot for the path frees its active and old maps, counts
 its stored bytes into ``DISCARDED`` and returns it to IDLE.
