@@ -41,7 +41,7 @@ GRT_FILES := flow/route.mk flow/sram_antennas.tcl flow/congestion.py
 ROUTE_FILES := flow/route.mk flow/fill.tcl flow/report_timing.tcl flow/write_def.tcl
 FINAL_FILES := flow/report_timing.tcl flow/picture.tcl
 GDS_FILES := flow/gds_pins.py
-HANDOFF_FILES := flow/handoff.tcl
+HANDOFF_FILES := flow/handoff.tcl flow/handoff_rules.py flow/kit_update.py flow/pin_table.py
 
 # A stage reruns when the hash of its inputs' content changes
 fingerprint = $(shell { echo '$(2)'; cat $(1); } | sha256sum | cut -c1-16)
@@ -197,33 +197,46 @@ $(GDS_STAMP): | $(FINAL_STAMP)
 	python3 flow/gds_pins.py $(ORFS_RESULTS)/6_final.gds $(RESULTS)/6_final.gds
 	touch $@
 
-# Hand-off views: GDS, netlist, abstract, nominal parasitics, both modes'
-# constraints, and a timing model for each corner, each written in a session
-# of its own so that no corner's delays leak into another's model. The
-# arguments are the final database, its GDS, the output folder and the
-# platform whose extraction rules apply.
+# Hand-off views: GDS, pin table, netlist, abstract, each corner's
+# parasitics, both modes' constraints, and a timing model of each mode at
+# each corner. Each corner's parasitics and each model are written in a
+# session of their own, so that no corner's delays leak into another's model.
+# The arguments are the final database, its GDS, the output folder, the
+# platform whose technology LEF and nominal rules apply, the folder of the
+# slow and fast corners' rules, and the block's name.
 HANDOFF := $(OUT)/handoff
 HANDOFF_ECO := $(OUT)/eco/handoff
+HANDOFF_RULES := $(OUT)/rc_corners
+HANDOFF_THREADS ?= 4
 define handoff_views
-	@echo "== hand-off views in $(3)"
+	@echo "== hand-off views of $(6) in $(3)"
 	rm -rf $(3)
 	mkdir -p $(3)
 	cp $(2) $(3)/ima.gds
-	for view in "typ func netlist,lef,spef,sdc views" "typ shift sdc shift" "slow func liberty slow" \
-	            "fast func liberty fast" "typ func liberty typ"; do \
-	    set -- $$view; \
-	    lib_files="$(TYP_LIB_FILES)"; \
-	    [ $$1 = slow ] && lib_files="$(SLOW_LIB_FILES)"; \
-	    [ $$1 = fast ] && lib_files="$(FAST_LIB_FILES)"; \
-	    IMA_CORNER=$$1 IMA_MODE=$$2 IMA_VIEWS="$${3//,/ }" IMA_LIB_FILES="$$lib_files" IMA_DB=$(1) \
-	        IMA_HANDOFF=$(3) PLATFORM_DIR=$(4) $(LAYOUT_TOOL) -exit flow/handoff.tcl > $(3)/$$4.log 2>&1 \
+	python3 flow/pin_table.py $(basename $(1)).def > $(3)/ima_pins.rst
+	session() { \
+	    lib_files="$(TYP_LIB_FILES)"; rules=$(4)/rcx_patterns.rules; \
+	    if [ $$1 = slow ]; then lib_files="$(SLOW_LIB_FILES)"; rules=$(5)/max.rules; fi; \
+	    if [ $$1 = fast ]; then lib_files="$(FAST_LIB_FILES)"; rules=$(5)/min.rules; fi; \
+	    start=$$SECONDS; \
+	    IMA_BLOCK=$(6) IMA_CORNER=$$1 IMA_MODE=$$2 IMA_VIEWS="$$3" IMA_LIB_FILES="$$lib_files" IMA_RULES=$$rules \
+	        IMA_DB=$(1) IMA_HANDOFF=$(3) PLATFORM_DIR=$(4) \
+	        $(LAYOUT_TOOL) -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl > $(3)/$$4.log 2>&1 \
 	        || { tail -20 $(3)/$$4.log; exit 1; }; \
+	    echo "$$4: $$3 at $$1 in $$((SECONDS - start)) s"; \
+	}; \
+	session typ - "netlist lef" views; \
+	for corner in slow typ fast; do session $$corner - spef spef_$$corner; done; \
+	for mode in func shift; do \
+	    session typ $$mode sdc sdc_$$mode; \
+	    for corner in slow typ fast; do session $$corner $$mode liberty $${mode}_$$corner; done; \
 	done
 	ls -l $(3) | grep -v "\.log$$"
 endef
 $(HANDOFF_STAMP): | $(GDS_STAMP)
 	rm -f $(STAMPS)/handoff-*
-	$(call handoff_views,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.gds,$(HANDOFF),$(PLATFORM_DIR))
+	python3 flow/handoff_rules.py $(PLATFORM_DIR)/rcx_patterns.rules $(TECH_LEF) $(OUT)
+	$(call handoff_views,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.gds,$(HANDOFF),$(PLATFORM_DIR),$(HANDOFF_RULES),ima)
 	touch $@
 
 # The placed design against the floorplan, scan and supply targets
@@ -305,12 +318,12 @@ $(ECO_STAMP): | $(GDS_STAMP) $(KIT_UPDATE_STAMP)
 	python3 flow/gds_pins.py $(ECO_ORFS_RESULTS)/6_final.gds $(ECO_OUT)/6_final.gds
 	touch $@
 
-# Hand-off views of the ECO, with the updated kit's extraction rules
+# Hand-off views of the ECO, with the updated kit's rules and their corners
 HANDOFF_ECO_STAMP := $(STAMPS)/ecoviews-$(call fingerprint,$(HANDOFF_FILES) $(FUNC_SDC) $(SHIFT_SDC),$(ECO_KEY))
 handoff-eco: $(HANDOFF_ECO_STAMP)
 $(HANDOFF_ECO_STAMP): | $(ECO_STAMP)
 	rm -f $(STAMPS)/ecoviews-*
-	$(call handoff_views,$(ECO_OUT)/6_final.odb,$(ECO_OUT)/6_final.gds,$(HANDOFF_ECO),$(ECO_PLATFORM))
+	$(call handoff_views,$(ECO_OUT)/6_final.odb,$(ECO_OUT)/6_final.gds,$(HANDOFF_ECO),$(ECO_PLATFORM),$(KIT_UPDATE_DIR)/rc_corners,ima-eco)
 	touch $@
 
 # No banned cell in the ECO's netlist

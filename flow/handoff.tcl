@@ -17,13 +17,45 @@ if {"lef" in $views} {
     write_abstract_lef -bloat_occupied_layers $out/ima.lef
 }
 
-# Extract the wires once with the kit's nominal rules, then reuse them
+# Extract this corner's wires
 if {"spef" in $views} {
+    # Give the cuts the technology LEF's resistance again, as sign-off does.
+    # The platform's set_layer_rc left a tenth of it in the database.
+    set tech [ord::get_db_tech]
+    set layer NULL
+    set lef [open $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef]
+    while {[gets $lef line] >= 0} {
+        if {[regexp {^(\S+)\s*(\S*)} $line -> keyword name]} {
+            set layer [expr {$keyword eq "LAYER" ? [$tech findLayer $name] : "NULL"}]
+        }
+        if {$layer ne "NULL" && [$layer getType] eq "CUT" && [regexp {^\s+RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+            $layer setResistance $ohms
+            puts "cut [$layer getName] $ohms ohm"
+        }
+    }
+    close $lef
+
+    set rules $::env(IMA_RULES)
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $out/ima.spef
+    extract_parasitics -ext_model_file $rules
+    write_spef $out/ima_$corner.spef.raw
+
+    # Name the corner and the rules below the first line
+    set raw [open $out/ima_$corner.spef.raw]
+    set spef [open $out/ima_$corner.spef w]
+    puts $spef [gets $raw]
+    puts $spef "// $::env(IMA_BLOCK), $corner corner, rules $rules"
+    fcopy $raw $spef
+    close $raw
+    close $spef
+    file delete $out/ima_$corner.spef.raw
 }
-read_spef $out/ima.spef
+
+# Stop unless a mode is timed, on this corner's wires
+if {"sdc" ni $views && "liberty" ni $views} {
+    exit
+}
+read_spef $out/ima_$corner.spef
 
 # Leave out the port drivers for a timing model, which would otherwise count
 # the clock port's driver into every arc. The written constraints keep them.
@@ -38,10 +70,23 @@ set ::clock_tree_built 1
 read_sdc constraints/ima_$mode.sdc
 set_propagated_clock [all_clocks]
 
-# Write the mode's constraints flat, or its timing model at this corner
+# Write the mode's constraints flat
 if {"sdc" in $views} {
     write_sdc -digits 4 $out/ima_$mode.sdc
 }
+
+# Write the mode's timing model at this corner, named in its comment
 if {"liberty" in $views} {
-    write_timing_model -library_name ima_${mode}_$corner -cell_name ima $out/ima_${mode}_$corner.lib
+    set lib_file $out/ima_${mode}_$corner.lib
+    write_timing_model -library_name ima_${mode}_$corner -cell_name ima $lib_file
+    set file [open $lib_file]
+    set text [read $file]
+    close $file
+    set note "$::env(IMA_BLOCK), $mode mode, $corner corner, parasitics ima_$corner.spef"
+    if {![regsub {comment : "";} $text "comment : \"$note\";" text]} {
+        error "no comment line in $lib_file"
+    }
+    set file [open $lib_file w]
+    puts -nonewline $file $text
+    close $file
 }
