@@ -7,6 +7,7 @@
     "rtl/ima_sram.v",
     "rtl/ima_apb.v",
     "rtl/ima_apb_cdc.v",
+    "rtl/ima_depth.v",
     "rtl/ima_regs.v",
     "rtl/ima_alloc.v",
     "rtl/ima_ptab.v",

@@ -127,33 +127,33 @@ module ima #(
     wire         ds_command_valid;
     wire [3:0]   ds_command_path;
     wire [1:0]   ds_command_operation;
-    wire [28:0]  ds_command_config;
+    wire [114:0] ds_command_config;
     wire         ds_command_taken;
     wire         ds_command_refused;
     wire [17:0]  ds_command_discarded;
     wire [47:0]  ds_path_state;
     wire [15:0]  ds_path_empty;
-    wire [463:0] ds_path_config;
+    wire [479:0] ds_path_config;
     wire         ds_drop_pulse;
 
     wire         us_command_valid;
     wire [3:0]   us_command_path;
     wire [1:0]   us_command_operation;
-    wire [28:0]  us_command_config;
+    wire [114:0] us_command_config;
     wire         us_command_taken;
     wire         us_command_refused;
     wire [17:0]  us_command_discarded;
     wire [47:0]  us_path_state;
     wire [15:0]  us_path_empty;
-    wire [463:0] us_path_config;
+    wire [479:0] us_path_config;
     wire         us_drop_pulse;
 
     // Allocator requests
     wire         alloc_start;
     wire [2:0]   alloc_operation;
     wire [4:0]   alloc_path;
-    wire [28:0]  alloc_config;
-    wire [28:0]  alloc_active_config;
+    wire [29:0]  alloc_config;
+    wire [29:0]  alloc_active_config;
     wire         alloc_seamless;
     wire [7:0]   alloc_even_mask;
     wire [7:0]   alloc_odd_mask;

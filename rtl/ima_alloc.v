@@ -10,10 +10,11 @@ module ima_alloc #(
     input  wire                 alloc_start,
     input  wire [2:0]           alloc_operation,
     input  wire [4:0]           alloc_path,
-    input  wire [28:0]          alloc_config,
-    // The seamless decision arrives ready made in alloc_seamless
+    // The register map checks Q, and the seamless decision arrives ready
+    // made in alloc_seamless
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [28:0]          alloc_active_config,
+    input  wire [29:0]          alloc_config,
+    input  wire [29:0]          alloc_active_config,
     /* verilator lint_on UNUSEDSIGNAL */
     input  wire                 alloc_seamless,
     input  wire [7:0]           alloc_even_mask,
@@ -41,7 +42,6 @@ module ima_alloc #(
     localparam RELEASE = 3'd2;
 
     localparam DONE         = 3'd0;
-    localparam BAD_CONFIG   = 3'd2;
     localparam BAD_MASKS    = 3'd3;
     localparam NO_SPACE     = 3'd4;
     localparam BAD_COMMAND  = 3'd5;
@@ -51,7 +51,6 @@ module ima_alloc #(
     localparam ACTIVE  = 2'd2;
 
     localparam IDLE    = 3'd0;
-    localparam LENGTH  = 3'd1;
     localparam SIZE    = 3'd2;
     localparam NEEDS   = 3'd3;
     localparam SCAN    = 3'd4;
@@ -61,11 +60,6 @@ module ima_alloc #(
 
     reg [2:0]            state;
     reg [2:0]            result;
-    reg [19:0]           product;
-    reg [12:0]           length;
-    reg [6:0]            even_rings;
-    reg [6:0]            odd_rings;
-    reg                  top_odd;
     reg [19:0]           even_size;
     reg [19:0]           odd_size;
     reg [19:0]           even_needs;
@@ -76,9 +70,9 @@ module ima_alloc #(
     reg [7:0]            active_odd_banks;
 
     wire [7:0]  block_length = alloc_config[7:0];
-    wire [11:0] multiplier   = alloc_config[19:8];
-    wire [7:0]  codeword     = alloc_config[27:20];
-    wire        enabled      = alloc_config[28];
+    wire [12:0] depth        = alloc_config[20:8];
+    wire        enabled      = alloc_config[29];
+    wire        stores       = enabled && block_length > 8'd1 && depth > 13'd1;
 
     // Split the table entry
     wire [1:0]  read_state  = entry_read_data[PAGE_BITS+7:PAGE_BITS+6];
@@ -86,11 +80,10 @@ module ima_alloc #(
     wire        read_parity = entry_read_data[PAGE_BITS];
     wire [2:0]  read_bank   = entry_index[PAGE_BITS-1:PAGE_BITS-3];
 
-    // Count rings below the top ring by parity
-    wire [6:0] top_ring    = block_length[7:1];
-    wire [6:0] lower_rings = block_length[0] ? top_ring : top_ring - 7'd1;
-    wire [6:0] lower_half  = lower_rings >> 1;
-    wire [6:0] upper_half  = lower_rings - lower_half;
+    // Count the rings of each parity and their size (D + 1) / 2
+    wire [6:0]  odd_rings  = block_length[7:1];
+    wire [6:0]  even_rings = odd_rings - {6'd0, !block_length[0]};
+    wire [11:0] ring_size  = depth[12:1] + {11'd0, depth[0]};
 
     // Sum the free pages of the masked banks
     reg     [COUNT_BITS-1:0] even_free;
@@ -147,11 +140,6 @@ module ima_alloc #(
             release_valid     <= 1'b0;
             release_path      <= 5'd0;
             entry_index       <= {PAGE_BITS{1'b0}};
-            product           <= 20'd0;
-            length            <= 13'd0;
-            even_rings        <= 7'd0;
-            odd_rings         <= 7'd0;
-            top_odd           <= 1'b0;
             even_size         <= 20'd0;
             odd_size          <= 20'd0;
             even_needs        <= 20'd0;
@@ -167,8 +155,7 @@ module ima_alloc #(
                 IDLE: begin
                     if (alloc_start) begin
                         if (alloc_operation == ALLOC) begin
-                            product <= multiplier * block_length;
-                            state   <= LENGTH;
+                            state <= SIZE;
                         end else if (alloc_operation == RELEASE) begin
                             release_valid <= 1'b1;
                             release_path  <= alloc_path;
@@ -181,41 +168,16 @@ module ima_alloc #(
                     end
                 end
 
-                // Check the range, take L and count the rings of each parity
-                LENGTH: begin
-                    if (block_length == 8'd0 || codeword == 8'd0 || product > 20'd4095) begin
-                        result <= BAD_CONFIG;
-                        state  <= FINISH;
-                    end else begin
-                        if (block_length[0]) begin
-                            length     <= product[12:0] - {1'b0, multiplier};
-                            even_rings <= upper_half;
-                            odd_rings  <= lower_half;
-                        end else begin
-                            length     <= product[12:0];
-                            even_rings <= lower_half;
-                            odd_rings  <= upper_half;
-                        end
-                        top_odd <= top_ring[0];
-                        state   <= SIZE;
-                    end
-                end
-
-                // Size each space from its paired rings and its top ring
+                // Size each space from its ring count
                 SIZE: begin
-                    if (top_odd) begin
-                        even_size <= even_rings * ({7'd0, length} + 20'd1);
-                        odd_size  <= odd_rings * ({7'd0, length} + 20'd1) + {8'd0, length[12:1]} + 20'd1;
-                    end else begin
-                        even_size <= even_rings * ({7'd0, length} + 20'd1) + {8'd0, length[12:1]} + 20'd1;
-                        odd_size  <= odd_rings * ({7'd0, length} + 20'd1);
-                    end
-                    state <= NEEDS;
+                    even_size <= {13'd0, even_rings} * {8'd0, ring_size};
+                    odd_size  <= {13'd0, odd_rings} * {8'd0, ring_size};
+                    state     <= NEEDS;
                 end
 
                 // Round each space up to whole pages
                 NEEDS: begin
-                    if (!enabled || length == 13'd0) begin
+                    if (!stores) begin
                         result <= DONE;
                         state  <= FINISH;
                     end else begin

@@ -20,13 +20,13 @@ module ima_pipe #(
     input  wire                        command_valid,
     input  wire [3:0]                  command_path,
     input  wire [1:0]                  command_operation,
-    input  wire [28:0]                 command_config,
+    input  wire [114:0]                command_config,
     output wire                        command_taken,
     output wire                        command_refused,
     output wire [17:0]                 command_discarded,
     output wire [47:0]                 path_state,
     output wire [15:0]                 path_empty,
-    output wire [463:0]                path_config,
+    output wire [479:0]                path_config,
     output wire                        drop_pulse,
 
     output wire [4:0]                  write_lookup_path,
@@ -78,18 +78,7 @@ module ima_pipe #(
 
     localparam [0:0] DIRECTION_BIT = DIRECTION;
 
-    // Multiply out the commanded longest delay
-    wire [7:0]  command_length  = command_config[7:0];
-    wire [11:0] command_depth   = command_config[19:8];
-    wire [11:0] command_product = command_depth * {4'd0, command_length - 8'd1};
-
-    reg  [11:0] command_longest;
-
-    always @(posedge clk) begin
-        command_longest <= command_product;
-    end
-
-    // Track the command. It is armed one cycle after command_valid rises, when its product is ready.
+    // Track the command. It is armed one cycle after command_valid rises.
     reg [1:0] command_phase;
 
     wire command_armed   = (command_phase == COMMAND_ARMED);
@@ -204,70 +193,63 @@ module ima_pipe #(
     wire        ctx_event_valid;
     wire [2:0]  ctx_event_operation;
     wire        ctx_write_enable;
+    wire        ctx_write_old;
     wire [7:0]  ctx_write_length;
-    wire [7:0]  ctx_write_branch;
-    wire [11:0] ctx_write_ring_last;
-    wire [11:0] ctx_write_delay;
-    wire [11:0] ctx_write_ring;
-    wire [10:0] ctx_write_top;
+    wire [11:0] ctx_write_size;
+    wire [8:0]  ctx_write_arrival;
+    wire [8:0]  ctx_write_departure;
+    wire [10:0] ctx_write_lag;
+    wire [10:0] ctx_write_pointer;
+    wire        ctx_write_flip;
     wire        ctx_read_enable;
-    wire [2:0]  ctx_read_state;
+    wire        ctx_read_old;
     wire [7:0]  ctx_read_length;
-    wire [7:0]  ctx_read_branch;
-    wire [11:0] ctx_read_age;
-    wire [11:0] ctx_read_delay;
-    wire [11:0] ctx_read_ring_last;
-    wire [11:0] ctx_read_ring;
-    wire [10:0] ctx_read_top;
-    wire [11:0] ctx_read_old_age;
-    wire [11:0] ctx_read_old_delay;
-    wire [11:0] ctx_read_old_ring_last;
-    wire [11:0] ctx_read_old_ring;
-    wire [10:0] ctx_read_old_top;
+    wire [11:0] ctx_read_size;
+    wire [8:0]  ctx_read_arrival;
+    wire [8:0]  ctx_read_departure;
+    wire [10:0] ctx_read_lag;
+    wire [10:0] ctx_read_pointer;
+    wire        ctx_read_flip;
 
     ima_ctx #(
         .DIRECTION (DIRECTION)
     ) u_ctx (
-        .clk                (clk),
-        .rst_n              (rst_n),
-        .scan_mode          (scan_mode),
-        .slot_valid         (stage0_valid),
-        .slot_kind          (stage0_kind),
-        .slot_path          (stage0_path),
-        .command_config     (command_config),
-        .command_longest    (command_longest),
-        .depart             (ctx_depart),
-        .drop               (drop_pulse),
-        .event_valid        (ctx_event_valid),
-        .event_operation    (ctx_event_operation),
-        .command_done       (command_taken),
-        .command_refused    (command_refused),
-        .command_discarded  (command_discarded),
-        .write_enable       (ctx_write_enable),
-        .write_length       (ctx_write_length),
-        .write_branch       (ctx_write_branch),
-        .write_ring_last    (ctx_write_ring_last),
-        .write_delay        (ctx_write_delay),
-        .write_ring         (ctx_write_ring),
-        .write_top          (ctx_write_top),
-        .read_enable        (ctx_read_enable),
-        .read_state         (ctx_read_state),
-        .read_length        (ctx_read_length),
-        .read_branch        (ctx_read_branch),
-        .read_age           (ctx_read_age),
-        .read_delay         (ctx_read_delay),
-        .read_ring_last     (ctx_read_ring_last),
-        .read_ring          (ctx_read_ring),
-        .read_top           (ctx_read_top),
-        .read_old_age       (ctx_read_old_age),
-        .read_old_delay     (ctx_read_old_delay),
-        .read_old_ring_last (ctx_read_old_ring_last),
-        .read_old_ring      (ctx_read_old_ring),
-        .read_old_top       (ctx_read_old_top),
-        .path_state         (path_state),
-        .path_empty         (path_empty),
-        .path_config        (path_config),
-        .path_service       (path_service)
+        .clk               (clk),
+        .rst_n             (rst_n),
+        .scan_mode         (scan_mode),
+        .slot_valid        (stage0_valid),
+        .slot_kind         (stage0_kind),
+        .slot_path         (stage0_path),
+        .command_config    (command_config),
+        .depart            (ctx_depart),
+        .drop              (drop_pulse),
+        .event_valid       (ctx_event_valid),
+        .event_operation   (ctx_event_operation),
+        .command_done      (command_taken),
+        .command_refused   (command_refused),
+        .command_discarded (command_discarded),
+        .write_enable      (ctx_write_enable),
+        .write_old         (ctx_write_old),
+        .write_length      (ctx_write_length),
+        .write_size        (ctx_write_size),
+        .write_arrival     (ctx_write_arrival),
+        .write_departure   (ctx_write_departure),
+        .write_lag         (ctx_write_lag),
+        .write_pointer     (ctx_write_pointer),
+        .write_flip        (ctx_write_flip),
+        .read_enable       (ctx_read_enable),
+        .read_old          (ctx_read_old),
+        .read_length       (ctx_read_length),
+        .read_size         (ctx_read_size),
+        .read_arrival      (ctx_read_arrival),
+        .read_departure    (ctx_read_departure),
+        .read_lag          (ctx_read_lag),
+        .read_pointer      (ctx_read_pointer),
+        .read_flip         (ctx_read_flip),
+        .path_state        (path_state),
+        .path_empty        (path_empty),
+        .path_config       (path_config),
+        .path_service      (path_service)
     );
 
     reg       stage1_valid;
@@ -289,6 +271,7 @@ module ima_pipe #(
 
     // Generate addresses in stages 2 and 3
     wire                   agen_write_valid;
+    wire                   agen_write_old;
     wire                   agen_write_parity;
     wire [PAGE_BITS-1:0]   agen_write_page;
     wire [OFFSET_BITS-1:0] agen_write_offset;
@@ -300,33 +283,30 @@ module ima_pipe #(
     wire [OFFSET_BITS-1:0] agen_read_offset;
 
     ima_agen #(
-        .DIRECTION (DIRECTION),
-        .PAGES     (PAGES)
+        .PAGES (PAGES)
     ) u_agen (
         .clk                 (clk),
         .rst_n               (rst_n),
         .write_enable        (ctx_write_enable),
+        .write_old           (ctx_write_old),
         .write_length        (ctx_write_length),
-        .write_branch        (ctx_write_branch),
-        .write_ring_last     (ctx_write_ring_last),
-        .write_delay         (ctx_write_delay),
-        .write_ring          (ctx_write_ring),
-        .write_top           (ctx_write_top),
+        .write_size          (ctx_write_size),
+        .write_arrival       (ctx_write_arrival),
+        .write_departure     (ctx_write_departure),
+        .write_lag           (ctx_write_lag),
+        .write_pointer       (ctx_write_pointer),
+        .write_flip          (ctx_write_flip),
         .read_enable         (ctx_read_enable),
-        .read_state          (ctx_read_state),
+        .read_old            (ctx_read_old),
         .read_length         (ctx_read_length),
-        .read_branch         (ctx_read_branch),
-        .read_age            (ctx_read_age),
-        .read_delay          (ctx_read_delay),
-        .read_ring_last      (ctx_read_ring_last),
-        .read_ring           (ctx_read_ring),
-        .read_top            (ctx_read_top),
-        .read_old_age        (ctx_read_old_age),
-        .read_old_delay      (ctx_read_old_delay),
-        .read_old_ring_last  (ctx_read_old_ring_last),
-        .read_old_ring       (ctx_read_old_ring),
-        .read_old_top        (ctx_read_old_top),
+        .read_size           (ctx_read_size),
+        .read_arrival        (ctx_read_arrival),
+        .read_departure      (ctx_read_departure),
+        .read_lag            (ctx_read_lag),
+        .read_pointer        (ctx_read_pointer),
+        .read_flip           (ctx_read_flip),
         .write_lookup_valid  (agen_write_valid),
+        .write_lookup_old    (agen_write_old),
         .write_lookup_parity (agen_write_parity),
         .write_lookup_page   (agen_write_page),
         .write_lookup_offset (agen_write_offset),
@@ -383,7 +363,7 @@ module ima_pipe #(
     assign write_lookup_path   = {DIRECTION_BIT, stage3_path};
     assign write_lookup_parity = agen_write_parity;
     assign write_lookup_page   = agen_write_page;
-    assign write_lookup_state  = 2'b10;
+    assign write_lookup_state  = {1'b1, agen_write_old};
     assign read_lookup_path    = {DIRECTION_BIT, stage3_path};
     assign read_lookup_parity  = agen_read_parity;
     assign read_lookup_page    = agen_read_page;

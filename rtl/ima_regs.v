@@ -9,7 +9,7 @@ module ima_regs #(
     input  wire         reg_request,
     input  wire         reg_write,
     input  wire [11:2]  reg_address,
-    // Bits [30:28] are reserved in every writable register
+    // Bits [30:29] are reserved in every writable register
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [31:0]  reg_write_data,
     /* verilator lint_on UNUSEDSIGNAL */
@@ -20,32 +20,32 @@ module ima_regs #(
     output reg          ds_command_valid,
     output reg  [3:0]   ds_command_path,
     output reg  [1:0]   ds_command_operation,
-    output reg  [28:0]  ds_command_config,
+    output wire [114:0] ds_command_config,
     input  wire         ds_command_taken,
     input  wire         ds_command_refused,
     input  wire [17:0]  ds_command_discarded,
     input  wire [47:0]  ds_path_state,
     input  wire [15:0]  ds_path_empty,
-    input  wire [463:0] ds_path_config,
+    input  wire [479:0] ds_path_config,
     input  wire         ds_drop_pulse,
 
     output reg          us_command_valid,
     output reg  [3:0]   us_command_path,
     output reg  [1:0]   us_command_operation,
-    output reg  [28:0]  us_command_config,
+    output wire [114:0] us_command_config,
     input  wire         us_command_taken,
     input  wire         us_command_refused,
     input  wire [17:0]  us_command_discarded,
     input  wire [47:0]  us_path_state,
     input  wire [15:0]  us_path_empty,
-    input  wire [463:0] us_path_config,
+    input  wire [479:0] us_path_config,
     input  wire         us_drop_pulse,
 
     output reg          alloc_start,
     output reg  [2:0]   alloc_operation,
     output reg  [4:0]   alloc_path,
-    output reg  [28:0]  alloc_config,
-    output reg  [28:0]  alloc_active_config,
+    output reg  [29:0]  alloc_config,
+    output reg  [29:0]  alloc_active_config,
     output reg          alloc_seamless,
     output reg  [7:0]   alloc_even_mask,
     output reg  [7:0]   alloc_odd_mask,
@@ -82,6 +82,7 @@ module ima_regs #(
     // Result codes
     localparam [2:0] DONE       = 3'd0;
     localparam [2:0] REFUSED    = 3'd1;
+    localparam [2:0] BAD_CONFIG = 3'd2;
     localparam [2:0] BAD_ACCESS = 3'd5;
 
     // Path states
@@ -95,9 +96,10 @@ module ima_regs #(
     localparam [1:0] READY      = 2'd0;
     localparam [1:0] ALLOCATING = 2'd1;
     localparam [1:0] COMMANDING = 2'd2;
+    localparam [1:0] DERIVING   = 2'd3;
 
     reg [1:0]   sequence_state;
-    wire [927:0] pending_config;
+    wire [959:0] pending_config;
     reg [31:0]  pending_allocated;
     wire [575:0] discarded_count;
     reg [15:0]  drop_downstream;
@@ -109,11 +111,12 @@ module ima_regs #(
     reg [4:0]   discard_hold_path;
     reg [4:0]   command_owner;
     reg [2:0]   command_kind;
+    reg         depth_start;
 
     // Join both directions, path p being {direction, tag}
     wire [95:0]  path_state  = {us_path_state, ds_path_state};
     wire [31:0]  path_empty  = {us_path_empty, ds_path_empty};
-    wire [927:0] path_config = {us_path_config, ds_path_config};
+    wire [959:0] path_config = {us_path_config, ds_path_config};
 
     // Decode the word address
     wire [9:0] word          = reg_address;
@@ -126,8 +129,8 @@ module ima_regs #(
     // Select the addressed path
     wire [2:0]  state_of_path   = path_state[3*path+:3];
     wire        empty_of_path   = path_empty[path];
-    wire [28:0] active_of_path  = path_config[29*path+:29];
-    wire [28:0] pending_of_path = pending_config[29*path+:29];
+    wire [29:0] active_of_path  = path_config[30*path+:30];
+    wire [29:0] pending_of_path = pending_config[30*path+:30];
     wire        allocated       = pending_allocated[path];
     wire [17:0] discarded       = discarded_count[18*path+:18];
 
@@ -136,12 +139,17 @@ module ima_regs #(
     wire [7:0] even_mask = reg_write_data[15:8];
     wire [7:0] odd_mask  = reg_write_data[23:16];
 
-    // Detect a seamless change on a running path
+    // Detect a seamless change on a running path. The depth unit adds the
+    // test of D modulo I before the allocator starts.
     wire running  = state_of_path == RUN || state_of_path == SWITCH;
-    wire seamless = active_of_path[28] && pending_of_path[28]
+    wire seamless = active_of_path[29] && pending_of_path[29]
                  && active_of_path[7:0] == pending_of_path[7:0]
-                 && pending_of_path[19:8] >= active_of_path[19:8]
+                 && pending_of_path[20:8] >= active_of_path[20:8]
                  && running;
+
+    // Check the ranges of the pending configuration
+    wire pending_in_range = pending_of_path[7:0] != 8'd0 && pending_of_path[28:21] != 8'd0
+                         && pending_of_path[20:8] != 13'd0 && pending_of_path[20:8] <= 13'd4096;
 
     // Refuse a command that the path state does not allow
     reg command_refused;
@@ -187,10 +195,10 @@ module ima_regs #(
         if (in_path_block) begin
             case (path_offset)
                 PCFG_OFFSET: begin
-                    read_value = {pending_of_path[28], 3'd0, pending_of_path[27:0]};
+                    read_value = {pending_of_path[29], 2'd0, pending_of_path[28:0]};
                 end
                 ACFG_OFFSET: begin
-                    read_value = {active_of_path[28], 3'd0, active_of_path[27:0]};
+                    read_value = {active_of_path[29], 2'd0, active_of_path[28:0]};
                 end
                 CMD_OFFSET: begin
                     read_value = 32'd0;
@@ -258,32 +266,83 @@ module ima_regs #(
     // form that the sign-off simulator evaluates wrongly.
     wire pcfg_store    = sequence_state == READY && reg_request && reg_write
                       && write_allowed && !write_bank_dir && write_pcfg && !allocated;
-    wire discard_store = sequence_state != READY && sequence_state != ALLOCATING
-                      && command_taken && !command_blocked && command_kind == DISCARD;
+    wire discard_store = sequence_state == COMMANDING && command_taken && !command_blocked && command_kind == DISCARD;
 
     genvar stored;
     generate
         for (stored = 0; stored < 32; stored = stored + 1) begin : g_path_store
             localparam [4:0] PATH = stored;
-            reg [28:0] config_q;
+            reg [29:0] config_q;
             reg [17:0] discarded_q;
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    config_q    <= 29'd0;
+                    config_q    <= 30'd0;
                     discarded_q <= 18'd0;
                 end else begin
                     if (pcfg_store && path == PATH) begin
-                        config_q <= {reg_write_data[31], reg_write_data[27:0]};
+                        config_q <= {reg_write_data[31], reg_write_data[28:0]};
                     end
                     if (discard_store && command_owner == PATH) begin
                         discarded_q <= command_count;
                     end
                 end
             end
-            assign pending_config[29*stored+:29]  = config_q;
+            assign pending_config[30*stored+:30]  = config_q;
             assign discarded_count[18*stored+:18] = discarded_q;
         end
     endgenerate
+
+    // Derive the depth constants of the configuration in alloc_config
+    wire        depth_done;
+    wire        depth_ok;
+    wire        depth_same_class;
+    wire [8:0]  depth_remainder;
+    wire [11:0] depth_quotient;
+    wire [8:0]  depth_inverse;
+    wire [12:0] depth_base;
+    wire [11:0] span_quotient;
+    wire [8:0]  span_remainder;
+    wire [8:0]  start_position;
+    wire [11:0] start_lag;
+
+    ima_depth u_depth (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .start           (depth_start),
+        .direction       (alloc_path[4]),
+        .length          (alloc_config[7:0]),
+        .depth           (alloc_config[20:8]),
+        .other_depth     (alloc_active_config[20:8]),
+        .done            (depth_done),
+        .ok              (depth_ok),
+        .same_class      (depth_same_class),
+        .depth_remainder (depth_remainder),
+        .depth_quotient  (depth_quotient),
+        .inverse         (depth_inverse),
+        .base            (depth_base),
+        .span_quotient   (span_quotient),
+        .span_remainder  (span_remainder),
+        .start_position  (start_position),
+        .start_lag       (start_lag)
+    );
+
+    wire map_enabled = alloc_config[29];
+    wire map_stores  = map_enabled && alloc_config[7:0] > 8'd1 && alloc_config[20:8] > 13'd1;
+
+    // Build the record of a commit. Both pipes see it and only the one with
+    // command_valid takes it.
+    wire [114:0] command_record = {map_enabled ? start_lag : 12'd0,
+                                   map_enabled ? start_position : 9'd0,
+                                   span_remainder,
+                                   span_quotient,
+                                   map_enabled ? depth_base : 13'd0,
+                                   map_enabled ? depth_inverse : 9'd0,
+                                   depth_quotient,
+                                   depth_remainder,
+                                   alloc_config};
+
+    assign ds_command_config = command_record;
+    assign us_command_config = command_record;
 
     wire [2:0]  owner_state      = path_state[3*command_owner+:3];
 
@@ -334,16 +393,14 @@ module ima_regs #(
             ds_command_valid     <= 1'b0;
             ds_command_path      <= 4'd0;
             ds_command_operation <= 2'd0;
-            ds_command_config    <= 29'd0;
             us_command_valid     <= 1'b0;
             us_command_path      <= 4'd0;
             us_command_operation <= 2'd0;
-            us_command_config    <= 29'd0;
             alloc_start          <= 1'b0;
             alloc_operation      <= 3'd0;
             alloc_path           <= 5'd0;
-            alloc_config         <= 29'd0;
-            alloc_active_config  <= 29'd0;
+            alloc_config         <= 30'd0;
+            alloc_active_config  <= 30'd0;
             alloc_seamless       <= 1'b0;
             alloc_even_mask      <= 8'd0;
             alloc_odd_mask       <= 8'd0;
@@ -358,9 +415,11 @@ module ima_regs #(
             discard_hold_path    <= 5'd0;
             command_owner        <= 5'd0;
             command_kind         <= 3'd0;
+            depth_start          <= 1'b0;
         end else begin
             reg_done          <= 1'b0;
             alloc_start       <= 1'b0;
+            depth_start       <= 1'b0;
             previous_state    <= path_state;
             pending_allocated <= (pending_allocated & ~allocated_clear) | allocated_set;
 
@@ -430,10 +489,15 @@ module ima_regs #(
                             end else if (command_refused) begin
                                 reg_error   <= 1'b1;
                                 result_code <= REFUSED;
-                            end else if (operation == ALLOC || operation == RELEASE) begin
-                                // Hand allocation and release to the allocator
+                            end else if (operation == ALLOC && !pending_in_range) begin
+                                reg_error   <= 1'b1;
+                                result_code <= BAD_CONFIG;
+                            end else if (operation != DISCARD) begin
+                                // Derive the depth constants for an allocation or a commit, and
+                                // hand a release to the allocator at once
                                 reg_done            <= 1'b0;
-                                alloc_start         <= 1'b1;
+                                alloc_start         <= operation == RELEASE;
+                                depth_start         <= operation != RELEASE;
                                 alloc_operation     <= operation;
                                 alloc_path          <= path;
                                 alloc_config        <= pending_of_path;
@@ -441,23 +505,50 @@ module ima_regs #(
                                 alloc_seamless      <= seamless;
                                 alloc_even_mask     <= even_mask;
                                 alloc_odd_mask      <= odd_mask;
-                                sequence_state      <= ALLOCATING;
+                                sequence_state      <= operation == RELEASE ? ALLOCATING : DERIVING;
                             end else begin
-                                // Hand commit and discard to the path's pipe
+                                // Hand a discard to the path's pipe
                                 reg_done <= 1'b0;
                                 if (path[4]) begin
                                     us_command_valid     <= 1'b1;
                                     us_command_path      <= path[3:0];
-                                    us_command_operation <= operation == COMMIT ? 2'd1 : 2'd2;
-                                    us_command_config    <= pending_of_path;
+                                    us_command_operation <= 2'd2;
                                 end else begin
                                     ds_command_valid     <= 1'b1;
                                     ds_command_path      <= path[3:0];
-                                    ds_command_operation <= operation == COMMIT ? 2'd1 : 2'd2;
-                                    ds_command_config    <= pending_of_path;
+                                    ds_command_operation <= 2'd2;
                                 end
                                 sequence_state <= COMMANDING;
                             end
+                        end
+                    end
+                end
+
+                // Refuse a map that cannot be stored, else go on to the allocator or the pipe
+                DERIVING: begin
+                    if (depth_done) begin
+                        if (command_kind == ALLOC) begin
+                            if (map_stores && !depth_ok) begin
+                                reg_done       <= 1'b1;
+                                reg_error      <= 1'b1;
+                                result_code    <= BAD_CONFIG;
+                                sequence_state <= READY;
+                            end else begin
+                                alloc_start    <= 1'b1;
+                                alloc_seamless <= alloc_seamless && depth_same_class;
+                                sequence_state <= ALLOCATING;
+                            end
+                        end else begin
+                            if (alloc_path[4]) begin
+                                us_command_valid     <= 1'b1;
+                                us_command_path      <= alloc_path[3:0];
+                                us_command_operation <= 2'd1;
+                            end else begin
+                                ds_command_valid     <= 1'b1;
+                                ds_command_path      <= alloc_path[3:0];
+                                ds_command_operation <= 2'd1;
+                            end
+                            sequence_state <= COMMANDING;
                         end
                     end
                 end
