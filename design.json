@@ -47,6 +47,7 @@
     "top": "ima_tb",
     "files": [
       "tb/ima_model.sv",
+      "tb/ima_far_end.sv",
       "tb/ima_tb.sv"
     ],
     "inc": [],
@@ -61,7 +62,10 @@
       "+test=backpressure",
       "+test=reset",
       "+test=apb",
-      "+test=review"
+      "+test=review",
+      "+test=pool",
+      "+test=depths",
+      "+test=switches"
     ],
     "timescale": "1ns/1ps"
   },

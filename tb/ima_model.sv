@@ -29,6 +29,11 @@ package ima_model_pkg;
     localparam int SLOT_BYTE    = 2;
     localparam int SLOT_FILL    = 3;
 
+    // Name the events of the far end
+    localparam int LINE_START  = 0;
+    localparam int LINE_CHANGE = 1;
+    localparam int LINE_STOP   = 2;
+
     // Name the page states
     localparam int PAGE_FREE    = 0;
     localparam int PAGE_PENDING = 1;
@@ -77,24 +82,24 @@ package ima_model_pkg;
         return int'(value[7:0]);
     endfunction
 
-    function automatic int config_m(bit [31:0] value);
-        return int'(value[19:8]);
+    function automatic int config_d(bit [31:0] value);
+        return int'(value[20:8]);
     endfunction
 
     function automatic int config_q(bit [31:0] value);
-        return int'(value[27:20]);
+        return int'(value[28:21]);
     endfunction
 
     function automatic bit config_enable(bit [31:0] value);
         return value[31];
     endfunction
 
-    function automatic bit [31:0] make_config(int i, int m, int q, bit enable);
+    function automatic bit [31:0] make_config(int i, int d, int q, bit enable);
         bit [31:0] value;
         value = 32'd0;
         value[7:0] = i[7:0];
-        value[19:8] = m[11:0];
-        value[27:20] = q[7:0];
+        value[20:8] = d[12:0];
+        value[28:21] = q[7:0];
         value[31] = enable;
         return value;
     endfunction
@@ -109,7 +114,7 @@ package ima_model_pkg;
     endfunction
 
     function automatic string config_text(bit [31:0] value);
-        return $sformatf("I=%0d M=%0d Q=%0d EN=%0d", config_i(value), config_m(value), config_q(value), config_enable(value));
+        return $sformatf("I=%0d D=%0d Q=%0d EN=%0d", config_i(value), config_d(value), config_q(value), config_enable(value));
     endfunction
 
     function automatic string state_name(int state);
@@ -123,48 +128,65 @@ package ima_model_pkg;
         endcase
     endfunction
 
-    function automatic bit config_in_range(bit [31:0] value);
-        return config_i(value) >= 1 && config_q(value) >= 1 && config_m(value) * config_i(value) <= 4095;
+    function automatic int common_divisor(int first, int second);
+        int rest;
+        while (second != 0) begin
+            rest = first % second;
+            first = second;
+            second = rest;
+        end
+        return first;
     endfunction
 
-    // Accept the same I with a D not lower, both enabled
+    // Take odd depths co-prime with I, and every depth when I = 1
+    function automatic bit depth_legal(int i, int d);
+        if (i < 1 || i > 255 || d < 1 || d > 4096)
+            return 0;
+        if (i == 1)
+            return 1;
+        return d % 2 == 1 && common_divisor(d, i) == 1;
+    endfunction
+
+    function automatic bit config_in_range(bit [31:0] value);
+        return config_q(value) >= 1 && depth_legal(config_i(value), config_d(value));
+    endfunction
+
+    // Accept the same I with a D not lower and of the same remainder, both enabled
     function automatic bit is_seamless(bit [31:0] active, bit [31:0] next);
         return config_enable(active) && config_enable(next) && config_i(active) == config_i(next)
-            && config_m(next) >= config_m(active);
+            && config_d(next) >= config_d(active) && config_d(next) % config_i(next) == config_d(active) % config_i(active);
     endfunction
 
-    // Size the even and odd spaces
+    function automatic longint span_of(bit [31:0] value);
+        return longint'(config_d(value) - 1) * longint'(config_i(value) - 1);
+    endfunction
+
+    // Find D^-1 mod I
+    function automatic int depth_inverse(int i, int d);
+        for (int f = 0; f < i; f++)
+            if ((longint'(f) * d) % i == 1 % i)
+                return f;
+        return 0;
+    endfunction
+
+    function automatic longint modulo(longint value, longint base);
+        longint rest;
+        rest = value % base;
+        return rest < 0 ? rest + base : rest;
+    endfunction
+
+    // Size the even and odd parts
     function automatic void space_bytes(bit [31:0] value, output int even_bytes, output int odd_bytes);
         int i;
-        int m;
-        int ring_length;
-        int top;
-        int first;
-        int even_rings;
-        int odd_rings;
+        int d;
         i = config_i(value);
-        m = config_m(value);
+        d = config_d(value);
         even_bytes = 0;
         odd_bytes = 0;
-        if (!config_enable(value) || m == 0 || i <= 1)
+        if (!config_enable(value) || d <= 1 || i <= 1)
             return;
-        ring_length = (i % 2 == 0) ? m * i : m * (i - 1);
-        top = i / 2;
-        first = (i % 2 == 0) ? 1 : 0;
-        even_rings = 0;
-        odd_rings = 0;
-        for (int ring = first; ring < top; ring++) begin
-            if (ring % 2 == 0)
-                even_rings++;
-            else
-                odd_rings++;
-        end
-        even_bytes = even_rings * (ring_length + 1);
-        odd_bytes = odd_rings * (ring_length + 1);
-        if (top % 2 == 0)
-            even_bytes += ring_length / 2 + 1;
-        else
-            odd_bytes += ring_length / 2 + 1;
+        odd_bytes = (i / 2) * ((d + 1) / 2);
+        even_bytes = ((i - 1) / 2) * ((d + 1) / 2);
     endfunction
 
     function automatic void page_needs(bit [31:0] value, output int even_pages, output int odd_pages);
@@ -177,7 +199,7 @@ package ima_model_pkg;
 
     // Count bytes until the longest branch sends a real byte
     function automatic int bytes_to_fill(bit [31:0] value);
-        return config_m(value) * config_i(value) * (config_i(value) - 1) + config_i(value);
+        return int'(span_of(value)) + config_i(value);
     endfunction
 
     // Wrap each queue in a class, because Verilator loses pushes to an unpacked array of queues
@@ -205,6 +227,9 @@ package ima_model_pkg;
         endfunction
     endclass
 
+    // Mark the start of the first map of a life
+    localparam longint LIFE_START = -(longint'(1) << 40);
+
     class ima_path;
         int direction;
         int tag;
@@ -218,32 +243,35 @@ package ima_model_pkg;
         longint changed_at;
 
         // Track the stream position
-        int branch;
-        int block;
+        longint slot;
         int position;
         int accepted;
+        int inverse;
+
+        // Keep one map a depth, each from its first slot on
+        longint map_start[$];
+        int map_depth[$];
 
         // Record the seamless switch
         bit switch_on;
         bit old_live;
-        int switch_block;
-        int old_m;
+        longint switch_start;
+        longint old_end;
+        longint switch_end;
 
-        // Hold the drain slots
-        int drain_block;
+        // Record the drain
+        longint drain_start;
+        longint drain_end;
         int drain_slots[$];
 
-        // Keep one FIFO of {block, byte} a branch
-        ima_queue fifo[255];
-        int stored;
+        // Hold stored bytes by departure slot
+        int stored_byte[longint];
         bit real_seen[255];
 
         function new(int direction, int tag);
             this.direction = direction;
             this.tag = tag;
             this.number = 16 * direction + tag;
-            foreach (fifo[j])
-                fifo[j] = new();
             reset();
         endfunction
 
@@ -260,24 +288,49 @@ package ima_model_pkg;
         endfunction
 
         function void clear_stream();
-            branch = 0;
-            block = 0;
+            slot = 0;
             position = 0;
             accepted = 0;
             switch_on = 0;
             old_live = 0;
-            switch_block = 0;
-            old_m = 0;
-            drain_block = 0;
-            for (int j = 0; j < 255; j++) begin
-                fifo[j].clear();
+            switch_start = 0;
+            old_end = 0;
+            switch_end = 0;
+            drain_start = 0;
+            drain_end = 0;
+            map_start.delete();
+            map_depth.delete();
+            map_start.push_back(LIFE_START);
+            map_depth.push_back(config_d(acfg) > 0 ? config_d(acfg) : 1);
+            inverse = depth_inverse(block_length(), map_depth[0]);
+            for (int j = 0; j < 255; j++)
                 real_seen[j] = 0;
-            end
-            stored = 0;
+            stored_byte.delete();
+        endfunction
+
+        function int block_length();
+            return config_i(acfg) > 0 ? config_i(acfg) : 1;
+        endfunction
+
+        function int stored();
+            return stored_byte.num();
         endfunction
 
         function int stored_index(int j);
-            return (direction == 0) ? j : config_i(acfg) - 1 - j;
+            return (direction == 0) ? j : block_length() - 1 - j;
+        endfunction
+
+        function longint map_span(int index);
+            return longint'(map_depth[index] - 1) * (block_length() - 1);
+        endfunction
+
+        // Give the first slot after a map's own bytes
+        function longint map_end(int index);
+            if (index + 1 < map_start.size())
+                return map_start[index + 1];
+            if (state == STATE_DRAIN)
+                return drain_start;
+            return longint'(1) << 60;
         endfunction
 
         function int drain_bytes();
@@ -291,80 +344,115 @@ package ima_model_pkg;
 
         // Check that every delayed branch sent a real byte
         function bit all_branches_real();
-            int m;
-            m = config_m(acfg);
-            for (int j = 0; j < config_i(acfg); j++)
-                if (m * stored_index(j) > 0 && !real_seen[j])
+            for (int j = 0; j < block_length(); j++)
+                if ((map_depth[map_depth.size() - 1] - 1) * stored_index(j) > 0 && !real_seen[j])
                     return 0;
             return 1;
         endfunction
 
-        // Produce one output slot, for a byte or a drain slot
-        function int slot(bit write, int data, output int value, output string fault);
+        // Find the map of the byte that departs in slot t, and that byte's arrival slot and branch
+        function int departing(longint t, output longint arrival, output int branch);
             int i;
-            int m;
-            int j;
-            int k;
-            int s;
-            int due;
+            longint original;
+            i = block_length();
+            arrival = 0;
+            branch = 0;
+            for (int index = map_start.size() - 1; index >= 0; index--) begin
+                if (direction == 0) begin
+                    branch = int'(modulo(t * inverse, i));
+                    arrival = t - longint'(map_depth[index] - 1) * branch;
+                    if (arrival >= map_start[index] && arrival < map_end(index))
+                        return index;
+                end else begin
+                    original = t - map_span(index);
+                    if (original >= map_start[index] && original < map_end(index)) begin
+                        branch = int'(modulo(original, i));
+                        arrival = original + longint'(map_depth[index] - 1) * branch;
+                        return index;
+                    end
+                end
+            end
+            return -1;
+        endfunction
+
+        // Find the map of the byte that arrives in slot t, and its delay. Upstream bytes that no map
+        // sent are the far end's fillers.
+        function int arriving(longint t, output longint delay);
+            int i;
+            int branch;
+            longint original;
+            i = block_length();
+            delay = 0;
+            if (direction == 0) begin
+                delay = longint'(map_depth[map_depth.size() - 1] - 1) * int'(modulo(t, i));
+                return map_depth.size() - 1;
+            end
+            branch = int'(modulo(t * inverse, i));
+            for (int index = map_start.size() - 1; index >= 0; index--) begin
+                delay = longint'(map_depth[index] - 1) * (i - 1 - branch);
+                original = t + delay - map_span(index);
+                if (original >= map_start[index] && original < map_end(index))
+                    return index;
+            end
+            return -1;
+        endfunction
+
+        // Store an input byte and produce its output slot
+        function int slot_step(int data, output int value, output string fault);
+            longint t;
+            longint arrival;
+            longint delay;
+            int branch;
+            int source;
+            int target;
             int kind;
-            bit bubble;
-            longint entry;
-            i = config_i(acfg);
-            m = config_m(acfg);
-            j = branch;
-            k = block;
-            s = stored_index(j);
-            bubble = 0;
-            due = k - m * s;
+            t = slot;
             value = 0;
             fault = "";
 
-            // Choose the map that is due
-            if (switch_on) begin
-                if (k - switch_block >= m * s)
-                    due = k - m * s;
-                else if (k - switch_block < old_m * s)
-                    due = k - old_m * s;
-                else
-                    bubble = 1;
-            end
-
             // Store the arriving byte
-            if (write && m * s > 0) begin
-                fifo[j].push((longint'(k) << 8) | longint'(data & 255));
-                stored++;
+            target = arriving(t, delay);
+            if (target >= 0 && delay > 0) begin
+                if (stored_byte.exists(t + delay))
+                    fault = $sformatf("path %0d slot %0d: two bytes depart in slot %0d", number, t, t + delay);
+                stored_byte[t + delay] = data & 255;
             end
 
             // Find the departing byte
-            if (bubble) begin
+            source = departing(t, arrival, branch);
+            if (source < 0) begin
                 kind = SLOT_BUBBLE;
-            end else if (due == k) begin
-                kind = write ? SLOT_BYTE : SLOT_BUBBLE;
+            end else if (arrival == t) begin
+                kind = SLOT_BYTE;
                 value = data & 255;
-            end else if (state == STATE_DRAIN && due >= drain_block) begin
-                kind = SLOT_BUBBLE;
-            end else if (due < 0) begin
-                kind = (state == STATE_DRAIN) ? SLOT_BUBBLE : SLOT_FILL;
-            end else if (fifo[j].size() == 0 || (fifo[j].head() >> 8) != longint'(due)) begin
-                fault = $sformatf("path %0d branch %0d block %0d: block %0d is not at the head of its FIFO", number, j, k, due);
+                if (target != source)
+                    fault = $sformatf("path %0d slot %0d: the byte with no delay belongs to another map", number, t);
+            end else if (arrival < 0) begin
+                kind = SLOT_FILL;
+            end else if (!stored_byte.exists(t)) begin
+                fault = $sformatf("path %0d slot %0d: the byte that arrived in slot %0d is not stored", number, t, arrival);
                 kind = SLOT_BUBBLE;
             end else begin
-                entry = fifo[j].pop();
-                value = int'(entry & 255);
-                stored--;
+                value = stored_byte[t];
+                stored_byte.delete(t);
                 kind = SLOT_BYTE;
                 if (state != STATE_DRAIN)
-                    real_seen[j] = 1;
+                    real_seen[branch] = 1;
             end
-
-            // Advance the branch counter
-            branch++;
-            if (branch >= i) begin
-                branch = 0;
-                block++;
-            end
+            slot++;
             return kind;
+        endfunction
+
+        // Turn the stored bytes into downstream drain slots, a bubble where no byte is due
+        function void make_drain_slots();
+            longint last;
+            drain_slots.delete();
+            if (stored_byte.num() == 0)
+                return;
+            void'(stored_byte.last(last));
+            for (longint t = slot; t <= last; t++)
+                drain_slots.push_back(stored_byte.exists(t) ? stored_byte[t] : -1);
+            stored_byte.delete();
         endfunction
     endclass
 
@@ -380,6 +468,9 @@ package ima_model_pkg;
         bit result_known;
         bit result_path_known;
         int drain_events[$];
+        int line_number[$];
+        int line_kind[$];
+        bit [31:0] line_config[$];
         int faults;
         string last_fault;
         longint now;
@@ -408,6 +499,18 @@ package ima_model_pkg;
             result_known = 1;
             result_path_known = 1;
             drain_events.delete();
+            line_number.delete();
+            line_kind.delete();
+            line_config.delete();
+        endfunction
+
+        // Tell the far end of an upstream path what its line does
+        function void line_event(ima_path path, int kind, bit [31:0] value);
+            if (path.direction == 0)
+                return;
+            line_number.push_back(path.number);
+            line_kind.push_back(kind);
+            line_config.push_back(value);
         endfunction
 
         function void enter(ima_path path, int state);
@@ -544,6 +647,7 @@ package ima_model_pkg;
             path.next_config = path.pcfg;
             if (path.state == STATE_IDLE) begin
                 start_life(path);
+                line_event(path, LINE_START, path.acfg);
             end else begin
                 enter(path, STATE_WAIT);
                 if (path.position == 0)
@@ -557,13 +661,14 @@ package ima_model_pkg;
             path = paths[number];
             if (path.state == STATE_IDLE)
                 return RESULT_REFUSED;
-            path.discarded = path.stored + path.drain_bytes();
+            path.discarded = path.stored() + path.drain_bytes();
             move_pages(number, PAGE_ACTIVE, PAGE_FREE);
             move_pages(number, PAGE_OLD, PAGE_FREE);
             path.drain_slots.delete();
             path.clear_stream();
             path.acfg = 0;
             enter(path, STATE_IDLE);
+            line_event(path, LINE_STOP, 0);
             return RESULT_DONE;
         endfunction
 
@@ -581,48 +686,56 @@ package ima_model_pkg;
 
         // Apply the codeword boundary
         function void boundary(ima_path path);
-            int kind;
-            int value;
-            string text;
-            int i;
-            i = config_i(path.acfg);
+            longint span_old;
+            span_old = span_of(path.acfg);
+            line_event(path, LINE_CHANGE, path.next_config);
             if (is_seamless(path.acfg, path.next_config)) begin
-                if (path.switch_on)
-                    fault($sformatf("path %0d switched again before the bubbles of its last switch ended", path.number));
                 move_pages(path.number, PAGE_ACTIVE, PAGE_OLD);
                 move_pages(path.number, PAGE_PENDING, PAGE_ACTIVE);
                 path.pending = 0;
-                path.old_m = config_m(path.acfg);
-                path.switch_block = path.block;
-                path.switch_on = config_m(path.next_config) * (i - 1) > 0;
+                path.switch_start = path.slot;
+                path.old_end = path.slot + span_old;
+                path.switch_end = path.slot + span_of(path.next_config);
+                path.switch_on = path.switch_end > path.slot;
+                path.map_start.push_back(path.slot);
+                path.map_depth.push_back(config_d(path.next_config));
                 path.acfg = path.next_config;
                 path.position = 0;
-                if (path.old_m * (i - 1) == 0) begin
-                    move_pages(path.number, PAGE_OLD, PAGE_FREE);
-                    path.old_live = 0;
-                    enter(path, STATE_RUN);
-                end else begin
-                    path.old_live = 1;
-                    enter(path, STATE_SWITCH);
-                end
+                path.old_live = 1;
+                enter(path, STATE_SWITCH);
+                end_old_map(path);
             end else begin
                 move_pages(path.number, PAGE_ACTIVE, PAGE_OLD);
                 enter(path, STATE_DRAIN);
-                path.drain_block = path.block;
-                path.drain_slots.delete();
-                while (path.stored > 0) begin
-                    kind = path.slot(0, 0, value, text);
-                    if (text != "") begin
-                        fault(text);
-                        break;
-                    end
-                    path.drain_slots.push_back(kind == SLOT_BYTE ? value : -1);
+                path.drain_start = path.slot;
+                path.drain_end = path.slot + span_old;
+                if (path.direction == 0) begin
+                    path.make_drain_slots();
+                    drain_events.push_back(path.number);
+                end else if (span_old == 0) begin
+                    start_life(path);
                 end
-                drain_events.push_back(path.number);
             end
         endfunction
 
-        // Finish a drain and restart
+        // Free the old map once its last byte has left
+        function void end_old_map(ima_path path);
+            if (path.old_live && path.slot >= path.old_end) begin
+                move_pages(path.number, PAGE_OLD, PAGE_FREE);
+                path.old_live = 0;
+                path.changed_at = now;
+                while (path.map_start.size() > 1) begin
+                    void'(path.map_start.pop_front());
+                    void'(path.map_depth.pop_front());
+                end
+                if (path.state == STATE_SWITCH)
+                    enter(path, STATE_RUN);
+            end
+            if (path.switch_on && path.slot >= path.switch_end)
+                path.switch_on = 0;
+        endfunction
+
+        // Finish a downstream drain and restart
         function void finish_drain(int number);
             if (paths[number].state != STATE_DRAIN) begin
                 fault($sformatf("path %0d finished a drain in state %s", number, state_name(paths[number].state)));
@@ -635,39 +748,31 @@ package ima_model_pkg;
         function int input_byte(int direction, int tag, int data, output int value);
             ima_path path;
             int kind;
-            int i;
-            int m;
             string text;
             path = paths[16 * direction + tag];
             value = 0;
-            if (path.state == STATE_IDLE || path.state == STATE_DRAIN) begin
+            if (path.state == STATE_IDLE || (path.state == STATE_DRAIN && direction == 0)) begin
                 if (drops[direction] < 65535)
                     drops[direction]++;
                 return SLOT_DROPPED;
             end
-            kind = path.slot(1, data, value, text);
+            kind = path.slot_step(data, value, text);
             if (text != "")
                 fault(text);
             path.accepted++;
-            i = config_i(path.acfg);
-            m = config_m(path.acfg);
+
+            // End the far end's drain after span_old slots
+            if (path.state == STATE_DRAIN) begin
+                if (path.slot >= path.drain_end)
+                    start_life(path);
+                return kind;
+            end
 
             // Count the codeword
             path.position++;
-            if (path.position >= config_q(path.acfg) * i)
+            if (path.position >= config_q(path.acfg) * config_i(path.acfg))
                 path.position = 0;
-
-            // End the switch once the last old byte has left
-            if (path.old_live && path.block - path.switch_block >= path.old_m * (i - 1)) begin
-                move_pages(path.number, PAGE_OLD, PAGE_FREE);
-                path.old_live = 0;
-                path.changed_at = now;
-                if (path.state == STATE_SWITCH)
-                    enter(path, STATE_RUN);
-            end
-            if (path.switch_on && path.block - path.switch_block >= m * (i - 1))
-                path.switch_on = 0;
-
+            end_old_map(path);
             if (path.state == STATE_WAIT && path.position == 0)
                 boundary(path);
             return kind;
@@ -680,7 +785,7 @@ package ima_model_pkg;
             value = 0;
             value[2:0] = path.state[2:0];
             value[3] = path.pending;
-            value[4] = path.stored == 0 && path.drain_bytes() == 0;
+            value[4] = path.stored() == 0 && path.drain_bytes() == 0;
             return value;
         endfunction
 
@@ -704,9 +809,13 @@ package ima_model_pkg;
                 number = (address - ADDRESS_PATHS) / 16;
                 case ((address / 4) % 4)
                     0: begin
-                        if (write)
-                            paths[number].pcfg = data & 32'h8FFF_FFFF;
                         value = paths[number].pcfg;
+                        if (write && paths[number].pending) begin
+                            set_result(RESULT_REFUSED, number, 1);
+                            return 1;
+                        end
+                        if (write)
+                            paths[number].pcfg = data & 32'h9FFF_FFFF;
                         return 0;
                     end
                     1: begin

@@ -5,6 +5,7 @@
 module ima_tb;
 
     import ima_model_pkg::*;
+    import ima_far_end_pkg::*;
 
     // Hold the run settings
     string test_name;
@@ -14,6 +15,7 @@ module ima_tb;
     real apb_period_ns = 20.0;
     real apb_phase_ns = 3.37;
     longint watchdog_cycles = 100000;
+    longint deep_cycles = 12000;
 
     // Connect the ports
     logic        clk;
@@ -90,6 +92,11 @@ module ima_tb;
     ima_model model;
     ima_scoreboard board[2];
     ima_bench bench;
+    ima_far_end far[16];
+
+    // Break one check on purpose, to see it fail
+    string break_name;
+    bit break_done = 0;
 
     // Control traffic by direction and tag
     bit traffic_on[2];
@@ -156,7 +163,11 @@ module ima_tb;
 
     // Sum the errors
     function automatic int total_errors();
-        return bench_errors + board[0].errors + board[1].errors + model.faults;
+        int count;
+        count = bench_errors + board[0].errors + board[1].errors + model.faults;
+        for (int tag = 0; tag < 16; tag++)
+            count += far[tag].check.errors;
+        return count;
     endfunction
 
     // Name the first error
@@ -167,6 +178,9 @@ module ima_tb;
             return {"ds: ", board[0].first_error};
         if (board[1].errors > 0)
             return {"us: ", board[1].first_error};
+        for (int tag = 0; tag < 16; tag++)
+            if (far[tag].check.errors > 0)
+                return $sformatf("line %0d: %s", tag, far[tag].check.first_error);
         return {"model: ", model.last_fault};
     endfunction
 
@@ -178,12 +192,20 @@ module ima_tb;
             seed = 1;
         if (!$value$plusargs("period_ns=%f", period_ns))
             period_ns = 11.764;
+        if (!$value$plusargs("break=%s", break_name))
+            break_name = "";
+        if (!$value$plusargs("deep_cycles=%d", deep_cycles))
+            deep_cycles = 12000;
         if (!$value$plusargs("watchdog_cycles=%d", watchdog_cycles))
             case (test_name)
                 "workload": watchdog_cycles = 100000;
                 "reconfig", "backpressure": watchdog_cycles = 50000;
                 "review": watchdog_cycles = 120000;
-                "random", "apb": watchdog_cycles = 70000;
+                "pool": watchdog_cycles = 200000;
+                "depths": watchdog_cycles = 150000 + deep_cycles;
+                "switches": watchdog_cycles = 60000;
+                "random": watchdog_cycles = 70000;
+                "apb": watchdog_cycles = 150000;
                 default: watchdog_cycles = 30000;
             endcase
         half_ns = period_ns / 2.0;
@@ -262,6 +284,8 @@ module ima_tb;
         model.reset();
         board[0].flush();
         board[1].flush();
+        for (int tag = 0; tag < 16; tag++)
+            far[tag].stop(0);
         for (int number = 0; number < 32; number++)
             drain_start_cycle[number] = 0;
     end
@@ -297,15 +321,55 @@ module ima_tb;
         return direction ? {us_out_tag, us_out_data} : {ds_out_tag, ds_out_data};
     endfunction
 
-    // Hand new drains to the scoreboards
+    // Hand new drains to the scoreboards, and starts and changes of upstream lines to the far ends
     function automatic void take_drain_events();
         int number;
+        int kind;
+        bit [31:0] value;
+        string text;
+        while (model.line_number.size() > 0) begin
+            number = model.line_number.pop_front();
+            kind = model.line_kind.pop_front();
+            value = model.line_config.pop_front();
+            case (kind)
+                LINE_START: far[number % 16].start(value);
+                LINE_CHANGE: begin
+                    text = far[number % 16].change(value);
+                    if (text != "")
+                        error(text);
+                end
+                default: far[number % 16].stop(board[1].path_count[number % 16]);
+            endcase
+        end
         while (model.drain_events.size() > 0) begin
             number = model.drain_events.pop_front();
             board[number / 16].begin_drain(number % 16, model.paths[number].drain_slots);
             drain_start_cycle[number] = cycle + 1;
             drain_start_stalls[number] = board[number / 16].stalls;
         end
+    endfunction
+
+    // Swap the two stored bytes of a path that depart next, once, so that the model expects them
+    // in the wrong order
+    function automatic void break_order(int direction, int tag);
+        ima_path path;
+        longint first;
+        longint second;
+        int value;
+        path = model.paths[16 * direction + tag];
+        if (break_name != "order" || break_done || cycle < 3000 || path.stored_byte.num() < 2)
+            return;
+        void'(path.stored_byte.first(first));
+        second = first;
+        void'(path.stored_byte.next(second));
+        if (path.stored_byte[first] == path.stored_byte[second])
+            return;
+        value = path.stored_byte[first];
+        path.stored_byte[first] = path.stored_byte[second];
+        path.stored_byte[second] = value;
+        break_done = 1;
+        $display("note: the order break swaps the bytes of %s path %0d due in slots %0d and %0d", board[direction].name,
+                 tag, first, second);
     endfunction
 
     // Sample the handshakes of the coming edge
@@ -340,6 +404,7 @@ module ima_tb;
                         error($sformatf("%s_in_ready stays high through an output stall of %0d cycles",
                                         board[direction].name, stall_run[direction]));
                 end
+                break_order(direction, present_tag[direction]);
                 kind = model.input_byte(direction, present_tag[direction], present_data[direction], value);
                 if (kind == SLOT_BYTE || kind == SLOT_FILL)
                     board[direction].push(present_tag[direction], value, kind == SLOT_FILL, cycle + 1);
@@ -353,6 +418,8 @@ module ima_tb;
             stalled[direction] = 0;
             if (valid === 1'b1 && out_ready_value[direction]) begin
                 board[direction].output_transfer(int'(word[11:8]), int'(word[7:0]), cycle + 1);
+                if (direction == 1 && !$isunknown(word))
+                    far[word[11:8]].check.take(int'(word[7:0]), cycle + 1);
                 stall_run[direction] = 0;
                 stall_accepts[direction] = 0;
             end else if (valid === 1'b1) begin
@@ -377,7 +444,7 @@ module ima_tb;
         path = model.paths[16 * direction + tag];
         if (!source_on[direction][tag] || weight[direction][tag] <= 0 || hold_all[direction][tag])
             return 0;
-        if (hold_start[direction][tag] && path.position == 0)
+        if (hold_start[direction][tag] && path.position == 0 && !(direction == 1 && path.state == STATE_DRAIN))
             return 0;
         return 1;
     endfunction
@@ -423,7 +490,7 @@ module ima_tb;
             entry = int'(forced[direction].pop());
             present_valid[direction] = 1;
             present_tag[direction] = entry >> 8;
-            present_data[direction] = entry & 255;
+            present_data[direction] = line_data(direction, entry >> 8, entry & 255);
             return;
         end
         if (!traffic_on[direction] || $urandom_range(99) >= load_percent[direction])
@@ -433,7 +500,18 @@ module ima_tb;
             return;
         present_valid[direction] = 1;
         present_tag[direction] = tag;
-        present_data[direction] = $urandom_range(255);
+        present_data[direction] = line_data(direction, tag, $urandom_range(255));
+    endfunction
+
+    // Take an upstream byte from the path's far end while its line runs
+    function automatic int line_data(int direction, int tag, int value);
+        string text;
+        if (direction == 0 || !far[tag].running())
+            return value;
+        value = far[tag].next_byte(text);
+        if (text != "")
+            error(text);
+        return value;
     endfunction
 
     // Drive the inputs for the coming edge
@@ -478,6 +556,8 @@ module ima_tb;
         // Print the verdict and finish
         task automatic end_run();
             ending = 1;
+            if (break_name == "order" && !break_done)
+                error("the order break found no two stored bytes to swap");
             progress($sformatf("ends after %0d cycles", cycle));
             if (total_errors() > 0) begin
                 $display("BENCH FAIL: %0d errors, first: %s", total_errors(), first_error());
@@ -727,6 +807,10 @@ module ima_tb;
             bit [31:0] value;
             longint start;
             start = cycle;
+            if (number >= 16) begin
+                wait_line_drain(number);
+                return;
+            end
 
             // Let the boundary byte reach the context before the first poll
             wait_cycles(16);
@@ -753,17 +837,38 @@ module ima_tb;
                 error($sformatf("path %0d left DRAIN with %0d stored bytes still unsent", number, board[number / 16].drain_queue[number % 16].size()));
         endtask
 
+        // Feed an upstream drain until the far end's span_old slots have arrived. The path is held at
+        // the start of its new codeword afterwards, so its STATUS has settled.
+        task automatic wait_line_drain(int number);
+            ima_path path;
+            longint start;
+            int tag;
+            tag = number % 16;
+            path = model.paths[number];
+            start = cycle;
+            while (path.state == STATE_DRAIN) begin
+                if (!(traffic_on[1] && source_on[1][tag] && weight[1][tag] > 0 && !hold_all[1][tag])
+                    && forced[1].size() == 0 && !present_valid[1])
+                    for (longint slot = path.slot; slot < path.drain_end; slot++)
+                        forced[1].push(tag << 8);
+                if (cycle - start > 300000) begin
+                    error($sformatf("path %0d: the far end's drain never ended", number));
+                    return;
+                end
+                wait_cycles(1);
+            end
+            wait_cycles(16);
+            reg_check(address_status(number));
+            reg_check(address_acfg(number));
+        endtask
+
         // Check the drain time. Drains under back-pressure are skipped, and three cycles are
         // allowed before the first drain slot.
         function automatic void check_drain_time(int number, bit [31:0] old_config);
             longint taken;
             longint bound;
             longint last;
-            int i;
-            int m;
-            i = config_i(old_config);
-            m = config_m(old_config);
-            bound = 2 * longint'(m) * (i - 1) * i + 10 + 3;
+            bound = 2 * span_of(old_config) + 10 + 3;
             last = board[number / 16].last_drain_output[number % 16];
             taken = last - drain_start_cycle[number];
             if (board[number / 16].stalls != drain_start_stalls[number] || last <= drain_start_cycle[number])
@@ -783,8 +888,9 @@ module ima_tb;
             reg_write(address_pcfg(number), value);
             command(number, OP_ALLOC, even_mask, odd_mask, RESULT_DONE);
             commit_running(number, 1);
-            wait_state(number, STATE_DRAIN, 100000);
-            if (dropped > 0 && model.paths[number].drain_slots.size() > 64) begin
+            if (direction == 0)
+                wait_state(number, STATE_DRAIN, 100000);
+            if (direction == 0 && dropped > 0 && model.paths[number].drain_slots.size() > 64) begin
                 for (int index = 0; index < dropped; index++)
                     forced[direction].push((tag << 8) | $urandom_range(255));
             end
@@ -863,6 +969,7 @@ module ima_tb;
         // Finish the run
         task automatic finish_run();
             longint start;
+            longint delivered;
             int direction;
             stop_traffic();
             start = cycle;
@@ -879,6 +986,13 @@ module ima_tb;
             wait_cycles(40);
             board[0].check_early(cycle, 0);
             board[1].check_early(cycle, 0);
+            delivered = 0;
+            for (int tag = 0; tag < 16; tag++) begin
+                if (far[tag].running())
+                    far[tag].check.final_check(far[tag].slot);
+                delivered += far[tag].check.delivered;
+            end
+            progress($sformatf("%0d codeword bytes of the far-end lines checked at us_out", delivered));
             if (board[0].latency_count + board[1].latency_count == 0)
                 error("no byte left without back-pressure, so the added latency was not measured");
             else
@@ -930,15 +1044,15 @@ module ima_tb;
             int spanning;
             real rate;
 
-            // Fill 48 pages a direction
+            // Fill 51 pages a direction, with the even part of path 13 across banks 0 and 1
             for (int tag = 0; tag < 16; tag++)
                 case (tag)
-                    0, 4, 8, 12: table_config[tag] = make_config(2, 1024, 4 * tag + 1, 1);
-                    1, 5, 9, 13: table_config[tag] = make_config(3, 512, tag + 1, 1);
-                    2, 6, 10: table_config[tag] = make_config(4, 256, tag % 5 + 1, 1);
-                    3, 7: table_config[tag] = make_config(65, 1, tag % 3 + 1, 1);
-                    11, 14: table_config[tag] = make_config(8, 86, tag % 4 + 1, 1);
-                    default: table_config[tag] = make_config(5, 171, 2, 1);
+                    0, 4, 8, 12: table_config[tag] = make_config(2, 2049, 4 * tag + 1, 1);
+                    1, 5, 9, 13: table_config[tag] = make_config(3, 2053, tag + 1, 1);
+                    2, 6, 10: table_config[tag] = make_config(4, 1025, tag % 5 + 1, 1);
+                    3, 7: table_config[tag] = make_config(65, 67, tag % 3 + 1, 1);
+                    11, 14: table_config[tag] = make_config(8, 689, tag % 4 + 1, 1);
+                    default: table_config[tag] = make_config(5, 857, 2, 1);
                 endcase
 
             core_reset(8);
@@ -1024,10 +1138,10 @@ module ima_tb;
         endtask
 
         // Raise D seamlessly
-        task automatic seamless(int number, int new_m, int new_q, bit [7:0] even_mask, bit [7:0] odd_mask);
+        task automatic seamless(int number, int new_d, int new_q, bit [7:0] even_mask, bit [7:0] odd_mask);
             bit [31:0] active;
             active = model.paths[number].acfg;
-            reg_write(address_pcfg(number), make_config(config_i(active), new_m, new_q, 1));
+            reg_write(address_pcfg(number), make_config(config_i(active), new_d, new_q, 1));
             command(number, OP_ALLOC, even_mask, odd_mask, RESULT_DONE);
             commit_running(number, 0);
         endtask
@@ -1050,24 +1164,24 @@ module ima_tb;
             int direction;
             core_reset(8);
             progress("starting paths");
-            start_path(0, make_config(8, 2, 2, 1), 8'h01, 8'h02);
-            start_path(1, make_config(16, 2, 1, 1), 8'h04, 8'h08);
-            start_path(2, make_config(5, 3, 2, 1), 8'h01, 8'h04);
-            start_path(3, make_config(4, 0, 3, 1), 8'h00, 8'h00);
-            start_path(4, make_config(6, 1, 1, 1), 8'h02, 8'h01);
-            start_path(5, make_config(3, 2, 4, 1), 8'h04, 8'h02);
-            start_path(6, make_config(2, 5, 3, 1), 8'h08, 8'h04);
-            start_path(7, make_config(7, 1, 1, 1), 8'h01, 8'h08);
-            start_path(8, make_config(1, 9, 5, 1), 8'h00, 8'h00);
-            start_path(9, make_config(12, 1, 2, 1), 8'h02, 8'h04);
-            start_path(16, make_config(8, 1, 3, 1), 8'h10, 8'h20);
-            start_path(17, make_config(10, 2, 1, 1), 8'h40, 8'h80);
-            start_path(19, make_config(4, 2, 2, 1), 8'h10, 8'h40);
-            start_path(20, make_config(6, 2, 1, 1), 8'h20, 8'h80);
-            start_path(21, make_config(3, 4, 2, 1), 8'h80, 8'h10);
-            start_path(22, make_config(9, 1, 1, 1), 8'h40, 8'h20);
-            start_path(23, make_config(1, 0, 1, 1), 8'h00, 8'h00);
-            start_path(24, make_config(2, 3, 7, 1), 8'h10, 8'h80);
+            start_path(0, make_config(8, 17, 2, 1), 8'h01, 8'h02);
+            start_path(1, make_config(16, 33, 1, 1), 8'h04, 8'h08);
+            start_path(2, make_config(5, 17, 2, 1), 8'h01, 8'h04);
+            start_path(3, make_config(4, 1, 3, 1), 8'h00, 8'h00);
+            start_path(4, make_config(6, 7, 1, 1), 8'h02, 8'h01);
+            start_path(5, make_config(3, 7, 4, 1), 8'h04, 8'h02);
+            start_path(6, make_config(2, 11, 3, 1), 8'h08, 8'h04);
+            start_path(7, make_config(7, 9, 1, 1), 8'h01, 8'h08);
+            start_path(8, make_config(1, 10, 5, 1), 8'h00, 8'h00);
+            start_path(9, make_config(12, 13, 2, 1), 8'h02, 8'h04);
+            start_path(16, make_config(8, 9, 3, 1), 8'h10, 8'h20);
+            start_path(17, make_config(10, 21, 1, 1), 8'h40, 8'h80);
+            start_path(19, make_config(4, 9, 2, 1), 8'h10, 8'h40);
+            start_path(20, make_config(6, 13, 1, 1), 8'h20, 8'h80);
+            start_path(21, make_config(3, 13, 2, 1), 8'h80, 8'h10);
+            start_path(22, make_config(9, 11, 1, 1), 8'h40, 8'h20);
+            start_path(23, make_config(1, 1, 1, 1), 8'h00, 8'h00);
+            start_path(24, make_config(2, 7, 7, 1), 8'h10, 8'h80);
             set_traffic(100, 100, 0, 0);
             traffic_on[0] = 1;
             traffic_on[1] = 1;
@@ -1075,19 +1189,19 @@ module ima_tb;
 
             // Raise D and test the bank rule
             progress("seamless increases of D");
-            reg_write(address_pcfg(0), make_config(8, 4, 2, 1));
+            reg_write(address_pcfg(0), make_config(8, 33, 2, 1));
             command(0, OP_ALLOC, 8'h02, 8'h01, RESULT_BAD_MASKS);
             command(0, OP_ALLOC, 8'h01, 8'h02, RESULT_DONE);
             commit_running(0, 0);
-            seamless(3, 2, 3, 8'h04, 8'h08);
-            seamless(5, 2, 1, 8'h04, 8'h02);
-            seamless(16, 3, 3, 8'h10, 8'h20);
+            seamless(3, 9, 3, 8'h04, 8'h08);
+            seamless(5, 7, 1, 8'h04, 8'h02);
+            seamless(16, 25, 3, 8'h10, 8'h20);
             reg_check(address_status(0), 32'h0F);
 
             // Discard a line that stops during a switch
             progress("switch of a stopped line");
-            seamless(19, 4, 2, 8'h10, 8'h40);
-            while (model.paths[19].block - model.paths[19].switch_block < 2)
+            seamless(19, 17, 2, 8'h10, 8'h40);
+            while (model.paths[19].slot - model.paths[19].switch_start < 8)
                 wait_cycles(1);
             hold_all[1][3] = 1;
             wait_presentation_clear(19);
@@ -1105,7 +1219,7 @@ module ima_tb;
             // Drain to a lower D
             progress("drain to a lower D");
             expect_no_old_maps(0);
-            reg_write(address_pcfg(1), make_config(16, 1, 1, 1));
+            reg_write(address_pcfg(1), make_config(16, 17, 1, 1));
             command(1, OP_ALLOC, 8'h04, 8'h08, RESULT_DONE);
             commit_running(1, 1);
             wait_state(1, STATE_DRAIN, 100000);
@@ -1116,7 +1230,7 @@ module ima_tb;
             command(1, OP_RELEASE, 0, 0, RESULT_REFUSED);
             reg_check(address_status(1), 32'h0F);
             wait_drain(1);
-            check_drain_time(1, make_config(16, 2, 1, 1));
+            check_drain_time(1, make_config(16, 33, 1, 1));
             hold_start[0][1] = 0;
             reg_check(ADDRESS_DROP_DS);
             reg_write(ADDRESS_DROP_DS, 32'h1234);
@@ -1124,29 +1238,29 @@ module ima_tb;
 
             // Drain to a new I and to a stop
             progress("drain to a new I");
-            drain_restart(2, make_config(6, 2, 2, 1), 8'h01, 8'h04, 0);
-            drain_restart(17, make_config(10, 2, 1, 0), 8'h00, 8'h00, 2, 0);
+            drain_restart(2, make_config(6, 13, 2, 1), 8'h01, 8'h04, 0);
+            drain_restart(17, make_config(10, 21, 1, 0), 8'h00, 8'h00, 2, 0);
             reg_check(address_status(17));
             reg_check(address_acfg(17));
             expect_no_old_maps(1);
-            start_path(17, make_config(9, 1, 2, 1), 8'h40, 8'h80);
+            start_path(17, make_config(9, 11, 2, 1), 8'h40, 8'h80);
 
             // Drain a young path. Its source stops at the end of its third codeword, so its
             // longest branch has sent only fill bytes when the drain starts.
             progress("drain of a young path");
-            start_path(18, make_config(5, 2, 1, 1), 8'h20, 8'h10);
+            start_path(18, make_config(5, 11, 1, 1), 8'h20, 8'h10);
             while (model.paths[18].accepted < 12)
                 wait_cycles(1);
             hold_start[1][2] = 1;
             wait_cycles(200);
             if (model.paths[18].accepted != 15)
                 error($sformatf("path 18 took %0d bytes before its drain, not 15", model.paths[18].accepted));
-            drain_restart(18, make_config(5, 1, 1, 1), 8'h20, 8'h10, 0);
+            drain_restart(18, make_config(5, 7, 1, 1), 8'h20, 8'h10, 0);
 
             // Discard a commit that never reaches its boundary
             progress("discard in WAIT");
             stop_mid_codeword(20);
-            reg_write(address_pcfg(20), make_config(6, 3, 1, 1));
+            reg_write(address_pcfg(20), make_config(6, 19, 1, 1));
             command(20, OP_ALLOC, 8'h20, 8'h80, RESULT_DONE);
             command(20, OP_COMMIT, 0, 0, RESULT_DONE);
             reg_check(address_status(20));
@@ -1167,7 +1281,7 @@ module ima_tb;
             // Fail allocations without side effects
             progress("allocation failures");
             expect_no_old_maps(0);
-            reg_write(address_pcfg(10), make_config(254, 1, 1, 1));
+            reg_write(address_pcfg(10), make_config(254, 255, 1, 1));
             command(10, OP_ALLOC, 8'h01, 8'h02, RESULT_NO_PAGES);
             reg_check(ADDRESS_FREE_LO);
             command(10, OP_ALLOC, 8'h03, 8'h02, RESULT_BAD_MASKS);
@@ -1175,11 +1289,11 @@ module ima_tb;
             command(10, OP_ALLOC, 8'h01, 8'h20, RESULT_BAD_MASKS);
             reg_write(address_pcfg(10), make_config(0, 1, 1, 1));
             command(10, OP_ALLOC, 8'h01, 8'h02, RESULT_BAD_CONFIG);
-            reg_write(address_pcfg(10), make_config(5, 820, 1, 1));
+            reg_write(address_pcfg(10), make_config(5, 4101, 1, 1));
             command(10, OP_ALLOC, 8'h01, 8'h02, RESULT_BAD_CONFIG);
-            reg_write(address_pcfg(10), make_config(5, 819, 0, 1));
+            reg_write(address_pcfg(10), make_config(5, 4091, 0, 1));
             command(10, OP_ALLOC, 8'h01, 8'h02, RESULT_BAD_CONFIG);
-            reg_write(address_pcfg(10), make_config(4, 1, 1, 1));
+            reg_write(address_pcfg(10), make_config(4, 5, 1, 1));
             command(10, OP_COMMIT, 0, 0, RESULT_REFUSED);
             command(10, OP_ALLOC, 8'h04, 8'h08, RESULT_DONE);
             reg_check(ADDRESS_FREE_LO);
@@ -1214,32 +1328,53 @@ module ima_tb;
                 even_mask |= ~banks & -(~banks);
         endfunction
 
+        // Find the largest legal depth not above d
+        function automatic int legal_depth_below(int i, int d);
+            while (d > 1 && !depth_legal(i, d))
+                d--;
+            return d < 1 ? 1 : d;
+        endfunction
+
+        // Draw a legal depth for I, mostly small and not of the form M * I + 1
+        function automatic int random_depth(int i);
+            case ($urandom_range(7))
+                0: return 1;
+                1: return legal_depth_below(i, 4096);
+                2: return legal_depth_below(i, $urandom_range(2, 4096));
+                default: return legal_depth_below(i, $urandom_range(2, 6 * i + 3));
+            endcase
+        endfunction
+
+        // Give the depth M * I + 1 of the earlier register layout, raised by one where it is even
+        // with an odd I, which the block refuses
+        function automatic int depth_of_multiplier(int i, int m);
+            return (i % 2 == 1 && i > 1 && m % 2 == 1) ? m * i + 2 : m * i + 1;
+        endfunction
+
         // Draw a random configuration
-        function automatic bit [31:0] random_config(int largest_pages);
+        function automatic bit [31:0] random_config(int largest_pages, int longest = 40000);
             int i;
-            int m;
             int even_pages;
             int odd_pages;
             bit [31:0] value;
             do begin
-                case ($urandom_range(5))
+                case ($urandom_range(6))
                     0: i = 1;
                     1: i = 2;
                     2: i = $urandom_range(3, 8);
                     3: i = $urandom_range(9, 40);
+                    4: i = $urandom_range(41, 255);
                     default: i = $urandom_range(3, 16);
                 endcase
-                case ($urandom_range(7))
-                    0: m = 0;
-                    1: m = 4095 / i;
-                    default: m = $urandom_range(1, 6);
-                endcase
-                if (m * i > 4095)
-                    m = 4095 / i;
-                value = make_config(i, m, $urandom_range(1, ($urandom_range(3) == 0) ? 255 : 6), 1);
+                value = make_config(i, random_depth(i), $urandom_range(1, ($urandom_range(3) == 0) ? 255 : 6), 1);
                 page_needs(value, even_pages, odd_pages);
-            end while (even_pages + odd_pages > largest_pages || bytes_to_fill(value) > 40000);
+            end while (even_pages + odd_pages > largest_pages || bytes_to_fill(value) > longest);
             return value;
+        endfunction
+
+        // Give the step of D in a seamless rise, which keeps D odd
+        function automatic int rise_step(int i);
+            return (i % 2 == 1) ? 2 * i : i;
         endfunction
 
         // Allocate with random masks. The model judges every attempt.
@@ -1303,20 +1438,20 @@ module ima_tb;
             int candidates[$];
             ima_path path;
             int i;
-            int m;
+            int d;
             for (int number = 0; number < 32; number++) begin
                 path = model.paths[number];
                 i = config_i(path.acfg);
-                m = config_m(path.acfg);
+                d = config_d(path.acfg);
                 if (path.state != STATE_RUN || path.switch_on || path.old_live || model.old_maps_in(number / 16))
                     continue;
                 if (!source_on[number / 16][number % 16] || weight[number / 16][number % 16] == 0)
                     continue;
                 if (config_q(path.acfg) * i - path.position > 300)
                     continue;
-                if (drain && path.block >= m * (i - 1) && 2 * m * (i - 1) * i <= 8000)
+                if (drain && path.slot >= span_of(path.acfg) && 2 * span_of(path.acfg) <= 8000)
                     candidates.push_back(number);
-                if (!drain && i > 1 && (m + 2) * (i - 1) * i <= 3000 && (m + 2) * i <= 4095)
+                if (!drain && i > 1 && longint'(d + 2 * rise_step(i) - 1) * (i - 1) <= 3000 && d + 2 * rise_step(i) <= 4096)
                     candidates.push_back(number);
             end
             if (candidates.size() == 0)
@@ -1333,7 +1468,7 @@ module ima_tb;
             int number;
             int action;
             int i;
-            int m;
+            int d;
             int even_pages;
             int odd_pages;
             bit done;
@@ -1349,12 +1484,12 @@ module ima_tb;
 
             // Spread range limits over the seeds
             case (seed % 3)
-                1: special = '{make_config(254, 1, 1, 1), make_config(1, 4095, 3, 1), make_config(3, 1365, 2, 1),
-                               make_config(255, 1, 1, 1), make_config(2, 0, 9, 1), make_config(5, 0, 1, 1)};
-                2: special = '{make_config(255, 1, 2, 1), make_config(2, 2047, 1, 1), make_config(4, 0, 2, 1),
-                               make_config(254, 1, 1, 1), make_config(7, 585, 1, 1), make_config(1, 1, 1, 1)};
-                default: special = '{make_config(13, 315, 1, 1), make_config(2, 0, 1, 1), make_config(1, 4095, 1, 1),
-                                     make_config(3, 1365, 1, 1), make_config(16, 255, 1, 1), make_config(2, 1, 255, 1)};
+                1: special = '{make_config(254, 255, 1, 1), make_config(1, 4096, 3, 1), make_config(3, 4093, 2, 1),
+                               make_config(255, 257, 1, 1), make_config(2, 1, 9, 1), make_config(5, 1, 1, 1)};
+                2: special = '{make_config(255, 257, 2, 1), make_config(2, 4095, 1, 1), make_config(4, 1, 2, 1),
+                               make_config(254, 255, 1, 1), make_config(7, 4093, 1, 1), make_config(1, 2, 1, 1)};
+                default: special = '{make_config(13, 4093, 1, 1), make_config(2, 1, 1, 1), make_config(1, 4096, 1, 1),
+                                     make_config(3, 4093, 1, 1), make_config(16, 4081, 1, 1), make_config(2, 3, 255, 1)};
             endcase
             for (int index = 0; index < 6; index++)
                 random_start((index < 3 ? 0 : 16) + index % 3 + 3 * $urandom_range(4), special[index]);
@@ -1387,8 +1522,8 @@ module ima_tb;
                             continue;
                         active = model.paths[number].acfg;
                         i = config_i(active);
-                        m = config_m(active) + $urandom_range(2);
-                        value = make_config(i, m, $urandom_range(1, 6), 1);
+                        d = config_d(active) + rise_step(i) * $urandom_range(2);
+                        value = make_config(i, d, $urandom_range(1, 6), 1);
                         page_needs(value, even_pages, odd_pages);
                         if (even_pages + odd_pages > 12)
                             continue;
@@ -1407,11 +1542,11 @@ module ima_tb;
                             continue;
                         active = model.paths[number].acfg;
                         i = config_i(active);
-                        m = config_m(active);
+                        d = config_d(active);
                         case ($urandom_range(2))
-                            0: value = make_config(i, m > 0 ? m - 1 : 0, $urandom_range(1, 4), 1);
+                            0: value = make_config(i, legal_depth_below(i, d - 1), $urandom_range(1, 4), 1);
                             1: value = random_config(10);
-                            default: value = make_config(i, m, 1, 0);
+                            default: value = make_config(i, d, 1, 0);
                         endcase
                         if (is_seamless(active, value))
                             continue;
@@ -1425,8 +1560,9 @@ module ima_tb;
                             continue;
                         hold_start[number / 16][number % 16] = 1;
                         commit_running(number, 1);
-                        wait_state(number, STATE_DRAIN, 200000);
-                        if (model.paths[number].drain_slots.size() > 64)
+                        if (number < 16)
+                            wait_state(number, STATE_DRAIN, 200000);
+                        if (number < 16 && model.paths[number].drain_slots.size() > 64)
                             for (int index = 0; index < $urandom_range(3); index++)
                                 forced[number / 16].push(((number % 16) << 8) | $urandom_range(255));
                         wait_drain(number);
@@ -1484,10 +1620,12 @@ module ima_tb;
 
         // Stall both outputs
         task automatic test_backpressure();
+            int depth[8];
+            depth = '{5, 9, 17, 7, 15, 25, 11, 21};
             core_reset(8);
             for (int tag = 0; tag < 8; tag++) begin
-                start_path(tag, make_config(3 + tag, 1 + tag % 3, 2, 1), 8'h01 << (tag % 2), 8'h04 << (tag % 2));
-                start_path(16 + tag, make_config(2 + tag, 2, 1 + tag % 3, 1), 8'h10 << (tag % 2), 8'h40 << (tag % 2));
+                start_path(tag, make_config(3 + tag, depth[tag], 2, 1), 8'h01 << (tag % 2), 8'h04 << (tag % 2));
+                start_path(16 + tag, make_config(2 + tag, 2 * (2 + tag) + 1, 1 + tag % 3, 1), 8'h10 << (tag % 2), 8'h40 << (tag % 2));
             end
             set_traffic(100, 100, 0, 0);
             traffic_on[0] = 1;
@@ -1497,8 +1635,8 @@ module ima_tb;
             progress("random ready with long stalls");
             set_traffic(100, 50, 6, 300);
             wait_cycles(4000);
-            seamless(2, 3, 2, 8'h01, 8'h04);
-            drain_restart(19, make_config(4, 1, 1, 1), 8'h20, 8'h80, 2);
+            seamless(2, 27, 2, 8'h01, 8'h04);
+            drain_restart(19, make_config(4, 5, 1, 1), 8'h20, 8'h80, 0);
             wait_cycles(4000);
 
             progress("input gaps with stalls");
@@ -1600,10 +1738,14 @@ module ima_tb;
             real started_ns;
             bit pulsed;
             int pulses;
+            int depth[5];
+            int recovery_depth[4];
+            depth = '{5, 5, 7, 7, 9};
+            recovery_depth = '{1, 7, 11, 17};
             core_reset(8);
             for (int tag = 0; tag < 5; tag++) begin
-                start_path(tag, make_config(4 + tag, 2, 1, 1), 8'h01, 8'h02);
-                start_path(16 + tag, make_config(3 + tag, 1, 2, 1), 8'h10, 8'h20);
+                start_path(tag, make_config(4 + tag, 2 * (4 + tag) + 1, 1, 1), 8'h01, 8'h02);
+                start_path(16 + tag, make_config(3 + tag, depth[tag], 2, 1), 8'h10, 8'h20);
             end
             set_traffic(100, 100, 0, 0);
             traffic_on[0] = 1;
@@ -1631,7 +1773,7 @@ module ima_tb;
 
             // R4: check that nothing else was written
             check_all_registers(0);
-            reg_write(address_pcfg(7), make_config(4, 1, 1, 1));
+            reg_write(address_pcfg(7), make_config(4, 5, 1, 1));
             progress("APB reset with an allocation in flight");
             apb_abandon(1, address_cmd(7), make_command(OP_ALLOC, 8'h04, 8'h08), 3, 0.2, started, started_ns);
             if (started_ns <= 3.0 * period_ns)
@@ -1697,7 +1839,7 @@ module ima_tb;
 
             // Cut allocations by 1 ns core resets
             for (int waits = 1; waits <= 6; waits++) begin
-                reg_write(address_pcfg(5), make_config(16, 2, 1, 1));
+                reg_write(address_pcfg(5), make_config(16, 33, 1, 1));
                 apb_transfer(1, address_cmd(5), make_command(OP_ALLOC, 8'h01, 8'h02), waits * 3, 1, 0, 0, value, slave_error);
                 #(13.0 * apb_period_ns);
                 reg_check(address_status(5));
@@ -1708,8 +1850,8 @@ module ima_tb;
             progress("recovery");
             core_reset(3);
             for (int tag = 0; tag < 4; tag++) begin
-                start_path(tag + 8, make_config(5, tag, 3, 1), 8'h04, 8'h08);
-                start_path(tag + 24, make_config(6, tag, 1, 1), 8'h40, 8'h80);
+                start_path(tag + 8, make_config(5, recovery_depth[tag], 3, 1), 8'h04, 8'h08);
+                start_path(tag + 24, make_config(6, 6 * tag + 1, 1, 1), 8'h40, 8'h80);
             end
             for (int tag = 0; tag < 16; tag++) begin
                 source_on[0][tag] = tag >= 8 && tag < 12;
@@ -1802,13 +1944,13 @@ module ima_tb;
                 command(number, OP_COMMIT, 0, 0, RESULT_REFUSED);
                 command(number, OP_DISCARD, 0, 0, RESULT_REFUSED);
             end
-            reg_write(address_pcfg(30), make_config(0, 0, 1, 1));
+            reg_write(address_pcfg(30), make_config(0, 1, 1, 1));
             command(30, OP_ALLOC, 8'h10, 8'h20, RESULT_BAD_CONFIG);
-            reg_write(address_pcfg(30), make_config(255, 17, 1, 1));
+            reg_write(address_pcfg(30), make_config(255, 4099, 1, 1));
             command(30, OP_ALLOC, 8'h10, 8'h20, RESULT_BAD_CONFIG);
-            reg_write(address_pcfg(30), make_config(255, 16, 0, 1));
+            reg_write(address_pcfg(30), make_config(255, 4081, 0, 1));
             command(30, OP_ALLOC, 8'h10, 8'h20, RESULT_BAD_CONFIG);
-            reg_write(address_pcfg(30), make_config(3, 1365, 1, 1));
+            reg_write(address_pcfg(30), make_config(3, 4093, 1, 1));
             command(30, OP_ALLOC, 8'h30, 8'h20, RESULT_BAD_MASKS);
             command(30, OP_ALLOC, 8'h01, 8'h20, RESULT_BAD_MASKS);
             command(30, OP_ALLOC, 8'h10, 8'h02, RESULT_BAD_MASKS);
@@ -1816,14 +1958,14 @@ module ima_tb;
             command(30, OP_ALLOC, 8'h10, 8'h20, RESULT_DONE);
             reg_check(address_status(30));
             reg_check(ADDRESS_FREE_HI);
-            reg_write(address_pcfg(31), make_config(255, 1, 1, 1));
+            reg_write(address_pcfg(31), make_config(255, 257, 1, 1));
             command(31, OP_ALLOC, 8'h10, 8'h40, RESULT_NO_PAGES);
             command(31, OP_ALLOC, 8'h40, 8'h80, RESULT_DONE);
             reg_check(ADDRESS_FREE_HI);
             command(31, OP_ALLOC, 8'h40, 8'h80, RESULT_REFUSED);
             command(31, OP_RELEASE, 0, 0, RESULT_DONE);
             reg_check(ADDRESS_FREE_HI);
-            reg_write(address_pcfg(13), make_config(4, 1, 1, 0));
+            reg_write(address_pcfg(13), make_config(4, 5, 1, 0));
             command(13, OP_ALLOC, 8'hFF, 8'hFF, RESULT_DONE);
             command(13, OP_COMMIT, 0, 0, RESULT_DONE);
             reg_check(address_status(13));
@@ -1831,7 +1973,7 @@ module ima_tb;
             command(13, OP_DISCARD, 0, 0, RESULT_REFUSED);
 
             // Keep RESULT on a good access
-            reg_write(address_pcfg(12), make_config(4, 1, 1, 1));
+            reg_write(address_pcfg(12), make_config(4, 5, 1, 1));
             reg_check(ADDRESS_RESULT);
             reg_check(ADDRESS_ID);
             reg_check(ADDRESS_RESULT);
@@ -1878,9 +2020,9 @@ module ima_tb;
             // Repeat with the banks' owners swapped and one page of each bank taken
             reg_write(ADDRESS_BANK_DIR, 32'h0F);
             for (int number = 14; number < 32; number += 16) begin
-                reg_write(address_pcfg(number), make_config(4, 1, 1, 1));
+                reg_write(address_pcfg(number), make_config(4, 5, 1, 1));
                 command(number, OP_ALLOC, number < 16 ? 8'h10 : 8'h01, number < 16 ? 8'h20 : 8'h02, RESULT_DONE);
-                reg_write(address_pcfg(number + 1), make_config(4, 1, 1, 1));
+                reg_write(address_pcfg(number + 1), make_config(4, 5, 1, 1));
                 command(number + 1, OP_ALLOC, number < 16 ? 8'h40 : 8'h04, number < 16 ? 8'h80 : 8'h08, RESULT_DONE);
             end
             reg_check(ADDRESS_FREE_LO);
@@ -1895,8 +2037,8 @@ module ima_tb;
             check_all_registers(1);
 
             // Measure the added latency
-            start_path(0, make_config(4, 1, 1, 1), 8'h01, 8'h02);
-            start_path(16, make_config(4, 1, 1, 1), 8'h10, 8'h20);
+            start_path(0, make_config(4, 5, 1, 1), 8'h01, 8'h02);
+            start_path(16, make_config(4, 5, 1, 1), 8'h10, 8'h20);
             for (int tag = 0; tag < 16; tag++) begin
                 source_on[0][tag] = tag == 0;
                 source_on[1][tag] = tag == 0;
@@ -1919,7 +2061,7 @@ module ima_tb;
             reg_write(ADDRESS_BANK_DIR, 32'hE0);
             reg_write(address_pcfg(9), config_for_pages(0, 9, 64));
             command(9, OP_ALLOC, 8'h10, 8'h0F, RESULT_DONE);
-            start_path(1, make_config(4, 1, 1, 1), 8'h10, 8'h01);
+            start_path(1, make_config(4, 5, 1, 1), 8'h10, 8'h01);
             reg_check(ADDRESS_FREE_LO);
             reg_check(ADDRESS_FREE_HI);
             only_sources(1, -1);
@@ -1929,31 +2071,32 @@ module ima_tb;
 
         // Start a path, store bytes in it and discard it
         task automatic discard_stored(int number);
-            start_path(number, make_config(4, 1, 1, 1), 8'h01 << (4 * (number / 16)), 8'h02 << (4 * (number / 16)));
+            start_path(number, make_config(4, 5, 1, 1), 8'h01 << (4 * (number / 16)), 8'h02 << (4 * (number / 16)));
             source_on[number / 16][number % 16] = 0;
             send_bytes(number, 14, 8'h20);
-            if (model.paths[number].stored == 0)
+            if (model.paths[number].stored() == 0)
                 error($sformatf("bench plan: path %0d stores no byte before its discard", number));
             discard_path(number);
         endtask
 
-        // Discard downstream path 0 right after a commit that drains upstream path 31 to a stop.
+        // Discard upstream path 16 right after a commit that drains downstream path 15 to a stop.
         // The drain length and an APB delay before the discard are swept, so that the end of the
-        // drain meets the discard in the same clk cycle.
+        // drain meets the discard in the same clk cycle. An upstream drain ends on an input byte
+        // and not on a control slot, so the drain is the downstream one.
         task automatic discard_at_drain_end(int stored, int late);
-            start_path(31, make_config(2, stored, 1, 1), 8'h10, 8'h20);
-            source_on[1][15] = 0;
-            send_bytes(31, 2 * stored, 8'h30);
-            start_path(0, make_config(1, 0, 1, 1), 8'h00, 8'h00);
-            source_on[0][0] = 0;
-            reg_write(address_pcfg(31), make_config(2, stored, 1, 0));
-            command(31, OP_ALLOC, 8'h00, 8'h00, RESULT_DONE, 0);
-            command(31, OP_COMMIT, 0, 0, RESULT_DONE, 0);
+            start_path(15, make_config(2, 2 * stored + 1, 1, 1), 8'h01, 8'h02);
+            source_on[0][15] = 0;
+            send_bytes(15, 2 * stored, 8'h30);
+            start_path(16, make_config(1, 1, 1, 1), 8'h00, 8'h00);
+            source_on[1][0] = 0;
+            reg_write(address_pcfg(15), make_config(2, 2 * stored + 1, 1, 0));
+            command(15, OP_ALLOC, 8'h00, 8'h00, RESULT_DONE, 0);
+            command(15, OP_COMMIT, 0, 0, RESULT_DONE, 0);
             repeat (late) @(negedge apb_clk);
-            command(0, OP_DISCARD, 0, 0, RESULT_DONE, 0);
-            wait_drain(31);
-            reg_check(address_status(0));
-            reg_check(address_discarded(0));
+            command(16, OP_DISCARD, 0, 0, RESULT_DONE, 0);
+            wait_drain(15);
+            reg_check(address_status(16));
+            reg_check(address_discarded(16));
         endtask
 
         // Find a configuration by its page needs in one parity, with room for the other
@@ -1964,8 +2107,10 @@ module ima_tb;
             int own;
             int other;
             for (int i = 4; i <= 255; i++)
-                for (int m = 1; m * i <= 4095; m++) begin
-                    value = make_config(i, m, 1, 1);
+                for (int d = 3; d <= 4096; d += 2) begin
+                    if (!depth_legal(i, d))
+                        continue;
+                    value = make_config(i, d, 1, 1);
                     page_needs(value, even_pages, odd_pages);
                     own = parity ? odd_pages : even_pages;
                     other = parity ? even_pages : odd_pages;
@@ -2024,8 +2169,8 @@ module ima_tb;
             number = 16 * direction + 10;
             partner = bank ^ 1;
             third = bank ^ 2;
-            start_path(number, make_config(4, 1, 1, 1), 8'h01 << bank, 8'h01 << partner);
-            reg_write(address_pcfg(number), make_config(4, 2, 1, 1));
+            start_path(number, make_config(4, 5, 1, 1), 8'h01 << bank, 8'h01 << partner);
+            reg_write(address_pcfg(number), make_config(4, 9, 1, 1));
             command(number, OP_ALLOC, 8'h01 << partner, 8'h01 << third, RESULT_BAD_MASKS);
             command(number, OP_ALLOC, 8'h01 << third, 8'h01 << bank, RESULT_BAD_MASKS);
             command(number, OP_ALLOC, 8'h01 << bank, 8'h01 << partner, RESULT_DONE);
@@ -2036,9 +2181,9 @@ module ima_tb;
 
         // Commit a stopped path whose last byte ended a codeword. The change must not wait for a byte.
         task automatic commit_at_boundary(int number);
-            start_path(number, make_config(1, 0, 1, 1), 8'h00, 8'h00);
+            start_path(number, make_config(1, 1, 1, 1), 8'h00, 8'h00);
             source_on[number / 16][number % 16] = 0;
-            reg_write(address_pcfg(number), make_config(1, 0, 2, 1));
+            reg_write(address_pcfg(number), make_config(1, 1, 2, 1));
             command(number, OP_ALLOC, 8'h00, 8'h00, RESULT_DONE, 0);
             command(number, OP_COMMIT, 0, 0, RESULT_DONE, 0);
             reg_check(address_status(number));
@@ -2054,6 +2199,269 @@ module ima_tb;
             end
         endtask
 
+        // Run every running path at full rate until each delayed branch has sent a real byte
+        task automatic run_until_real(longint limit);
+            longint start;
+            longint need[2];
+            bit done;
+            need[0] = 0;
+            need[1] = 0;
+            for (int number = 0; number < 32; number++) begin
+                source_on[number / 16][number % 16] = model.paths[number].state == STATE_RUN;
+                weight[number / 16][number % 16] = bytes_to_fill(model.paths[number].acfg);
+                if (model.paths[number].state == STATE_RUN)
+                    need[number / 16] += weight[number / 16][number % 16];
+            end
+            progress($sformatf("full rate, %0d and %0d bytes to fill every branch", need[0], need[1]));
+            round_robin[0] = 1;
+            round_robin[1] = 1;
+            set_traffic(100, 100, 0, 0);
+            traffic_on[0] = 1;
+            traffic_on[1] = 1;
+            start = cycle;
+            done = 0;
+            while (!done && cycle - start < limit) begin
+                wait_cycles(512);
+                done = 1;
+                for (int number = 0; number < 32; number++)
+                    if (model.paths[number].state == STATE_RUN && !model.paths[number].all_branches_real())
+                        done = 0;
+                if ((cycle - start) % 16384 < 512)
+                    progress($sformatf("%0d bytes in, %0d out", accepted_bytes[0] + accepted_bytes[1], board[0].outputs + board[1].outputs));
+            end
+            for (int number = 0; number < 32; number++)
+                if (model.paths[number].state == STATE_RUN && !model.paths[number].all_branches_real())
+                    error($sformatf("path %0d (%s) has a branch that sent no real byte", number, config_text(model.paths[number].acfg)));
+            progress($sformatf("every branch sent a real byte after %0d cycles", cycle - start));
+            stop_traffic();
+            round_robin[0] = 0;
+            round_robin[1] = 0;
+        endtask
+
+        // Write a configuration and expect ALLOC to end with a code, leaving the pool as it was
+        task automatic alloc_code(int number, int i, int d, int q, bit [7:0] even_mask, bit [7:0] odd_mask, int code);
+            reg_write(address_pcfg(number), make_config(i, d, q, 1));
+            command(number, OP_ALLOC, even_mask, odd_mask, code);
+            reg_check(address_pcfg(number));
+            reg_check(address_status(number));
+            if (code == RESULT_DONE)
+                command(number, OP_RELEASE, 0, 0, RESULT_DONE);
+            reg_check(ADDRESS_FREE_LO);
+            reg_check(ADDRESS_FREE_HI);
+        endtask
+
+        // Fill the pool with I = 255, D = 31 on all 32 paths and run them at full rate
+        task automatic test_pool();
+            bit [7:0] even_banks;
+            bit [7:0] odd_banks;
+            core_reset(8);
+
+            // Refuse even depths with an odd I on idle paths with room for them. Not run at full
+            // rate, because they are refused:
+            //   I = 255, D = 32 (review R1)
+            //   I = 5, D = 4
+            //   I = 7, D = 4
+            //   I = 3, D = 2
+            //   I = 7, D = 2
+            progress("even depths with an odd I are refused with code 2");
+            alloc_code(0, 255, 32, 1, 8'h03, 8'h0C, RESULT_BAD_CONFIG);
+            alloc_code(17, 255, 32, 1, 8'h30, 8'hC0, RESULT_BAD_CONFIG);
+            alloc_code(1, 5, 4, 1, 8'h01, 8'h02, RESULT_BAD_CONFIG);
+            alloc_code(18, 7, 4, 2, 8'h10, 8'h20, RESULT_BAD_CONFIG);
+            alloc_code(2, 3, 2, 1, 8'h01, 8'h02, RESULT_BAD_CONFIG);
+            alloc_code(19, 7, 2, 1, 8'h10, 8'h20, RESULT_BAD_CONFIG);
+
+            // Refuse depths that share a factor with I, out of range, or of an even I
+            alloc_code(3, 255, 51, 1, 8'h03, 8'h0C, RESULT_BAD_CONFIG);
+            alloc_code(4, 16, 8, 1, 8'h01, 8'h02, RESULT_BAD_CONFIG);
+            alloc_code(20, 9, 4099, 1, 8'h10, 8'h20, RESULT_BAD_CONFIG);
+            alloc_code(5, 1, 4097, 1, 8'h00, 8'h00, RESULT_BAD_CONFIG);
+            alloc_code(21, 2, 0, 1, 8'h10, 8'h20, RESULT_BAD_CONFIG);
+            alloc_code(6, 1, 4096, 1, 8'h00, 8'h00, RESULT_DONE);
+            alloc_code(22, 255, 31, 1, 8'h10, 8'h20, RESULT_DONE);
+
+            // Give each path two pages of each part, the even ones in the direction's first two banks
+            progress("I = 255, D = 31 on all 32 paths, 4 pages each");
+            for (int number = 0; number < 32; number++)
+                start_path(number, make_config(255, 31, 1 + number % 4, 1), number < 16 ? 8'h03 : 8'h30,
+                           number < 16 ? 8'h0C : 8'hC0);
+            reg_check(ADDRESS_FREE_LO);
+            reg_check(ADDRESS_FREE_HI);
+            if (model.free_word(0) != 0 || model.free_word(4) != 0)
+                error("bench plan: the pool is not full");
+            for (int number = 0; number < 32; number++) begin
+                even_banks = model.map_banks(number, PAGE_ACTIVE, 0);
+                odd_banks = model.map_banks(number, PAGE_ACTIVE, 1);
+                if ((even_banks & odd_banks) != 0 || ((even_banks | odd_banks) & ~model.direction_banks(number / 16)) != 0)
+                    error($sformatf("bench plan: path %0d keeps its parts in banks 0x%02x and 0x%02x", number, even_banks, odd_banks));
+            end
+
+            // Refuse a map when no page is left
+            alloc_code(5, 255, 7, 1, 8'h01, 8'h04, RESULT_NO_PAGES);
+            alloc_code(21, 2, 3, 1, 8'h10, 8'h40, RESULT_NO_PAGES);
+            alloc_code(7, 255, 32, 1, 8'h01, 8'h04, RESULT_BAD_CONFIG);
+            run_until_real(2 * 16 * longint'(bytes_to_fill(make_config(255, 31, 1, 1))) + 20000);
+            wait_cycles(40);
+            check_all_registers(1);
+        endtask
+
+        // Run general depths in both directions, the largest depths, and a seeded draw on all paths
+        task automatic test_depths();
+            int depth_i[16];
+            int depth_d[16];
+            bit [31:0] value;
+            int even_pages;
+            int odd_pages;
+            bit [7:0] even_mask;
+            bit [7:0] odd_mask;
+            core_reset(8);
+
+            // Odd D with an even I, D = 1, I = 1, odd D below I, and the largest D at I = 2
+            depth_i = '{4, 16, 254, 7, 200, 2, 1, 1, 1, 5, 7, 9, 3, 6, 2, 13};
+            depth_d = '{5, 9, 3, 1, 1, 1, 2, 4096, 7, 3, 3, 5, 7, 5, 4095, 9};
+            progress("general depths on 32 paths");
+            for (int number = 0; number < 32; number++) begin
+                value = make_config(depth_i[number % 16], depth_d[number % 16], 1 + number % 3, 1);
+                start_path(number, value, number < 16 ? 8'h03 : 8'h30, number < 16 ? 8'h0C : 8'hC0);
+                if (number < 16)
+                    progress($sformatf("paths %0d and %0d: %s", number, number + 16, config_text(value)));
+            end
+            check_all_registers(1);
+            run_until_real(40000);
+            check_all_registers(1);
+
+            // Find the largest D at I = 255 on one path. Each part has floor(255 / 2) = 127 rings
+            // of (D + 1) / 2 bytes and must sit in two of the direction's four banks, 32 pages of
+            // 1,024 bytes, so (D + 1) / 2 <= 258. D = 515 and 513 share a factor with 255, and
+            // D = 511 takes 32,512 bytes a part. D = 517 needs 33 pages a part.
+            progress("largest depth at I = 255 on one path: D = 511");
+            core_reset(4);
+            for (int direction = 0; direction < 2; direction++) begin
+                even_mask = direction ? 8'h30 : 8'h03;
+                odd_mask = direction ? 8'hC0 : 8'h0C;
+                alloc_code(16 * direction + 1, 255, 517, 1, even_mask, odd_mask, RESULT_NO_PAGES);
+                alloc_code(16 * direction + 1, 255, 515, 1, even_mask, odd_mask, RESULT_BAD_CONFIG);
+                alloc_code(16 * direction + 1, 255, 513, 1, even_mask, odd_mask, RESULT_BAD_CONFIG);
+                alloc_code(16 * direction + 1, 255, 511, 1, 8'h01 << (4 * direction), odd_mask, RESULT_NO_PAGES);
+                start_path(16 * direction, make_config(255, 511, 1, 1), even_mask, odd_mask);
+            end
+            page_needs(make_config(255, 511, 1, 1), even_pages, odd_pages);
+            if (even_pages != 32 || odd_pages != 32)
+                error($sformatf("bench plan: I = 255, D = 511 needs %0d and %0d pages", even_pages, odd_pages));
+            reg_check(ADDRESS_FREE_LO);
+            reg_check(ADDRESS_FREE_HI);
+            only_sources(0, 0);
+            set_traffic(100, 100, 0, 0);
+            traffic_on[0] = 1;
+            traffic_on[1] = 1;
+            wait_cycles(deep_cycles);
+            stop_traffic();
+            progress($sformatf("%0d slots of I = 255, D = 511 in each direction", model.paths[0].slot));
+            for (int number = 0; number < 32; number += 16)
+                if (model.paths[number].slot >= bytes_to_fill(model.paths[number].acfg) + 512
+                    && !model.paths[number].all_branches_real())
+                    error($sformatf("path %0d (%s) has a branch that sent no real byte", number, config_text(model.paths[number].acfg)));
+            check_all_registers(1);
+
+            // Draw legal pairs on all 32 paths, each within two pages
+            progress($sformatf("seeded draw of 32 configurations, seed %0d", seed));
+            core_reset(4);
+            for (int number = 0; number < 32; number++) begin
+                value = random_config(2, 1200);
+                start_path(number, value, number < 16 ? 8'h03 : 8'h30, number < 16 ? 8'h0C : 8'hC0);
+                progress($sformatf("path %0d: %s", number, config_text(value)));
+            end
+            run_until_real(40000);
+            check_all_registers(1);
+        endtask
+
+        // Raise D seamlessly and drain to new depths under traffic, with the far-end lines upstream
+        task automatic test_switches();
+            core_reset(8);
+
+            // Run review case R2 on the nearest legal depths. Its D = 4 is refused, and D from 5 to
+            // 11 keeps I = N = 3, the remainder and the switch at block 10.
+            progress("R2: upstream I = N = 3, D from 5 to 11 at block 10");
+            start_path(16, make_config(3, 5, 1, 1), 8'h10, 8'h20);
+            source_on[1][0] = 0;
+            send_bytes(16, 30, 0);
+            reg_write(address_pcfg(16), make_config(3, 11, 1, 1));
+            command(16, OP_ALLOC, 8'h10, 8'h20, RESULT_DONE);
+            command(16, OP_COMMIT, 0, 0, RESULT_DONE);
+            if (model.paths[16].state != STATE_SWITCH || model.paths[16].switch_start != 30)
+                error($sformatf("bench plan: path 16 is in %s from slot %0d", state_name(model.paths[16].state),
+                                model.paths[16].switch_start));
+            reg_check(address_status(16));
+            send_bytes(16, 60, 0);
+            reg_check(address_status(16));
+            reg_check(address_acfg(16));
+
+            // Start the other paths
+            progress("starting paths");
+            start_path(0, make_config(5, 3, 2, 1), 8'h01, 8'h02);
+            start_path(1, make_config(4, 5, 1, 1), 8'h01, 8'h02);
+            start_path(2, make_config(16, 9, 1, 1), 8'h04, 8'h08);
+            start_path(3, make_config(7, 15, 1, 1), 8'h04, 8'h08);
+            start_path(4, make_config(6, 7, 1, 1), 8'h01, 8'h02);
+            start_path(5, make_config(3, 5, 3, 1), 8'h04, 8'h08);
+            start_path(6, make_config(1, 4, 1, 1), 8'h00, 8'h00);
+            start_path(17, make_config(5, 3, 1, 1), 8'h10, 8'h20);
+            start_path(18, make_config(4, 5, 2, 1), 8'h10, 8'h20);
+            start_path(19, make_config(16, 9, 1, 1), 8'h40, 8'h80);
+            start_path(20, make_config(7, 15, 1, 1), 8'h40, 8'h80);
+            start_path(21, make_config(6, 7, 1, 1), 8'h10, 8'h20);
+            start_path(22, make_config(1, 3, 1, 1), 8'h00, 8'h00);
+            source_on[1][0] = 1;
+            for (int direction = 0; direction < 2; direction++)
+                for (int tag = 0; tag < 16; tag++)
+                    weight[direction][tag] = 1;
+            set_traffic(100, 100, 0, 0);
+            traffic_on[0] = 1;
+            traffic_on[1] = 1;
+            wait_cycles(3000);
+
+            // Raise D at the same I and remainder
+            progress("seamless rises: I = 5, D 3 to 13 and I = 4, D 5 to 9 in both directions");
+            seamless(0, 13, 2, 8'h01, 8'h02);
+            seamless(1, 9, 1, 8'h01, 8'h02);
+            seamless(17, 13, 1, 8'h10, 8'h20);
+            seamless(18, 9, 2, 8'h10, 8'h20);
+            reg_check(address_status(0), 32'h0F);
+            reg_check(address_status(17), 32'h0F);
+            wait_switch_over(0);
+            wait_switch_over(1);
+            wait_switch_over(17);
+            wait_switch_over(18);
+            wait_switch_over(16);
+
+            // Drain to a new I or a lower D, with the far end's drain upstream
+            progress("drains: I = 16, D = 9 to I = 8, D = 7 and I = 7, D = 15 to D = 3");
+            expect_no_old_maps(0);
+            drain_restart(2, make_config(8, 7, 1, 1), 8'h04, 8'h08, 3);
+            drain_restart(3, make_config(5, 3, 2, 1), 8'h04, 8'h08, 0);
+            expect_no_old_maps(1);
+            drain_restart(19, make_config(8, 7, 1, 1), 8'h40, 8'h80, 0);
+            drain_restart(20, make_config(7, 3, 1, 1), 8'h40, 8'h80, 0);
+            drain_restart(16, make_config(3, 7, 2, 1), 8'h10, 8'h20, 0);
+            wait_cycles(1500);
+
+            // Raise D again after a rise and after a drain
+            progress("second rises and a line drained to a stop");
+            expect_no_old_maps(1);
+            seamless(17, 23, 1, 8'h10, 8'h20);
+            seamless(19, 15, 1, 8'h40, 8'h80);
+            seamless(2, 23, 2, 8'h04, 8'h08);
+            drain_restart(22, make_config(1, 3, 1, 0), 8'h00, 8'h00, 0, 0);
+            reg_check(address_status(22));
+            wait_switch_over(17);
+            wait_switch_over(19);
+            wait_switch_over(2);
+            wait_cycles(1000);
+            stop_traffic();
+            wait_cycles(100);
+            check_all_registers(1);
+        endtask
+
         // Cover the design-review findings
         task automatic test_review();
             bit [7:0] even_mask;
@@ -2062,8 +2470,8 @@ module ima_tb;
 
             // O1, O2, O3: run one path at full rate each way
             progress("O1, O2, O3: one path at full rate in each direction");
-            start_path(0, make_config(4, 1, 1, 1), 8'h01, 8'h02);
-            start_path(16, make_config(5, 1, 1, 1), 8'h10, 8'h20);
+            start_path(0, make_config(4, 5, 1, 1), 8'h01, 8'h02);
+            start_path(16, make_config(5, 7, 1, 1), 8'h10, 8'h20);
             only_sources(0, 0);
             set_traffic(100, 100, 0, 0);
             traffic_on[0] = 1;
@@ -2073,13 +2481,13 @@ module ima_tb;
             // O2: allocate D = 1 without pages
             progress("O2: D = 1 with I = 8");
             stop_traffic();
-            reg_write(address_pcfg(1), make_config(8, 0, 1, 1));
+            reg_write(address_pcfg(1), make_config(8, 1, 1, 1));
             command(1, OP_ALLOC, 8'h03, 8'h03, RESULT_DONE);
             reg_check(ADDRESS_FREE_LO);
             hold_all[0][1] = 1;
             command(1, OP_COMMIT, 0, 0, RESULT_DONE);
             hold_all[0][1] = 0;
-            start_path(17, make_config(4, 1, 3, 1), 8'h40, 8'h80);
+            start_path(17, make_config(4, 5, 3, 1), 8'h40, 8'h80);
             only_sources(1, 1);
             traffic_on[0] = 1;
             traffic_on[1] = 1;
@@ -2090,13 +2498,13 @@ module ima_tb;
             progress("O4: 17 + 17 and 33 + 33 pages");
             core_reset(4);
             reg_write(ADDRESS_BANK_DIR, 32'hF8);
-            start_path(0, make_config(170, 1, 1, 1), 8'h04, 8'h01);
-            start_path(1, make_config(170, 1, 1, 1), 8'h02, 8'h04);
-            start_path(2, make_config(4, 1, 1, 1), 8'h01, 8'h02);
-            start_path(16, make_config(249, 1, 1, 1), 8'h08, 8'h10);
-            start_path(17, make_config(170, 1, 1, 1), 8'h20, 8'h80);
-            start_path(18, make_config(170, 1, 1, 1), 8'h40, 8'h20);
-            start_path(19, make_config(4, 1, 1, 1), 8'h80, 8'h40);
+            start_path(0, make_config(170, 171, 1, 1), 8'h04, 8'h01);
+            start_path(1, make_config(170, 171, 1, 1), 8'h02, 8'h04);
+            start_path(2, make_config(4, 5, 1, 1), 8'h01, 8'h02);
+            start_path(16, make_config(249, 251, 1, 1), 8'h08, 8'h10);
+            start_path(17, make_config(170, 171, 1, 1), 8'h20, 8'h80);
+            start_path(18, make_config(170, 171, 1, 1), 8'h40, 8'h20);
+            start_path(19, make_config(4, 5, 1, 1), 8'h80, 8'h40);
             reg_check(ADDRESS_FREE_LO);
             reg_check(ADDRESS_FREE_HI);
             for (int tag = 0; tag < 16; tag++) begin
@@ -2114,7 +2522,7 @@ module ima_tb;
             for (int number = 0; number < 32; number++) begin
                 even_mask = 8'h01 << (4 * (number / 16) + number % 4);
                 odd_mask = 8'h01 << (4 * (number / 16) + (number + 1) % 4);
-                start_path(number, make_config(4, 1, 1, 1), even_mask, odd_mask);
+                start_path(number, make_config(4, 5, 1, 1), even_mask, odd_mask);
             end
             reg_check(ADDRESS_FREE_LO);
             reg_check(ADDRESS_FREE_HI);
@@ -2128,7 +2536,7 @@ module ima_tb;
             for (int number = 0; number < 32; number += 4) begin
                 even_mask = 8'h01 << (4 * (number / 16) + number % 4);
                 odd_mask = 8'h01 << (4 * (number / 16) + (number + 1) % 4);
-                seamless(number, 2, 1, even_mask, odd_mask);
+                seamless(number, 9, 1, even_mask, odd_mask);
             end
             wait_cycles(1500);
             stop_traffic();
@@ -2137,11 +2545,12 @@ module ima_tb;
             // L1, L2: drain D = 33 to 17 at full load
             progress("L1: drain from D = 33 to D = 17 at full load");
             core_reset(4);
-            start_path(0, make_config(16, 2, 1, 1), 8'h01, 8'h02);
-            start_path(1, make_config(16, 3, 1, 1), 8'h04, 8'h08);
-            start_path(2, make_config(16, 9, 1, 1), 8'h04, 8'h08);
+            start_path(0, make_config(16, 33, 1, 1), 8'h01, 8'h02);
+            start_path(1, make_config(16, 49, 1, 1), 8'h04, 8'h08);
+            start_path(2, make_config(16, 145, 1, 1), 8'h04, 8'h08);
             for (int tag = 3; tag < 16; tag++)
-                start_path(tag, make_config(2 + tag % 5, tag % 3, 1, 1), 8'h04 << (tag % 2), 8'h01 << (tag % 2));
+                start_path(tag, make_config(2 + tag % 5, depth_of_multiplier(2 + tag % 5, tag % 3), 1, 1), 8'h04 << (tag % 2),
+                           8'h01 << (tag % 2));
             for (int tag = 0; tag < 16; tag++)
                 weight[0][tag] = tag < 2 ? 6 : (tag == 2 ? 10 : 1);
             only_sources(-1, -1);
@@ -2149,7 +2558,7 @@ module ima_tb;
                 source_on[0][tag] = 1;
             traffic_on[0] = 1;
             wait_cycles(3000);
-            reg_write(address_pcfg(0), make_config(16, 1, 1, 1));
+            reg_write(address_pcfg(0), make_config(16, 17, 1, 1));
             command(0, OP_ALLOC, 8'h01, 8'h02, RESULT_DONE);
             commit_running(0, 1);
             wait_state(0, STATE_DRAIN, 100000);
@@ -2157,16 +2566,16 @@ module ima_tb;
             command(0, OP_ALLOC, 8'h01, 8'h02, RESULT_REFUSED);
             command(0, OP_RELEASE, 0, 0, RESULT_REFUSED);
             wait_drain(0);
-            check_drain_time(0, make_config(16, 2, 1, 1));
+            check_drain_time(0, make_config(16, 33, 1, 1));
             hold_start[0][0] = 0;
             wait_cycles(1000);
             expect_no_old_maps(0);
-            seamless(0, 2, 1, 8'h01, 8'h02);
+            seamless(0, 33, 1, 8'h01, 8'h02);
             wait_switch_over(0);
 
             // L1: discard a drain half way
             progress("L1: discard during a drain");
-            reg_write(address_pcfg(1), make_config(8, 1, 1, 1));
+            reg_write(address_pcfg(1), make_config(8, 9, 1, 1));
             command(1, OP_ALLOC, 8'h04, 8'h08, RESULT_DONE);
             commit_running(1, 1);
             wait_state(1, STATE_DRAIN, 100000);
@@ -2178,9 +2587,9 @@ module ima_tb;
 
             // R3: drain a thousand bytes at full load
             progress("R3: long drain at full load");
-            while (model.paths[2].block < 9 * 15)
+            while (model.paths[2].slot < span_of(model.paths[2].acfg))
                 wait_cycles(64);
-            drain_restart(2, make_config(16, 8, 1, 1), 8'h04, 8'h08, 3);
+            drain_restart(2, make_config(16, 129, 1, 1), 8'h04, 8'h08, 3);
             wait_cycles(500);
 
             // B4: flip inputs between edges
@@ -2197,13 +2606,13 @@ module ima_tb;
             // R5: raise D past the old banks
             progress("R5: I = 64, D from 577 to 641");
             core_reset(4);
-            start_path(0, make_config(64, 9, 1, 1), 8'h01, 8'h02);
-            start_path(1, make_config(4, 1, 1, 1), 8'h04, 8'h08);
-            reg_write(address_pcfg(0), make_config(32, 2, 1, 1));
+            start_path(0, make_config(64, 577, 1, 1), 8'h01, 8'h02);
+            start_path(1, make_config(4, 5, 1, 1), 8'h04, 8'h08);
+            reg_write(address_pcfg(0), make_config(32, 65, 1, 1));
             command(0, OP_ALLOC, 8'h02, 8'h01, RESULT_DONE);
             reg_check(ADDRESS_FREE_LO);
             command(0, OP_RELEASE, 0, 0, RESULT_DONE);
-            reg_write(address_pcfg(0), make_config(64, 10, 1, 1));
+            reg_write(address_pcfg(0), make_config(64, 641, 1, 1));
             command(0, OP_ALLOC, 8'h03, 8'h0C, RESULT_BAD_MASKS);
             command(0, OP_ALLOC, 8'h01, 8'h02, RESULT_NO_PAGES);
             command(0, OP_ALLOC, 8'h05, 8'h0A, RESULT_DONE);
@@ -2259,14 +2668,15 @@ module ima_tb;
 
         // Send bytes through a fresh path after a case of resets
         task automatic protocol_traffic();
-            start_path(0, make_config(4, 1, 1, 1), 8'h01, 8'h02);
+            start_path(0, make_config(4, 5, 1, 1), 8'h01, 8'h02);
             source_on[0][0] = 0;
             send_bytes(0, 12, 8'h60);
         endtask
 
-        // Raise D of path 0 from I = 3, D = 4 at a stopped codeword boundary
+        // Raise D of path 0 from I = 3, D = 5 at a stopped codeword boundary. The models' D = 4 to 7
+        // is refused now, and 5 to 11 keeps both the remainder and an odd D.
         task automatic protocol_switch(bit try_swapped_banks);
-            reg_write(address_pcfg(0), make_config(3, 2, 1, 1));
+            reg_write(address_pcfg(0), make_config(3, 11, 1, 1));
             if (try_swapped_banks) begin
                 command(0, OP_ALLOC, 8'h02, 8'h01, RESULT_BAD_MASKS);
                 reg_check(ADDRESS_FREE_LO);
@@ -2286,18 +2696,18 @@ module ima_tb;
             case (number)
                 1: begin
                     protocol_start("1: prefetch read at stage 1, I = 4, D = 5");
-                    start_path(0, make_config(4, 1, 1, 1), 8'h01, 8'h02);
+                    start_path(0, make_config(4, 5, 1, 1), 8'h01, 8'h02);
                     send_bytes(0, 6, 8'h40);
                 end
                 2: begin
-                    protocol_start("2: no forward from stage 8 to stage 7, I = 3, D = 4");
-                    start_path(0, make_config(3, 1, 1, 1), 8'h01, 8'h02);
+                    protocol_start("2: no forward from stage 8 to stage 7, I = 3, D = 5");
+                    start_path(0, make_config(3, 5, 1, 1), 8'h01, 8'h02);
                     send_bytes(0, 5, 8'h40);
                 end
                 3: begin
                     protocol_start("3: forward of another path's byte");
-                    start_path(0, make_config(3, 1, 1, 1), 8'h01, 8'h02);
-                    start_path(1, make_config(2, 1, 1, 1), 8'h04, 8'h08);
+                    start_path(0, make_config(3, 5, 1, 1), 8'h01, 8'h02);
+                    start_path(1, make_config(2, 3, 1, 1), 8'h04, 8'h08);
                     for (int index = 0; index < 4; index++)
                         forced[0].push(8'h40 + index);
                     forced[0].push((1 << 8) | 8'h80);
@@ -2310,7 +2720,7 @@ module ima_tb;
                         5: protocol_start("5: map events one stage late");
                         default: protocol_start("6: new map in the old map's banks of the other parity");
                     endcase
-                    start_path(0, make_config(3, 1, 1, 1), 8'h01, 8'h02);
+                    start_path(0, make_config(3, 5, 1, 1), 8'h01, 8'h02);
                     send_bytes(0, 1, 8'h40);
                     wait_cycles(5);
                     send_bytes(0, 2, 8'h41);
@@ -2319,12 +2729,12 @@ module ima_tb;
                 end
                 7: begin
                     protocol_start("7: upstream pairs in the downstream roles, I = 4, D = 5");
-                    start_path(16, make_config(4, 1, 1, 1), 8'h10, 8'h20);
+                    start_path(16, make_config(4, 5, 1, 1), 8'h10, 8'h20);
                     send_bytes(16, 7, 8'h40);
                 end
                 8, 9: begin
                     protocol_start(number == 8 ? "8: seamless switch without bubbles" : "9: switch that ends with the old map");
-                    start_path(0, make_config(3, 1, 1, 1), 8'h01, 8'h02);
+                    start_path(0, make_config(3, 5, 1, 1), 8'h01, 8'h02);
                     send_bytes(0, 3, 8'h40);
                     protocol_switch(0);
                     send_bytes(0, number == 8 ? 30 : 6, 8'h43);
@@ -2336,24 +2746,24 @@ module ima_tb;
                 end
                 10, 15: begin
                     protocol_start($sformatf("%0d: drain slots while the input is busy", number));
-                    start_path(0, make_config(4, 2, 1, 1), 8'h01, 8'h02);
+                    start_path(0, make_config(4, 9, 1, 1), 8'h01, 8'h02);
                     for (int tag = 1; tag < 4; tag++)
-                        start_path(tag, make_config(2 + tag, 1, 1, 1), 8'h04, 8'h08);
+                        start_path(tag, make_config(2 + tag, depth_of_multiplier(2 + tag, 1), 1, 1), 8'h04, 8'h08);
                     only_sources(0, -1);
                     for (int tag = 1; tag < 4; tag++)
                         source_on[0][tag] = 1;
                     traffic_on[0] = 1;
                     wait_cycles(400);
-                    drain_restart(0, make_config(4, 1, 1, 1), 8'h01, 8'h02, 0);
+                    drain_restart(0, make_config(4, 5, 1, 1), 8'h01, 8'h02, 0);
                     wait_cycles(200);
                 end
                 11: begin
                     protocol_start("11: allocation while the path drains");
-                    start_path(0, make_config(16, 4, 1, 1), 8'h01, 8'h02);
-                    start_path(1, make_config(4, 1, 1, 1), 8'h04, 8'h08);
+                    start_path(0, make_config(16, 65, 1, 1), 8'h01, 8'h02);
+                    start_path(1, make_config(4, 5, 1, 1), 8'h04, 8'h08);
                     traffic_on[0] = 1;
                     wait_cycles(1500);
-                    reg_write(address_pcfg(0), make_config(16, 4, 1, 0));
+                    reg_write(address_pcfg(0), make_config(16, 65, 1, 0));
                     command(0, OP_ALLOC, 8'h00, 8'h00, RESULT_DONE);
                     commit_running(0, 1);
                     wait_state(0, STATE_DRAIN, 100000);
@@ -2368,13 +2778,13 @@ module ima_tb;
                 12: begin
                     // The refusal is a decision of Dundalk-IMA protocol models, Decisions
                     protocol_start("12: configuration write while a commit waits");
-                    start_path(0, make_config(4, 1, 2, 1), 8'h01, 8'h02);
+                    start_path(0, make_config(4, 5, 2, 1), 8'h01, 8'h02);
                     send_bytes(0, 3, 8'h40);
-                    reg_write(address_pcfg(0), make_config(4, 2, 2, 1));
+                    reg_write(address_pcfg(0), make_config(4, 9, 2, 1));
                     command(0, OP_ALLOC, 8'h01, 8'h02, RESULT_DONE);
                     command(0, OP_COMMIT, 0, 0, RESULT_DONE);
                     reg_check(address_status(0));
-                    apb_transfer(1, address_pcfg(0), make_config(4, 1, 2, 0), -1, 0, 0, 0, value, slave_error);
+                    apb_transfer(1, address_pcfg(0), make_config(4, 5, 2, 0), -1, 0, 0, 0, value, slave_error);
                     if (!slave_error)
                         error("a PCFG write in WAIT was accepted, which leaves a pending map that does not fit PCFG");
                     model.set_result(RESULT_REFUSED, 0, 1);
@@ -2388,9 +2798,9 @@ module ima_tb;
                 end
                 13: begin
                     protocol_start("13: seamless switch that leaves the old map active");
-                    start_path(0, make_config(4, 1, 1, 1), 8'h01, 8'h02);
+                    start_path(0, make_config(4, 5, 1, 1), 8'h01, 8'h02);
                     send_bytes(0, 16, 8'h40);
-                    reg_write(address_pcfg(0), make_config(4, 2, 1, 1));
+                    reg_write(address_pcfg(0), make_config(4, 9, 1, 1));
                     command(0, OP_ALLOC, 8'h01, 8'h02, RESULT_DONE);
                     command(0, OP_COMMIT, 0, 0, RESULT_DONE);
                     send_bytes(0, 80, 8'h50);
@@ -2400,9 +2810,9 @@ module ima_tb;
                 end
                 14: begin
                     protocol_start("14: restart before the drain has sent every byte");
-                    start_path(0, make_config(4, 2, 1, 1), 8'h01, 8'h02);
+                    start_path(0, make_config(4, 9, 1, 1), 8'h01, 8'h02);
                     send_bytes(0, 40, 8'h40);
-                    reg_write(address_pcfg(0), make_config(4, 1, 1, 1));
+                    reg_write(address_pcfg(0), make_config(4, 5, 1, 1));
                     command(0, OP_ALLOC, 8'h01, 8'h02, RESULT_DONE);
                     command(0, OP_COMMIT, 0, 0, RESULT_DONE);
                     wait_drain(0);
@@ -2410,7 +2820,7 @@ module ima_tb;
                 end
                 16: begin
                     protocol_start("16: request taken after a core reset");
-                    apb_transfer(1, address_pcfg(3), make_config(5, 1, 1, 1), 2, 1, 0, 0, value, slave_error);
+                    apb_transfer(1, address_pcfg(3), make_config(5, 7, 1, 1), 2, 1, 0, 0, value, slave_error);
                     if (!last_pulsed || !slave_error)
                         error("a PCFG write cut by a core reset after 2 wait states did not end with pslverr");
                     #(13.0 * apb_period_ns);
@@ -2436,9 +2846,9 @@ module ima_tb;
                 end
                 18: begin
                     protocol_start("18: first access after an APB reset that cut a write");
-                    written = make_config(6, 1, 1, 1);
+                    written = make_config(6, 7, 1, 1);
                     apb_abandon(1, address_pcfg(4), written, 3, 0.2, started, started_ns);
-                    reg_write(address_pcfg(5), make_config(7, 1, 1, 1));
+                    reg_write(address_pcfg(5), make_config(7, 9, 1, 1));
                     reg_check(address_pcfg(5));
                     reg_read(address_pcfg(4), value);
                     if (value == written)
@@ -2475,21 +2885,21 @@ module ima_tb;
         // Chain an interleaver and a deinterleaver. The input returns after (D - 1)(I - 1) bytes.
         function automatic bit model_self_test();
             ima_model chain;
-            int cases_i[6];
-            int cases_m[6];
+            int cases_i[13];
+            int cases_d[13];
             int value;
             int middle;
             int kind;
-            int delay;
+            longint delay;
             int sent[$];
             int received[$];
             bit ok;
-            cases_i = '{4, 5, 8, 1, 2, 17};
-            cases_m = '{1, 1, 0, 9, 3, 2};
+            cases_i = '{4, 5, 8, 1, 2, 17, 3, 7, 16, 5, 4, 254, 6};
+            cases_d = '{5, 7, 1, 10, 7, 35, 5, 3, 9, 13, 7, 3, 5};
             ok = 1;
-            for (int index = 0; index < 6; index++) begin
+            for (int index = 0; index < 13; index++) begin
                 chain = new();
-                chain.paths[0].pcfg = make_config(cases_i[index], cases_m[index], 2, 1);
+                chain.paths[0].pcfg = make_config(cases_i[index], cases_d[index], 2, 1);
                 chain.paths[16].pcfg = chain.paths[0].pcfg;
                 void'(chain.alloc(0, 8'h03, 8'h0C));
                 void'(chain.alloc(16, 8'h30, 8'hC0));
@@ -2497,7 +2907,8 @@ module ima_tb;
                 void'(chain.commit(16));
                 sent.delete();
                 received.delete();
-                for (int count = 0; count < 40 * cases_i[index] * (cases_m[index] + 1) + 200; count++) begin
+                delay = span_of(chain.paths[0].acfg);
+                for (int count = 0; count < 4 * delay + 40 * cases_i[index] + 200; count++) begin
                     sent.push_back($urandom_range(255));
                     kind = chain.input_byte(0, 0, sent[$], middle);
                     if (kind != SLOT_BYTE && kind != SLOT_FILL)
@@ -2505,15 +2916,16 @@ module ima_tb;
                     kind = chain.input_byte(1, 0, middle, value);
                     received.push_back(value);
                 end
-                delay = cases_m[index] * cases_i[index] * (cases_i[index] - 1);
                 for (int count = 0; count < received.size(); count++)
                     if (received[count] != (count < delay ? 0 : sent[count - delay]))
                         ok = 0;
+                if (chain.faults != 0)
+                    ok = 0;
             end
 
             // Keep every branch in order through a switch
             chain = new();
-            chain.paths[0].pcfg = make_config(4, 1, 1, 1);
+            chain.paths[0].pcfg = make_config(4, 5, 1, 1);
             void'(chain.alloc(0, 8'h01, 8'h02));
             void'(chain.commit(0));
             sent.delete();
@@ -2521,7 +2933,7 @@ module ima_tb;
                 sent.push_back(count + 1);
                 void'(chain.input_byte(0, 0, count + 1, value));
             end
-            chain.paths[0].pcfg = make_config(4, 3, 1, 1);
+            chain.paths[0].pcfg = make_config(4, 13, 1, 1);
             void'(chain.alloc(0, 8'h01, 8'h02));
             if (chain.commit(0) != RESULT_DONE || chain.paths[0].state != STATE_SWITCH)
                 ok = 0;
@@ -2538,6 +2950,72 @@ module ima_tb;
                     ok = 0;
             if (chain.faults != 0)
                 ok = 0;
+
+            // Carry far-end lines through the deinterleaver across a rise and a drain
+            ok &= line_self_test(3, 5, 11, 7, 3, 0);
+            ok &= line_self_test(5, 3, 13, 9, 1, 0);
+            ok &= line_self_test(4, 5, 9, 3, 2, 0);
+            ok &= line_self_test(16, 9, 25, 5, 1, 0);
+            ok &= line_self_test(5, 11, 21, 7, 1, 1);
+            return ok;
+        endfunction
+
+        // Feed one far-end line through the model's upstream path 16: a seamless rise of D, then a
+        // drain to a lower D, and the line check at the output. A young line skips the rise and
+        // drains before its first codeword byte is due at the output, so some drain slots carry
+        // fill bytes.
+        function automatic bit line_self_test(int i, int first, int raised, int lowered, int q, bit young);
+            ima_model chain;
+            ima_far_end line;
+            bit [31:0] configs[3];
+            string text;
+            int data;
+            int value;
+            int kind;
+            longint slots;
+            bit ok;
+            ok = 1;
+            chain = new();
+            line = new(0);
+            line.fault = far[0].fault;
+            configs[0] = make_config(i, first, q, 1);
+            configs[1] = make_config(i, raised, q, 1);
+            configs[2] = make_config(i, lowered, q, 1);
+            for (int step = 0; step < 3; step++) begin
+                if (young && step == 1)
+                    continue;
+                chain.paths[16].pcfg = configs[step];
+                if (chain.alloc(16, 8'h30, 8'hC0) != RESULT_DONE || chain.commit(16) != RESULT_DONE)
+                    ok = 0;
+                slots = (step == 0 && young) ? 2 * i * q : 2 * span_of(configs[step]) + 4 * i * q;
+                if (step == 2)
+                    slots += span_of(configs[young ? 0 : 1]);
+                for (longint count = 0; count < slots || chain.paths[16].position != 0
+                                        || chain.paths[16].state != STATE_RUN; count++) begin
+                    while (chain.line_number.size() > 0) begin
+                        void'(chain.line_number.pop_front());
+                        kind = chain.line_kind.pop_front();
+                        if (kind == LINE_START)
+                            line.start(chain.line_config.pop_front());
+                        else if (line.change(chain.line_config.pop_front()) != "")
+                            ok = 0;
+                    end
+                    data = line.next_byte(text);
+                    if (text != "")
+                        ok = 0;
+                    kind = chain.input_byte(1, 0, data, value);
+                    if (kind == SLOT_BYTE || kind == SLOT_FILL)
+                        line.check.take(value, count);
+                    if (count > 100000)
+                        break;
+                end
+            end
+            line.check.final_check(line.slot);
+            if (line.check.errors != 0 || chain.faults != 0 || line.check.delivered < 4 * i * q)
+                ok = 0;
+            if (!ok)
+                $display("note: line self-test I=%0d D=%0d, %0d, %0d fails: %0d line errors, %0d model faults, %0d bytes delivered",
+                         i, first, raised, lowered, line.check.errors, chain.faults, line.check.delivered);
             return ok;
         endfunction
 
@@ -2551,6 +3029,9 @@ module ima_tb;
                 "reset": test_reset();
                 "apb": test_apb();
                 "review": test_review();
+                "pool": test_pool();
+                "depths": test_depths();
+                "switches": test_switches();
                 "protocol": begin
                     int number;
                     if (!$value$plusargs("case=%d", number))
@@ -2572,6 +3053,13 @@ module ima_tb;
         board[1] = new(1);
         forced[0] = new();
         forced[1] = new();
+        for (int tag = 0; tag < 16; tag++) begin
+            far[tag] = new(tag);
+            if (break_name == "filler")
+                far[tag].fault = BREAK_FILLER;
+            if (break_name == "line_order")
+                far[tag].fault = BREAK_ORDER;
+        end
         for (int direction = 0; direction < 2; direction++) begin
             traffic_on[direction] = 0;
             present_valid[direction] = 0;
