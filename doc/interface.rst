@@ -100,8 +100,13 @@ path. The slot carries:
 - the fill byte 0x00, when the due byte was never written because the path
   started less than the branch delay ago;
 - nothing (a bubble, no output transfer) after a seamless switch, when
-  neither the old nor the new map has a byte due in that slot, and in a drain
-  slot with no stored byte due (see Reconfiguration).
+  neither the old nor the new map has a byte due in that slot, and in a
+  downstream drain slot with no stored byte due (see Reconfiguration).
+
+In an upstream drain the slots follow the same rules as in RUN for the old
+map: the stored byte, or the fill byte when the due byte came before the map
+started empty. Bytes that the far end sent before its own start are
+deinterleaved like any other byte.
 
 Without back-pressure, an output slot leaves a fixed number of cycles after
 its input transfer, the same for every byte, path and allocation, and at most
@@ -120,15 +125,18 @@ Registers
 
 Registers are 32 bits wide and word aligned. Fields not listed read as zero
 and ignore writes. Every access goes to the core side, with wait states, and
-takes about ten ``apb_clk`` cycles; a command that scans the page table takes
-a few hundred ``clk`` cycles more.
+takes about ten ``apb_clk`` cycles. ``ALLOC`` and ``COMMIT`` take up to about
+650 and 400 ``clk`` cycles more, for the depth's constants and the page-table
+walk.
 
 =====================  ======  ====================================================
 Address                Access  Register
 =====================  ======  ====================================================
 0x000                  RO      ``ID``, reads 0x494D4101
 0x004                  RW      ``BANK_DIR``, bit b set gives bank b to upstream,
-                               reset value 0xF0
+                               reset value 0xF0; a write that moves a bank
+                               holding a page that is not free is refused
+                               (code 1)
 0x008                  RO      ``FREE_LO``, free pages of banks 0 to 3, a byte each
 0x00C                  RO      ``FREE_HI``, free pages of banks 4 to 7, a byte each
 0x010                  RW      ``DROP_DS``, downstream bytes dropped [15:0],
@@ -197,14 +205,22 @@ rings in the odd part and ``floor((I - 1) / 2)`` in the even part, and takes
 whole pages. A map therefore stores ``(I - 1) * (D + 1) / 2`` bytes, the
 ``(I - 1) * (D - 1) / 2`` bytes that G.993.2 needs plus ``I - 1``. For
 example ``I = 255``, ``D = 31`` takes 2,032 bytes in each part, two pages
-each.
+each, so 32 such paths fill all 128 pages and leave no room for a pending
+map; a reconfiguration then needs a ``DISCARD`` first. The extra ``I - 1``
+bytes and the rounding of each part to pages cost the top of the range: at
+``I = 255`` the pool holds ``D = 31`` on all 32 paths, where
+``(I - 1) * (D - 1) / 2`` alone would allow ``D = 33``, and one path in the four
+banks that a direction owns by reset holds ``D = 511``, where the formula alone
+would allow 517. Page counts are computed in full, and a map that needs more
+pages than its masks' banks have free is refused with code 4.
 
 ``ALLOC`` allocates the pending map for ``PCFG``. It is refused (code 1) while
 the path is in DRAIN or WAIT, or already has a pending map. It is refused
 (code 2) when ``PCFG`` is out of range (``I``, ``D`` or ``Q`` zero, ``D``
-above 4096), when ``D`` is not co-prime with ``I``, or when ``D`` is even and
-``I`` is above 1. ``ALLOC`` takes up to about 600 ``clk`` cycles longer than
-before for the depth's constants. The bank masks must not overlap, and
+above 4096), and, for a map that stores bytes (``EN = 1``, ``I`` and ``D``
+above 1), when ``D`` is not co-prime with ``I`` or is even. A map with
+``EN = 0``, ``I = 1`` or ``D = 1`` stores nothing and takes any ``D`` in
+range. The bank masks must not overlap, and
 every bank in them must belong to the path's direction (code 3). When the
 change from ``ACFG`` to ``PCFG`` is a seamless one (see Reconfiguration) and the path is in RUN or SWITCH, no bank in the even mask may
 hold odd-ring pages of the active map, and no bank in the odd mask may hold
@@ -246,8 +262,10 @@ bytes at full rate. The bytes of the new codeword and every later byte go into
 the new map. Bytes written before the boundary leave exactly when the old
 configuration would have sent them. In a slot where the old map has no byte
 due any more and the new map has none due yet, the path sends nothing (a
-bubble). A branch whose delay grows by ``x`` slots gets ``x / I`` such
-bubbles. When the last old byte has left, ``span_old = (D_old - 1) * (I - 1)``
+bubble). Downstream, a branch whose delay grows by ``x`` slots gets ``x / I``
+such bubbles. Upstream, the output has ``(D_new - D_old) * (I - 1)``
+consecutive bubbles from slot ``t0 + span_old``, where ``t0`` is the first
+slot of the new codeword. When the last old byte has left, ``span_old = (D_old - 1) * (I - 1)``
 slots after the boundary, the old map's pages are freed and the path returns
 to RUN.
 
@@ -258,9 +276,13 @@ Downstream, stop the path's source at the codeword boundary first. The path goes
 bytes in their old order in drain slots, and bytes that arrive for the path
 are dropped and counted. A drain slot is taken in a cycle with no input byte
 for that direction. While any path of a direction drains, that direction's
-``*_in_ready`` is low in every second cycle, so a drain of ``B`` stored bytes
-in a path with ``I`` and ``D`` takes at most ``2 * (D - 1) * (I - 1)`` cycles
-plus the pipeline depth. When the path is empty the old pages are freed, the
+``*_in_ready`` is low in every second cycle. While it is, the direction
+takes at most one byte in two cycles, 340 Mb/s, which is the one exception to
+the throughput above; it lasts only while a downstream path drains. A drain
+takes at most one drain slot for each of the ``(D - 1) * (I - 1)`` slots of the old
+map's schedule that follow the boundary, and drain slots are shared by the
+paths that drain together, so ``k`` paths draining at once end within twice
+the sum of their slot counts in cycles, plus the pipeline depth. When the path is empty the old pages are freed, the
 pending map becomes active, ``ACFG`` takes the new configuration and the path
 starts empty at branch 0 of block 0 (RUN, or IDLE when ``EN = 0``).
 

@@ -12,7 +12,7 @@ Interleaver addressing
 ----------------------
 
 A path has block length ``I``, depth ``D`` (co-prime with ``I``) and ``Q``
-blocks a codeword. Its byte count ``t`` starts at 0 when the map starts. In
+blocks a codeword. Its slot count ``t`` starts at 0 when the map starts. In
 the interleaver, byte ``t`` is on branch ``j = t mod I`` and is delayed by
 ``(D - 1) * j`` slots, so the byte that departs in slot ``t`` comes from
 branch ``t * D^-1 mod I``. In the deinterleaver the byte that arrives in slot
@@ -51,7 +51,7 @@ within the path's space of that parity it starts at
 ``x * S`` with ``x = floor((r - 1) / 2)``. The odd space holds
 ``floor(I / 2)`` rings and the even space ``floor((I - 1) / 2)``, so a map
 needs ``(I - 1) * (D + 1) / 2`` bytes, which is the ``(I - 1)(D - 1)/2`` bytes
-in flight plus ``I - 1``, one free slot a ring and a side.
+in flight plus ``I - 1``, one free slot a ring.
 
 Of the two members of a ring, the *first* is the one whose byte departs no
 later in the super-block than the other one's arrives: a member with
@@ -98,8 +98,10 @@ otherwise. In each step ``q`` gains the base, loses 1 if ``a`` wrapped, gains 1
 if ``p`` wrapped, and loses (interleaver) or gains (deinterleaver)
 ``(D - 1) / 2`` if ``j`` wrapped. The configuration unit derives ``E``,
 ``F``, ``G``, both bases and the starting values at ``ALLOC``, with a search
-for ``E`` (at most ``2I`` steps) and a shift-and-subtract divider, and finds a
-``D`` that is not co-prime with ``I`` by the search's failure. The model of
+for ``E`` (at most ``I`` steps over odd multiples) and a shift-and-subtract
+divider, and finds a ``D`` that is not co-prime with ``2I`` by the search's
+failure. A map that stores nothing (``I = 1``, ``D = 1`` or ``EN = 0``) takes
+any ``D`` in range. The model of
 these rules (model/addressing) checks the running sums against the closed
 forms and every departing byte against the schedule, for every odd ``D``
 below 80 with ``I`` below 64 and for large settings, in both directions.
@@ -129,10 +131,32 @@ Reconfiguration per output slot
 A seamless switch needs the same ``I``, both maps enabled, a new ``D`` not
 lower than the old one, and ``D_new = D_old (mod I)``, so that each slot of
 the block keeps its branch and only its delay grows. Any other change is a
-drain and restart. Let ``t0`` be the first slot of the new codeword. The old
-map keeps its read side, its pointer and its super-block count, and records
-its *end*, the framed position of slot ``t0 + span_old``, which it finds at
-the boundary from ``span_old = 2I * Qs + Ps`` (derived at ``ALLOC``).
+drain and restart. Let ``t0`` be the first slot of the new codeword.
+
+The old map keeps its pointer, its super-block count and its read side, and
+upstream its write side as well. At the boundary it records the framed
+position ``a0`` of ``t0`` and starts a count of super-blocks since ``t0`` that
+does not saturate before the old map's *end*, the framed position of slot
+``t0 + span_old``, which is ``(a0 + Ps) mod 2I`` in super-block ``Qs`` (plus
+the carry of that sum) of the count (``span_old = 2I * Qs + Ps``, derived at
+``ALLOC``). A byte arrived before ``t0`` when its super-block in this count,
+the count at the read less ``q``, is below 0, or is 0 with ``a`` below ``a0``.
+
+Every map is framed from its own first slot, so a map that a switch starts in
+an odd slot of the old map would see the parities the other way round. Each
+map therefore carries a flip bit: the parity of its first slot counted in the
+old map, added to the old map's own flip. The space of an access is the
+ring's parity plus the flip, modulo 2. A map started from IDLE or by a restart
+has no old map and a flip of 0. All live maps of a path then place a byte by
+the parity of its arrival slot counted from one origin, and the allocator's
+rule for a seamless change (the new even part never in a bank of the old odd
+part, and the other way round) keeps the accesses of a cycle apart.
+
+What a slot sends (a stored byte, the arriving byte, the fill byte or a
+bubble) is decided when the slot passes stage 1, from the map that the slot
+belongs to. The read made in the cycle before only supplies the stored byte.
+The first slot after a restart or an IDLE commit therefore sends the fill
+byte, or the arriving byte when it has no delay.
 
 Downstream switch. From ``t0`` on, every write goes to the new map. The read
 for slot ``t`` goes to the old map when its byte arrived before ``t0``, to the
@@ -156,7 +180,7 @@ switch ends at the old map's end.
 Downstream drain and restart. From ``t0`` on, the path takes only drain
 slots, which advance its counters like a byte and write nothing. A drain slot
 reads the old map while the old map has a real byte due, and is a bubble
-otherwise. The drain ends when the path's byte count reaches zero. Drain slots
+otherwise. The drain ends when the path's count of stored bytes reaches zero. Drain slots
 use a cycle of the direction only when no input byte came in, and the input's
 ready is low in every second cycle while any downstream path drains, so the
 drain always ends. A byte that arrives for a draining path is dropped and
@@ -199,12 +223,13 @@ Stage   Work, ending in the stage's register
 
 The context read, update and write-back happen in stage 1, so a path's next
 byte in the next cycle sees the updated context without a bypass. The context
-keeps running sums (``M * s`` of the current branch, the ring pointers) so
-that stage 1 has no multiplier. The prefetch register of a path is read and
+keeps running sums (the positions and lags of both sides, the ring pointer)
+so that stage 1 has no multiplier. The prefetch register of a path is read and
 written in stage 8, so the next byte of the path, one stage behind, always
 finds the byte that its predecessor fetched. Map events travel with the slot
-that causes them and take effect in the page table between that slot's stage 2
-and stage 3, so earlier slots look up the old states and later ones the new. A
+that causes them and take effect in the page table at the end of that slot's
+stage 3, so earlier slots, which look up in stage 4 of the same cycle, see the
+old states and the slot itself and later ones the new. A
 commit is applied by the first slot of the new codeword, a byte or a control
 slot, which carries the switch or drain event; its write looks up the new
 active map and its read the old map.
@@ -336,6 +361,8 @@ Module              Job
 ``ima_apb_cdc``     request and acknowledge handshake between ``apb_clk`` and
                     ``clk``, data held in flip-flops without reset
 ``ima_regs``        core-side register map, commands, result, drop counters
+``ima_depth``       configuration unit: co-prime test and the depth's constants
+                    for ``ALLOC`` and ``COMMIT``
 ``ima_alloc``       page needs, bank-mask checks, page claims and release
 ``ima_ptab``        page-table entries, four associative lookups, map events
 ``ima_pipe``        one a direction: input stage, control slots, stage control,
@@ -357,8 +384,30 @@ Module              Job
 Internal interfaces
 ~~~~~~~~~~~~~~~~~~~
 
-Configurations travel as 29 bits ``{EN, Q[7:0], M[11:0], I[7:0]}``, the
-register layout without its gap. Page-table states are 0 free, 1 pending,
+A configuration is held as 30 bits ``{EN, Q[7:0], D[12:0], I[7:0]}``, the
+register layout without its gaps. A commit carries it to the pipe as a
+115-bit record with the depth's constants from ``ima_depth``:
+
+=========  ========  ========================================================
+Bits       Field     Value
+=========  ========  ========================================================
+[29:0]     config    ``{EN, Q, D, I}``
+[38:30]    D2        ``D mod 2I``
+[50:39]    Dq        ``floor(D / 2I)``
+[59:51]    E         ``D^-1 mod 2I``, 0 for a map that stores nothing
+[72:60]    base      signed; base of the read side downstream, of the write
+                     side upstream (Interleaver addressing, Running sums)
+[84:73]    Qs        ``floor(span / 2I)``
+[93:85]    Ps        ``span mod 2I``
+[102:94]   a0        upstream: arrival position of the byte due in the map's
+                     first slot, else 0
+[114:103]  q0        upstream: its lag, else 0
+=========  ========  ========================================================
+
+The unit finds ``E`` by stepping ``k * D mod 2I`` over odd ``k`` (at most
+``I`` steps) and divides by ``2I`` with a shift-and-subtract divider, which
+takes at most about 390 cycles; ``ALLOC`` and ``COMMIT`` each run it once.
+Page-table states are 0 free, 1 pending,
 2 active and 3 old. All signals are in the ``clk`` domain unless named.
 
 Register bus, from ``ima_apb_cdc`` to ``ima_regs``. ``reg_request`` is a
@@ -387,13 +436,13 @@ Signal              Dir   Meaning
 command_valid       in    held until command_taken
 command_path        in    [3:0] tag
 command_operation   in    [1:0]: 1 commit, 2 discard
-command_config      in    [28:0] the pending configuration (commit)
+command_config      in    [114:0] the pending configuration record (commit)
 command_taken       out   one cycle: the command was taken
 command_refused     out   with command_taken: the state did not allow it
 command_discarded   out   [17:0] with command_taken: bytes dropped (discard)
 path_state          out   [47:0] 3 bits a path, the STATUS encoding
 path_empty          out   [15:0]
-path_config         out   [463:0] 29 bits a path, the active configuration
+path_config         out   [479:0] 30 bits a path, the active configuration
 drop_pulse          out   one cycle for each dropped input byte
 ==================  ====  ===================================================
 
@@ -419,7 +468,7 @@ physical_page       out   [6:0] ``{bank[2:0], page in bank}``
 
 Map events, from each ``ima_pipe`` to ``ima_ptab``: ``event_valid``,
 ``event_path[4:0]`` and ``event_operation[2:0]``, given in the cycle that the
-causing slot is in stage 2 and applied at the end of that cycle.
+causing slot is in stage 3 and applied at the end of that cycle.
 
 ==========  ==================  ============================================
 Operation   Cause               Change to the path's entries
@@ -442,45 +491,44 @@ RTL freeze
 The RTL is frozen at the commit that fixed the outline (run r13). From then
 on an RTL change needs a reason from a report, a review finding or a failing
 test, and the commit message gives it. The outline above, the macro
-placement and the pins stay as they are for such a change. The open points
-below are known gaps in the frozen RTL; fixing either one is an RTL change
-under this rule, and its architecture change is reviewed again first.
+placement and the pins stay as they are for such a change. Review cases R1
+(general depths) and R2 (the upstream far end) were fixed under this rule:
+their architecture change was written here first and reviewed again (Dundalk-IMA
+design review). The open point below is a known gap of the present RTL.
 
 Open points
 -----------
 
-Depths with ``D - 1`` not a multiple of ``I``
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Even depths with an odd ``I``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-G.993.2 allows every ``D`` that is co-prime with ``I``; this block accepts only
-``D = M * I + 1``. With ``I = 255`` and ``D = 32`` on all 32 paths the pool
-would hold the 125,984 bytes needed, but the block refuses the setting. For a
-general ``D`` the byte that departs in slot ``t`` comes from branch
-``t * D^-1 mod I``, not from branch ``t mod I``, so the rings no longer pair up
-in whole blocks and the one-ahead read can fall into the branch that is being
-written (``I = 3``, ``D = 2``: slot ``j = 1`` writes and reads branch 1).
+G.993.2 allows an even ``D`` with an odd ``I`` (``I = 255``, ``D = 32`` on all
+32 paths needs 125,984 bytes and would fit the pool), but the block refuses
+it. With an even ``D`` the delay ``(D - 1) * j`` is odd for odd ``j``, so the
+byte read in a cycle can have the arrival parity of the byte written in it,
+and the arrival-parity placement no longer separates the two accesses. Three
+placements were tried in model/even_depth, each on every odd ``I`` up to 255
+with every even ``D`` up to 64 and some large settings:
 
-A colouring by the parity of a byte's arrival slot separates the write and the
-read of every cycle whenever ``D`` is odd: the write of slot ``t`` has parity
-``t``, and the byte read for slot ``t + 1`` arrived in slot
-``t + 1 - (D - 1) * j``, of parity ``t + 1``. Every even ``I`` forces an odd
-``D``, so the case left open is an odd ``I`` with an even ``D``, for which no
-colouring by branch, block or arrival parity works. The storage would then be
-one FIFO per branch of ``ceil((D - 1) * j / I)`` bytes, split in two by
-arrival parity. This is not built; the design review lists it as open.
+=============================  ===========  ======================================
+Placement                      Clean        What limits it
+=============================  ===========  ======================================
+bank by arrival parity and a   23%          fails where ``j -> (j + 1) D^-1 mod I``
+bit a branch, two banks                     has a fixed point at an odd ``j``
+                                            (``j = 181`` at ``I = 255``,
+                                            ``D = 32``); 81,600 bits of tables a
+                                            direction
+exact slot reuse, two banks    2%           the slot of each byte must be
+                                            recorded; slot graph seldom
+                                            two-colourable
+paired rings over four banks,  82%          runs ``I = 255``, ``D = 32`` in one
+a 2-bit label a ring                        page a bank, but two slots of one ring
+                                            that differ by a multiple of 4 meet;
+                                            labels found by a search, 4,064 bits
+                                            a direction
+=============================  ===========  ======================================
 
-Upstream switch and drain against a far-end interleaver
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The far end's interleaver leaves bubbles during a seamless switch and sends
-only stored bytes during a drain, so the upstream input lacks those slots. The
-deinterleaver must step its branch counter past every slot in which the far
-end's interleaver sent nothing, and it must switch branch ``j`` to the new
-depth when the first byte sent at the new depth arrives on it, which is at
-``sw = M_new * j`` in the far end's block count. Take ``I = N = 3`` and
-``M`` going from 1 to 2 at block 10: the line carries ``a10 b9 c8``,
-``a11 (bubble) c9``, ``a12 b10 (bubble)``, and a deinterleaver that counts the
-bytes it gets takes ``c9`` as branch 1. The upstream pipeline of this release
-mirrors the downstream one and does not yet skip those slots, so an upstream
-switch or drain is only correct against a far end that sends a byte in every
-slot. The design review lists this as open.
+The third is the nearest to a design: its address arithmetic is correct for
+every setting and only the bank choice of 18% of the settings is open. It
+needs a bank rule that also uses higher slot bits, and a way to compute the
+labels at ``ALLOC``. The design review lists the case as open.
