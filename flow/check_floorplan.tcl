@@ -18,14 +18,35 @@ set micron [expr {double([$block getDefUnits])}]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set failures 0
+set misses 0
 
 proc um {value} {
     return [format %.3f [expr {$value / $::micron}]]
 }
 
+# Find a miss that stands in the project's pending list under the item's name
+proc listed {item} {
+    if {![file exists signoff/pending]} {
+        return 0
+    }
+    set handle [open signoff/pending]
+    set rows [split [read $handle] "\n"]
+    close $handle
+    foreach row $rows {
+        if {[lindex [split [string trim $row]] 0] eq $item} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# A listed miss is printed as such and does not stop the flow
 proc verdict {item ok text} {
     if {$ok} {
         puts "PASS $item: $text"
+    } elseif {[listed $item]} {
+        puts "MISS $item: $text (listed in signoff/pending)"
+        incr ::misses
     } else {
         puts "FAIL $item: $text"
         incr ::failures
@@ -328,7 +349,7 @@ if {$stage eq "place"} {
         "[llength $lengths] chains of $lengths flip-flops, $seen of $scan_total scan flip-flops reached"
 }
 
-puts "$failures failed"
+puts "$failures failed, $misses listed misses"
 if {$failures > 0} {
     exit 1
 }

@@ -52,9 +52,22 @@ foreach term [$block getBTerms] {
         continue
     }
 
-    # Outputs: the driver must be a buffer
-    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-        error "placed: output $name is not driven by a buffer"
+    # Outputs: the driver must be a buffer. A scan output that repair left on
+    # its chain's last flip-flop (scan_out[6] in run r15) gets one at its pin.
+    if {$driver eq ""} {
+        error "placed: output $name has no driver"
+    }
+    if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        set box [$term getBBox]
+        set micron [$block getDefUnits]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_ports $name] \
+            -location [list $x $y] -buffer_name port_buffer]
+        puts "placed: output $name was driven by [[$driver getInst] getName], buffered by [get_full_name $buffer]"
+        incr added
+        lappend port_buffers [$block findInst [get_full_name $buffer]]
+        continue
     }
     lappend port_buffers [$driver getInst]
 }
@@ -66,7 +79,7 @@ if {$added > 0} {
 foreach inst $port_buffers {
     $inst setDoNotTouch true
 }
-puts "placed: $added input buffers added, [llength $port_buffers] port buffers kept"
+puts "placed: $added port buffers added, [llength $port_buffers] port buffers kept"
 
 # Join the supply pins of the buffers that placement added
 global_connect

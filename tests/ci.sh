@@ -24,6 +24,13 @@ step() {
     if "$@" >"$log" 2>&1; then
         echo "PASS $key ($((SECONDS - start)) s)"
         passed=$((passed + 1))
+        # Report the listed misses that a passing step's own checks printed
+        local inner
+        inner=$(grep -c "^MISS " "$log")
+        if [ "$inner" -gt 0 ]; then
+            grep "^MISS " "$log"
+            missed=$((missed + inner))
+        fi
     elif listed "$key"; then
         echo "MISS $key, listed in signoff/pending ($((SECONDS - start)) s)"
         tail -n 5 "$log"
