@@ -374,6 +374,7 @@ reset-xcheck:
 
 model:
 	$(MAKE) -C model
+	python3 model/addressing/rings.py
 
 # Every bench run, in the sign-off command's build and in the four-state simulator
 bench:
