@@ -145,8 +145,8 @@ reason = "a transfer starts on apb_psel alone and ends on the registered apb_pre
 
 [[allow]]
 what = "unread_input"
-names = ["apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]"]
-reason = "no register has a field in bits 30 to 28, which ignore writes (Dundalk-IMA interface, Registers)"
+names = ["apb_pwdata[29]", "apb_pwdata[30]"]
+reason = "no register has a field in bits 30 and 29, which ignore writes (Dundalk-IMA interface, Registers)"
 
 # Register crossing: four-phase request and acknowledge through ima_sync
 [[crossing]]
