@@ -25,13 +25,16 @@ Command                         What it does
                                 one of them reports an error
 ``make -C model faults``        runs every seeded fault and fails if one of
                                 them is not found
-``make -C model clean``         removes ``build/model``
+``make -C model clean``         removes the build folder
 ==============================  ==============================================
 
-Each run copies the model into ``build/model``, sets its constants there,
+Each run copies the model into the build folder, sets its constants there,
 generates the checker, compiles it with ``cc -O2 -mcx16 -pthread`` and runs
-it. The log of a run is ``build/model/NAME.log`` and ends with the
-counterexample trace when the run fails. Model runs use four threads, fault
+it. The build folder is ``build/model`` unless you set ``MODEL_BUILD`` to an
+absolute path, for example
+``MODEL_BUILD=/var/cache/ima-model make -C model``. The log of a run is
+``NAME.log`` in the build folder and ends with the counterexample trace when
+the run fails. Model runs use four threads, fault
 runs one, which gives the shortest trace and the same trace every time.
 
 The seeded faults are constants named ``FAULT_...`` at the top of each model,
@@ -56,10 +59,12 @@ Message model
 The message model has two paths of one direction and a pool of four pages.
 Every configuration has ``I = 2`` and ``Q = 1``, so a codeword is one block of
 two bytes and branch 1 is the only stored branch. A path is configured OFF
-(``EN = 0``), SHALLOW (``M = 1``) or DEEP (``M = 2``). Pages hold two bytes,
-so SHALLOW needs one page and DEEP two, and two paths with three maps each can
-run out of pages. SHALLOW to DEEP and SHALLOW to SHALLOW are seamless
-switches, every other change is a drain and restart.
+(``EN = 0``), SHALLOW (``D = 3``) or DEEP (``D = 5``), so branch 1 is delayed
+by one or two blocks. A map holds ``(D + 1) / 2`` bytes and pages hold two
+bytes, so SHALLOW needs one page and DEEP two, and two paths with three maps
+each can run out of pages. SHALLOW to DEEP and SHALLOW to SHALLOW are seamless
+switches, every other change is a drain and restart. A switch ends at the old
+map's end, and the drain is the downstream one, with drain slots.
 
 The core side contains the register commands (PCFG write, ALLOC, RELEASE,
 COMMIT, DISCARD), the path contexts with their stored byte counts, the page
@@ -93,7 +98,8 @@ commands              a commit is outstanding exactly in WAIT and DRAIN, and
                       activates the configuration it committed
 commands              an old map is freed only when it holds no byte (DISCARD
                       excepted)
-commands              a drain takes at most ``I * M * (I - 1)`` drain slots
+commands              a drain takes at most ``(D - 1) * (I - 1)`` drain
+                      slots
 crossing              the core performs an access at most once, and only with
                       the data that the front end loaded
 crossing              an access ending with OKAY was performed on the running
@@ -112,8 +118,9 @@ has a calm copy in which neither can happen any more, and the properties must
 hold from the calm copies as well. The checker's deadlock detection is on.
 
 The message model leaves out the bank masks and their checks (code 3), the
-RESULT codes, the drop counters, ``DISCARDED``, register reads, more than two
-paths, block lengths other than 2 and codewords of more than one block.
+RESULT codes, the drop counters, ``DISCARDED``, register reads, the upstream
+drain, more than two paths, block lengths other than 2 and codewords of more
+than one block.
 
 Pipeline model
 --------------
@@ -129,28 +136,61 @@ stage 3 lookups of the same cycle. The only bypass is the forward of the
 prefetched byte from stage 8 to stage 7. The pipeline never stalls. The tables
 are the path contexts, the page table (state, owner, parity and virtual page
 of each page), two SRAM banks of four pages of four bytes, and the prefetch
-registers. The ring slots, spaces and virtual addresses are those of
-Dundalk-IMA plan, Interleaver addressing, computed for any ``I`` and ``M``.
+registers.
 
-Path 0 has ``I = 3`` and switches between ``M = 1`` and ``M = 2``. A commit to
-``M = 2`` is a seamless switch and a commit back to ``M = 1`` a drain and
-restart, and the model alternates them without end. Path 1 has ``I = 2`` and
-``M = 1``. In every cycle the input brings a byte of path 0, a byte of path 1
-or nothing, and a cycle without a byte issues a drain or boundary slot when
-path 0 needs one.
+The addressing is that of Dundalk-IMA plan, Interleaver addressing, computed
+for any odd ``D``. A context keeps for each of its maps the framed position,
+the super-block count (saturating above the largest lag), the ring pointer and
+the flip bit. Every map is framed from its own first slot. Stage 1 passes the
+map, its depth, framed position, pointer and flip to stage 2, which derives
+the arrival position, departure position and lag of the byte from closed
+forms, then the ring, the first or second member, the slot, the space (the
+ring's parity plus the flip) and the virtual address. The running sums are not
+modelled, because ``model/addressing/rings.py`` checks them against the same
+closed forms. A read finds a real byte by the super-block count, the lag and
+the map's starting position, as in the plan.
+
+Path 0 has ``I = 3`` and switches between ``D = 5`` and ``D = 11``, the
+smallest pair with the same remainder modulo ``I`` in which both maps store
+bytes (``D = 1`` to ``D = 7`` has no old map). A commit to ``D = 11`` is a
+seamless switch and a commit back to ``D = 5`` a drain and restart, and the
+model alternates them without end. Downstream the path starts at ``D = 5``.
+Upstream it starts at ``D = 11``, so that it also drains a map that started
+empty. The chain run switches from ``D = 5`` to ``D = 5`` again and again,
+which is the only run in which an old map can have a flip of 1. The wide run
+switches upstream between ``D = 7`` and ``D = 13``, where a new byte is
+written in the cycle that reads the old map for the next slot (see below).
+Path 1 has ``I = 2`` and ``D = 3``. The pair runs have ``I = 4`` and
+``D = 5``, where ring 3 has its first member at the later arrival position
+(``a = 5``). In every cycle the input brings a byte of path 0, a byte of
+path 1 or nothing, and downstream a cycle without a byte issues a drain or
+boundary slot when path 0 needs one.
+
+Upstream, the bytes of path 0 come from a far-end interleaver inside the
+model. It delays byte ``n`` of its input by ``(D - 1) * (n mod I)`` slots,
+switches and drains at the same codeword boundary as the path, and sends a
+filler byte in every slot in which neither depth has a byte for its branch.
+Its drain lasts ``span_old`` slots, in which its source is stopped, and it
+then restarts empty. The far end counts the watched byte down to the slot in
+which it sends it and to the slot ``span`` later in which the path must send
+it, so the due slot does not depend on the pipeline's rules. A slot of path 0
+is one input byte, and the path takes every byte, fillers included.
 
 A byte is the identity of its input slot. To keep the state space finite the
-model follows one byte at a time: any input byte of path 0 can be chosen as
-the watched byte, and all other bytes are alike. Because the choice is free,
-a byte that is lost, repeated, sent early or sent late is the watched byte in
-some run, and the checks below find it there.
+model follows one byte at a time: any input byte of path 0 (upstream, any
+byte of the far end's input) can be chosen as the watched byte, and all other
+bytes are alike. Because the choice is free, a byte that is lost, repeated,
+sent early or sent late is the watched byte in some run, and the checks below
+find it there.
 
 ====================  ========================================================
 Check                 Meaning
 ====================  ========================================================
 data                  the watched byte leaves exactly in its due slot and in
-                      no other slot, and a fill byte is sent only where the
-                      due byte would precede the path's start
+                      no other slot, no filler byte leaves, and the fill
+                      byte is sent exactly where the due byte would precede
+                      the path's start (a downstream drain slot sends a
+                      bubble there)
 order                 a branch sends its bytes in the order they were
                       written, never more bytes than it holds
 ownership             the read and the write of one stage 5 never meet in
@@ -159,46 +199,69 @@ lookups               each lookup matches exactly one page-table entry, and
                       no read hits an SRAM location that its map never wrote
 byte counts           no byte leaves a map whose count is zero, an old map is
                       freed only when empty, and a drain ends within
-                      ``I * M * (I - 1)`` drain slots
+                      ``(D - 1) * (I - 1)`` slots
 no deadlock           path 0 can always return to RUN (liveness, in the
-                      reconfiguration run)
+                      progress run)
 ====================  ========================================================
+
+The due slot downstream, the branch of every slot for the order check and
+the slots that must carry fill are derived from the slot count since the
+path's start alone, not from the context.
 
 The pipeline model leaves out the output buffer and its back-pressure, the
 input ready (including the low ready in every second cycle while a path
 drains), the other direction, DISCARD, the commit in IDLE and the
 allocator's bank masks. A commit is taken only while stages 1 to 5 hold no
 slot of path 0, which stands for the allocator's walk, so a commit merged into
-the stage 1 write-back of the same path is not checked. In the two-path run
-path 1 has at most one slot in flight. Path 1 bytes meet a reconfiguring
-path 0 in no run, and ``I = 4`` runs without reconfiguration, because both
-are too large. The first had not finished after 10 minutes and
-69 million states, the second takes about 19 million states and three
-minutes for ``I = 4`` alone.
+the stage 1 write-back of the same path is not checked. Upstream the commit
+also waits for stage 0 to hold no byte of path 0 and for the far end to be in
+RUN, so that both count the same boundary. In the two-path run path 1 has at
+most one slot in flight. Path 1 bytes meet a reconfiguring path 0 in no run,
+``I = 4`` runs without reconfiguration, and the liveness property and the
+two-path run have no watched byte, because each is too large otherwise. The
+downstream run with the watched byte and liveness took 9.6 million states and
+6 min 20 s, and the two-path run with the watched byte had not finished after
+6 minutes and 22 million states. The two-path run still checks fill bytes,
+ownership, lookups and byte counts, and the forward across paths is found by
+its seeded fault. With ``I = 3`` and ``D = 5`` or ``11`` a new upstream byte
+arrives only on far-end branch 0, and the next slot then has no delay, so no
+new-map write is followed by an old-map read. The wide run reaches that case,
+and only there does the upstream flip meet the bank rule. The chain run is
+downstream only, and no downstream run drains a map that started empty, so a
+downstream drain slot whose due byte precedes the path's start is not
+reached.
 
 Results
 -------
 
 The runs below are what ``make -C model`` checks. Times are wall-clock times
-of the checker alone with four threads, on a shared 15-core machine. The
-whole target took 5 min 42 s including generation and compilation.
+of the checker alone with four threads, on a shared 15-core machine. They add
+up to 11 min 21 s, and the whole target, with generation and compilation, took
+15 min 53 s.
 
 ==========================  ================================================  ===========  ======
 Run                         Configuration                                     States       Time
 ==========================  ================================================  ===========  ======
-messages_commands           two paths, four pages, commands half              485,181      40 s
-messages_crossing           crossing half                                     8,627        < 1 s
-pipeline_reconfigure        downstream, path 0 alone, ``I = 3``, M 1 and 2,   2,863,564    59 s
-                            with liveness
-pipeline_upstream           as above, upstream, without liveness              2,694,476    21 s
-pipeline_two_paths          downstream, paths 0 and 1, no reconfiguration,    10,479,904   122 s
-                            at most one path 1 slot in flight
-pipeline_pairs              downstream, path 0 alone, ``I = 4``, ``M = 1``    500,840      5 s
-pipeline_pairs_upstream     as above, upstream                                512,440      7 s
+messages_commands           two paths, four pages, commands half              468,237      40 s
+messages_crossing           crossing half                                     8,627        0 s
+pipeline_reconfigure        downstream, path 0 alone, ``I = 3``, D 5 and 11   10,002,176   128 s
+pipeline_progress           as above, with liveness, no watched byte          917,378      36 s
+pipeline_chain              as pipeline_reconfigure, D 5 to 5 at every        4,504,547    62 s
+                            commit
+pipeline_upstream           as pipeline_reconfigure, upstream, with the far   14,064,601   181 s
+                            end, starting at ``D = 11``
+pipeline_upstream_wide      as pipeline_upstream, D 7 and 13, starting at     14,008,821   174 s
+                            ``D = 7``
+pipeline_two_paths          downstream, paths 0 and 1, no reconfiguration,    3,453,184    51 s
+                            at most one path 1 slot in flight, no watched
+                            byte
+pipeline_pairs              downstream, path 0 alone, ``I = 4``, ``D = 5``    263,528      4 s
+pipeline_pairs_upstream     as above, upstream                                331,112      5 s
 ==========================  ================================================  ===========  ======
 
 Every run passes with the decisions below. ``make -C model faults`` reports
-the expected error in all 21 fault runs (7 min 24 s with one thread).
+the expected error in all 27 fault runs (13 min 13 s with one thread,
+including generation and compilation).
 
 Decisions
 ---------
@@ -206,35 +269,48 @@ Decisions
 These rules are left open by the documents, or had to change for the models
 to pass. Each is a proposal for the specification.
 
-The model ends a seamless switch at the first block with
-``sw = M_new * (I - 1)``. Ended at ``M_old * (I - 1)`` with nothing more, a
-slot of branch ``s`` between ``M_old * (I - 1)`` and ``M_new * s`` would find
-the path in RUN and send a fill byte from the young new map where a bubble is
-due. The specification keeps the earlier end, which frees the old pages as
-soon as they are empty, and marks a map that a switch started so that it
-sends bubbles, not fill bytes, until its age reaches each branch's delay. Both
-give the same output slots.
+A flip of 1 needs a boundary in an odd slot of the old map, and so an odd
+codeword length ``Q * I``. With an odd ``I`` both spaces hold ``(I - 1) / 2``
+rings, so ALLOC can size the even and odd parts without knowing the flip,
+which is set only at the boundary.
+
+The new map of an upstream switch must keep the switch's rules until its end
+of start-up, not drop them at the old map's end. Between the two, the far end
+still sends filler bytes, some on the branch with no delay, and the new map
+has no byte due. Without the rules, the path would pass those fillers to the
+output and read new-map slots that were never written. The plan keeps the
+classification in the new map after the switch ends at the old map's end;
+the model frees the old map at its end and stays in SWITCH, with the new
+map's rules, until the end of start-up. The bytes sent are the same; only
+the state that ``STATUS`` would show differs, and the model has no
+``STATUS``.
+
+Upstream the old map keeps its write side as well as its read side, because
+old bytes keep arriving until the old map's end. For the test "arrived before
+``t0``" the model records the old map's framed position at the boundary,
+counts its super-blocks since then, and compares the lag and arrival position
+of the due byte with them, like the real-byte test.
 
 The commit is applied by the first slot of the path that finds it in WAIT at
 branch 0. That is either the path's next byte, which then goes into the new
-map or is dropped when the path drains, or a boundary slot issued in a cycle
-without an input byte. Control slots are issued from the context as it stood
-before the cycle's write-back, so a drain or boundary slot can reach stage 1
-after its path has moved on. Stage 1 then drops it.
+map (downstream, dropped when the path drains) or is classified by the far
+end's schedule (upstream), or a boundary slot issued in a cycle without an
+input byte. Control slots are issued from the context as it stood before the
+cycle's write-back, so a drain or boundary slot can reach stage 1 after its
+path has moved on. Stage 1 then drops it.
 
 The byte prefetched for the first slot after a boundary is the same under
-both kinds of change, because at ``sw = 0`` both read the old map with the old
-pointers. The last slot of the old codeword therefore needs no knowledge of
-the commit, and its lookup uses the state ACTIVE because the map event has not
-yet been applied. When a drain ends, the slot that ends it prefetches for
-branch 0 of block 0 of the new configuration.
+both kinds of change, because every byte due there arrived before the
+boundary and lies in the old map with the old pointer, or has no delay. The last slot of the
+old codeword therefore needs no knowledge of the commit, and its lookup uses
+the state ACTIVE because the map event has not yet been applied. When a drain
+ends, the slot that ends it prefetches for the first slot of the new
+configuration.
 
-A drain ends with the slot that sends the last stored byte. A drain of an
-empty map ends with its first drain slot, which sends nothing. A drain slot
-sends nothing at a branch with ``s = 0``. Where the old map was younger than
-the branch's delay the model sends a fill byte, as a seamless switch would;
-the specification makes that slot a bubble, since a drain sends stored bytes
-only. The data and order checks do not depend on that choice.
+A downstream drain ends with the slot that sends the last stored byte, and a
+drain of an empty map with its first drain slot, which sends nothing. A drain
+slot sends nothing at a position with no delay. An upstream drain ends after
+exactly ``span_old`` slots.
 
 Map events are applied at the end of the causing slot's stage 2. At the end
 of stage 1 the slot just ahead looks up the new map, and at the end of stage 3
@@ -285,53 +361,96 @@ Pipeline model:
 
 ``FAULT_PREFETCH_AT_STAGE_1`` (data, review O1)
     ``I = 4``, ``D = 5`` downstream, ``b0`` to ``b5`` at full rate from the
-    start. The slot of ``b5`` (block 1, branch 1) must carry ``b1``. Read at
-    stage 1, the prefetch register still holds fill, because ``b4`` has not
-    yet fetched ``b1``.
+    start. The slot of ``b5`` must carry ``b1``. Read at stage 1, the prefetch
+    register still holds fill, because ``b4`` has not yet fetched ``b1``.
 
 ``FAULT_NO_FORWARD`` (data)
-    ``I = 3``, ``D = 4``, ``b0`` to ``b4`` at full rate. The slot of ``b4``
-    must carry ``b1``, which ``b3`` fetched one cycle earlier. The same case
+    ``I = 3``, ``D = 5``, ``b0`` to ``b5`` at full rate. The slot of ``b5``
+    must carry ``b1``, which ``b4`` fetched one cycle earlier. The same case
     shows the order check when the data checks are off.
 
 ``FAULT_FORWARD_ANY_PATH`` (data)
-    ``b0`` to ``b3`` of path 0 (``I = 3``, ``D = 4``), one byte of path 1
-    (``I = 2``, ``D = 3``), then ``b4``. The slot of ``b4`` must carry
+    ``b0`` to ``b4`` of path 0 (``I = 3``, ``D = 5``), one byte of path 1
+    (``I = 2``, ``D = 3``), then ``b5``. The slot of ``b5`` must carry
     ``b1``, not the fill fetched by the path 1 byte.
 
-``EVENT_STAGE = 1`` (read of a location never written)
-    ``I = 3``, ``D = 4``: ``b0``, five idle cycles, ``b1`` and ``b2``, a
-    seamless commit to ``D = 7``, then ``b3`` to ``b7`` at full rate. ``b2``
-    must leave in the slot of ``b8`` on the old schedule. With the event one
-    stage early, the write of ``b2`` goes to the new map.
+``EVENT_STAGE = 1`` (lookup finds no entry)
+    ``I = 3``, ``D = 5`` downstream: ``b0``, a commit to ``D = 11`` with
+    ``b1``, ``b2`` to ``b7`` at full rate, five idle cycles, ``b8``, then
+    ``b9`` with a commit back to ``D = 5``. With the event one stage early, the slot just
+    ahead of the causing slot looks up a state that its pages have left.
 
 ``EVENT_STAGE = 3`` (lookup finds no entry)
-    As above up to ``b3``. The slot of ``b4`` must carry ``b1`` from the old
-    map, which ``b3`` fetches just after it has crossed the boundary.
+    ``b0`` to ``b6``, five idle cycles, ``b7``, a seamless commit with
+    ``b8``, then ``b9``. The first slot of the new codeword writes the new
+    map and reads the old one, and both lookups miss until the event is
+    applied.
 
 ``FAULT_NEW_MAP_SWAPS_BANKS`` (ownership)
-    As above, with the new map's even space in the bank of the old odd space
-    and its odd space in the bank of the old even space. ``b4`` writes the
-    new odd ring and reads the old even ring in one bank. ALLOC must refuse
-    such masks with code 3.
+    ``b0``, five idle cycles, ``b1``, and ``b2`` with a seamless commit, then
+    ``b3`` and ``b4``. The new map's even space is in the bank of the old odd
+    space and its odd space in the bank of the old even space, and ``b4``
+    writes the new even space and reads the old odd space in one bank. ALLOC
+    must refuse such masks with code 3.
 
-``FAULT_PAIR_ROLES_AS_DOWNSTREAM`` (data)
-    ``I = 4``, ``D = 5`` upstream, ``b0`` to ``b6``. The slot of ``b6`` must
-    carry ``b2``. With the downstream pair roles it carries ``b4``, ten slots
-    early.
+``FAULT_NO_PARITY_FLIP`` (ownership)
+    The same bytes with the masks that ALLOC accepts. The boundary is slot 3
+    of the old map, so the new map has a flip of 1. Without it, ``b4``
+    writes ring 1 of the new map into the odd space while the old odd space
+    is read for slot 5. Upstream the case needs ``D = 7`` to ``D = 13``:
+    ``b0``, six idle cycles, ``b1`` with the commit, then ``b2`` to ``b6``.
+    ``b6`` goes into the new map's even space in the cycle that reads the
+    old even space for slot 7.
+
+``FAULT_FLIP_NOT_ACCUMULATED`` (ownership)
+    ``D = 5`` to ``D = 5`` twice: ``b0``, five idle cycles, ``b1``, ``b2``
+    with a commit, ``b3`` to ``b10`` at full rate, five idle cycles, ``b11``,
+    ``b12`` with a commit, then ``b13``. Both boundaries are odd slots of
+    their old maps (3 and 9), so the third map has a flip of 0. Taken from
+    the boundary slot alone it is 1, and ``b13`` writes the space that the
+    second map reads in the same cycle.
+
+``FAULT_RING_ROLE_BY_ARRIVAL`` (data)
+    ``I = 4``, ``D = 5`` downstream, ``b0`` to ``b15`` at full rate with
+    ``b13`` watched. ``b13`` arrives at position 5 of ring 3, where it is the
+    first member although it arrives after its partner at position 3. Taken
+    as the second member by its arrival, it is sent in a slot that is not its
+    own.
 
 ``FAULT_NO_BUBBLES`` (byte count)
-    ``I = 3``, ``D = 4`` with a seamless commit to ``D = 7`` at the first
-    boundary, full rate. Branch ``s`` must show ``(M_new - M_old) * s``
-    bubbles and no byte twice.
+    ``I = 3``, ``D = 5``, a seamless commit with ``b1``, then ``b2`` to
+    ``b5``. A slot whose old byte arrived after the boundary and whose new
+    byte is not yet due must be a bubble, not a read of the old map.
 
-``FAULT_SWITCH_ENDS_WITH_OLD_MAP`` (data)
-    As above for nine bytes. The slot of block 2, branch 2 must be a bubble,
-    not 0x00.
+``FAULT_SWITCHED_MAP_SENDS_FILL`` (data)
+    As above for nine bytes. After the switch ends at the old map's end, a
+    slot of the new map that has no real byte must still be a bubble, not
+    0x00.
 
 ``FAULT_NO_DRAIN_SLOTS`` (liveness)
-    A drain must end within ``2 * M * (I - 1) * I`` cycles plus the pipeline
-    depth while the input is busy.
+    A drain must end within ``2 * (D - 1) * (I - 1)`` cycles plus the
+    pipeline depth while the input is busy.
+
+``FAULT_FILLER_INTO_NEW_MAP`` (order)
+    ``I = 3``, ``D = 5`` upstream, a commit to ``D = 11`` at the start, then
+    22 bytes at full rate from the far end, whose input byte ``b1`` is
+    watched. The fillers of the switch are written into the new map and
+    counted, so the watched byte leaves with fillers of its branch still
+    queued ahead of it. The testbench sees this as a byte count that never
+    returns to zero and as old pages that are never freed after the next
+    drain.
+
+``FAULT_SWITCH_ENDS_WITH_OLD_MAP`` (read of a location never written)
+    Upstream, a commit to ``D = 11`` at the start and 12 bytes at full rate.
+    The switch's rules end at the old map's end (slot 11), and
+    slot 11 reads the new map, which holds no byte before its end of start-up
+    (slot 23).
+
+``FAULT_UPSTREAM_DRAIN_BUBBLES`` (data)
+    Upstream, the path started at ``D = 11``, a commit to ``D = 5`` with
+    ``b0``, then ``b1`` and ``b2``. The drain starts at slot 0, and the due
+    byte of the slot of ``b2`` came before the map started empty, so that
+    slot must carry the fill byte, as in RUN, not a bubble.
 
 Message model:
 

@@ -144,10 +144,14 @@ the count at the read less ``q``, is below 0, or is 0 with ``a`` below ``a0``.
 
 Every map is framed from its own first slot, so a map that a switch starts in
 an odd slot of the old map would see the parities the other way round. Each
-map therefore carries a flip bit: the parity of its first slot counted in the
-old map, added to the old map's own flip. The space of an access is the
+map therefore carries a flip bit: the parity of its first slot in the old
+map's slot count ``t`` (not its framed position), added to the old map's own
+flip. The space of an access is the
 ring's parity plus the flip, modulo 2. A map started from IDLE or by a restart
-has no old map and a flip of 0. All live maps of a path then place a byte by
+has no old map and a flip of 0. A flip of 1 needs a boundary in an odd slot, so an odd
+codeword length ``Q * I`` and an odd ``I``, for which both spaces hold
+``(I - 1) / 2`` rings; ``ALLOC`` can therefore size the parts before the
+flip is known. All live maps of a path then place a byte by
 the parity of its arrival slot counted from one origin, and the allocator's
 rule for a seamless change (the new even part never in a bank of the old odd
 part, and the other way round) keeps the accesses of a cycle apart.
@@ -175,7 +179,10 @@ new one to the new map, and a filler to neither. So each branch changes to
 the new depth with the first byte that the far end sent at the new depth. The
 read for slot ``t`` goes to the old map before the old map's end, to the new
 map from the new map's end of start-up, and is a bubble in between. The
-switch ends at the old map's end.
+switch ends at the old map's end, and the old map's pages are freed. The far
+end still sends filler bytes until ``t0 + span_new``, on the branch with no
+delay too, so the new map keeps this classification of arriving bytes, and
+of its reads, until its end of start-up.
 
 Downstream drain and restart. From ``t0`` on, the path takes only drain
 slots, which advance its counters like a byte and write nothing. A drain slot
@@ -191,7 +198,8 @@ Upstream drain and restart. The far end drains its interleaver in exactly
 filler bytes in the other slots, and starts the new configuration empty in
 the slot after. The upstream path therefore keeps taking bytes through the
 drain: a byte that departs before the old map's end is written to the old
-map, a filler is discarded, and each slot reads the old map or is a bubble.
+map, a filler is discarded, and each slot reads the old map, or sends the
+fill byte or a bubble as in RUN.
 At the old map's end the new configuration starts empty with the next byte.
 No drain slot is issued and no byte is dropped.
 

@@ -2,6 +2,8 @@
 
 .PHONY: all model faults clean
 
+MODEL_BUILD ?= ../build/model
+
 all: model
 
 model:
@@ -11,4 +13,4 @@ faults:
 	sh check.sh faults
 
 clean:
-	rm -rf ../build/model
+	rm -rf $(MODEL_BUILD)

@@ -3,7 +3,7 @@
 
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
-build=$here/../build/model
+build=${MODEL_BUILD:-$here/../build/model}
 threads=4
 failed=0
 
@@ -73,8 +73,10 @@ run() {
 }
 
 crossing="CHECK_COMMANDS=false CHECK_CROSSING=true"
-pairs="BLOCK_0=4 MAX_BLOCK=4 MAX_L=8 VIRTUAL_PAGES=3 RECONFIGURE=false"
+pairs="BLOCK_0=4 MAX_BLOCK=4 LOW_DEPTH=5 HIGH_DEPTH=5 MAX_DEPTH=5 RECONFIGURE=false"
 quiet="CHECK_LIVENESS=false"
+wide="LOW_DEPTH=7 HIGH_DEPTH=13 MAX_DEPTH=13 FIRST_DEPTH=7"
+chain="HIGH_DEPTH=5 MAX_DEPTH=5"
 
 if [ "${1:-}" = faults ]; then
     # One thread gives the shortest counterexample, the same on every run
@@ -126,7 +128,7 @@ if [ "${1:-}" = faults ]; then
         "data: fill byte sent by a path that has run longer" \
         $quiet RECONFIGURE=false SECOND_PATH=1 FAULT_FORWARD_ANY_PATH=true
     run pipeline_event_at_stage_1 ima_pipeline.m \
-        "read of a location that was never written" \
+        "lookup finds no entry" \
         $quiet EVENT_STAGE=1
     run pipeline_event_at_stage_3 ima_pipeline.m \
         "lookup finds no entry" \
@@ -134,25 +136,46 @@ if [ "${1:-}" = faults ]; then
     run pipeline_shared_bank ima_pipeline.m \
         "ownership: read and write of one cycle in one bank" \
         $quiet FAULT_NEW_MAP_SWAPS_BANKS=true
-    run pipeline_pair_roles ima_pipeline.m \
+    run pipeline_no_parity_flip ima_pipeline.m \
+        "ownership: read and write of one cycle in one bank" \
+        $quiet FAULT_NO_PARITY_FLIP=true
+    run pipeline_no_parity_flip_upstream ima_pipeline.m \
+        "ownership: read and write of one cycle in one bank" \
+        $quiet $wide DIRECTION=1 FAULT_NO_PARITY_FLIP=true
+    run pipeline_flip_not_accumulated ima_pipeline.m \
+        "ownership: read and write of one cycle in one bank" \
+        $quiet $chain FAULT_FLIP_NOT_ACCUMULATED=true
+    run pipeline_ring_role ima_pipeline.m \
         "data: a byte is sent in a slot that is not its own" \
-        $pairs $quiet DIRECTION=1 FAULT_PAIR_ROLES_AS_DOWNSTREAM=true
+        $pairs $quiet FAULT_RING_ROLE_BY_ARRIVAL=true
     run pipeline_no_bubbles ima_pipeline.m \
         "a byte leaves a map that holds none" \
         $quiet FAULT_NO_BUBBLES=true
-    run pipeline_switch_ends_with_old_map ima_pipeline.m \
+    run pipeline_switched_map_sends_fill ima_pipeline.m \
         "data: fill byte sent by a path that has run longer" \
-        $quiet FAULT_SWITCH_ENDS_WITH_OLD_MAP=true
+        $quiet FAULT_SWITCHED_MAP_SENDS_FILL=true
     run pipeline_no_drain_slots ima_pipeline.m \
         "liveness property \"path 0 can always return to RUN\" violated" \
-        FAULT_NO_DRAIN_SLOTS=true
+        WATCH=false FAULT_NO_DRAIN_SLOTS=true
+    run pipeline_filler_into_new_map ima_pipeline.m \
+        "order: the watched byte leaves before an earlier byte" \
+        $quiet DIRECTION=1 FAULT_FILLER_INTO_NEW_MAP=true
+    run pipeline_switch_ends_with_old_map ima_pipeline.m \
+        "read of a location that was never written" \
+        $quiet DIRECTION=1 FAULT_SWITCH_ENDS_WITH_OLD_MAP=true
+    run pipeline_upstream_drain_bubbles ima_pipeline.m \
+        "data: no fill byte where the due byte precedes the path's start" \
+        $quiet DIRECTION=1 FIRST_DEPTH=11 FAULT_UPSTREAM_DRAIN_BUBBLES=true
 else
     run messages_commands ima_messages.m pass
     run messages_crossing ima_messages.m pass $crossing
-    run pipeline_reconfigure ima_pipeline.m pass
-    run pipeline_upstream ima_pipeline.m pass $quiet DIRECTION=1
+    run pipeline_reconfigure ima_pipeline.m pass $quiet
+    run pipeline_progress ima_pipeline.m pass WATCH=false
+    run pipeline_chain ima_pipeline.m pass $quiet $chain
+    run pipeline_upstream ima_pipeline.m pass $quiet DIRECTION=1 FIRST_DEPTH=11
+    run pipeline_upstream_wide ima_pipeline.m pass $quiet $wide DIRECTION=1
     run pipeline_two_paths ima_pipeline.m pass \
-        $quiet RECONFIGURE=false SECOND_PATH=1
+        $quiet WATCH=false RECONFIGURE=false SECOND_PATH=1
     run pipeline_pairs ima_pipeline.m pass $pairs $quiet
     run pipeline_pairs_upstream ima_pipeline.m pass $pairs $quiet DIRECTION=1
 fi

@@ -25,10 +25,11 @@ type
   PageCount: 0..PAGES;
 
   -- Every configuration has I = 2 and Q = 1, so a codeword is one block of
-  -- two bytes and branch 1 is the only stored branch. SHALLOW is M = 1 and
-  -- DEEP is M = 2. Pages hold two bytes, which gives DEEP a second page.
+  -- two bytes and branch 1 is the only stored branch. SHALLOW is D = 3 and
+  -- DEEP is D = 5, a delay of one and two blocks. A map holds (D + 1) / 2
+  -- bytes in pages of two bytes, which gives DEEP a second page.
   Config: enum {OFF, SHALLOW, DEEP};
-  Depth: 0..2;
+  Delay: 0..2;
   Branch: 0..1;
   PathState: enum {IDLE, RUN, WAIT, SWITCHING, DRAIN};
 
@@ -44,10 +45,10 @@ type
     state: PathState;
     active: Config;
     branch: Branch;
-    stored: Depth;
+    stored: Delay;
     old: Config;
-    old_stored: Depth;
-    since: Depth;
+    old_stored: Delay;
+    since: Delay;
     next: Config;
     drain_slots: 0..4;
   end;
@@ -101,7 +102,8 @@ var
 
 -- Configuration properties
 
-function depth(c: Config): Depth;
+-- Delay of branch 1 in blocks, (D - 1) / 2
+function delay(c: Config): Delay;
 begin
   switch c
   case OFF: return 0;
@@ -121,7 +123,7 @@ end;
 
 function seamless(source: Config; target: Config): boolean;
 begin
-  return source != OFF & target != OFF & depth(target) >= depth(source);
+  return source != OFF & target != OFF & delay(target) >= delay(source);
 end;
 
 -- Page table
@@ -298,7 +300,7 @@ begin
     if x.branch = 0 then
       x.branch := 1;
     else
-      if x.stored < depth(x.active) then
+      if x.stored < delay(x.active) then
         x.stored := x.stored + 1;
       end;
       x.branch := 0;
@@ -313,20 +315,19 @@ begin
     if x.branch = 0 then
       x.branch := 1;
     else
-      if x.since < depth(x.old) then
-        if x.old_stored = depth(x.old) - x.since then
+      if x.since < delay(x.old) then
+        if x.old_stored = delay(x.old) - x.since then
           x.old_stored := x.old_stored - 1;
         end;
       end;
-      if x.stored < depth(x.active) then
+      if x.stored < delay(x.active) then
         x.stored := x.stored + 1;
       end;
       x.branch := 0;
       x.since := x.since + 1;
 
-      -- End after the last bubble, not after the last old byte, because a
-      -- young slot of the new map in RUN would send fill instead.
-      if x.since = depth(x.active) then
+      -- End at the old map's end
+      if x.since = delay(x.old) then
         event_switch_end(p);
         x.state := RUN;
         undefine x.old;
@@ -854,15 +855,15 @@ ruleset p: Path do
   begin
     alias x: context[p] do
       x.drain_slots := x.drain_slots + 1;
-      if x.drain_slots > 2 * depth(x.old) then
-        error "drain takes more than I * M * (I - 1) slots";
+      if x.drain_slots > 2 * delay(x.old) then
+        error "drain takes more than (D - 1) * (I - 1) slots";
       end;
 
       if x.old_stored != 0 then
         if x.branch = 0 then
           x.branch := 1;
         else
-          if x.old_stored = depth(x.old) - x.since then
+          if x.old_stored = delay(x.old) - x.since then
             x.old_stored := x.old_stored - 1;
           end;
           x.branch := 0;

@@ -4,16 +4,19 @@ const
   -- 0 interleaves (downstream), 1 deinterleaves (upstream)
   DIRECTION: 0;
 
-  -- Path 0 switches between the two depths, path 1 keeps LOW_DEPTH
+  -- Path 0 switches between the two depths, path 1 keeps SECOND_DEPTH
   BLOCK_0: 3;
   BLOCK_1: 2;
-  LOW_DEPTH: 1;
-  HIGH_DEPTH: 2;
+  LOW_DEPTH: 5;
+  HIGH_DEPTH: 11;
+  FIRST_DEPTH: 5;
+  SECOND_DEPTH: 3;
   RECONFIGURE: true;
 
   -- Bytes of path 1: 0 never, 1 one slot in flight at most, 2 any cycle
   SECOND_PATH: 0;
   CHECK_LIVENESS: true;
+  WATCH: true;
   CHECK_DATA: true;
   CHECK_FILL: true;
 
@@ -29,23 +32,33 @@ const
   FAULT_PREFETCH_AT_STAGE_1: false;
   FAULT_NO_FORWARD: false;
   FAULT_FORWARD_ANY_PATH: false;
-  FAULT_PAIR_ROLES_AS_DOWNSTREAM: false;
+  FAULT_RING_ROLE_BY_ARRIVAL: false;
   FAULT_NO_BUBBLES: false;
   FAULT_NO_DRAIN_SLOTS: false;
-  FAULT_SWITCH_ENDS_WITH_OLD_MAP: false;
+  FAULT_SWITCHED_MAP_SENDS_FILL: false;
   FAULT_NEW_MAP_SWAPS_BANKS: false;
+  FAULT_FILLER_INTO_NEW_MAP: false;
+  FAULT_SWITCH_ENDS_WITH_OLD_MAP: false;
+  FAULT_NO_PARITY_FLIP: false;
+  FAULT_FLIP_NOT_ACCUMULATED: false;
+  FAULT_UPSTREAM_DRAIN_BUBBLES: false;
 
   MAX_BLOCK: 3;
-  MAX_L: 6;
+  MAX_DEPTH: 11;
+  MAX_SPAN: (MAX_DEPTH - 1) * (MAX_BLOCK - 1);
+  MAX_AGE: (2 * MAX_BLOCK - 1 + MAX_SPAN) / (2 * MAX_BLOCK) + 1;
   PAGES: BANKS * BANK_PAGES;
 
 type
   PathId: 0..1;
   Branch: 0..MAX_BLOCK-1;
-  Depth: 1..HIGH_DEPTH;
-  Pointer: 0..MAX_L;
-  Blocks: 0..MAX_L;
-  Count: 0..MAX_L * MAX_BLOCK;
+  Position: 0..2*MAX_BLOCK-1;
+  Depth: 1..MAX_DEPTH;
+  Pointer: 0..(MAX_DEPTH+1)/2-1;
+  RingSize: 1..(MAX_DEPTH+1)/2;
+  Blocks: 0..MAX_AGE;
+  Later: 0..2*MAX_AGE;
+  Slots: 0..MAX_SPAN;
   Page: 0..PAGES-1;
   Bank: 0..BANKS-1;
   Offset: 0..PAGE_BYTES-1;
@@ -54,7 +67,7 @@ type
   StageIndex: 0..8;
 
   PathState: enum {RUN, WAIT, SWITCHING, DRAIN};
-  Symbol: enum {OTHER, WATCHED, FILL, NOTHING};
+  Symbol: enum {OTHER, WATCHED, FILLER, FILL, NOTHING};
   Due: enum {DUE_PASS, DUE_ACTIVE, DUE_OLD, DUE_FILL, DUE_BUBBLE, DUE_NONE};
   Kind: enum {BYTE, DRAIN_SLOT, BOUNDARY_SLOT};
   Event: enum {NO_EVENT, EVENT_SWITCH, EVENT_DRAIN, EVENT_SWITCH_END,
@@ -68,14 +81,14 @@ type
     vpage: VirtualPage;
   end;
 
-  -- A memory access: map and ring position at stage 1, virtual address at
+  -- A memory access: map and framed position at stage 1, virtual address at
   -- stage 2, physical page at stage 3
   Access: record
     map: MapState;
-    s: Branch;
     depth: Depth;
+    position: Position;
     pointer: Pointer;
-    half_pointer: Pointer;
+    flip: Parity;
     parity: Parity;
     vpage: VirtualPage;
     offset: Offset;
@@ -87,6 +100,7 @@ type
     path: PathId;
     symbol: Symbol;
     branch: Branch;
+    write_branch: Branch;
     own: Due;
     early: Symbol;
     expect_watched: boolean;
@@ -100,22 +114,43 @@ type
     out: Symbol;
   end;
 
+  -- One map's framing: position in the super-block, super-block count
+  -- (saturating), ring pointer and parity flip
   Context: record
     state: PathState;
-    depth: Depth;
     branch: Branch;
+    depth: Depth;
+    start: Position;
+    position: Position;
+    blocks: Blocks;
     pointer: Pointer;
-    half_pointer: Pointer;
-    age: Blocks;
-    count: Count;
+    flip: Parity;
+    fill: boolean;
+    count: Slots;
     old_depth: Depth;
+    old_start: Position;
+    old_position: Position;
+    old_blocks: Blocks;
     old_pointer: Pointer;
-    old_half_pointer: Pointer;
-    old_age: Blocks;
-    old_count: Count;
+    old_flip: Parity;
+    old_fill: boolean;
+    old_count: Slots;
     since: Blocks;
+    boundary: Position;
     next_depth: Depth;
     due: Due;
+  end;
+
+  -- Far-end interleaver of path 0 (upstream only)
+  FarEnd: record
+    state: PathState;
+    depth: Depth;
+    old_depth: Depth;
+    next_depth: Depth;
+    phase: Branch;
+    since: Slots;
+    hold: Slots;
+    due: Slots;
   end;
 
 var
@@ -124,16 +159,17 @@ var
   table: array[Page] of Entry;
   memory: array[Page] of array[Offset] of Symbol;
   prefetched: array[PathId] of Symbol;
+  far: FarEnd;
 
   -- Checker state: one watched byte a path, and the branch queues
   watched_in_flight: array[PathId] of boolean;
-  watched_branch: array[PathId] of Branch;
-  watched_blocks: array[PathId] of Blocks;
+  watched_due: array[PathId] of Slots;
   rank_branch: array[PathId] of Branch;
-  rank: array[PathId] of Count;
-  queued: array[PathId] of array[Branch] of Count;
+  rank: array[PathId] of Slots;
+  queued: array[PathId] of array[Branch] of Slots;
   start_depth: array[PathId] of Depth;
-  since_start: array[PathId] of Blocks;
+  since_start: array[PathId] of Slots;
+  phase: array[PathId] of Branch;
 
 -- Interleaver addressing
 
@@ -147,142 +183,187 @@ begin
   end;
 end;
 
-function stored_index(p: PathId; j: Branch): Branch;
+function span(p: PathId; d: Depth): Slots;
+begin
+  return (d - 1) * last_branch(p);
+end;
+
+function seamless(p: PathId; old: Depth; new: Depth): boolean;
+begin
+  return new >= old & (new - old) % (last_branch(p) + 1) = 0;
+end;
+
+function next_of(d: Depth): Depth;
+begin
+  return (d = LOW_DEPTH) ? HIGH_DEPTH : LOW_DEPTH;
+end;
+
+-- D^-1 modulo 2I
+function inverse(p: PathId; d: Depth): Position;
+var i: 1..MAX_BLOCK;
+begin
+  i := last_branch(p) + 1;
+  for e: Position do
+    if (d * e) % (2 * i) = 1 then
+      return e;
+    end;
+  end;
+  error "depth is not co-prime with the block length";
+end;
+
+function start_position(p: PathId; d: Depth): Position;
 begin
   if DIRECTION = 0 then
-    return j;
-  else
-    return last_branch(p) - j;
-  end;
-end;
-
-function ring_total(p: PathId; m: Depth): Pointer;
-var i: 0..MAX_BLOCK;
-begin
-  i := last_branch(p) + 1;
-  if i % 2 = 0 then
-    return m * i;
-  else
-    return m * (i - 1);
-  end;
-end;
-
-function ring_of(p: PathId; s: Branch): Branch;
-var i: 0..MAX_BLOCK;
-begin
-  i := last_branch(p) + 1;
-  if i % 2 = 0 then
-    return (s < i - s) ? s : i - s;
-  elsif s = i - 1 then
     return 0;
   else
-    return (s < i - 1 - s) ? s : i - 1 - s;
+    return d % (2 * (last_branch(p) + 1));
   end;
 end;
 
-function top_ring(p: PathId): Branch;
+function passes(p: PathId; w: Position): boolean;
 begin
-  return (last_branch(p) + 1) / 2;
+  return w % (last_branch(p) + 1) = 0;
 end;
 
--- Stored index of the earlier branch of a ring's pair
-function first_of_ring(p: PathId; r: Branch): Branch;
-var i: 0..MAX_BLOCK;
+-- Delay in slots of the byte that arrives (write) or departs (read) at w
+function delay_at(p: PathId; d: Depth; w: Position; is_write: boolean): Slots;
+var
+  i: 1..MAX_BLOCK;
+  j: Branch;
 begin
   i := last_branch(p) + 1;
-  if DIRECTION = 0 | FAULT_PAIR_ROLES_AS_DOWNSTREAM then
-    return r;
-  elsif i % 2 = 0 then
-    return i - r;
+  if DIRECTION = 0 then
+    if is_write then
+      j := w % i;
+    else
+      j := (inverse(p, d) * w) % (2 * i) % i;
+    end;
+    return (d - 1) * j;
   else
-    return i - 1 - r;
+    if is_write then
+      j := (w * inverse(p, d) + i - 1) % i;
+    else
+      j := (w + i - 1) % i;
+    end;
+    return (d - 1) * (i - 1 - j);
   end;
 end;
 
--- Ring start within its space, in units of L + 1
-function ring_base(p: PathId; r: Branch): Branch;
+-- Framed arrival position a of that byte
+function arrival_at(p: PathId; d: Depth; w: Position; is_write: boolean)
+  : Position;
+var i: 1..MAX_BLOCK;
 begin
-  if r % 2 = 0 & (last_branch(p) + 1) % 2 = 0 then
-    return r / 2 - 1;
+  i := last_branch(p) + 1;
+  if is_write then
+    return w;
+  elsif DIRECTION = 0 then
+    return (inverse(p, d) * w) % (2 * i);
   else
-    return r / 2;
+    return (w + (2 * i - 1) * delay_at(p, d, w, false)) % (2 * i);
   end;
 end;
 
-function ring_slot(p: PathId; a: Access; is_write: boolean): Pointer;
+-- Lag q in super-blocks, and framed departure position p
+function lag_at(p: PathId; d: Depth; w: Position; is_write: boolean): Blocks;
+begin
+  return (arrival_at(p, d, w, is_write) + delay_at(p, d, w, is_write))
+         / (2 * (last_branch(p) + 1));
+end;
+
+function departure_at(p: PathId; d: Depth; w: Position; is_write: boolean)
+  : Position;
+begin
+  return (arrival_at(p, d, w, is_write) + delay_at(p, d, w, is_write))
+         % (2 * (last_branch(p) + 1));
+end;
+
+function ring_size(d: Depth): RingSize;
+begin
+  return (d + 1) / 2;
+end;
+
+procedure place(p: PathId; var x: Access; is_write: boolean);
 var
-  l: Pointer;
+  i: 1..MAX_BLOCK;
+  s: RingSize;
+  a: Position;
+  e: Position;
+  q: Blocks;
   r: Branch;
-  first: Branch;
-  d1: Pointer;
+  first: boolean;
+  slot: Pointer;
 begin
-  l := ring_total(p, a.depth);
-  r := ring_of(p, a.s);
-  if r = top_ring(p) then
-    if is_write then
-      return a.half_pointer;
-    else
-      return (a.half_pointer + 1) % (l / 2 + 1);
-    end;
+  i := last_branch(p) + 1;
+  s := ring_size(x.depth);
+  a := arrival_at(p, x.depth, x.position, is_write);
+  e := departure_at(p, x.depth, x.position, is_write);
+  q := lag_at(p, x.depth, x.position, is_write);
+  r := (a < 2 * i - a) ? a : 2 * i - a;
+  if FAULT_RING_ROLE_BY_ARRIVAL then
+    first := a < i;
+  else
+    first := e < 2 * i - a | e = 2 * i - a & a < i;
   end;
 
-  -- The lone ring 0 of an odd I behaves as a first branch with d1 = L
-  if r = 0 then
-    first := a.s;
-    d1 := l;
+  if first & is_write then
+    slot := x.pointer;
+  elsif first then
+    slot := (x.pointer + s * MAX_AGE - q) % s;
+  elsif is_write then
+    slot := (x.pointer + 1 + q) % s;
   else
-    first := first_of_ring(p, r);
-    d1 := a.depth * first;
+    slot := (x.pointer + 1) % s;
   end;
-  if a.s = first then
-    if is_write then
-      return a.pointer;
-    else
-      return (a.pointer + l + 1 - d1) % (l + 1);
-    end;
-  else
-    if is_write then
-      return (a.pointer + l + 1 - d1) % (l + 1);
-    else
-      return (a.pointer + 1) % (l + 1);
-    end;
-  end;
+
+  x.parity := (r + x.flip) % 2;
+  x.vpage := (((r - 1) / 2) * s + slot) / PAGE_BYTES;
+  x.offset := (((r - 1) / 2) * s + slot) % PAGE_BYTES;
+  undefine x.depth;
+  undefine x.position;
+  undefine x.pointer;
+  undefine x.flip;
 end;
 
-procedure place(p: PathId; var a: Access; is_write: boolean);
-var
-  r: Branch;
-  address: 0..MAX_L * MAX_BLOCK;
-begin
-  r := ring_of(p, a.s);
-  address := ring_base(p, r) * (ring_total(p, a.depth) + 1)
-             + ring_slot(p, a, is_write);
-  a.parity := r % 2;
-  a.vpage := address / PAGE_BYTES;
-  a.offset := address % PAGE_BYTES;
-  undefine a.s;
-  undefine a.depth;
-  undefine a.pointer;
-  undefine a.half_pointer;
-end;
-
-function space_bytes(p: PathId; m: Depth; parity: Parity): Count;
-var
-  n: Count;
-  l: Pointer;
+function space_bytes(p: PathId; d: Depth; parity: Parity): Slots;
+var n: Slots;
 begin
   n := 0;
-  l := ring_total(p, m);
-  for r: Branch do
-    if r <= top_ring(p) & r % 2 = parity then
-      if r = top_ring(p) then
-        n := n + l / 2 + 1;
-      elsif r > 0 | (last_branch(p) + 1) % 2 = 1 then
-        n := n + l + 1;
-      end;
+  for r: Position do
+    if r >= 1 & r <= last_branch(p) & r % 2 = parity & d > 1 then
+      n := n + ring_size(d);
     end;
   end;
   return n;
+end;
+
+-- A read finds a real byte when it arrived after its map started
+function is_real(p: PathId; d: Depth; s: Position; w: Position; k: Blocks)
+  : boolean;
+var
+  a: Position;
+  q: Blocks;
+begin
+  a := arrival_at(p, d, w, false);
+  q := lag_at(p, d, w, false);
+  return k > q | k = q & a >= s;
+end;
+
+-- Super-block and framed position a number of slots after w
+function later_block(p: PathId; w: Position; slots: Slots): Blocks;
+begin
+  return (w + slots) / (2 * (last_branch(p) + 1));
+end;
+
+function later_position(p: PathId; w: Position; slots: Slots): Position;
+begin
+  return (w + slots) % (2 * (last_branch(p) + 1));
+end;
+
+function before(k: Later; w: Position; end_k: Blocks; end_w: Position)
+  : boolean;
+begin
+  return k < end_k | k = end_k & w < end_w;
 end;
 
 -- Page table
@@ -293,13 +374,13 @@ begin
 end;
 
 -- Claim the lowest free pages of a bank and forget their old contents
-procedure claim(p: PathId; m: Depth; parity: Parity; bank: Bank;
+procedure claim(p: PathId; d: Depth; parity: Parity; bank: Bank;
                 state: MapState);
 var
   pages: 0..VIRTUAL_PAGES;
   needed: 0..VIRTUAL_PAGES;
 begin
-  needed := (space_bytes(p, m, parity) + PAGE_BYTES - 1) / PAGE_BYTES;
+  needed := (space_bytes(p, d, parity) + PAGE_BYTES - 1) / PAGE_BYTES;
   pages := 0;
   for page: Page do
     if bank_of(page) = bank & table[page].state = FREE & pages < needed then
@@ -375,57 +456,140 @@ end;
 
 -- Path contexts (stage 1)
 
--- Decide how the byte of the path's next position is to be fetched
-function next_due(p: PathId): Due;
-var s: Branch;
+function has_old(p: PathId): boolean;
+begin
+  return !isundefined(context[p].old_depth);
+end;
+
+-- Old map's end: the slot span_old after the boundary
+function before_old_end(p: PathId; k: Later; w: Position): boolean;
 begin
   alias x: context[p] do
-    s := stored_index(p, x.branch);
-    if s = 0 then
-      return DUE_PASS;
+    return before(k, w,
+                  later_block(p, x.boundary, span(p, x.old_depth)),
+                  later_position(p, x.boundary, span(p, x.old_depth)));
+  end;
+end;
+
+-- End of start-up of a map that an upstream switch started
+function before_startup_end(p: PathId; k: Later; w: Position): boolean;
+begin
+  alias x: context[p] do
+    return before(k, w, later_block(p, x.start, span(p, x.depth)),
+                  later_position(p, x.start, span(p, x.depth)));
+  end;
+end;
+
+-- Downstream: the old map's due byte arrived before the boundary
+function old_byte_due(p: PathId): boolean;
+var
+  a: Position;
+  q: Blocks;
+begin
+  alias x: context[p] do
+    a := arrival_at(p, x.old_depth, x.old_position, false);
+    q := lag_at(p, x.old_depth, x.old_position, false);
+    return x.since < q | x.since = q & a < x.boundary;
+  end;
+end;
+
+function read_active(p: PathId): Due;
+begin
+  alias x: context[p] do
+    if is_real(p, x.depth, x.start, x.position, x.blocks) then
+      return DUE_ACTIVE;
+    elsif x.fill | FAULT_SWITCHED_MAP_SENDS_FILL then
+      return DUE_FILL;
+    else
+      return DUE_BUBBLE;
     end;
+  end;
+end;
+
+function read_old(p: PathId; young: Due): Due;
+begin
+  alias x: context[p] do
+    if is_real(p, x.old_depth, x.old_start, x.old_position, x.old_blocks) then
+      return DUE_OLD;
+    else
+      return young;
+    end;
+  end;
+end;
+
+-- Decide how the byte of the path's next position is to be fetched
+function next_due(p: PathId): Due;
+begin
+  alias x: context[p] do
     switch x.state
     case RUN, WAIT:
-      return (x.age >= x.depth * s) ? DUE_ACTIVE : DUE_FILL;
-    case SWITCHING:
-      if x.since < x.old_depth * s
-         | FAULT_NO_BUBBLES & x.since < x.depth * s then
-        return (x.old_age >= x.old_depth * s) ? DUE_OLD : DUE_FILL;
-      elsif x.since >= x.depth * s then
-        return DUE_ACTIVE;
-      else
-        return DUE_BUBBLE;
+      if passes(p, x.position) then
+        return DUE_PASS;
       end;
-    else
-      if x.since < x.old_depth * s then
-        return (x.old_age >= x.old_depth * s) ? DUE_OLD : DUE_FILL;
-      else
+      return read_active(p);
+
+    case SWITCHING:
+      if DIRECTION = 0 then
+        if passes(p, x.position) then
+          return DUE_PASS;
+        elsif old_byte_due(p) then
+          return read_old(p, x.old_fill ? DUE_FILL : DUE_BUBBLE);
+        elsif is_real(p, x.depth, x.start, x.position, x.blocks) then
+          return DUE_ACTIVE;
+        elsif FAULT_NO_BUBBLES then
+          return DUE_OLD;
+        else
+          return DUE_BUBBLE;
+        end;
+      end;
+      if has_old(p) then
+        if before_old_end(p, x.since, x.old_position) then
+          if passes(p, x.old_position) then
+            return DUE_PASS;
+          end;
+          return read_old(p, x.old_fill ? DUE_FILL : DUE_BUBBLE);
+        end;
+      end;
+      if before_startup_end(p, x.blocks, x.position) then
         return DUE_BUBBLE;
+      elsif passes(p, x.position) then
+        return DUE_PASS;
+      else
+        return read_active(p);
+      end;
+
+    else
+      if passes(p, x.old_position) then
+        return DUE_PASS;
+      elsif DIRECTION = 0 & !old_byte_due(p) then
+        return DUE_BUBBLE;
+      elsif DIRECTION = 1 & x.old_fill & !FAULT_UPSTREAM_DRAIN_BUBBLES then
+        return read_old(p, DUE_FILL);
+      else
+        return read_old(p, DUE_BUBBLE);
       end;
     end;
   end;
 end;
 
 procedure prefetch(p: PathId; var slot: Slot);
-var s: Branch;
 begin
   alias x: context[p] do
     x.due := next_due(p);
-    s := stored_index(p, x.branch);
     slot.prefetch := x.due != DUE_PASS;
     switch x.due
     case DUE_ACTIVE:
       slot.read.map := ACTIVE;
-      slot.read.s := s;
       slot.read.depth := x.depth;
+      slot.read.position := x.position;
       slot.read.pointer := x.pointer;
-      slot.read.half_pointer := x.half_pointer;
+      slot.read.flip := x.flip;
     case DUE_OLD:
       slot.read.map := OLD;
-      slot.read.s := s;
       slot.read.depth := x.old_depth;
+      slot.read.position := x.old_position;
       slot.read.pointer := x.old_pointer;
-      slot.read.half_pointer := x.old_half_pointer;
+      slot.read.flip := x.old_flip;
     case DUE_FILL:
       slot.fetched := FILL;
     case DUE_BUBBLE:
@@ -435,17 +599,51 @@ begin
   end;
 end;
 
+-- Branch of the byte that departs (or arrives) in the path's slot t, from
+-- t mod I alone
+function departing_branch(p: PathId; t: Branch): Branch;
+var i: 1..MAX_BLOCK;
+begin
+  i := last_branch(p) + 1;
+  if DIRECTION = 0 then
+    return (t * inverse(p, start_depth[p])) % i;
+  else
+    return (t + start_depth[p] - 1) % i;
+  end;
+end;
+
+function arriving_branch(p: PathId; t: Branch): Branch;
+var i: 1..MAX_BLOCK;
+begin
+  i := last_branch(p) + 1;
+  if DIRECTION = 0 then
+    return t;
+  else
+    return (t * inverse(p, start_depth[p])) % i;
+  end;
+end;
+
+function departing_delay(p: PathId; t: Branch): Slots;
+begin
+  if DIRECTION = 0 then
+    return (start_depth[p] - 1) * departing_branch(p, t);
+  else
+    return (start_depth[p] - 1)
+           * (last_branch(p) - departing_branch(p, t));
+  end;
+end;
+
 -- The slot takes the path's next position and its prefetched byte
 procedure take_position(p: PathId; var slot: Slot);
+var w: Position;
 begin
   alias x: context[p] do
-    slot.branch := x.branch;
-    slot.own := x.due;
-    slot.fill_allowed :=
-      since_start[p] < start_depth[p] * stored_index(p, x.branch);
-    if (stored_index(p, x.branch) = 0) != (x.due = DUE_PASS) then
+    w := (x.state = DRAIN) ? x.old_position : x.position;
+    if x.due = DUE_PASS & !passes(p, w)
+       | passes(p, w) & x.due != DUE_PASS & x.due != DUE_BUBBLE then
       error "prefetched byte belongs to another position";
     end;
+    slot.own := x.due;
     switch x.due
     case DUE_ACTIVE:
       if x.count = 0 then
@@ -459,120 +657,216 @@ begin
       x.old_count := x.old_count - 1;
     else
     end;
+  end;
 
-    if !isundefined(watched_branch[p]) then
-      if watched_branch[p] = x.branch then
-        watched_blocks[p] := watched_blocks[p] - 1;
-        if watched_blocks[p] = 0 then
-          slot.expect_watched := true;
-          undefine watched_branch[p];
-          undefine watched_blocks[p];
-        end;
-      end;
+  -- Checker: branches, fill and the downstream due slot, by slot count
+  slot.branch := departing_branch(p, phase[p]);
+  slot.write_branch := arriving_branch(p, phase[p]);
+  slot.fill_allowed := since_start[p] < departing_delay(p, phase[p]);
+  phase[p] := (phase[p] + 1) % (last_branch(p) + 1);
+  if since_start[p] < MAX_SPAN then
+    since_start[p] := since_start[p] + 1;
+  end;
+  if DIRECTION = 0 & !isundefined(watched_due[p]) then
+    watched_due[p] := watched_due[p] - 1;
+    if watched_due[p] = 0 then
+      slot.expect_watched := true;
+      undefine watched_due[p];
     end;
   end;
 end;
 
-procedure write_byte(p: PathId; var slot: Slot);
-var s: Branch;
+procedure store(p: PathId; var slot: Slot; map: MapState);
 begin
   alias x: context[p] do
-    s := stored_index(p, x.branch);
-    if s = 0 then
-      if slot.symbol = WATCHED then
+    slot.write.map := map;
+    slot.stored := true;
+    if map = ACTIVE then
+      slot.write.depth := x.depth;
+      slot.write.position := x.position;
+      slot.write.pointer := x.pointer;
+      slot.write.flip := x.flip;
+      x.count := x.count + 1;
+    else
+      slot.write.depth := x.old_depth;
+      slot.write.position := x.old_position;
+      slot.write.pointer := x.old_pointer;
+      slot.write.flip := x.old_flip;
+      x.old_count := x.old_count + 1;
+    end;
+  end;
+end;
+
+-- Upstream: classify the arriving byte by when it departs
+function old_byte(p: PathId): boolean;
+begin
+  alias x: context[p] do
+    return before_old_end(p,
+             x.since + lag_at(p, x.old_depth, x.old_position, true),
+             departure_at(p, x.old_depth, x.old_position, true));
+  end;
+end;
+
+function new_byte(p: PathId): boolean;
+begin
+  alias x: context[p] do
+    return !before_startup_end(p,
+              x.blocks + lag_at(p, x.depth, x.position, true),
+              departure_at(p, x.depth, x.position, true));
+  end;
+end;
+
+procedure write_byte(p: PathId; var slot: Slot);
+var w: Position;
+begin
+  alias x: context[p] do
+    w := (x.state = DRAIN) ? x.old_position : x.position;
+    if passes(p, w) then
+      if DIRECTION = 0 & slot.symbol = WATCHED then
         slot.expect_watched := true;
       end;
-    else
-      slot.write.map := ACTIVE;
-      slot.write.s := s;
-      slot.write.depth := x.depth;
-      slot.write.pointer := x.pointer;
-      slot.write.half_pointer := x.half_pointer;
-      slot.stored := true;
-      x.count := x.count + 1;
-      if slot.symbol = WATCHED then
-        watched_branch[p] := x.branch;
-        watched_blocks[p] := x.depth * s;
+      return;
+    end;
+
+    if DIRECTION = 1 & (x.state = SWITCHING | x.state = DRAIN) then
+      if has_old(p) then
+        if old_byte(p) then
+          store(p, slot, OLD);
+          return;
+        end;
       end;
+      if x.state = SWITCHING then
+        if new_byte(p) | FAULT_FILLER_INTO_NEW_MAP then
+          store(p, slot, ACTIVE);
+        end;
+      end;
+      return;
+    end;
+
+    store(p, slot, ACTIVE);
+    if DIRECTION = 0 & slot.symbol = WATCHED then
+      watched_due[p] := delay_at(p, x.depth, x.position, true);
     end;
   end;
 end;
 
 procedure restart(p: PathId; var slot: Slot);
 begin
-  if !isundefined(watched_branch[p]) then
+  if !isundefined(watched_due[p]) & DIRECTION = 0 then
     error "drain ends with a byte still stored";
   end;
   alias x: context[p] do
+    if x.old_count != 0 then
+      error "old map freed while it still holds bytes";
+    end;
     slot.event := EVENT_RESTART;
     start_depth[p] := x.next_depth;
     since_start[p] := 0;
+    phase[p] := 0;
     x.state := RUN;
-    x.depth := x.next_depth;
     x.branch := 0;
+    x.depth := x.next_depth;
+    x.start := start_position(p, x.depth);
+    x.position := x.start;
+    x.blocks := 0;
     x.pointer := 0;
-    x.half_pointer := 0;
-    x.age := 0;
+    x.flip := 0;
+    x.fill := true;
     x.count := 0;
     undefine x.old_depth;
+    undefine x.old_start;
+    undefine x.old_position;
+    undefine x.old_blocks;
     undefine x.old_pointer;
-    undefine x.old_half_pointer;
-    undefine x.old_age;
+    undefine x.old_flip;
+    undefine x.old_fill;
     undefine x.old_count;
     undefine x.since;
+    undefine x.boundary;
     undefine x.next_depth;
   end;
 end;
 
--- Step to the next position and end a switch after its last bubble
-procedure advance(p: PathId; var slot: Slot);
-var last: Blocks;
+procedure free_old(p: PathId; var slot: Slot);
 begin
   alias x: context[p] do
-    if x.branch < last_branch(p) then
-      x.branch := x.branch + 1;
-    else
-      x.branch := 0;
-      last := last_branch(p);
-      if since_start[p] < HIGH_DEPTH * last then
-        since_start[p] := since_start[p] + 1;
-      end;
-      if x.state != DRAIN then
-        x.pointer := (x.pointer + 1) % (ring_total(p, x.depth) + 1);
-        x.half_pointer := (x.half_pointer + 1)
-                          % (ring_total(p, x.depth) / 2 + 1);
-        if x.age < x.depth * last then
-          x.age := x.age + 1;
-        end;
-      end;
-      if x.state = SWITCHING | x.state = DRAIN then
-        x.old_pointer := (x.old_pointer + 1)
-                         % (ring_total(p, x.old_depth) + 1);
-        x.old_half_pointer := (x.old_half_pointer + 1)
-                              % (ring_total(p, x.old_depth) / 2 + 1);
-        if x.old_age < x.old_depth * last then
-          x.old_age := x.old_age + 1;
-        end;
-        x.since := x.since + 1;
-        if x.state = DRAIN & x.since > x.old_depth * last then
-          error "drain takes more than I * M * (I - 1) slots";
-        end;
-      end;
+    if x.old_count != 0 then
+      error "old map freed while it still holds bytes";
+    end;
+    slot.event := EVENT_SWITCH_END;
+    undefine x.old_depth;
+    undefine x.old_start;
+    undefine x.old_position;
+    undefine x.old_blocks;
+    undefine x.old_pointer;
+    undefine x.old_flip;
+    undefine x.old_fill;
+    undefine x.old_count;
+    undefine x.since;
+    undefine x.boundary;
+  end;
+end;
+
+-- Step one map's framing on by one slot
+procedure step(p: PathId; d: Depth; var w: Position; var k: Blocks;
+               var c: Pointer; var wrapped: boolean);
+begin
+  wrapped := w = 2 * last_branch(p) + 1;
+  if wrapped then
+    w := 0;
+    c := (c + 1) % ring_size(d);
+    if k < MAX_AGE then
+      k := k + 1;
+    end;
+  else
+    w := w + 1;
+  end;
+end;
+
+-- Step to the next position and end a switch or an upstream drain
+procedure advance(p: PathId; var slot: Slot);
+var
+  wrapped: boolean;
+  old_end: boolean;
+begin
+  alias x: context[p] do
+    x.branch := (x.branch + 1) % (last_branch(p) + 1);
+    if x.state != DRAIN then
+      step(p, x.depth, x.position, x.blocks, x.pointer, wrapped);
+    end;
+    if !has_old(p) then
       if x.state = SWITCHING
-         & x.since = (FAULT_SWITCH_ENDS_WITH_OLD_MAP ? x.old_depth : x.depth)
-                     * last then
-        if x.old_count != 0 then
-          error "old map freed while it still holds bytes";
-        end;
-        slot.event := EVENT_SWITCH_END;
+         & !before_startup_end(p, x.blocks, x.position) then
         x.state := RUN;
-        undefine x.old_depth;
-        undefine x.old_pointer;
-        undefine x.old_half_pointer;
-        undefine x.old_age;
-        undefine x.old_count;
-        undefine x.since;
       end;
+      return;
+    end;
+
+    step(p, x.old_depth, x.old_position, x.old_blocks, x.old_pointer,
+         wrapped);
+    if wrapped & x.since < MAX_AGE then
+      x.since := x.since + 1;
+    end;
+    old_end := !before_old_end(p, x.since, x.old_position);
+
+    switch x.state
+    case SWITCHING:
+      if old_end then
+        free_old(p, slot);
+        if DIRECTION = 0 | FAULT_SWITCH_ENDS_WITH_OLD_MAP
+           | !before_startup_end(p, x.blocks, x.position) then
+          x.state := RUN;
+        end;
+      end;
+    case DRAIN:
+      if old_end then
+        if DIRECTION = 1 then
+          restart(p, slot);
+        else
+          error "drain takes more than (D - 1) * (I - 1) slots";
+        end;
+      end;
+    else
     end;
   end;
 end;
@@ -582,30 +876,48 @@ procedure cross_boundary(p: PathId; var slot: Slot);
 begin
   alias x: context[p] do
     x.old_depth := x.depth;
+    x.old_start := x.start;
+    x.old_position := x.position;
+    x.old_blocks := x.blocks;
     x.old_pointer := x.pointer;
-    x.old_half_pointer := x.half_pointer;
-    x.old_age := x.age;
+    x.old_flip := x.flip;
+    x.old_fill := x.fill;
     x.old_count := x.count;
     x.since := 0;
+    x.boundary := x.position;
     if x.due = DUE_ACTIVE then
       x.due := DUE_OLD;
     end;
-    if x.next_depth >= x.depth then
+    if seamless(p, x.depth, x.next_depth) then
       slot.event := EVENT_SWITCH;
       x.state := SWITCHING;
+      -- Frame the new map from its own first slot, and flip its spaces
+      -- when that slot is odd in the old map's count
+      if FAULT_NO_PARITY_FLIP then
+        x.flip := 0;
+      elsif FAULT_FLIP_NOT_ACCUMULATED then
+        x.flip := (x.old_position + x.old_start) % 2;
+      else
+        x.flip := (x.old_position + x.old_start + x.old_flip) % 2;
+      end;
       x.depth := x.next_depth;
+      x.start := start_position(p, x.depth);
+      x.position := x.start;
+      x.blocks := 0;
       x.pointer := 0;
-      x.half_pointer := 0;
-      x.age := 0;
+      x.fill := false;
       x.count := 0;
       undefine x.next_depth;
     else
       slot.event := EVENT_DRAIN;
       x.state := DRAIN;
       undefine x.depth;
+      undefine x.start;
+      undefine x.position;
+      undefine x.blocks;
       undefine x.pointer;
-      undefine x.half_pointer;
-      undefine x.age;
+      undefine x.flip;
+      undefine x.fill;
       undefine x.count;
     end;
   end;
@@ -616,7 +928,6 @@ var p: PathId;
 begin
   p := slot.path;
   slot.event := NO_EVENT;
-  slot.expect_watched := false;
   slot.stored := false;
   slot.prefetch := false;
   slot.own := DUE_NONE;
@@ -629,7 +940,7 @@ begin
     if context[p].state = WAIT & context[p].branch = 0 then
       cross_boundary(p, slot);
     end;
-    if context[p].state = DRAIN then
+    if context[p].state = DRAIN & DIRECTION = 0 then
       -- Dropped and counted, no position
       if slot.symbol = WATCHED then
         watched_in_flight[p] := false;
@@ -668,6 +979,115 @@ begin
   end;
 end;
 
+-- Far end (stage 0, upstream): a G.993.2 interleaver that sends a filler
+-- byte in every slot that it leaves empty
+
+function far_delay(d: Depth; j: Branch): Slots;
+begin
+  return (d - 1) * j;
+end;
+
+-- The far end takes no source byte in the slots of its drain, including a
+-- drain that a commit of this cycle starts
+function far_takes(commit: boolean): boolean;
+begin
+  if far.state = DRAIN then
+    return false;
+  elsif (commit | !isundefined(far.next_depth)) & far.phase = 0 then
+    return seamless(0, far.depth, next_of(far.depth));
+  else
+    return true;
+  end;
+end;
+
+procedure far_slot(take: boolean; var slot: Slot);
+var j: Branch;
+begin
+  alias f: far do
+    -- Apply a commit at the far end's codeword boundary
+    if f.state = RUN & !isundefined(f.next_depth) & f.phase = 0 then
+      f.old_depth := f.depth;
+      f.since := 0;
+      if seamless(0, f.depth, f.next_depth) then
+        f.state := SWITCHING;
+        f.depth := f.next_depth;
+        undefine f.next_depth;
+      else
+        f.state := DRAIN;
+      end;
+    end;
+
+    -- Count down the watched byte, at the far end and to its due slot
+    slot.symbol := OTHER;
+    if !isundefined(f.hold) then
+      f.hold := f.hold - 1;
+      if f.hold = 0 then
+        slot.symbol := WATCHED;
+        undefine f.hold;
+      end;
+    end;
+    if !isundefined(f.due) then
+      f.due := f.due - 1;
+      if f.due = 0 then
+        slot.expect_watched := true;
+        undefine f.due;
+      end;
+    end;
+
+    -- Take the source byte of this slot
+    if take then
+      if f.state = DRAIN then
+        error "far end takes a byte while it drains";
+      end;
+      f.due := span(0, f.depth);
+      if f.phase = 0 then
+        slot.symbol := WATCHED;
+      else
+        f.hold := far_delay(f.depth, f.phase);
+      end;
+    end;
+
+    -- A slot whose branch has no byte at either depth carries a filler
+    j := (f.phase * inverse(0, f.depth)) % BLOCK_0;
+    switch f.state
+    case SWITCHING:
+      if f.since >= far_delay(f.old_depth, j)
+         & f.since < far_delay(f.depth, j) then
+        if slot.symbol = WATCHED then
+          error "far end sends its watched byte as a filler";
+        end;
+        slot.symbol := FILLER;
+      end;
+    case DRAIN:
+      if f.since >= far_delay(f.old_depth, j) then
+        if slot.symbol = WATCHED then
+          error "far end sends its watched byte as a filler";
+        end;
+        slot.symbol := FILLER;
+      end;
+    else
+    end;
+
+    -- Step on; a drain restarts empty after span_old slots
+    f.phase := (f.phase + 1) % BLOCK_0;
+    if f.state = SWITCHING | f.state = DRAIN then
+      f.since := f.since + 1;
+      if f.state = SWITCHING & f.since = span(0, f.depth) then
+        f.state := RUN;
+        undefine f.old_depth;
+        undefine f.since;
+      elsif f.state = DRAIN & f.since = span(0, f.old_depth) then
+        f.state := RUN;
+        f.depth := f.next_depth;
+        f.phase := 0;
+        undefine f.old_depth;
+        undefine f.next_depth;
+        undefine f.since;
+      end;
+    end;
+  end;
+end;
+
 -- Output checks (stage 8)
 
 procedure check_departure(slot: Slot);
@@ -681,10 +1101,15 @@ begin
       if CHECK_DATA then
         error "data: the due byte is not sent";
       end;
+      watched_in_flight[p] := false;
     end;
     return;
   end;
   b := slot.branch;
+
+  if slot.out = FILLER then
+    error "data: a filler byte is sent";
+  end;
 
   -- Order: a branch sends its bytes in the order they were written
   if slot.out = OTHER | slot.out = WATCHED then
@@ -712,9 +1137,15 @@ begin
     end;
   end;
 
-  -- Data: fill only where the due byte would precede the path's start
+  -- Data: fill exactly where the due byte would precede the path's start
   if slot.out = FILL & !slot.fill_allowed & CHECK_FILL then
     error "data: fill byte sent by a path that has run longer";
+  end;
+
+  -- A downstream drain slot sends a bubble there instead
+  if slot.out != FILL & slot.fill_allowed & slot.kind = BYTE
+     & CHECK_FILL then
+    error "data: no fill byte where the due byte precedes the path's start";
   end;
 
   -- Data: the watched byte leaves exactly at its due slot
@@ -741,11 +1172,11 @@ begin
   if slot.stored then
     if !isundefined(slot.symbol) then
       if slot.symbol = WATCHED then
-        rank_branch[p] := b;
-        rank[p] := queued[p][b];
+        rank_branch[p] := slot.write_branch;
+        rank[p] := queued[p][slot.write_branch];
       end;
     end;
-    queued[p][b] := queued[p][b] + 1;
+    queued[p][slot.write_branch] := queued[p][slot.write_branch] + 1;
   end;
 end;
 
@@ -766,10 +1197,11 @@ begin
   return false;
 end;
 
+-- Stages 1 to 5 (and stage 0 upstream, whose byte the far end has sent)
 function path_busy(p: PathId): boolean;
 begin
   for i: StageIndex do
-    if i >= 1 & i <= 5 & !empty(i) then
+    if i <= 5 & (i >= 1 | DIRECTION = 1) & !empty(i) then
       if stage[i].path = p then
         return true;
       end;
@@ -778,29 +1210,32 @@ begin
   return false;
 end;
 
-procedure start_path(p: PathId; m: Depth; even_bank: Bank; odd_bank: Bank);
+procedure start_path(p: PathId; d: Depth; even_bank: Bank; odd_bank: Bank);
 begin
   undefine context[p];
   context[p].state := RUN;
-  context[p].depth := m;
   context[p].branch := 0;
+  context[p].depth := d;
+  context[p].start := start_position(p, d);
+  context[p].position := context[p].start;
+  context[p].blocks := 0;
   context[p].pointer := 0;
-  context[p].half_pointer := 0;
-  context[p].age := 0;
+  context[p].flip := 0;
+  context[p].fill := true;
   context[p].count := 0;
+  start_depth[p] := d;
+  since_start[p] := 0;
+  phase[p] := 0;
   context[p].due := next_due(p);
-  if space_bytes(p, m, 0) > 0 then
-    claim(p, m, 0, even_bank, ACTIVE);
+  if space_bytes(p, d, 0) > 0 then
+    claim(p, d, 0, even_bank, ACTIVE);
   end;
-  if space_bytes(p, m, 1) > 0 then
-    claim(p, m, 1, odd_bank, ACTIVE);
+  if space_bytes(p, d, 1) > 0 then
+    claim(p, d, 1, odd_bank, ACTIVE);
   end;
   prefetched[p] := FILL;
-  start_depth[p] := m;
-  since_start[p] := 0;
   watched_in_flight[p] := false;
-  undefine watched_branch[p];
-  undefine watched_blocks[p];
+  undefine watched_due[p];
   undefine rank_branch[p];
   undefine rank[p];
   for b: Branch do
@@ -812,23 +1247,32 @@ startstate
 begin
   undefine stage;
   undefine memory;
+  undefine far;
   for page: Page do
     undefine table[page];
     table[page].state := FREE;
   end;
-  start_path(0, LOW_DEPTH, 0, 1);
-  start_path(1, LOW_DEPTH, 1, 1);
+  start_path(0, FIRST_DEPTH, 0, 1);
+  start_path(1, SECOND_DEPTH, 1, 1);
+  if DIRECTION = 1 then
+    far.state := RUN;
+    far.depth := FIRST_DEPTH;
+    far.phase := 0;
+  end;
 end;
 
 -- One clock cycle: every stage works on its slot, then all slots move on.
 -- Arrival 0 is a cycle without an input byte, 1 and 2 bring a byte of path
--- 0 (2 the watched one), 3 a byte of path 1. Path 1 is never watched, so
--- every watched byte in memory belongs to path 0.
+-- 0 (2 the watched one, upstream the far end's watched input), 3 a byte of
+-- path 1. Path 1 is never watched, so every watched byte in memory belongs
+-- to path 0.
 ruleset arrival: 0..3; commit: boolean do
   rule "clock"
-    (arrival != 2 | !watched_in_flight[0])
+    (arrival != 2 | WATCH & !watched_in_flight[0]
+                    & (DIRECTION = 0 | far_takes(commit)))
     & (arrival != 3 | SECOND_PATH = 2 | SECOND_PATH = 1 & !in_flight(1))
-    & (!commit | RECONFIGURE & context[0].state = RUN & !path_busy(0))
+    & (!commit | RECONFIGURE & context[0].state = RUN & !path_busy(0)
+                 & (DIRECTION = 0 | far.state = RUN))
   ==>
   var
     register: array[PathId] of Symbol;
@@ -841,7 +1285,8 @@ ruleset arrival: 0..3; commit: boolean do
     register := prefetched;
 
     -- The issue logic sees the context before this cycle's write-back
-    issue_drain := context[0].state = DRAIN & !FAULT_NO_DRAIN_SLOTS;
+    issue_drain := context[0].state = DRAIN & DIRECTION = 0
+                   & !FAULT_NO_DRAIN_SLOTS;
     issue_boundary := context[0].state = WAIT & context[0].branch = 0;
 
     -- Stage 7: select the departing byte, forwarding from stage 8
@@ -941,7 +1386,7 @@ ruleset arrival: 0..3; commit: boolean do
     if !empty(1) then
       stage_one(stage[1], register[stage[1].path]);
       if stage[1].own = DUE_NONE & stage[1].event = NO_EVENT
-         & !stage[1].prefetch then
+         & !stage[1].prefetch & !stage[1].expect_watched then
         undefine stage[1];
       end;
     end;
@@ -957,10 +1402,13 @@ ruleset arrival: 0..3; commit: boolean do
     if commit then
       alias x: context[0] do
         even_bank := FAULT_NEW_MAP_SWAPS_BANKS ? 1 : 0;
-        x.next_depth := (x.depth = LOW_DEPTH) ? HIGH_DEPTH : LOW_DEPTH;
+        x.next_depth := next_of(x.depth);
         claim(0, x.next_depth, 0, even_bank, PENDING);
         claim(0, x.next_depth, 1, 1 - even_bank, PENDING);
         x.state := WAIT;
+        if DIRECTION = 1 then
+          far.next_depth := x.next_depth;
+        end;
       end;
     end;
 
@@ -975,7 +1423,13 @@ ruleset arrival: 0..3; commit: boolean do
       p := (arrival <= 2) ? 0 : 1;
       stage[0].kind := BYTE;
       stage[0].path := p;
-      if arrival = 2 then
+      stage[0].expect_watched := false;
+      if p = 0 & DIRECTION = 1 then
+        far_slot(arrival = 2, stage[0]);
+        if arrival = 2 then
+          watched_in_flight[0] := true;
+        end;
+      elsif arrival = 2 then
         stage[0].symbol := WATCHED;
         watched_in_flight[p] := true;
       else
@@ -984,9 +1438,11 @@ ruleset arrival: 0..3; commit: boolean do
     elsif issue_drain then
       stage[0].kind := DRAIN_SLOT;
       stage[0].path := 0;
+      stage[0].expect_watched := false;
     elsif issue_boundary then
       stage[0].kind := BOUNDARY_SLOT;
       stage[0].path := 0;
+      stage[0].expect_watched := false;
     end;
   end;
 end;
