@@ -147,8 +147,17 @@ package ima_model_pkg;
         return d % 2 == 1 && common_divisor(d, i) == 1;
     endfunction
 
+    // Take any D in range for a map that stores nothing
     function automatic bit config_in_range(bit [31:0] value);
-        return config_q(value) >= 1 && depth_legal(config_i(value), config_d(value));
+        int i;
+        int d;
+        i = config_i(value);
+        d = config_d(value);
+        if (config_q(value) < 1 || i < 1 || d < 1 || d > 4096)
+            return 0;
+        if (!config_enable(value))
+            return 1;
+        return depth_legal(i, d);
     endfunction
 
     // Accept the same I with a D not lower and of the same remainder, both enabled
@@ -575,6 +584,14 @@ package ima_model_pkg;
             return 0;
         endfunction
 
+        // Refuse to move a bank that holds a page that is not free
+        function bit owner_change_blocked(bit [7:0] value);
+            for (int bank = 0; bank < 8; bank++)
+                if (value[bank] != bank_direction[bank] && free_in_bank(bank) != BANK_PAGES)
+                    return 1;
+            return 0;
+        endfunction
+
         function int free_pages_in(bit [7:0] banks);
             int count;
             count = 0;
@@ -868,6 +885,10 @@ package ima_model_pkg;
                 return 0;
             case (address)
                 ADDRESS_BANK_DIR: begin
+                    if (owner_change_blocked(data[7:0])) begin
+                        set_result(RESULT_REFUSED, 0, 0);
+                        return 1;
+                    end
                     bank_direction = data[7:0];
                     return 0;
                 end

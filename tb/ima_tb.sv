@@ -2067,6 +2067,54 @@ module ima_tb;
             only_sources(1, -1);
             traffic_on[0] = 1;
             wait_cycles(400);
+            stop_traffic();
+
+            // N6: move banks that hold active, pending and old pages, and empty ones
+            progress("N6: BANK_DIR writes that move a bank with pages in use are refused");
+            core_reset(4);
+            start_path(0, make_config(4, 5, 1, 1), 8'h01, 8'h02);
+            source_on[0][0] = 0;
+            reg_write(address_pcfg(20), make_config(4, 5, 1, 1));
+            command(20, OP_ALLOC, 8'h40, 8'h80, RESULT_DONE);
+            send_bytes(0, 40, 8'h10);
+            owner_change(32'hF1, 1);
+            owner_change(32'h70, 1);
+            owner_change(32'hF4, 0);
+            owner_change(32'hF0, 0);
+            reg_write(address_pcfg(0), make_config(4, 9, 1, 1));
+            command(0, OP_ALLOC, 8'h04, 8'h08, RESULT_DONE);
+            command(0, OP_COMMIT, 0, 0, RESULT_DONE);
+            send_bytes(0, 4, 8'h40);
+            if (!model.paths[0].old_live || model.map_banks(0, PAGE_OLD, 0) != 8'h01)
+                error("bench plan: path 0 keeps no old map in bank 0");
+            owner_change(32'hF1, 1);
+            owner_change(32'hF2, 1);
+            owner_change(32'hF8, 1);
+            send_bytes(0, 40, 8'h50);
+            wait_switch_over(0);
+            owner_change(32'hF3, 0);
+            owner_change(32'hF0, 0);
+            command(20, OP_RELEASE, 0, 0, RESULT_DONE);
+            owner_change(32'h30, 0);
+            owner_change(32'hF0, 0);
+            send_bytes(0, 40, 8'h90);
+            check_all_registers(1);
+        endtask
+
+        // Write BANK_DIR, expect a refusal or not, and check that a refusal changed nothing
+        task automatic owner_change(bit [31:0] value, bit refused);
+            bit [31:0] previous;
+            previous = model.bank_direction;
+            reg_write(ADDRESS_BANK_DIR, value);
+            if ((model.bank_direction == previous && value[7:0] != previous[7:0]) != refused)
+                error($sformatf("bench plan: BANK_DIR 0x%02x over 0x%02x is %0s in the model", value[7:0], previous[7:0],
+                                refused ? "taken" : "refused"));
+            reg_check(ADDRESS_RESULT);
+            reg_check(ADDRESS_BANK_DIR);
+            reg_check(ADDRESS_FREE_LO);
+            reg_check(ADDRESS_FREE_HI);
+            reg_check(address_status(0));
+            reg_check(address_status(20));
         endtask
 
         // Start a path, store bytes in it and discard it
@@ -2238,9 +2286,57 @@ module ima_tb;
             round_robin[1] = 0;
         endtask
 
+        // Run the full pool until every branch of the first and last path of each direction is real,
+        // and every other path has taken enough bytes for one member of each ring to be real. The
+        // members of a ring share (D - 1) / 2 super-blocks of lag, so one of them waits at most
+        // I * (D - 1) / 2 slots, and every page of every map is read with real bytes.
+        task automatic run_pool_focus(longint limit);
+            longint start;
+            longint need;
+            bit done;
+            bit focus;
+            need = longint'(config_i(model.paths[1].acfg)) * (config_d(model.paths[1].acfg) - 1) / 2
+                   + config_i(model.paths[1].acfg);
+            for (int number = 0; number < 32; number++) begin
+                source_on[number / 16][number % 16] = 1;
+                weight[number / 16][number % 16] = (number % 16 == 0 || number % 16 == 15) ? 2 : 1;
+            end
+            progress($sformatf("full rate until paths 0, 15, 16 and 31 fill every branch and the others take %0d bytes", need));
+            round_robin[0] = 1;
+            round_robin[1] = 1;
+            set_traffic(100, 100, 0, 0);
+            traffic_on[0] = 1;
+            traffic_on[1] = 1;
+            start = cycle;
+            done = 0;
+            while (!done && cycle - start < limit) begin
+                wait_cycles(512);
+                done = 1;
+                for (int number = 0; number < 32; number++) begin
+                    focus = number % 16 == 0 || number % 16 == 15;
+                    if (focus ? !model.paths[number].all_branches_real() : model.paths[number].slot < need)
+                        done = 0;
+                end
+                if ((cycle - start) % 16384 < 512)
+                    progress($sformatf("%0d bytes in, %0d out", accepted_bytes[0] + accepted_bytes[1], board[0].outputs + board[1].outputs));
+            end
+            for (int number = 0; number < 32; number++) begin
+                focus = number % 16 == 0 || number % 16 == 15;
+                if (focus && !model.paths[number].all_branches_real())
+                    error($sformatf("path %0d (%s) has a branch that sent no real byte", number, config_text(model.paths[number].acfg)));
+                if (!focus && model.paths[number].slot < need)
+                    error($sformatf("path %0d took only %0d bytes", number, model.paths[number].slot));
+            end
+            progress($sformatf("done after %0d cycles", cycle - start));
+            stop_traffic();
+            round_robin[0] = 0;
+            round_robin[1] = 0;
+        endtask
+
         // Write a configuration and expect ALLOC to end with a code, leaving the pool as it was
-        task automatic alloc_code(int number, int i, int d, int q, bit [7:0] even_mask, bit [7:0] odd_mask, int code);
-            reg_write(address_pcfg(number), make_config(i, d, q, 1));
+        task automatic alloc_code(int number, int i, int d, int q, bit [7:0] even_mask, bit [7:0] odd_mask, int code,
+                                  bit enable = 1);
+            reg_write(address_pcfg(number), make_config(i, d, q, enable));
             command(number, OP_ALLOC, even_mask, odd_mask, code);
             reg_check(address_pcfg(number));
             reg_check(address_status(number));
@@ -2280,6 +2376,30 @@ module ima_tb;
             alloc_code(6, 1, 4096, 1, 8'h00, 8'h00, RESULT_DONE);
             alloc_code(22, 255, 31, 1, 8'h10, 8'h20, RESULT_DONE);
 
+            // N3: take any D in range for a map that stores nothing
+            progress("N3: EN = 0, I = 1 and D = 1 take any D in range");
+            alloc_code(8, 5, 4, 1, 8'h00, 8'h00, RESULT_DONE, 0);
+            alloc_code(24, 255, 51, 1, 8'h00, 8'h00, RESULT_DONE, 0);
+            alloc_code(9, 16, 8, 1, 8'h03, 8'h0C, RESULT_DONE, 0);
+            alloc_code(25, 7, 4096, 1, 8'h00, 8'h00, RESULT_DONE, 0);
+            alloc_code(10, 1, 2, 1, 8'h00, 8'h00, RESULT_DONE);
+            alloc_code(26, 254, 1, 1, 8'h00, 8'h00, RESULT_DONE);
+            alloc_code(11, 5, 4097, 1, 8'h00, 8'h00, RESULT_BAD_CONFIG, 0);
+            alloc_code(27, 6, 9, 0, 8'h00, 8'h00, RESULT_BAD_CONFIG, 0);
+            alloc_code(12, 0, 3, 1, 8'h00, 8'h00, RESULT_BAD_CONFIG, 0);
+            start_path(13, make_config(3, 2, 1, 0), 8'h00, 8'h00);
+            start_path(29, make_config(6, 9, 2, 0), 8'h00, 8'h00);
+            reg_check(address_acfg(13));
+            reg_check(address_status(13));
+            reg_check(address_acfg(29));
+            reg_check(address_status(29));
+            send_bytes(13, 3, 8'h10);
+            send_bytes(29, 3, 8'h10);
+            reg_check(ADDRESS_DROP_DS);
+            reg_check(ADDRESS_DROP_US);
+            command(13, OP_DISCARD, 0, 0, RESULT_REFUSED);
+            only_sources(-1, -1);
+
             // Give each path two pages of each part, the even ones in the direction's first two banks
             progress("I = 255, D = 31 on all 32 paths, 4 pages each");
             for (int number = 0; number < 32; number++)
@@ -2300,7 +2420,7 @@ module ima_tb;
             alloc_code(5, 255, 7, 1, 8'h01, 8'h04, RESULT_NO_PAGES);
             alloc_code(21, 2, 3, 1, 8'h10, 8'h40, RESULT_NO_PAGES);
             alloc_code(7, 255, 32, 1, 8'h01, 8'h04, RESULT_BAD_CONFIG);
-            run_until_real(2 * 16 * longint'(bytes_to_fill(make_config(255, 31, 1, 1))) + 20000);
+            run_pool_focus(16 * longint'(bytes_to_fill(make_config(255, 31, 1, 1))) + 20000);
             wait_cycles(40);
             check_all_registers(1);
         endtask
@@ -2459,6 +2579,56 @@ module ima_tb;
             wait_cycles(1000);
             stop_traffic();
             wait_cycles(100);
+            check_all_registers(1);
+
+            odd_rises();
+
+            // Commit in block 5 of a codeword of 33 blocks, whose count needs bit 5 of Q
+            progress("Q = 33: I = 2, D 3 to 5, committed in block 5 of a 66-byte codeword");
+            start_path(8, make_config(2, 3, 33, 1), 8'h04, 8'h08);
+            only_sources(-1, -1);
+            send_bytes(8, 10, 8'h20);
+            reg_write(address_pcfg(8), make_config(2, 5, 33, 1));
+            command(8, OP_ALLOC, 8'h04, 8'h08, RESULT_DONE);
+            command(8, OP_COMMIT, 0, 0, RESULT_DONE);
+            if (model.paths[8].state != STATE_WAIT)
+                error($sformatf("bench plan: path 8 is in %s after its commit", state_name(model.paths[8].state)));
+            reg_check(address_status(8));
+            send_bytes(8, 200, 8'h30);
+            wait_switch_over(8);
+            wait_cycles(40);
+            check_all_registers(1);
+        endtask
+
+        // Run N1 and N4 on tag 7 from a fresh core
+        task automatic odd_rises();
+            // N1: start the new map in an odd slot of the old one. Slot 35 is the seventh boundary of
+            // I = N = 5, and the new parts take the old parts' banks, which only the flip keeps apart.
+            progress("N1: I = 5, Q = 1, D 3 to 13 at slot 35 in both directions, new parts in the old parts' banks");
+            core_reset(4);
+            only_sources(-1, -1);
+            start_path(7, make_config(5, 3, 1, 1), 8'h01, 8'h02);
+            start_path(23, make_config(5, 3, 1, 1), 8'h10, 8'h20);
+            only_sources(-1, -1);
+            send_both(7, 35);
+            rise_both(7, 13, 35);
+            reg_check(ADDRESS_FREE_LO);
+            reg_check(ADDRESS_FREE_HI);
+            send_both(7, 10);
+            if (model.paths[7].state != STATE_RUN || model.paths[23].state != STATE_RUN || !model.paths[7].switch_on)
+                error("bench plan: the first switch of tag 7 has not ended in slot 45, or its bubbles have");
+
+            // N4: raise D again while the first new map still owes bubbles, from slot 45 to 83
+            progress("N4: D 13 to 23 at slot 45, while the rise to 13 still owes bubbles, in both directions");
+            wait_cycles(16);
+            reg_check(address_status(7));
+            reg_check(address_status(23));
+            rise_both(7, 23, 45, 1);
+            send_both(7, 300);
+            wait_switch_over(7);
+            wait_switch_over(23);
+            send_both(7, 120);
+            wait_cycles(40);
             check_all_registers(1);
         endtask
 
@@ -2644,6 +2814,32 @@ module ima_tb;
             for (int index = 0; index < count; index++)
                 forced[number / 16].push(((number % 16) << 8) | ((first + index) & 255));
             wait_sent(number / 16);
+        endtask
+
+        // Present bytes of one tag in both directions in consecutive cycles
+        task automatic send_both(int tag, int count);
+            for (int index = 0; index < count; index++) begin
+                forced[0].push((tag << 8) | $urandom_range(255));
+                forced[1].push(tag << 8);
+            end
+            wait_sent(0);
+            wait_sent(1);
+        endtask
+
+        // Raise D of a stopped tag in both directions with the same masks, and check that the
+        // boundary falls in the expected slot
+        task automatic rise_both(int tag, int new_d, longint boundary, bit upstream = 1);
+            for (int number = tag; number < (upstream ? 32 : 16); number += 16) begin
+                reg_write(address_pcfg(number), make_config(config_i(model.paths[number].acfg), new_d,
+                                                            config_q(model.paths[number].acfg), 1));
+                command(number, OP_ALLOC, number < 16 ? 8'h01 : 8'h10, number < 16 ? 8'h02 : 8'h20, RESULT_DONE);
+            end
+            for (int number = tag; number < (upstream ? 32 : 16); number += 16) begin
+                command(number, OP_COMMIT, 0, 0, RESULT_DONE);
+                if (model.paths[number].state != STATE_SWITCH || model.paths[number].switch_start != boundary)
+                    error($sformatf("bench plan: path %0d is in %s from slot %0d, not SWITCH from %0d", number,
+                                    state_name(model.paths[number].state), model.paths[number].switch_start, boundary));
+            end
         endtask
 
         // Start a protocol case on a fresh core with every source off
