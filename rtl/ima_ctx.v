@@ -337,8 +337,9 @@ module ima_ctx #(
                 choose = {1'b0, mode_drain ? DEPART_NONE : DEPART_PASS};
             end else if (pass) begin
                 // Send an upstream byte with no delay only when it is due as an old or a new byte, because
-                // it is a filler otherwise. Its arrival and departure are equal, so the read tests apply.
-                choose = {1'b0, ((mode_switch & old_due) | active_real) ? DEPART_PASS : DEPART_NONE};
+                // it is a filler otherwise. Its arrival and departure are equal, so the read tests apply. An
+                // old map that a switch started has fillers of its own until its end of start-up.
+                choose = {1'b0, ((mode_switch & old_due & old_real) | active_real) ? DEPART_PASS : DEPART_NONE};
             end else if (mode_switch & old_due) begin
                 choose = old_real ? {1'b1, DEPART_STORED} : {1'b0, old_started_by_switch ? DEPART_NONE : DEPART_FILL};
             end else if (active_real) begin
