@@ -32,7 +32,7 @@ Byte ``j`` of a block (``j`` from 0 to ``I - 1``) is delayed by
 its path: each byte that enters a path produces the path's next output slot.
 G.993.2 allows every ``D`` that is co-prime with ``I``. The block takes every
 such ``D`` that is odd, and every ``D`` when ``I = 1``. An even ``D`` with an
-odd ``I`` above 1 is refused (see Commands); the design review lists it as
+odd ``I`` above 1 is refused for an enabled path (see Commands); the design review lists it as
 open.
 
 Ports
@@ -136,7 +136,7 @@ Address                Access  Register
 0x004                  RW      ``BANK_DIR``, bit b set gives bank b to upstream,
                                reset value 0xF0; a write that moves a bank
                                holding a page that is not free is refused
-                               (code 1)
+                               (code 1, path field 0)
 0x008                  RO      ``FREE_LO``, free pages of banks 0 to 3, a byte each
 0x00C                  RO      ``FREE_HI``, free pages of banks 4 to 7, a byte each
 0x010                  RW      ``DROP_DS``, downstream bytes dropped [15:0],
@@ -265,7 +265,9 @@ due any more and the new map has none due yet, the path sends nothing (a
 bubble). Downstream, a branch whose delay grows by ``x`` slots gets ``x / I``
 such bubbles. Upstream, the output has ``(D_new - D_old) * (I - 1)``
 consecutive bubbles from slot ``t0 + span_old``, where ``t0`` is the first
-slot of the new codeword. When the last old byte has left, ``span_old = (D_old - 1) * (I - 1)``
+slot of the new codeword. A rise that comes while an earlier rise's bubbles
+are still owed follows the same rule slot by slot: the old map's byte if it
+is due, else the new map's, else nothing. When the last old byte has left, ``span_old = (D_old - 1) * (I - 1)``
 slots after the boundary, the old map's pages are freed and the path returns
 to RUN.
 
