@@ -3,7 +3,10 @@ Dundalk-IMA design review
 
 The plan was reviewed before design work by reading concrete cases through it:
 ordinary operation, limits and mode changes, and budgets. A second review of
-the plan added cases R1 to R5. Each row gives the failing case, its severity,
+the plan added cases R1 to R5, and a review of the changed plan for general
+depths and the upstream far end (Dundalk-IMA plan, Interleaver addressing
+and Reconfiguration per output slot) added N1 to N12. Each row gives the
+failing case, its severity,
 the fix or the reason for none, and the bench run, model property or flow run
 that covers it. A row whose cover says "open" is not yet covered.
 
@@ -123,17 +126,32 @@ that covers it. A row whose cover says "open" is not yet covered.
      - ``I = 255``, ``D = 32`` on all 32 paths fits the pool (125,984 bytes),
        but only ``D - 1`` multiples of ``I`` are accepted.
      - major
-     - Not fixed. The plan (Open points) shows that arrival-parity colouring
-       covers every odd ``D``; odd ``I`` with even ``D`` is still unsolved.
-     - open
+     - Fixed for every odd ``D``: the register takes ``D``, and rings over
+       super-blocks of ``2I`` slots store it with ``I - 1`` bytes of
+       overhead. Not fixed for an even ``D`` with an odd ``I``, which is
+       refused: three placements were tried (plan, Open points).
+     - model/addressing (every odd ``D`` below 80 with ``I`` below 64, both
+       directions); bench runs pool (``I = 255``, ``D = 31`` on all 32 paths
+       filling the pool; ``I = 255``, ``D = 32`` and the other even depths
+       refused), depths and switches. Even ``D`` with odd ``I``: open,
+       model/even_depth
    * - R2
      - Upstream ``I = N = 3``, ``M`` from 1 to 2 at block 10: the far end's
        bubbles are missing from the input, so the deinterleaver takes ``c9``
        as branch 1.
      - major
-     - Not fixed. The plan (Open points) states the rule: skip the far end's
-       empty slots and switch each branch on its first new byte.
-     - open
+     - The far end sends a filler byte in every slot it leaves empty, so the
+       branch count stays in step. Each arriving byte is classified by the far
+       end's schedule into old, new and filler; each branch changes with the
+       first byte sent at the new depth; an upstream drain takes the far
+       end's drain slots.
+     - bench run switches: R2 on the nearest legal case, ``I = N = 3``, ``D``
+       from 5 to 11 at block 10 (``D = 4`` is even and refused), rises and
+       drains through a far-end interleaver model, every codeword checked at
+       ``us_out``; ``+break=filler`` (a far end without fillers) fails it;
+       case N4, a second rise while the first still owes bubbles, which
+       found a filler passed on the branch with no delay (fixed in the RTL);
+       model runs pipeline_upstream and pipeline_upstream_wide
    * - R3
      - A downstream path drains 8,000 bytes while the other paths keep
        ``ds_in_valid`` high in every cycle: the drain never gets a slot.
@@ -164,3 +182,104 @@ that covers it. A row whose cover says "open" is not yet covered.
        map's banks.
      - bench run review, case R5 (``I = 64``, ``D`` from 577 to 641: refused
        masks, too few pages, then the allocation and the switch)
+   * - N1
+     - Odd ``I`` and odd ``Q``: a seamless switch starting in an odd slot of
+       the old map (``I = 5``, ``Q = 1``, ``D`` from 3 to 13, boundary at slot
+       15) frames the new map with the parities the other way round, so the
+       new map's write and the old map's read of one cycle meet in one bank.
+     - blocking
+     - Each map carries a parity flip, the parity of its first slot in the old
+       map added to the old map's own; the space of an access is the ring's
+       parity plus the flip.
+     - bench run switches, case N1 (the switch at slot 35 with each new part
+       in a bank of the old part of the same parity, both directions; a copy
+       of the design without the flip fails it); model run pipeline_chain
+       and the seeded fault without the flip
+   * - N2
+     - The plan applied map events between stages 2 and 3, so the slot ahead
+       of a switch, looking up in stage 4, would see the new table.
+     - blocking
+     - Text only: the RTL applies events at the end of the causing slot's
+       stage 3, after the earlier slots' stage 4 lookups; the plan now says so.
+     - bench runs reconfig and switches (switches with bytes of one path
+       back to back)
+   * - N3
+     - Upstream ``I = 5``, ``D`` from 3 to 13: old bytes still arrive after
+       the boundary and need the old map's write side; a saturating count
+       cannot reach the old map's end; the "arrived before the boundary"
+       test needs the boundary's position.
+     - major
+     - The old map keeps its write side upstream, a count since the boundary
+       that does not saturate before its end, and the boundary's position.
+     - bench run switches (upstream rise ``I = 5``, ``D`` 3 to 13, and
+       drains)
+   * - N4
+     - A downstream drain lowers the direction's input to one byte in two
+       cycles for up to 3 ms (``I = 255``, ``D = 511``), and the stated
+       drain bound fails when two paths drain together.
+     - major
+     - Not fixed: the drain needs cycles without input, and the draining
+       path's own source is paused by the plan. The interface states the
+       half rate as the one exception to the throughput, and a bound for
+       paths draining together.
+     - bench run review, case R3 (drain under a full input within its bound)
+   * - N5
+     - Even ``D`` with odd ``I`` above 1 is still refused, the R1 setting
+       ``I = 255``, ``D = 32`` included.
+     - major
+     - Not fixed; see R1.
+     - bench run pool (refusals); open
+   * - N6
+     - A ``BANK_DIR`` write can give a bank that holds pages of one direction
+       to the other.
+     - major
+     - The RTL already refuses a write that moves a bank holding a page that
+       is not free (code 1); the interface now states it.
+     - bench run apb, case N6
+   * - N7
+     - After an upstream drain the read for the new configuration's first
+       slot is made in the last drain slot, which reads the old map or
+       nothing.
+     - major
+     - What a slot sends is decided when the slot itself passes stage 1,
+       from its own map; the read only supplies a stored byte. The plan
+       states it.
+     - bench run switches (upstream drains and restarts, the first slots of
+       the new configuration checked as fill bytes)
+   * - N8
+     - The added context may take the frozen outline well above 52%.
+     - major
+     - Measured: 81,557 cells and 1.757 mm2 with scan flip-flops at
+       synthesis, 55.5% at the floorplan. Listed in signoff/pending
+       (``utilization``); the outline is not moved.
+     - flow run r15
+   * - N9
+     - Upstream rise ``I = 5``, ``D`` from 3 to 13: the output has 40
+       consecutive bubbles, not the 20 that the interface's downstream rule
+       gives.
+     - minor
+     - The interface gives the upstream count,
+       ``(D_new - D_old) * (I - 1)`` bubbles from ``t0 + span_old``.
+     - bench run switches (the model's bubbles)
+   * - N10
+     - ``I = 1`` with an even ``D`` is promised but the inverse search fails
+       for it.
+     - minor
+     - A map that stores nothing skips the search and takes any ``D`` in
+       range.
+     - bench run depths (``I = 1``, ``D`` = 2, 7 and 4096)
+   * - N11
+     - At ``I = 255`` the pool holds ``D = 31`` on all 32 paths, not the 33
+       that ``(I - 1)(D - 1)/2`` would allow, and a full pool leaves no room
+       for a pending map.
+     - minor
+     - The interface states the limits and that a full pool needs a
+       ``DISCARD`` before a reconfiguration.
+     - bench run pool (code 4 with the pool full); bench run depths (one
+       path at ``I = 255``: ``D = 511`` fits, 517 refused with code 4)
+   * - N12
+     - Stale text: the 29-bit configuration with ``M``, the open points, the
+       storage overhead, the page count's width.
+     - minor
+     - Text updated.
+     - none needed
