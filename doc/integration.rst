@@ -95,7 +95,7 @@ Arcs                                             Pins
 setup and hold against ``clk``                   ``ds_in_*``, ``us_in_*``, ``ds_out_ready``,
                                                  ``us_out_ready``, ``scan_in[6:0]``
 setup and hold against ``apb_clk``               ``apb_paddr``, ``apb_psel``, ``apb_pwrite``,
-                                                 ``apb_pwdata`` but bits 30 to 28, ``scan_in[7]``
+                                                 ``apb_pwdata`` but bits 30 and 29, ``scan_in[7]``
 clock to output from ``clk``, late and early     ``ds_in_ready``, ``us_in_ready``, ``ds_out_*``,
                                                  ``us_out_valid``, ``us_out_data``,
                                                  ``us_out_tag``, ``scan_out[6:0]``
@@ -118,7 +118,7 @@ The models leave out:
 - ``scan_en`` and ``scan_mode``, which each mode holds by case analysis. No
   view times a change of either, and the views have no capture mode, so
   change them only with the clocks stopped.
-- ``apb_penable`` and ``apb_pwdata[30:28]``, which the block does not read.
+- ``apb_penable`` and ``apb_pwdata[30:29]``, which the block does not read.
 - Hold of ``rst_n`` and ``apb_rst_n``, which the constraints do not check.
 - The port drivers of the SDC, because a model would count the clock port's
   driver into every arc. Apply your own drivers to the model's pins.
@@ -213,6 +213,12 @@ The shift models (``ima_shift_*.lib``) time the scan ports against the
 Known limits
 ------------
 
-The block accepts only depths with ``D - 1`` a multiple of ``I``, and the
-upstream deinterleaver does not step past the far end's empty slots during a
-switch or a drain. Both are open points of "Dundalk-IMA plan".
+The block refuses an even ``D`` with an odd ``I`` above 1, which G.993.2
+allows (the open point of "Dundalk-IMA plan"); every other ``D`` co-prime
+with ``I`` runs at full rate. The upstream direction expects the far end to
+send a filler byte in every slot that its interleaver leaves empty during a
+change of depth, and to drain in exactly ``(D - 1) * (I - 1)`` slots, so
+that the trellis decoder delivers every line slot on ``us_in``. While a
+downstream path drains, ``ds_in_ready`` is low in every second cycle for the
+whole direction. The block's starting utilization on its frozen outline is
+55.5%, above the 52% that the outline was sized for.
