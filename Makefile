@@ -339,14 +339,25 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_CHECKS ?= scan-shift reset-xcheck check-floorplan eco-banned
 SIGNOFF_FLAGS ?=
 SIGNOFF_VARIANTS ?= base eco
+# SIGNOFF_PARALLEL=1 runs the variants side by side; each takes about 20 GB
+SIGNOFF_PARALLEL ?= 0
 signoff: | $(GDS_STAMP) $(ECO_STAMP)
 	@mkdir -p build/signoff
-	@status=0; \
+	@status=0; pids=""; \
 	for variant in $(SIGNOFF_VARIANTS); do \
 	    name=ima$$([ $$variant = base ] || echo -$$variant); \
 	    echo "== signoff run signoff/ima.toml for $$name -j $(SIGNOFF_JOBS), log in build/signoff/$$name.log"; \
-	    signoff run signoff/ima.toml -D variant=$${name#ima} -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
-	        > build/signoff/$$name.log 2>&1 || status=1; \
+	    if [ "$(SIGNOFF_PARALLEL)" = 1 ]; then \
+	        signoff run signoff/ima.toml -D variant=$${name#ima} -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	            > build/signoff/$$name.log 2>&1 & pids="$$pids $$!"; \
+	    else \
+	        signoff run signoff/ima.toml -D variant=$${name#ima} -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	            > build/signoff/$$name.log 2>&1 || status=1; \
+	    fi; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for variant in $(SIGNOFF_VARIANTS); do \
+	    name=ima$$([ $$variant = base ] || echo -$$variant); \
 	    tail -n 60 build/signoff/$$name.log; \
 	done; \
 	for check in $(SIGNOFF_CHECKS); do \

@@ -62,7 +62,11 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(IMA_FLOW_DIR)/scan_stitch.tcl
 export IMA_SCAN_CHAINS = 8
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PLACE_DENSITY = 0.45
+# Cells may fill 40% of a placement bin. The general-depth netlist has 23%
+# more cells on the frozen outline (run r15), and at 45% the placer once
+# packed the page table's lookups and the upstream contexts into the east
+# column below the keep-out, whose wires overflowed global routing (run r17).
+export PLACE_DENSITY = 0.40
 # Global placement pads every cell by two sites on each side. With less, the
 # page table's four lookups packed into bands whose wires overflowed global
 # routing: unpadded across the bands, and by a track on Metal1 in the
