@@ -13,3 +13,7 @@ r11,2026-12-20,uncommitted,signoff,1.963,0,0.116,0,0,90044,1.628,routed to GDS; 
 r12,2026-12-20,2339058,signoff,2.225,0,0.086,0,0,89721,1.633,RTL of 19:24 (crossing fix); global placement padded by a site; sign-off OPEN on the missing record row alone
 r13,2026-12-20,f66c704,signoff,2.268,0,0.086,0,0,90626,1.660,freeze RTL 93997cd and its outline; global placement padded by two sites; port buffers kept; every check passes but record (stale pending row)
 r14,2026-12-21,4e817ee,signoff,2.268,0,0.086,0,0,90626,1.660,same layout as r13: SIGNOFF PASS ima; ECO on the kit update SIGNOFF PASS ima-eco with setup +1.490 and hold +0.100 and no cell changed
+r15,2026-12-21,728938e,global route,1.131,0,0.100,0,-,81557,1.757,general-depth RTL on the frozen outline (synthesis figures; scan netlist area); 55.5% at the floorplan (listed); placed -0.185 ns; scan_out[6] buffer added
+r16,2026-12-21,bbf0329,route,0.787,0,0.070,0,0,-,-,same RTL and flow to GDS in place; flow's own slack after routing; ECO found nothing to repair (setup +0.462 and hold +0.062 on the update)
+r17,2026-12-21,dc191a9,global route,1.059,0,0.100,1,-,-,-,clean checkout with the no-delay filler fix; page table packed into the east column; one Metal2 track over; three trials; bin density 40% then no overflow
+r18,2026-12-21,9967bff,equivalence,-,-,-,-,-,-,-,surviving mutants 8 29 105 and killed mutant 16 against the RTL: no answer from the checker for any; comment-only control passed
