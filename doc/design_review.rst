@@ -249,10 +249,10 @@ that covers it. A row whose cover says "open" is not yet covered.
    * - N8
      - The added context may take the frozen outline well above 52%.
      - major
-     - Measured: 81,557 cells and 1.757 mm2 with scan flip-flops at
-       synthesis, 55.5% at the floorplan. Listed in signoff/pending
-       (``utilization``); the outline is not moved.
-     - flow run r15
+     - Measured: 81,724 cells and 1.759 mm2 with scan flip-flops at
+       synthesis, 55.6% at the floorplan (run r19). Listed in
+       signoff/pending (``utilization``); the outline is not moved.
+     - flow runs r15 and r19
    * - N9
      - Upstream rise ``I = 5``, ``D`` from 3 to 13: the output has 40
        consecutive bubbles, not the 20 that the interface's downstream rule

@@ -108,10 +108,11 @@ period, minimum pulse width
 ===============================================  ==================================================
 
 Each clock-to-output arc comes in two timing groups, and the one with an
-``sdf_cond`` holds the early times. Because the clock trees insert about 2.3 to 2.8 ns at the slow
-corner on the r14 layout, the hold arcs of the ``clk`` inputs are positive:
-there the chip must hold those inputs, ``scan_in`` included, up to about
-2.4 ns after the clock edge at the block's pin.
+``sdf_cond`` holds the early times. Because the clock trees insert about
+2.3 to 2.8 ns at the slow corner on the r19 layout, the hold arcs of the
+``clk`` inputs are positive: there the chip must hold those inputs,
+``scan_in`` included, up to about 1.9 ns after the clock edge at the
+block's pin (slow functional model).
 
 The models leave out:
 
@@ -156,7 +157,7 @@ SRAM and join its supply pins.
 
 Sign-off judged the static drop with the supply fed at these points, five on
 each strap, 500 um apart from the strap's middle. Feed at least that
-densely. The drop was 0.91 mV (0.08%) at 57.7 mW. Both figures are
+densely. The drop was 1.04 mV (0.09%) at 58.0 mW in run r19. Both figures are
 estimates, because the power is the typical corner's on the bench workload
 and the SRAMs enter by their Liberty and abstract.
 
@@ -201,10 +202,11 @@ SRAMs off. Hold both low in functional mode. The SRAMs' built-in self-test
 ports are tied off.
 
 =======  ===========  =======================
-Chain    Clock        Flip-flops (r14 layout)
+Chain    Clock        Flip-flops (r19 layout)
 =======  ===========  =======================
-0 to 6   ``clk``      2,034 each
-7        ``apb_clk``  89
+0 to 5   ``clk``      2,567 each
+6        ``clk``      2,568
+7        ``apb_clk``  90
 =======  ===========  =======================
 
 The shift models (``ima_shift_*.lib``) time the scan ports against the

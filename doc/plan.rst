@@ -351,8 +351,8 @@ that keep the rows off the pins the die is 3948.00 um x 2642.22 um. The cell
 count (66,398 cells at ``PAGES`` = 128) is about twice the estimate of
 31,000, so the die is larger than the first guess of 3.75 mm x 2.5 mm.
 The general-depth context of review cases R1 and R2 came after the freeze:
-81,557 cells and 1.757 mm2 with scan flip-flops (run r15), which the frozen
-core takes at 55.5% utilization, above the 52% it was sized for. Most of the
+81,724 cells and 1.759 mm2 with scan flip-flops (run r19), which the frozen
+core takes at 55.6% utilization, above the 52% it was sized for. Most of the
 3,733 added flip-flops are the second configuration record a path (pending,
 or the old map in a switch or drain) and the old map's running sums.
 
