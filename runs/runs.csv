@@ -17,3 +17,4 @@ r15,2026-12-21,728938e,global route,1.131,0,0.100,0,-,81557,1.757,general-depth 
 r16,2026-12-21,bbf0329,route,0.787,0,0.070,0,0,-,-,same RTL and flow to GDS in place; flow's own slack after routing; ECO found nothing to repair (setup +0.462 and hold +0.062 on the update)
 r17,2026-12-21,dc191a9,global route,1.059,0,0.100,1,-,-,-,clean checkout with the no-delay filler fix; page table packed into the east column; one Metal2 track over; three trials; bin density 40% then no overflow
 r18,2026-12-21,9967bff,equivalence,-,-,-,-,-,-,-,surviving mutants 8 29 105 and killed mutant 16 against the RTL: no answer from the checker for any; comment-only control passed
+r19,2026-12-21,99b9d8c,signoff,0.897,0,0.103,0,0,123410,2.164,release 1.0 from a clean checkout: SIGNOFF PASS ima and SIGNOFF PASS ima-eco (re-run alone after an out-of-memory kill; setup +0.382 hold +0.097 on the update; 0 cells changed); own scripts pass; 55.6% at the floorplan (listed)
