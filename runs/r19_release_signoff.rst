@@ -1,5 +1,5 @@
 r19: release 1.0, built and signed off from a clean checkout
-===========================================================
+============================================================
 
 A fresh clone of commit 99b9d8c, with ``build`` a link to
 an empty folder, ran ``make all`` (synthesis to GDS, the ECO on the kit
@@ -52,10 +52,10 @@ Wire length                                9.20 m        10.86 m
 Coverage, lines and branches               99.28/98.26%  99.58/98.57%
 Mutants caught, all and control            28/30, 16/20  28/30, 18/20
 DRC markers (main deck)                    0             0
-ECO setup slack, slow corner, update        +1.490 ns     +0.382 ns
-ECO hold slack, fast corner, update         +0.100 ns     +0.097 ns
-ECO cells added, removed or resized         0             0
-ECO wire capacitance, slow and fast         1640/1289 pF  1914/1504 pF
+ECO setup slack, slow corner, update       +1.490 ns     +0.382 ns
+ECO hold slack, fast corner, update        +0.100 ns     +0.097 ns
+ECO cells added, removed or resized        0             0
+ECO wire capacitance, slow and fast        1640/1289 pF  1914/1504 pF
 =========================================  ============  ============
 
 Setup slack fell by 1.37 ns, all of it on the context stores' stage 1,
@@ -67,15 +67,15 @@ placement). The flow's own estimate after routing was +0.698 ns setup and
 The logic grew by 25.7% (logic cells), more than 10%. By synthesis' register
 count, against the freeze RTL of commit 93997cd:
 
-==============================  ========  ========
-Unit                            Freeze    r19
-==============================  ========  ========
-``ima_ctx``, downstream         4,065     5,589
-``ima_ctx``, upstream           4,065     6,229
-``ima_regs`` with ``ima_depth``  1,857     1,968
-``ima_alloc``                   183       135
-All other units                 4,157     4,146
-==============================  ========  ========
+================================  ========  ========
+Unit                              Freeze    r19
+================================  ========  ========
+``ima_ctx``, downstream           4,065     5,589
+``ima_ctx``, upstream             4,065     6,229
+``ima_regs`` with ``ima_depth``   1,857     1,968
+``ima_alloc``                     183       135
+All other units                   4,157     4,146
+================================  ========  ========
 
 The context stores hold the second configuration record of each path
 (pending, or the old map in a switch or drain), both sides' running sums,
