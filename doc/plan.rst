@@ -82,14 +82,14 @@ read). One side of each pair is a plain counter; the other moves by a
 constant modulo ``2I``, and ``q`` changes by a constant plus corrections for
 the wraps of ``a``, ``p`` and the branch ``j``:
 
-==================  =======  ============  ===========  ====================
-Side                ``a``    ``p``         ``j``        ``q`` base
-==================  =======  ============  ===========  ====================
-interleaver write   ``+1``   ``+D``        ``a mod I``  ``floor(D / 2I)``
-interleaver read    ``+E``   ``+1``        ``a mod I``  ``(E + (D-1) * F - 1) / 2I``
-deinterleaver write ``+1``   ``+G``        ``p - 1``    ``(1 - (D-1) * F - G) / 2I``
-deinterleaver read  ``+D``   ``+1``        ``p - 1``    ``-floor(D / 2I)``
-==================  =======  ============  ===========  ====================
+===================  =======  ==========  ===========  ================================
+Side                 ``a``    ``p``       ``j``        ``q`` base
+===================  =======  ==========  ===========  ================================
+interleaver write    ``+1``   ``+D``      ``a mod I``  ``floor(D / 2I)``
+interleaver read     ``+E``   ``+1``      ``a mod I``  ``(E + (D-1) * F - 1) / 2I``
+deinterleaver write  ``+1``   ``+G``      ``p - 1``    ``(1 - (D-1) * F - G) / 2I``
+deinterleaver read   ``+D``   ``+1``      ``p - 1``    ``-floor(D / 2I)``
+===================  =======  ==========  ===========  ================================
 
 Here ``E = D^-1 mod 2I``, ``F = D^-1 mod I``, ``G = (1 - (D - 1) * F) mod 2I``,
 steps of ``a`` and ``p`` are modulo ``2I`` and ``j`` is taken modulo ``I``. The
