@@ -339,7 +339,9 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_CHECKS ?= scan-shift reset-xcheck check-floorplan eco-banned
 SIGNOFF_FLAGS ?=
 SIGNOFF_VARIANTS ?= base eco
-# SIGNOFF_PARALLEL=1 runs the variants side by side; each takes about 20 GB
+# SIGNOFF_PARALLEL=1 runs the variants side by side; each takes 15 GB or more
+# with its tools, and two ran out of memory on a 48 GB machine (run r19):
+# keep the default 0 there
 SIGNOFF_PARALLEL ?= 0
 signoff: | $(GDS_STAMP) $(ECO_STAMP)
 	@mkdir -p build/signoff

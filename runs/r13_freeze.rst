@@ -1,5 +1,5 @@
 r13: the RTL freeze, its outline, and the first sign-off of the frozen layout
-============================================================================
+=============================================================================
 
 The register map's indexed stores were rewritten as one register set a path
 (commit 93997cd), so that the mutant check can draw in the register map,
