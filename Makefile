@@ -68,7 +68,7 @@ KIT_UPDATE_DIR := build/kit_update
 KIT_UPDATE_INPUTS := flow/kit_update.py flow/check_kit_update.py $(TECH_LEF) $(PLATFORM_DIR)/rcx_patterns.rules
 KIT_UPDATE_STAMP := $(KIT_UPDATE_DIR)/stamp-$(call fingerprint,$(KIT_UPDATE_INPUTS),$(FLOW_HOME) $(PDK_ROOT))
 
-.PHONY: all synth floorplan place cts grt route final gds handoff handoff-eco kit-update kit-update-cases eco eco-banned check-floorplan check-cases early equivalence \
+.PHONY: all synth floorplan place cts grt route final gds handoff handoff-eco kit-update kit-update-cases eco eco-banned check-floorplan check-cases early equivalence antenna-strict antenna-strict-case \
         signoff slack model bench clean
 
 # Everything up to both blocks' hand-off views
@@ -264,6 +264,22 @@ check-cases: | $(KIT_UPDATE_STAMP)
 	grep "FAIL sdc_read\|FAIL check_setup" $(OUT)/unmatched_names.checks | cut -c1-160
 	@if python3 flow/banned_cells.py $(KIT_UPDATE_DIR)/banned.txt tests/cases/banned_cell.v; then \
 	    echo "the banned cell check passed a drive-1 buffer"; exit 1; fi
+
+# The kit's antenna deck without its driver credit, as sign-off's notes on
+# IHP describe it, on both blocks' GDS (about 80 minutes and 7 GB each, one
+# thread); outside make signoff
+ANTENNA_OUT := build/antenna
+antenna-strict: | $(GDS_STAMP) $(ECO_STAMP)
+	python3 flow/antenna_strict.py $(RESULTS)/6_final.gds ima $(ANTENNA_OUT)/ima
+	python3 flow/antenna_strict.py build/flow/eco/6_final.gds ima $(ANTENNA_OUT)/ima-eco
+
+# The same check on a gate under a Metal1 plate (tests/cases), which must fail
+antenna-strict-case:
+	@mkdir -p $(ANTENNA_OUT)/case
+	$(or $(PYTHON_EXE),python3) tests/cases/antenna_plate.py $(ANTENNA_OUT)/case/antenna_plate.gds
+	@if python3 flow/antenna_strict.py $(ANTENNA_OUT)/case/antenna_plate.gds antenna_plate $(ANTENNA_OUT)/case; then \
+	    echo "the strict antenna check passed a gate under a Metal1 plate"; exit 1; fi
+	@echo "the strict antenna check failed the gate under a Metal1 plate, as it must"
 
 # Constraints and taps of the placed design in every mode
 early: | $(PLACE_STAMP)
