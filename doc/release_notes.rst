@@ -5,7 +5,10 @@ Dundalk-IMA 1.0 is the interleaver memory allocator of the eight-line VDSL2
 access chip, delivered as two hardened blocks of one design: ``ima`` on the
 released IHP SG13G2 kit, and ``ima-eco``, the same layout re-closed by ECO
 on the kit update. Both were built and signed off from a clean checkout in
-run r19 (commit 99b9d8c).
+run r19 (commit 99b9d8c), and passed the sign-off command's release bars in
+run r20 (``SIGNOFF PASS ima`` and ``SIGNOFF PASS ima-eco`` with
+``--release``, on a clean checkout of commit 9a4f4f1, whose RTL and flow
+are those of 99b9d8c), with every figure equal to run r19's.
 
 What 1.0 contains
 -----------------
@@ -75,17 +78,20 @@ Review cases and mutants left open
   the RTL: equivalence runs of each mutant against the RTL ended without an
   answer (run r18), so they are not proofs.
 
-Not run for this release
-------------------------
+Checked and not checked for this release
+----------------------------------------
 
-- ``signoff run --release`` for either block.
-- The kit's extra DRC rules and density rules on the release layout. A run
-  on the layout of run r16 (the same RTL but one gate, placed at the older
-  bin density) finished one of its six extra decks (``LU.a``, no marker)
-  and had reached the Metal1 fill rules of the density deck when it was
-  stopped to free memory for the sign-off runs. Whether the chip must fill
-  over the block is therefore not settled.
-- The stricter antenna deck on the release layout, stopped for the same
-  reason.
-- CI on the release commit: its duration with the grown bench and mutant
-  checks has not been measured.
+- The kit's antenna deck without its driver credit, as sign-off's notes on
+  IHP describe it, found no marker on either block's GDS (run r20,
+  ``make antenna-strict``).
+- The kit's density rules on the release layout of ``ima`` (run r20):
+  195 markers, every one a minimum. The block carries no fill; the chip
+  must fill over it ("Dundalk-IMA integration notes", Fill and density).
+- The kit's extra DRC rules on the release layout of ``ima`` (run r20): 91
+  rules finished with no marker (LU.a, LU.d, LU.d1, and the metal, via,
+  slot and fill rules); LU.c, LU.c1 and the remaining front-end and fill
+  rules had not finished when the run was stopped, so they are not checked.
+  The variant was not run on ``ima-eco``, whose GDS holds the same layout.
+- CI on the release: 1,251 s at the landing of commit 9270e5f, and
+  18 minutes on a fresh clone of commit 9d61c61 (run r20); no bench case
+  was moved out of it.

@@ -18,3 +18,4 @@ r16,2026-12-21,bbf0329,route,0.787,0,0.070,0,0,-,-,same RTL and flow to GDS in p
 r17,2026-12-21,dc191a9,global route,1.059,0,0.100,1,-,-,-,clean checkout with the no-delay filler fix; page table packed into the east column; one Metal2 track over; three trials; bin density 40% then no overflow
 r18,2026-12-21,9967bff,equivalence,-,-,-,-,-,-,-,surviving mutants 8 29 105 and killed mutant 16 against the RTL: no answer from the checker for any; comment-only control passed
 r19,2026-12-21,99b9d8c,signoff,0.897,0,0.103,0,0,123410,2.164,release 1.0 from a clean checkout: SIGNOFF PASS ima and SIGNOFF PASS ima-eco (re-run alone after an out-of-memory kill; setup +0.382 hold +0.097 on the update; 0 cells changed); own scripts pass; 55.6% at the floorplan (listed)
+r20,2026-12-21,9a4f4f1,signoff,0.897,0,0.103,0,0,123410,2.164,release bars: SIGNOFF PASS ima and SIGNOFF PASS ima-eco with --release (figures equal to r19); strict antenna deck 0 markers on both GDS; density deck 195 minimum-density markers (no fill; the chip fills); extra rules: 91 finished with 0 markers and LU.c plus the rest not finished

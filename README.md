@@ -10,19 +10,22 @@ released kit, and re-closed by ECO on the kit update (`ima-eco`).
 
 ![Routed layout](doc/layout.png)
 
-This is **release 1.0**. Both blocks are **signed off**: the whole sign-off
-run r19, built from a clean checkout of commit 99b9d8c with an empty
-build folder (`make all`, then `make signoff SIGNOFF_FLAGS=--record`), ended
-`SIGNOFF PASS ima` and `SIGNOFF PASS ima-eco`, and the project's own
-scripts passed. The two runs were started side by side, the machine ran out
-of memory and killed `ima-eco`, and `ima-eco` was run again alone on the
-same build (`make signoff SIGNOFF_VARIANTS=eco SIGNOFF_FLAGS=--record`). What 1.0 contains, its known limitations and what is left
-open are in the release notes (`doc/release_notes.rst`) and below.
+This is **release 1.0**. Both blocks are **signed off** at the release
+bars: on a build from a clean checkout of commit 9a4f4f1 with an empty build
+folder (`make all`), `signoff run signoff/ima.toml --release` ended
+`SIGNOFF PASS ima` and the same with `-D variant=-eco` ended
+`SIGNOFF PASS ima-eco` (run r20), with every figure equal to the recorded
+run r19 (`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit
+99b9d8c, whose RTL and flow are those of 9a4f4f1). What 1.0 contains, its
+known limitations and what is left open are in the release notes
+(`doc/release_notes.rst`) and below.
 
 ## Targets and results
 
-Figures come from run r19 (records in `runs/`) on commit 99b9d8c. Later
-commits change only documents, run records and the README.
+Figures come from run r19 (records in `runs/`) on commit 99b9d8c; the
+release runs of run r20 on commit 9a4f4f1 gave every figure again. Later
+commits change documents, run records and the README, and add the strict
+antenna check (`make antenna-strict`), which changes no stage of the flow.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -37,7 +40,7 @@ commits change only documents, run records and the README.
 | North-east keep-out 300 um x 300 um | no cells, no Metal1-5, no grid | empty | floorplan check, r19 |
 | Signals Metal1-5; grid Metal5 and TopMetal1 | no other layer | as limited | routing check, r19 |
 | Cells (planned 31,000; sign-off bar 1.5 x 62,000) | <= 93,000 logic cells | 77,123 logic cells; 81,724 synthesized (+25.7% logic on r14, in the context stores: run record r19) | r19 `size` |
-| DRC and LVS (IHP, no waiver) | clean | clean; extra rules and density not run on this layout | r19 |
+| DRC and LVS (IHP, no waiver) | clean | clean (main deck); kit's extra rules: no marker in the 91 rules that finished, LU.c and the rest not finished; density: 195 minimum-density markers, the chip's to fill (run r20) | r19, r20 |
 | Coverage, lines and branches | >= 90% | 99.58% and 98.57% | r19 `coverage` |
 | Mutants caught, all and control | >= 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | r19 `mutants` |
 | ECO: no banned cell | none | none (banned-cell check) | r19 |
@@ -71,12 +74,32 @@ flow's DEF.
   RTL; equivalence runs of 8, 29 and 105 against the RTL ended without an
   answer (run r18), and 99 changes only an order that the interface leaves
   free.
-- Not run for this release: `signoff run --release` for either block; the
-  kit's extra DRC rules and density rules, and the stricter antenna deck,
-  on the release layout (runs on an earlier layout were stopped to free
-  memory for the sign-off runs: the extra deck `LU.a` passed, the rest did
-  not finish); CI's duration on the release commit.
-- `SIGNOFF_PARALLEL=1` runs out of memory on a 48 GB machine (run r19).
+- The kit's density rules fail on the block alone (run r20: 195 markers,
+  all minima, none of them a maximum): the block carries no fill, and its
+  global densities are Activ 32.1%, Metal1 27.9%, Metal2 19.6%, Metal3
+  22.5%, Metal4 23.2%, Metal5 9.5%, TopMetal1 10.4% and TopMetal2 0%
+  against minima of 35% (25% for the top metals), with 800 um windows down to
+  2.4% on Metal5. The chip must fill over the block ("Dundalk-IMA
+  integration notes", Fill and density); the block's parasitics hold no fill.
+- The kit's extra DRC rules on the release layout did not all finish (run
+  r20): LU.a, LU.d, LU.d1 and the 88 metal, via, slot and fill rules found
+  no marker; LU.c, LU.c1 and the remaining front-end and fill rules were
+  still running after 2 h 37 min when the run was stopped, so the sign-off
+  command gave no verdict for the variant. The same variant on `ima-eco`
+  was not run: its GDS holds the same layout (KLayout's `strmcmp`) and the
+  decks are the same.
+- `SIGNOFF_PARALLEL=1` runs out of memory on a 48 GB machine (run r19). A
+  release run beside the DRC variant left under 2 GB free at the release
+  run's layout checks, and the variant was stopped and started again later
+  (run r20).
+
+Checked beyond the sign-off command: the kit's antenna deck without its
+driver credit, as sign-off's notes on IHP give it, found no marker on either
+block's GDS (`make antenna-strict`, run r20). CI (`bash tests/ci.sh`
+through `.ci/run`, fresh clone, empty HOME, `CI=true`) passed in 1,251 s
+at the landing of commit 9270e5f, and in 18 minutes (10 passed, 0 failed,
+3 listed misses of the row `utilization`) on a fresh clone of commit
+9d61c61 beside a DRC run; no bench case was moved out of it.
 
 ## Using it
 
@@ -111,7 +134,10 @@ of each mode at each corner. Other targets: `make synth`, `floorplan`,
 updated kit's views), `eco` (the ECO on the kit update), `signoff` (the
 whole sign-off of `ima` and `ima-eco` and the project's own checks;
 `SIGNOFF_PARALLEL=1` runs both at once), `bench`, `model` (the protocol and
-ring models, outside CI), `check-cases` (the checks on bad inputs).
+ring models, outside CI), `check-cases` (the checks on bad inputs),
+`antenna-strict` (the kit's antenna deck without its driver credit, on both
+blocks' GDS, about 80 minutes each, outside CI; `antenna-strict-case`, its
+bad case, runs in CI).
 
 ## Tools needed
 
