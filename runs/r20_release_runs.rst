@@ -69,8 +69,8 @@ Extra DRC rules and density
 The variant ran the kit's main deck (in parts, as the sign-off command
 splits a die of over 1 mm2), its extra rules in six parts, and its density
 deck, four KLayout runs at a time, one thread each, on ``ima``. It started
-at 14:32 and had not ended at 17:34, 3 hours in, when this record was
-written; it was then stopped, so the sign-off command gave no verdict
+at 14:32 and had not ended at 17:48, 3 h 16 min in; it was then
+stopped unfinished, so the sign-off command gave no verdict
 for it. What its finished parts reported (their KLayout logs and report
 databases in the run's folder):
 
@@ -84,13 +84,10 @@ Extra rules: LU.d1                          1      0        44 min
 Extra rules: metal, via, slot and fill      88     0        27 min
 Main deck: wells                            9      0        15 min
 Main deck: front end                        41     0        21 min
-Extra rules: LU.c and LU.c1                 -      -        not finished, 2 h 37 min
-Extra rules: the rest (Act, AFil, Cnt ...)  -      -        not finished, 2 h 37 min
-Main deck: back end                         -      -        not finished
+Main deck: back end                         540    0        20 min
+Extra rules: LU.c and LU.c1                 -      -        not finished, 2 h 51 min
+Extra rules: the rest (Act, AFil, Cnt ...)  -      -        not finished, 2 h 51 min
 ==========================================  =====  =======  ==========
-
-The back end of the main deck is the release runs' ``drc``, which found no
-marker on this layout (both release runs, and run r19).
 
 Every density marker is a minimum, none a maximum. The deck measured the
 block over its own outline:

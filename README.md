@@ -40,7 +40,7 @@ antenna check (`make antenna-strict`), which changes no stage of the flow.
 | North-east keep-out 300 um x 300 um | no cells, no Metal1-5, no grid | empty | floorplan check, r19 |
 | Signals Metal1-5; grid Metal5 and TopMetal1 | no other layer | as limited | routing check, r19 |
 | Cells (planned 31,000; sign-off bar 1.5 x 62,000) | <= 93,000 logic cells | 77,123 logic cells; 81,724 synthesized (+25.7% logic on r14, in the context stores: run record r19) | r19 `size` |
-| DRC and LVS (IHP, no waiver) | clean | clean (main deck); kit's extra rules: no marker in the 91 rules that finished, LU.c and the rest not finished; density: 195 minimum-density markers, the chip's to fill (run r20) | r19, r20 |
+| DRC and LVS (IHP, no waiver) | clean | clean (main deck); kit's extra rules: no marker in the 91 rules that finished, LU.c and the rest not finished (main deck again clean); density: 195 minimum-density markers, the chip's to fill (run r20) | r19, r20 |
 | Coverage, lines and branches | >= 90% | 99.58% and 98.57% | r19 `coverage` |
 | Mutants caught, all and control | >= 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | r19 `mutants` |
 | ECO: no banned cell | none | none (banned-cell check) | r19 |
@@ -83,8 +83,9 @@ flow's DEF.
   integration notes", Fill and density); the block's parasitics hold no fill.
 - The kit's extra DRC rules on the release layout did not all finish (run
   r20): LU.a, LU.d, LU.d1 and the 88 metal, via, slot and fill rules found
-  no marker; LU.c, LU.c1 and the remaining front-end and fill rules were
-  still running after 2 h 37 min when the run was stopped, so the sign-off
+  no marker, as did the main deck; LU.c, LU.c1 and the remaining front-end
+  and fill rules were still running after 2 h 51 min when the run was
+  stopped, so the sign-off
   command gave no verdict for the variant. The same variant on `ima-eco`
   was not run: its GDS holds the same layout (KLayout's `strmcmp`) and the
   decks are the same.
