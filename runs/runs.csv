@@ -19,3 +19,4 @@ r17,2026-12-21,dc191a9,global route,1.059,0,0.100,1,-,-,-,clean checkout with th
 r18,2026-12-21,9967bff,equivalence,-,-,-,-,-,-,-,surviving mutants 8 29 105 and killed mutant 16 against the RTL: no answer from the checker for any; comment-only control passed
 r19,2026-12-21,99b9d8c,signoff,0.897,0,0.103,0,0,123410,2.164,release 1.0 from a clean checkout: SIGNOFF PASS ima and SIGNOFF PASS ima-eco (re-run alone after an out-of-memory kill; setup +0.382 hold +0.097 on the update; 0 cells changed); own scripts pass; 55.6% at the floorplan (listed)
 r20,2026-12-21,9a4f4f1,signoff,0.897,0,0.103,0,0,123410,2.164,release bars: SIGNOFF PASS ima and SIGNOFF PASS ima-eco with --release (figures equal to r19); strict antenna deck 0 markers on both GDS; density deck 195 minimum-density markers (no fill; the chip fills); extra rules: 91 finished with 0 markers and LU.c plus the rest not finished
+r21,2026-12-21,9a4f4f1,drc variants,-,-,-,-,195,-,-,kit's extra rules and density on ima and ima-eco to the end: SIGNOFF FAIL on 13 density rules alone (195 minimum markers each; the chip fills); 862 rules of the main deck and extra rules with no marker on either block; LU.c part 2 h 44 min and the rest 3 h 04 min
