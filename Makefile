@@ -69,7 +69,7 @@ KIT_UPDATE_INPUTS := flow/kit_update.py flow/check_kit_update.py $(TECH_LEF) $(P
 KIT_UPDATE_STAMP := $(KIT_UPDATE_DIR)/stamp-$(call fingerprint,$(KIT_UPDATE_INPUTS),$(FLOW_HOME) $(PDK_ROOT))
 
 .PHONY: all synth floorplan place cts grt route final gds handoff handoff-eco kit-update kit-update-cases eco eco-banned check-floorplan check-cases early equivalence antenna-strict antenna-strict-case \
-        signoff slack model bench clean
+        signoff signoff-drc slack model bench clean
 
 # Everything up to both blocks' hand-off views
 .DEFAULT_GOAL := all
@@ -380,6 +380,26 @@ signoff: | $(GDS_STAMP) $(ECO_STAMP)
 	done; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    echo "== $$check"; $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+# The kit's extra DRC rules and density rules on both blocks' GDS, through the
+# deck settings of signoff/variant-drc.toml and variant-eco-drc.toml, one
+# variant after the other. Each takes about 3.5 hours (the extra rules' LU.c
+# part and their remaining part each run over 2.5 hours on one core) and about
+# 20 to 25 GB with its tools; side by side the two took 42 GB (run r21). Both
+# end SIGNOFF FAIL on the density minima, which the chip's fill must meet
+# ("Dundalk-IMA integration notes", Fill and density): read the failed items,
+# which should all be density rules.
+DRC_VARIANTS ?= drc eco-drc
+signoff-drc: | $(GDS_STAMP) $(ECO_STAMP)
+	@mkdir -p build/signoff
+	@status=0; \
+	for variant in $(DRC_VARIANTS); do \
+	    echo "== signoff run signoff/ima.toml for ima-$$variant --only drc -j $(SIGNOFF_JOBS), log in build/signoff/ima-$$variant.log"; \
+	    signoff run signoff/ima.toml -D variant=-$$variant --only drc -j $(SIGNOFF_JOBS) \
+	        --out build/signoff/ima-$$variant > build/signoff/ima-$$variant.log 2>&1 || status=1; \
+	    tail -n 25 build/signoff/ima-$$variant.log; \
 	done; \
 	exit $$status
 
