@@ -219,7 +219,8 @@ The block carries no fill: its rows hold the kit's filler cells, and its
 GDS has no Activ, GatPoly or metal fill shapes. The kit's density rules
 therefore belong to the chip, which must fill over the block. The kit's
 density deck, run through the sign-off command on the release layout of
-``ima`` (run r20, 195 markers, every one a minimum), measured:
+``ima`` (run r20, 195 markers, every one a minimum; the same markers on
+``ima`` and ``ima-eco`` in run r21), measured:
 
 ==========  ========  ===============  ===================================
 Layer       Global    Kit's global     800 um x 800 um windows under the

@@ -8,7 +8,8 @@ on the kit update. Both were built and signed off from a clean checkout in
 run r19 (commit 99b9d8c), and passed the sign-off command's release bars in
 run r20 (``SIGNOFF PASS ima`` and ``SIGNOFF PASS ima-eco`` with
 ``--release``, on a clean checkout of commit 9a4f4f1, whose RTL and flow
-are those of 99b9d8c), with every figure equal to run r19's.
+are those of 99b9d8c), with every figure equal to run r19's. The kit's
+extra DRC rules and density rules ran on both release layouts in run r21.
 
 What 1.0 contains
 -----------------
@@ -84,14 +85,17 @@ Checked and not checked for this release
 - The kit's antenna deck without its driver credit, as sign-off's notes on
   IHP describe it, found no marker on either block's GDS (run r20,
   ``make antenna-strict``).
-- The kit's density rules on the release layout of ``ima`` (run r20):
-  195 markers, every one a minimum. The block carries no fill; the chip
-  must fill over it ("Dundalk-IMA integration notes", Fill and density).
-- The kit's extra DRC rules on the release layout of ``ima`` (run r20): 91
-  rules finished with no marker (LU.a, LU.d, LU.d1, and the metal, via,
-  slot and fill rules); LU.c, LU.c1 and the remaining front-end and fill
-  rules had not finished when the run was stopped, so they are not checked.
-  The variant was not run on ``ima-eco``, whose GDS holds the same layout.
+- The kit's density rules on the release layouts of ``ima`` and
+  ``ima-eco`` (runs r20 and r21): 195 markers on each, every one a minimum,
+  in 13 rules, at the same places on both. The block carries no fill; the
+  chip must fill over it ("Dundalk-IMA integration notes", Fill and
+  density). The DRC variants of the sign-off configuration therefore end
+  ``SIGNOFF FAIL``, on these rules alone.
+- The kit's extra DRC rules on the release layouts of ``ima`` and
+  ``ima-eco`` (run r21, run to the end through the sign-off command's deck
+  settings): no marker on either block in the 862 rules of the main deck and
+  the extra rules, the latch-up rules LU.a, LU.c, LU.c1, LU.d and LU.d1
+  included. ``make signoff-drc`` runs both, about 3.5 hours each.
 - CI on the release: 1,251 s at the landing of commit 9270e5f, and
   18 minutes on a fresh clone of commit 9d61c61 (run r20); no bench case
   was moved out of it.

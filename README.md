@@ -23,9 +23,11 @@ known limitations and what is left open are in the release notes
 ## Targets and results
 
 Figures come from run r19 (records in `runs/`) on commit 99b9d8c; the
-release runs of run r20 on commit 9a4f4f1 gave every figure again. Later
+release runs of run r20 on commit 9a4f4f1 gave every figure again, and
+run r21 ran the kit's extra DRC rules and density rules on that build. Later
 commits change documents, run records and the README, and add the strict
-antenna check (`make antenna-strict`), which changes no stage of the flow.
+antenna check (`make antenna-strict`) and the DRC variants' target (`make
+signoff-drc`), which change no stage of the flow.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -40,7 +42,7 @@ antenna check (`make antenna-strict`), which changes no stage of the flow.
 | North-east keep-out 300 um x 300 um | no cells, no Metal1-5, no grid | empty | floorplan check, r19 |
 | Signals Metal1-5; grid Metal5 and TopMetal1 | no other layer | as limited | routing check, r19 |
 | Cells (planned 31,000; sign-off bar 1.5 x 62,000) | <= 93,000 logic cells | 77,123 logic cells; 81,724 synthesized (+25.7% logic on r14, in the context stores: run record r19) | r19 `size` |
-| DRC and LVS (IHP, no waiver) | clean | clean (main deck); kit's extra rules: no marker in the 91 rules that finished, LU.c and the rest not finished (main deck again clean); density: 195 minimum-density markers, the chip's to fill (run r20) | r19, r20 |
+| DRC and LVS (IHP, no waiver) | clean | clean (main deck); kit's extra rules: no marker on either block (all 862 rules of the main deck and extra rules, run r21); density: 195 minimum-density markers on each block, the chip's to fill (runs r20, r21) | r19, r21 |
 | Coverage, lines and branches | >= 90% | 99.58% and 98.57% | r19 `coverage` |
 | Mutants caught, all and control | >= 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | r19 `mutants` |
 | ECO: no banned cell | none | none (banned-cell check) | r19 |
@@ -74,25 +76,25 @@ flow's DEF.
   RTL; equivalence runs of 8, 29 and 105 against the RTL ended without an
   answer (run r18), and 99 changes only an order that the interface leaves
   free.
-- The kit's density rules fail on the block alone (run r20: 195 markers,
-  all minima, none of them a maximum): the block carries no fill, and its
+- The kit's density rules fail on the block alone (runs r20 and r21: 195
+  markers on each block, all minima, none of them a maximum, in 13 rules;
+  the DRC variants `-D variant=-drc` and `-D variant=-eco-drc` therefore end
+  `SIGNOFF FAIL`, on these rules alone): the block carries no fill, and its
   global densities are Activ 32.1%, Metal1 27.9%, Metal2 19.6%, Metal3
   22.5%, Metal4 23.2%, Metal5 9.5%, TopMetal1 10.4% and TopMetal2 0%
   against minima of 35% (25% for the top metals), with 800 um windows down to
   2.4% on Metal5. The chip must fill over the block ("Dundalk-IMA
   integration notes", Fill and density); the block's parasitics hold no fill.
-- The kit's extra DRC rules on the release layout did not all finish (run
-  r20): LU.a, LU.d, LU.d1 and the 88 metal, via, slot and fill rules found
-  no marker, as did the main deck; LU.c, LU.c1 and the remaining front-end
-  and fill rules were still running after 2 h 51 min when the run was
-  stopped, so the sign-off
-  command gave no verdict for the variant. The same variant on `ima-eco`
-  was not run: its GDS holds the same layout (KLayout's `strmcmp`) and the
-  decks are the same.
 - `SIGNOFF_PARALLEL=1` runs out of memory on a 48 GB machine (run r19). A
-  release run beside the DRC variant left under 2 GB free at the release
-  run's layout checks, and the variant was stopped and started again later
-  (run r20).
+  release run beside a DRC variant left under 2 GB free at the release
+  run's layout checks (run r20); the two DRC variants side by side took
+  42 GB (run r21). Each DRC variant takes 3.5 to 4 hours (`make signoff-drc`).
+
+The kit's extra DRC rules ran to the end on both blocks' release layouts
+in the DRC variants (run r21; `make signoff-drc` runs them): none of the 862 rules of
+the main deck and the extra rules, the latch-up rules LU.a to LU.d1
+included, found a marker on `ima` or on `ima-eco`. The kit's SRAM is a
+black box to these decks, not checked inside.
 
 Checked beyond the sign-off command: the kit's antenna deck without its
 driver credit, as sign-off's notes on IHP give it, found no marker on either
@@ -138,7 +140,10 @@ whole sign-off of `ima` and `ima-eco` and the project's own checks;
 ring models, outside CI), `check-cases` (the checks on bad inputs),
 `antenna-strict` (the kit's antenna deck without its driver credit, on both
 blocks' GDS, about 80 minutes each, outside CI; `antenna-strict-case`, its
-bad case, runs in CI).
+bad case, runs in CI), `signoff-drc` (the kit's extra DRC rules and density
+rules on both blocks through the sign-off command, about 3.5 hours each,
+outside CI; it ends `SIGNOFF FAIL` on the density minima, which are the
+chip's).
 
 ## Tools needed
 
