@@ -96,6 +96,6 @@ Checked and not checked for this release
   settings): no marker on either block in the 862 rules of the main deck and
   the extra rules, the latch-up rules LU.a, LU.c, LU.c1, LU.d and LU.d1
   included. ``make signoff-drc`` runs both, about 3.5 hours each.
-- CI on the release: 1,251 s at the landing of commit 9270e5f, and
-  18 minutes on a fresh clone of commit 9d61c61 (run r20); no bench case
-  was moved out of it.
+- CI on the release: 1,251 s at the landing of commit 9270e5f, 1,029 s
+  at the landing of commit 72e3c2f, and 1,033 s on a fresh clone of commit
+  655f595; no bench case was moved out of it.

@@ -99,10 +99,10 @@ black box to these decks, not checked inside.
 Checked beyond the sign-off command: the kit's antenna deck without its
 driver credit, as sign-off's notes on IHP give it, found no marker on either
 block's GDS (`make antenna-strict`, run r20). CI (`bash tests/ci.sh`
-through `.ci/run`, fresh clone, empty HOME, `CI=true`) passed in 1,251 s
-at the landing of commit 9270e5f, and in 18 minutes (10 passed, 0 failed,
+through `.ci/run`, fresh clone, empty HOME, `CI=true`) passed in 1,029 s
+at the landing of commit 72e3c2f, and in 1,033 s (10 passed, 0 failed,
 3 listed misses of the row `utilization`) on a fresh clone of commit
-9d61c61 beside a DRC run; no bench case was moved out of it.
+655f595; no bench case was moved out of it.
 
 ## Using it
 
