@@ -36,7 +36,7 @@ read_sdc -read_dir /opt/signoff $sdc_file
 
 # Build
 file mkdir $out_dir
-synthesize
+synthesize -effort high
 
 # Report and write
 report_results > $out_dir/results.txt

@@ -25,9 +25,9 @@ set_design_rules -same_polarity
 read_rtl -top ima -parameter PAGES=$pages $rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
-# Build
+# Build at high effort, which came out smaller and faster at placement (run r22)
 file mkdir $out_dir
-synthesize -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 
 # Report and write
 report_results > $out_dir/results.txt
