@@ -248,16 +248,91 @@ never stalls the pipeline. The added latency is fixed by the pipeline: an
 output slot is valid at the output 8 cycles after its input transfer and
 leaves on the 9th edge, within the 10-cycle bound.
 
+Context store
+-------------
+
+Each direction's context store has one entry a path, written back through
+the entry's clock gate in every slot of the path. An entry holds these
+fields:
+
+=======================  ====  ====  ==============================================
+Field                    DS    US    Held and used
+=======================  ====  ====  ==============================================
+state                    3     3     always
+boundary flag            1     1     the path's last byte ended a codeword
+active record            90    90    the active configuration and its constants
+seamless flag            1     1     WAIT: the pending change is seamless
+other record             90    90    WAIT and DRAIN: the pending record; SWITCH:
+                                     the old map's record
+switched flag            1     1     the active map was started by a switch
+branch and block         16    16    the slot's place in the codeword
+position ``w``           9     9     the active map's framed position
+super-block count ``K``  11    11    the active map's, saturating at 2047
+ring pointer             11    11    the active map's
+write side ``p``, ``q``  20    20    the active map's running sums
+read side ``a``, ``q``   20    20    the active map's running sums
+old count                11    11    SWITCH: the old map's ``K``; DRAIN: the
+                                     super-blocks since the boundary
+old read ``a``           9     9     SWITCH: the old map's; DRAIN: the
+                                     boundary's framed position
+old read ``q``           --    11    SWITCH; downstream it is held in the other
+                                     record
+flip                     1     1     the active map's
+byte count               17    17    always
+start or old write       --    20    WAIT and DRAIN: the pending map's ``a0``
+                                     and ``q0``; SWITCH: the old map's write
+                                     ``p`` and ``q``
+Total                    311   342
+=======================  ====  ====  ==============================================
+
+A record holds ``{EN, Q, D, I}`` (30 bits), ``D2`` (9), ``Dq`` (11), ``E``
+(9), the base (11), ``Qs`` (11) and ``Ps`` (9), 90 bits. It is the commit
+record of Internal interfaces without the bits that no setting sets:
+``Dq = floor(D / 2I)`` is at most 1024 for ``I > 1`` (a map with ``I = 1``
+stores nothing and never reads it), the base moves lags that are kept
+modulo 2^11, and ``Qs`` is at most 2039, at ``I = 255`` and ``D = 4096``.
+
+In SWITCH the other record is the old map's. Its ``I`` is the active map's,
+and its ``Q`` and ``EN`` are never read, so those 17 bits hold the old map's
+ring pointer (11 bits), its offset, its switched flag and its flip. The old
+map's start values ``a0`` and ``q0`` are spent, so upstream their 20 bits
+hold the old map's write side. The downstream old map has no write side and
+never reads its ``Dq``, whose 11 bits hold its read lag. A commit is
+refused in SWITCH, so no pending record needs these bits then, and a switch
+always starts from WAIT, in the slot that moves the pending record into the
+active one. Both context stores together hold 10,714 flip-flops in 1.1
+against 11,818 in 1.0.
+
+The widths follow from the largest settings. A lag is at most
+``floor((2I - 1 + (D - 1)(I - 1)) / 2I)`` = 2039 super-blocks, and the end
+of an old map's start-up lies at most ``Qs + 1`` = 2039 super-blocks after
+the boundary, so a count that saturates at 2047 decides every comparison as
+an exact one would. A path never holds the whole pool, because every ring
+keeps one free slot, so its byte count and ``DISCARDED`` fit in 17 bits.
+
 Page table and allocator
 ------------------------
 
 The page table has one entry for each of the ``PAGES`` physical pages: its
 state (free, pending, active, old), its owner path, its parity and its virtual
 page. Each direction looks up two keys a cycle (path, parity, virtual page and
-the state of the map it wants), associatively over all entries. The bank is
+the state of the map it wants), associatively. The bank is
 the physical page's top three bits, and the SRAM word is the page's low bits
 with the offset's bits from bit 3 up; offset bits [2:0] select the byte lane.
 Page numbers are ``log2(PAGES)`` bits wide, 7 at 128 pages.
+
+An entry that is not free always lies in a bank of its owner's direction:
+``ALLOC`` claims pages only in banks of the path's direction, and a write to
+``BANK_DIR`` that would move a bank holding a page that is not free is
+refused. So each entry is compared only with the write key and the read key
+of its bank's direction, chosen once a bank from ``BANK_DIR``, and each
+direction's result is collected from its own banks. A lookup wants an active
+or old entry, which is never free, so it finds what a search of all entries
+would find. For the same reason an entry stores only the 4-bit tag of its
+owner and takes the direction bit from its bank, and it takes the map event
+of its bank's direction only. A free entry keeps a stale owner, which no
+lookup, event or release can change into anything but free, and the
+allocator reads the owner of active entries only.
 
 The allocator serves the commands of Dundalk-IMA interface. ``ALLOC`` walks the
 table once to find the active map's banks by parity and counts free pages per
@@ -356,6 +431,47 @@ core takes at 55.6% utilization, above the 52% it was sized for. Most of the
 3,733 added flip-flops are the second configuration record a path (pending,
 or the old map in a switch or drain) and the old map's running sums.
 
+Cell area
+~~~~~~~~~
+
+Release 1.1 recovers cell area on the frozen outline without changing what
+the ports and registers show. The table gives the cell area of each unit in
+mm2 with scan flip-flops, from a synthesis that keeps the units apart
+(``make area``), by kind of cell: flip-flops with their scan share, AND-OR
+and multiplexer cells (mostly read multiplexing), XOR and XNOR cells
+(arithmetic and comparison), buffers and inverters, and the rest with the
+clock gates. That synthesis is 0.5% larger than the flat one of the flow.
+
+=============================  ==========  =====  ======  =====  =====  =====  =======  =======
+Unit                           Flip-flops  Flops  AND-OR  XOR    Buf    Other  1.0      1.1
+=============================  ==========  =====  ======  =====  =====  =====  =======  =======
+Context store, downstream      5,589       0.355  0.036   0.006  0.010  0.035  0.442    0.407
+Context store, upstream        6,229       0.395  0.043   0.011  0.016  0.060  0.527    0.481
+Page table                     1,968       0.125  0.107   0.008  0.049  0.081  0.369    0.260
+Registers and depth unit       1,968       0.125  0.033   0.002  0.019  0.027  0.207    0.204
+Pipelines and address units    1,266       0.082  0.015   0.008  0.008  0.020  0.133    0.134
+Allocator, crossbar, banks     865         0.055  0.011   0.003  0.006  0.014  0.090    0.091
+APB, clock crossing, top       182         0.012  0.001   0.000  0.006  0.000  0.020    0.018
+Total                          18,067      1.148  0.246   0.039  0.113  0.241  1.787    1.594
+=============================  ==========  =====  ======  =====  =====  =====  =======  =======
+
+All columns but the last are release 1.0 (commit b18cc80). Flip-flops are
+two thirds of the area, and the two context stores hold 11,818 of them. The
+page table's largest part is its four associative lookups, each of which
+compared all 128 entries. Timing buys little: a synthesis for a 40 ns clock
+was 1% smaller. Release 1.1 therefore changes three things:
+
+- The context store keeps each field only in the states that use it, at
+  the width that the largest ``I`` and ``D`` need (Context store).
+- The page table compares each entry only with the keys of its bank's
+  direction (Page table and allocator).
+- The register map keeps 17 bits of each ``DISCARDED`` count, the width of
+  the byte count.
+
+The floorplan also counts the tie cells that it places, one a tied pin
+(3,279, 0.024 mm2, mostly the SRAMs' BIST inputs and the reset pins of
+flip-flops that the RTL leaves without reset). Placement then shares them.
+
 A flat block has no hierarchy to time across, so flat timing across levels
 does not apply.
 
@@ -377,7 +493,8 @@ Module              Job
 ``ima_depth``       configuration unit: co-prime test and the depth's constants
                     for ``ALLOC`` and ``COMMIT``
 ``ima_alloc``       page needs, bank-mask checks, page claims and release
-``ima_ptab``        page-table entries, four associative lookups, map events
+``ima_ptab``        page-table entries, two associative lookups a direction,
+                    each over the banks of that direction, map events
 ``ima_pipe``        one a direction: input stage, control slots, stage control,
                     prefetch registers, output buffer and ready
 ``ima_ctx``         one a direction: 16 path contexts (state, configurations,
