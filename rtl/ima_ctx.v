@@ -70,14 +70,37 @@ module ima_ctx #(
     localparam [2:0] EVENT_DISCARD    = 3'd5;
 
     localparam        UPSTREAM  = (DIRECTION == 1);
-    localparam [11:0] SATURATED = 12'hFFF;
+    // Saturate the super-block counts at 2047, above the largest lag of 2039
+    localparam [11:0] SATURATED = 12'h7FF;
 
     // Pack the context fields into one entry. The upstream-only fields sit at the bottom and are not
     // stored downstream, where they would be constant registers.
-    localparam EXTRA_BITS   = 41;
-    localparam FULL_BITS    = 347 + EXTRA_BITS;
+    localparam EXTRA_BITS   = 31;
+    localparam FULL_BITS    = 311 + EXTRA_BITS;
     localparam DROP_BITS    = UPSTREAM ? 0 : EXTRA_BITS;
     localparam CONTEXT_BITS = FULL_BITS - DROP_BITS;
+    localparam ACTIVE_LOW   = CONTEXT_BITS - 94;
+    localparam COUNT_LOW    = EXTRA_BITS - DROP_BITS;
+
+    // Store a configuration record without the bits that no setting sets: the quotient of D by 2I has
+    // 11 bits whenever the map stores, the base is used modulo 2^11, and the span quotient
+    // (I - 1)(D - 1) / 2I stays below 2048.
+    /* verilator lint_off UNUSEDSIGNAL */
+    function [89:0] pack_record;
+        input [93:0] record;
+        begin
+            pack_record = {record[93:85], record[83:73], record[70:51], record[49:0]};
+        end
+    endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    function [93:0] unpack_record;
+        input [89:0] packed_record;
+        begin
+            unpack_record = {packed_record[89:81], 1'b0, packed_record[80:70], 2'b00, packed_record[69:50], 1'b0,
+                             packed_record[49:0]};
+        end
+    endfunction
 
     wire [CONTEXT_BITS*16-1:0] contexts;
     wire [CONTEXT_BITS-1:0]    slot_context = contexts[CONTEXT_BITS*slot_path +: CONTEXT_BITS];
@@ -121,10 +144,41 @@ module ima_ctx #(
     wire [11:0]  other_first_lag;
 
     // Read the slot's context
-    assign {state, at_boundary, active_config, pending_seamless, other_config, switched, branch, block,
-            position, superblock, pointer, write_departure_now, write_lag_now, read_arrival_now, read_lag_now,
-            old_superblock, old_pointer, old_read_arrival, old_read_lag, old_offset, old_switched, flip, old_flip, count,
-            old_write_departure, old_write_lag, other_first_arrival, other_first_lag} = slot_full;
+    wire [89:0]  active_packed;
+    wire [89:0]  other_packed;
+    wire [10:0]  superblock_stored;
+    wire [10:0]  old_superblock_stored;
+    wire [16:0]  count_stored;
+    wire [30:0]  extra_stored;
+
+    assign {state, at_boundary, active_packed, pending_seamless, other_packed, switched, branch, block,
+            position, superblock_stored, pointer, write_departure_now, write_lag_now, read_arrival_now, read_lag_now,
+            old_superblock_stored, old_read_arrival, flip, count_stored, extra_stored} = slot_full;
+
+    assign active_config   = unpack_record(active_packed);
+    assign superblock      = {1'b0, superblock_stored};
+    assign old_superblock  = {1'b0, old_superblock_stored};
+    assign count           = {1'b0, count_stored};
+
+    // In SWITCH the other record is the old map's, whose I, Q and EN are the active map's and whose start
+    // values are spent, so those bits hold the old map's switch-only fields. A commit is refused in SWITCH,
+    // so no pending record needs them then. Downstream the old map has no write side, so its quotient of D
+    // by 2I holds the old map's read lag as well.
+    wire         in_switch    = (state == STATE_SWITCH);
+    wire [93:0]  other_stored = unpack_record(other_packed);
+    wire [13:0]  other_spare  = {other_stored[26:21], other_stored[7:0]};
+
+    assign other_config        = in_switch ? {other_stored[93:30], active_config[29:21], other_stored[20:8], active_config[7:0]}
+                                           : other_stored;
+    assign old_pointer         = other_spare[10:0];
+    assign old_flip            = other_spare[11];
+    assign old_switched        = other_spare[12];
+    assign old_offset          = other_spare[13];
+    assign old_read_lag        = UPSTREAM ? extra_stored[30:20] : other_stored[49:39];
+    assign old_write_departure = extra_stored[19:11];
+    assign old_write_lag       = extra_stored[10:0];
+    assign other_first_arrival = extra_stored[19:11];
+    assign other_first_lag     = {1'b0, extra_stored[10:0]};
 
     // Field access to a configuration record. Each function reads one field of the record.
     /* verilator lint_off UNUSEDSIGNAL */
@@ -593,18 +647,24 @@ module ima_ctx #(
     reg         next_at_boundary;
     reg [93:0]  next_config;
     reg         next_pending_seamless;
+    /* verilator lint_off UNUSEDSIGNAL */
     reg [114:0] next_other;
+    /* verilator lint_on UNUSEDSIGNAL */
     reg         next_switched;
     reg [7:0]   next_branch;
     reg [7:0]   next_block;
     reg [8:0]   next_position;
+    /* verilator lint_off UNUSEDSIGNAL */
     reg [11:0]  next_superblock;
+    /* verilator lint_on UNUSEDSIGNAL */
     reg [10:0]  next_pointer;
     reg [8:0]   next_write_departure;
     reg [10:0]  next_write_lag;
     reg [8:0]   next_read_arrival;
     reg [10:0]  next_read_lag;
+    /* verilator lint_off UNUSEDSIGNAL */
     reg [11:0]  next_old_superblock;
+    /* verilator lint_on UNUSEDSIGNAL */
     reg [10:0]  next_old_pointer;
     reg [8:0]   next_old_read_arrival;
     reg [10:0]  next_old_read_lag;
@@ -612,7 +672,9 @@ module ima_ctx #(
     reg         next_old_switched;
     reg         next_flip;
     reg         next_old_flip;
+    /* verilator lint_off UNUSEDSIGNAL */
     reg [17:0]  next_count;
+    /* verilator lint_on UNUSEDSIGNAL */
     reg [8:0]   next_old_departure;
     reg [10:0]  next_old_write_lag;
     reg         next_event_valid;
@@ -738,14 +800,23 @@ module ima_ctx #(
 
     localparam [EXTRA_BITS-1:0] NO_EXTRA = {EXTRA_BITS{1'b0}};
 
+    // Put the old map's switch-only fields into the other record's free bits
+    wire        next_in_switch    = (next_state == STATE_SWITCH);
+    wire [16:0] next_spare        = {3'b000, next_old_offset, next_old_switched, next_old_flip, next_old_pointer};
+    wire [10:0] next_quotient     = (next_in_switch & ~UPSTREAM) ? next_old_read_lag : next_other[49:39];
+    wire [93:0] next_other_stored = next_in_switch ? {next_other[93:50], next_quotient, next_other[38:30], next_spare[16:8],
+                                                      next_other[20:8], next_spare[7:0]}
+                                                   : {next_other[93:50], next_quotient, next_other[38:0]};
+    wire [30:0] next_extra        = {next_old_read_lag, next_in_switch ? {next_old_departure, next_old_write_lag}
+                                                                       : {next_other[102:94], next_other[113:103]}};
+
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [FULL_BITS-1:0] next_full = {next_state, next_at_boundary, next_config, next_pending_seamless, next_other[93:0],
-                                      next_switched, next_branch, next_block,
-                                      next_position, next_superblock, next_pointer, next_write_departure, next_write_lag,
+    wire [FULL_BITS-1:0] next_full = {next_state, next_at_boundary, pack_record(next_config), next_pending_seamless,
+                                      pack_record(next_other_stored), next_switched, next_branch, next_block,
+                                      next_position, next_superblock[10:0], next_pointer, next_write_departure, next_write_lag,
                                       next_read_arrival, next_read_lag,
-                                      next_old_superblock, next_old_pointer, next_old_read_arrival, next_old_read_lag,
-                                      next_old_offset, next_old_switched, next_flip, next_old_flip, next_count,
-                                      UPSTREAM ? {next_old_departure, next_old_write_lag, next_other[102:94], next_other[114:103]} : NO_EXTRA};
+                                      next_old_superblock[10:0], next_old_read_arrival,
+                                      next_flip, next_count[16:0], UPSTREAM ? next_extra : NO_EXTRA};
     /* verilator lint_on UNUSEDSIGNAL */
     wire [CONTEXT_BITS-1:0] next_context = next_full[FULL_BITS-1:DROP_BITS];
 
@@ -778,8 +849,8 @@ module ima_ctx #(
             wire       entry_at_boundary = entry[CONTEXT_BITS-4];
 
             assign path_state[3*path+2:3*path]     = entry_state;
-            assign path_config[30*path+29:30*path] = entry[CONTEXT_BITS-69:CONTEXT_BITS-98];
-            assign path_empty[path]                = (entry[EXTRA_BITS-DROP_BITS+17:EXTRA_BITS-DROP_BITS] == 18'd0);
+            assign path_config[30*path+29:30*path] = entry[ACTIVE_LOW+29:ACTIVE_LOW];
+            assign path_empty[path]                = (entry[COUNT_LOW+16:COUNT_LOW] == 17'd0);
             assign path_service[path]              = ((entry_state == STATE_DRAIN) & ~UPSTREAM) | ((entry_state == STATE_WAIT) & entry_at_boundary);
         end
     endgenerate

@@ -257,7 +257,9 @@ module ima_regs #(
     wire        command_upstream = command_owner[4];
     wire        command_taken    = command_upstream ? us_command_taken : ds_command_taken;
     wire        command_blocked  = command_upstream ? us_command_refused : ds_command_refused;
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [17:0] command_count    = command_upstream ? us_command_discarded : ds_command_discarded;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire        command_finished = sequence_state == COMMANDING && command_taken;
     wire        discard_accepted = command_finished && !command_blocked && command_kind == DISCARD;
 
@@ -273,22 +275,23 @@ module ima_regs #(
         for (stored = 0; stored < 32; stored = stored + 1) begin : g_path_store
             localparam [4:0] PATH = stored;
             reg [29:0] config_q;
-            reg [17:0] discarded_q;
+            // Keep 17 bits, since a path never holds the whole pool
+            reg [16:0] discarded_q;
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     config_q    <= 30'd0;
-                    discarded_q <= 18'd0;
+                    discarded_q <= 17'd0;
                 end else begin
                     if (pcfg_store && path == PATH) begin
                         config_q <= {reg_write_data[31], reg_write_data[28:0]};
                     end
                     if (discard_store && command_owner == PATH) begin
-                        discarded_q <= command_count;
+                        discarded_q <= command_count[16:0];
                     end
                 end
             end
             assign pending_config[30*stored+:30]  = config_q;
-            assign discarded_count[18*stored+:18] = discarded_q;
+            assign discarded_count[18*stored+:18] = {1'b0, discarded_q};
         end
     endgenerate
 
