@@ -275,6 +275,7 @@ module ima #(
         .entry_write_data     (entry_write_data),
         .release_valid        (release_valid),
         .release_path         (release_path),
+        .bank_direction       (bank_direction),
         .bank_free_count      (bank_free_count)
     );
 

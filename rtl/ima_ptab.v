@@ -25,11 +25,13 @@ module ima_ptab #(
     input  wire [PAGE_BITS+7:0]   entry_write_data,
     input  wire                   release_valid,
     input  wire [4:0]             release_path,
+    input  wire [7:0]             bank_direction,
 
     output reg  [47:0]            bank_free_count
 );
 
     localparam integer PAGES_PER_BANK = PAGES / 8;
+    localparam integer SLOT_BITS      = PAGE_BITS - 3;
 
     localparam FREE    = 2'd0;
     localparam PENDING = 2'd1;
@@ -97,7 +99,7 @@ module ima_ptab #(
     generate
         for (entry = 0; entry < PAGES; entry = entry + 1) begin : gen_entry
             reg  [1:0]           state;
-            reg  [4:0]           owner;
+            reg  [3:0]           owner_tag;
             reg                  parity;
             reg  [PAGE_BITS-1:0] page;
             reg  [1:0]           next_state;
@@ -105,21 +107,27 @@ module ima_ptab #(
             wire                 key_clk;
 
             localparam [PAGE_BITS-1:0] INDEX = entry;
+            localparam integer         BANK  = entry / PAGES_PER_BANK;
+
+            // Take the owner's direction from its bank, which holds pages of that direction only
+            wire       upstream        = bank_direction[BANK];
+            wire [4:0] owner           = {upstream, owner_tag};
+
+            // Take the map event of the bank's direction, the only one that can name the owner
+            wire       own_event       = upstream ? event_valid[1] : event_valid[0];
+            wire [4:0] own_event_path  = upstream ? event_path[9:5] : event_path[4:0];
+            wire [2:0] own_operation   = upstream ? event_operation[5:3] : event_operation[2:0];
 
             wire write_hit    = entry_write && entry_index == INDEX;
-            wire event_hit_0  = event_valid[0] && owner == event_path[4:0];
-            wire event_hit_1  = event_valid[1] && owner == event_path[9:5];
+            wire event_hit    = own_event && owner == own_event_path;
             wire release_hit  = release_valid && owner == release_path;
-            wire state_enable = write_hit || event_hit_0 || event_hit_1 || release_hit;
+            wire state_enable = write_hit || event_hit || release_hit;
 
-            // Apply map events and release
+            // Apply the map event and release
             always @(*) begin
                 next_state = state;
-                if (event_hit_0) begin
-                    next_state = event_state(next_state, event_operation[2:0]);
-                end
-                if (event_hit_1) begin
-                    next_state = event_state(next_state, event_operation[5:3]);
+                if (event_hit) begin
+                    next_state = event_state(next_state, own_operation);
                 end
                 if (release_hit && next_state == PENDING) begin
                     next_state = FREE;
@@ -153,13 +161,13 @@ module ima_ptab #(
 
             always @(posedge key_clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    owner  <= 5'd0;
-                    parity <= 1'b0;
-                    page   <= {PAGE_BITS{1'b0}};
+                    owner_tag <= 4'd0;
+                    parity    <= 1'b0;
+                    page      <= {PAGE_BITS{1'b0}};
                 end else begin
-                    owner  <= entry_write_data[PAGE_BITS+5:PAGE_BITS+1];
-                    parity <= entry_write_data[PAGE_BITS];
-                    page   <= entry_write_data[PAGE_BITS-1:0];
+                    owner_tag <= entry_write_data[PAGE_BITS+4:PAGE_BITS+1];
+                    parity    <= entry_write_data[PAGE_BITS];
+                    page      <= entry_write_data[PAGE_BITS-1:0];
                 end
             end
 
@@ -171,36 +179,76 @@ module ima_ptab #(
         end
     endgenerate
 
-    // Match path, parity, virtual page and state in every entry
+    // Match each entry against the write key and the read key of its bank's direction only. The
+    // allocator places a map only in banks of its path's direction, and a bank that holds a page
+    // that is not free never changes direction, so no other port can match the entry.
+    genvar kind;
+    genvar bank_index;
+    generate
+        for (kind = 0; kind < 2; kind = kind + 1) begin : gen_kind
+            wire [7:0]           bank_found;
+            wire [8*SLOT_BITS-1:0] bank_slot;
+
+            for (bank_index = 0; bank_index < 8; bank_index = bank_index + 1) begin : gen_bank
+                localparam integer DOWN = kind;
+                localparam integer UP   = kind + 2;
+
+                wire                 upstream   = bank_direction[bank_index];
+                wire [4:0]           key_path   = upstream ? lookup_path[5*UP+:5] : lookup_path[5*DOWN+:5];
+                wire                 key_parity = upstream ? lookup_parity[UP] : lookup_parity[DOWN];
+                wire [PAGE_BITS-1:0] key_page   = upstream ? lookup_page[PAGE_BITS*UP+:PAGE_BITS]
+                                                           : lookup_page[PAGE_BITS*DOWN+:PAGE_BITS];
+                wire [1:0]           key_state  = upstream ? lookup_state[2*UP+:2] : lookup_state[2*DOWN+:2];
+                wire [PAGES_PER_BANK-1:0] match;
+                reg  [SLOT_BITS-1:0] slot;
+                integer              index;
+
+                for (entry = 0; entry < PAGES_PER_BANK; entry = entry + 1) begin : gen_match
+                    localparam integer PAGE = bank_index * PAGES_PER_BANK + entry;
+
+                    assign match[entry] = entry_state[2*PAGE+:2] == key_state
+                                       && entry_owner[5*PAGE+:5] == key_path
+                                       && entry_parity[PAGE] == key_parity
+                                       && entry_page[PAGE_BITS*PAGE+:PAGE_BITS] == key_page;
+                end
+
+                // Encode the matching entry, of which there is at most one
+                always @(*) begin
+                    slot = {SLOT_BITS{1'b0}};
+                    for (index = 0; index < PAGES_PER_BANK; index = index + 1) begin
+                        if (match[index]) begin
+                            slot = slot | index[SLOT_BITS-1:0];
+                        end
+                    end
+                end
+
+                assign bank_found[bank_index]                  = |match;
+                assign bank_slot[SLOT_BITS*bank_index+:SLOT_BITS] = slot;
+            end
+        end
+    endgenerate
+
+    // Collect each port's result from the banks of its direction
     genvar port;
     generate
         for (port = 0; port < 4; port = port + 1) begin : gen_lookup
-            wire [4:0]           key_path   = lookup_path[5*port+:5];
-            wire                 key_parity = lookup_parity[port];
-            wire [PAGE_BITS-1:0] key_page   = lookup_page[PAGE_BITS*port+:PAGE_BITS];
-            wire [1:0]           key_state  = lookup_state[2*port+:2];
-            wire [PAGES-1:0]     match;
+            wire [7:0]           own_banks = (port >= 2) ? bank_direction : ~bank_direction;
+            wire [7:0]           hit       = (port % 2 == 0) ? gen_kind[0].bank_found & own_banks
+                                                             : gen_kind[1].bank_found & own_banks;
+            wire [8*SLOT_BITS-1:0] slots   = (port % 2 == 0) ? gen_kind[0].bank_slot : gen_kind[1].bank_slot;
             reg  [PAGE_BITS-1:0] physical_page;
-            integer              index;
+            integer              bank;
 
-            for (entry = 0; entry < PAGES; entry = entry + 1) begin : gen_match
-                assign match[entry] = entry_state[2*entry+:2] == key_state
-                                   && entry_owner[5*entry+:5] == key_path
-                                   && entry_parity[entry] == key_parity
-                                   && entry_page[PAGE_BITS*entry+:PAGE_BITS] == key_page;
-            end
-
-            // Encode the matching entry, of which there is at most one
             always @(*) begin
                 physical_page = {PAGE_BITS{1'b0}};
-                for (index = 0; index < PAGES; index = index + 1) begin
-                    if (match[index]) begin
-                        physical_page = physical_page | index[PAGE_BITS-1:0];
+                for (bank = 0; bank < 8; bank = bank + 1) begin
+                    if (hit[bank]) begin
+                        physical_page = physical_page | {bank[2:0], slots[SLOT_BITS*bank+:SLOT_BITS]};
                     end
                 end
             end
 
-            assign lookup_found[port] = |match;
+            assign lookup_found[port] = |hit;
             assign lookup_physical_page[PAGE_BITS*port+:PAGE_BITS] = physical_page;
         end
     endgenerate
