@@ -18,6 +18,13 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Instances/names" visible false
 
+# Fill the placed cells with a highlight colour. The viewer leaves out cells
+# under about a pixel high, and the density heat map counts the fixed SRAMs as
+# full bins, so neither shows the placement at 600 px wide.
+if {!$wires} {
+    select -type Inst -filter "Placement status=PLACED" -highlight 0
+}
+
 # Write the whole die
 set die [[ord::get_db_block] getDieArea]
 set micron [[ord::get_db_block] getDefUnits]
