@@ -39,6 +39,18 @@ KINDS = [
 ]
 AREA_COLUMNS = ["flop", "scan", "gate", "andor", "xor", "buffer", "other"]
 
+# Groups of units for the plan's short table
+GROUPS = [
+    ("Context store, downstream", ["Downstream context store"]),
+    ("Context store, upstream", ["Upstream context store"]),
+    ("Page table", ["Page table"]),
+    ("Registers and depth unit", ["Register map", "Depth unit"]),
+    ("Pipelines and address units", ["Downstream address generator", "Upstream address generator",
+                                     "Downstream pipeline, rest", "Upstream pipeline, rest"]),
+    ("Allocator, crossbar, banks", ["Page allocator", "Bank crossbar", "Bank ports (8), without SRAM"]),
+    ("APB, clock crossing, top", ["APB front end", "APB clock crossing", "Top level"]),
+]
+
 NUMBER = r"(\d+(?:\.\d+)?)"
 REPORT_LINES = [
     ("header", re.compile(r"=== (.+) ===")),
@@ -318,6 +330,22 @@ def main():
              f"The scan area replaces {swaps}, with the areas of the slow Liberty of the kit. "
              f"The first stage of each synchronizer stays a plain flip-flop in the layout, "
              f"so the scan area is slightly overstated."]
+
+    # Sum the groups from the unrounded areas
+    if sorted(label for _, labels in GROUPS for label in labels) != sorted(label for label, *_ in UNITS):
+        raise ReportError("the groups do not hold every unit once")
+    grouped = []
+    for name, labels in GROUPS + [("Total", [label for label, *_ in UNITS])]:
+        part = {key: sum(rows[label][key] for label in labels) for key in ["count"] + AREA_COLUMNS}
+        grouped.append([name, f"{part['count']:,}", mm2(part["flop"] + part["scan"]), mm2(part["andor"]),
+                        mm2(part["xor"]), mm2(part["buffer"]), mm2(part["gate"] + part["other"]),
+                        mm2(sum(part[column] for column in AREA_COLUMNS))])
+    text += ["", "By group", "--------", ""]
+    text += table([["Unit", "Flip-flops", "Flops", "AND-OR", "XOR", "Buf", "Other", "Total"],
+                   ["", "", "mm2", "mm2", "mm2", "mm2", "mm2", "mm2"]], grouped)
+    text += ["", "Flops holds the flip-flops with their scan share and Other the clock gates. "
+             "Each figure is rounded from the unrounded sum, so a row or column can differ from "
+             "the sum of its rounded parts by 0.001."]
 
     # Compare with the flat synthesis
     kept = read_results(os.path.join(arguments.folder, "results.txt"))
