@@ -271,8 +271,8 @@ super-block count ``K``  11    11    the active map's, saturating at 2047
 ring pointer             11    11    the active map's
 write side ``p``, ``q``  20    20    the active map's running sums
 read side ``a``, ``q``   20    20    the active map's running sums
-old count                11    11    SWITCH: the old map's ``K``; DRAIN: the
-                                     super-blocks since the boundary
+old count                11    11    SWITCH: the old map's own ``K``; DRAIN:
+                                     the super-blocks since the boundary
 old read ``a``           9     9     SWITCH: the old map's; DRAIN: the
                                      boundary's framed position
 old read ``q``           --    11    SWITCH; downstream it is held in the other
@@ -290,25 +290,37 @@ A record holds ``{EN, Q, D, I}`` (30 bits), ``D2`` (9), ``Dq`` (11), ``E``
 record of Internal interfaces without the bits that no setting sets:
 ``Dq = floor(D / 2I)`` is at most 1024 for ``I > 1`` (a map with ``I = 1``
 stores nothing and never reads it), the base moves lags that are kept
-modulo 2^11, and ``Qs`` is at most 2039, at ``I = 255`` and ``D = 4096``.
+modulo 2^11, and ``Qs`` is at most 2038 for a map that stores (``D = 4095``)
+and 2039 at ``D = 4096``, which stores nothing.
 
 In SWITCH the other record is the old map's. Its ``I`` is the active map's,
 and its ``Q`` and ``EN`` are never read, so those 17 bits hold the old map's
-ring pointer (11 bits), its offset, its switched flag and its flip. The old
-map's start values ``a0`` and ``q0`` are spent, so upstream their 20 bits
-hold the old map's write side. The downstream old map has no write side and
-never reads its ``Dq``, whose 11 bits hold its read lag. A commit is
-refused in SWITCH, so no pending record needs these bits then, and a switch
-always starts from WAIT, in the slot that moves the pending record into the
-active one. Both context stores together hold 10,714 flip-flops in 1.1
-against 11,818 in 1.0.
+ring pointer (11 bits), its offset, its switched flag and its flip. The
+offset tells whether the old map's framed position is the new map's or lies
+``I`` from it (``-I`` and ``+I`` are the same modulo ``2I``). The position
+``a0`` of the boundary slot is the new map's starting position (0
+downstream, ``D_new mod 2I`` upstream), and the count of super-blocks since
+the boundary is the new map's ``K``, which starts at 0 there, so neither
+needs a field (Reconfiguration per output slot). The pending map's start
+values ``a0`` and ``q0`` are used when the switch starts it, so upstream
+their 20 bits hold the old map's write side. The downstream old map has no
+write side and never reads its ``Dq``, whose 11 bits hold its read lag. A
+commit is refused in SWITCH, so no pending record needs these bits then; a
+switch always starts from WAIT, in the slot that moves the pending record
+into the active one, and a commit in RUN rewrites the whole other record
+before anything reads it again. Both context stores together hold 10,714
+flip-flops in 1.1 (10,448 in the entries and 266 in their stage 1 output
+registers) against 11,818 in 1.0.
 
 The widths follow from the largest settings. A lag is at most
-``floor((2I - 1 + (D - 1)(I - 1)) / 2I)`` = 2039 super-blocks, and the end
-of an old map's start-up lies at most ``Qs + 1`` = 2039 super-blocks after
-the boundary, so a count that saturates at 2047 decides every comparison as
-an exact one would. A path never holds the whole pool, because every ring
-keeps one free slot, so its byte count and ``DISCARDED`` fit in 17 bits.
+``floor((2I - 1 + (D - 1)(I - 1)) / 2I)`` = 2039 super-blocks. The old map's
+end, which ends a switch or an upstream drain, and the new map's end of
+start-up each lie at most ``Qs + 1`` = 2039 super-blocks after the boundary.
+So a count that saturates at 2047 decides every comparison as an exact one
+would. A path never holds the whole pool, because every ring keeps one free
+slot, so its byte count fits in 17 bits, and so does ``DISCARDED``, which
+holds the count of the path's last discard. The command interface keeps 18
+bits for it, with the top bit 0.
 
 Page table and allocator
 ------------------------
@@ -330,9 +342,13 @@ direction's result is collected from its own banks. A lookup wants an active
 or old entry, which is never free, so it finds what a search of all entries
 would find. For the same reason an entry stores only the 4-bit tag of its
 owner and takes the direction bit from its bank, and it takes the map event
-of its bank's direction only. A free entry keeps a stale owner, which no
-lookup, event or release can change into anything but free, and the
-allocator reads the owner of active entries only.
+of its bank's direction only. A release compares ``release_path`` with that
+owner, direction bit included, so it frees only the pending pages of its own
+direction. A free entry keeps a stale owner, which no lookup, event or
+release can change into anything but free, and the allocator reads the owner
+of active entries only. The register map takes no other request while a
+command runs, so no ``BANK_DIR`` write falls between the two walks of an
+``ALLOC``.
 
 The allocator serves the commands of Dundalk-IMA interface. ``ALLOC`` walks the
 table once to find the active map's banks by parity and counts free pages per
@@ -435,32 +451,36 @@ Cell area
 ~~~~~~~~~
 
 Release 1.1 recovers cell area on the frozen outline without changing what
-the ports and registers show. The table gives the cell area of each unit in
-mm2 with scan flip-flops, from a synthesis that keeps the units apart
-(``make area``), by kind of cell: flip-flops with their scan share, AND-OR
-and multiplexer cells (mostly read multiplexing), XOR and XNOR cells
-(arithmetic and comparison), buffers and inverters, and the rest with the
-clock gates. That synthesis is 0.5% larger than the flat one of the flow.
+the ports and registers show. The table gives the cell area of each group of
+units in mm2 with scan flip-flops, from a synthesis that keeps the units
+apart (``make area``, which generates it), by kind of cell: flip-flops with
+their scan share, AND-OR and multiplexer cells (mostly read multiplexing),
+XOR and XNOR cells (arithmetic and comparison), buffers and inverters, and
+the rest with the clock gates. Each figure is rounded from the unrounded
+sum. All columns but the last are release 1.0 (commit b18cc80, the RTL of
+runs r19 and r20), whose flat synthesis had 1.759 mm2 with scan flip-flops;
+keeping the units apart added 0.027 mm2. The last column is release 1.1.
 
 =============================  ==========  =====  ======  =====  =====  =====  =======  =======
 Unit                           Flip-flops  Flops  AND-OR  XOR    Buf    Other  1.0      1.1
 =============================  ==========  =====  ======  =====  =====  =====  =======  =======
-Context store, downstream      5,589       0.355  0.036   0.006  0.010  0.035  0.442    0.407
-Context store, upstream        6,229       0.395  0.043   0.011  0.016  0.060  0.527    0.481
+Context store, downstream      5,589       0.355  0.036   0.006  0.010  0.036  0.442    0.407
+Context store, upstream        6,229       0.396  0.043   0.011  0.016  0.060  0.527    0.481
 Page table                     1,968       0.125  0.107   0.008  0.049  0.081  0.369    0.260
-Registers and depth unit       1,968       0.125  0.033   0.002  0.019  0.027  0.207    0.204
-Pipelines and address units    1,266       0.082  0.015   0.008  0.008  0.020  0.133    0.134
-Allocator, crossbar, banks     865         0.055  0.011   0.003  0.006  0.014  0.090    0.091
-APB, clock crossing, top       182         0.012  0.001   0.000  0.006  0.000  0.020    0.018
-Total                          18,067      1.148  0.246   0.039  0.113  0.241  1.787    1.594
+Registers and depth unit       1,968       0.125  0.033   0.002  0.020  0.027  0.207    0.203
+Pipelines and address units    1,266       0.081  0.014   0.008  0.008  0.022  0.132    0.133
+Allocator, crossbar, banks     865         0.055  0.011   0.003  0.006  0.015  0.090    0.091
+APB, clock crossing, top       182         0.012  0.002   0.000  0.006  0.001  0.020    0.018
+Total                          18,067      1.148  0.246   0.039  0.113  0.241  1.786    1.594
 =============================  ==========  =====  ======  =====  =====  =====  =======  =======
 
-All columns but the last are release 1.0 (commit b18cc80). Flip-flops are
-two thirds of the area, and the two context stores hold 11,818 of them. The
-page table's largest part is its four associative lookups, each of which
-compared all 128 entries. Timing buys little: a synthesis for a 40 ns clock
-was 1% smaller. Release 1.1 therefore changes three things:
+Flip-flops are two thirds of the area, and the two context stores hold
+11,818 of them. The page table's largest part is its four associative
+lookups, each of which compared all 128 entries. Timing buys little: a
+synthesis for a 40 ns clock was 1% smaller (run r22). Release 1.1 therefore
+changes four things (runs r22 to r24):
 
+- Synthesis runs at high effort, 0.6% smaller.
 - The context store keeps each field only in the states that use it, at
   the width that the largest ``I`` and ``D`` need (Context store).
 - The page table compares each entry only with the keys of its bank's
@@ -468,9 +488,14 @@ was 1% smaller. Release 1.1 therefore changes three things:
 - The register map keeps 17 bits of each ``DISCARDED`` count, the width of
   the byte count.
 
+On the frozen core this gives 53.7% at the floorplan, 1.595 mm2 of cells
+with the tie cells below, against 55.6% and 1.784 mm2 in release 1.0. The
+target of 52% +- 1 is not met (``signoff/pending``, row ``utilization``).
+
 The floorplan also counts the tie cells that it places, one a tied pin
-(3,279, 0.024 mm2, mostly the SRAMs' BIST inputs and the reset pins of
-flip-flops that the RTL leaves without reset). Placement then shares them.
+(3,279 in release 1.0, 0.024 mm2, mostly the SRAMs' BIST inputs and the
+reset pins of flip-flops that the RTL leaves without reset). Placement then
+shares them.
 
 A flat block has no hierarchy to time across, so flat timing across levels
 does not apply.
@@ -498,7 +523,7 @@ Module              Job
 ``ima_pipe``        one a direction: input stage, control slots, stage control,
                     prefetch registers, output buffer and ready
 ``ima_ctx``         one a direction: 16 path contexts (state, configurations,
-                    counters, pointers, ages, byte count)
+                    counters, pointers, super-block counts, byte count)
 ``ima_agen``        one a direction: ring, slot and virtual address of the
                     write and the read of each slot
 ``ima_xbar``        routes the four bank requests to the eight banks and the
