@@ -20,3 +20,6 @@ r18,2026-12-21,9967bff,equivalence,-,-,-,-,-,-,-,surviving mutants 8 29 105 and 
 r19,2026-12-21,99b9d8c,signoff,0.897,0,0.103,0,0,123410,2.164,release 1.0 from a clean checkout: SIGNOFF PASS ima and SIGNOFF PASS ima-eco (re-run alone after an out-of-memory kill; setup +0.382 hold +0.097 on the update; 0 cells changed); own scripts pass; 55.6% at the floorplan (listed)
 r20,2026-12-21,9a4f4f1,signoff,0.897,0,0.103,0,0,123410,2.164,release bars: SIGNOFF PASS ima and SIGNOFF PASS ima-eco with --release (figures equal to r19); strict antenna deck 0 markers on both GDS; density deck 195 minimum-density markers (no fill; the chip fills); extra rules: 91 finished with 0 markers and LU.c plus the rest not finished
 r21,2026-12-21,9a4f4f1,drc variants,-,-,-,-,195,-,-,kit's extra rules and density on ima and ima-eco to the end: SIGNOFF FAIL on 13 density rules alone (195 minimum markers each; the chip fills); 862 rules of the main deck and extra rules with no marker on either block; LU.c part 2 h 44 min and the rest 3 h 04 min
+r22,2026-12-22,44c788c,place,-0.508,-3.998,-0.208,-,-,80100,1.750,1.0 RTL synthesized at high effort: 55.5% at the floorplan (1.774 mm2) against 55.6%; placement setup -0.508 against -0.907 ns; goal area gave the same netlist; a 40 ns clock 1% smaller
+r23,2026-12-22,uncommitted,place,-0.095,-0.560,-0.261,-,-,79481,1.676,context store widths and switch-only fields in the other record (medium effort): 54.8% at the floorplan (1.700 mm2); 16930 flip-flops; widths alone 55.4%
+r24,2026-12-22,810875a,place,-0.530,-26.114,-0.225,-,-,67801,1.571,page-table lookups by bank direction on r23 and r22: 53.7% at the floorplan (1.595 mm2); 16802 flip-flops; at medium effort 53.8% and -0.884 ns; utilization stays listed
