@@ -268,4 +268,4 @@ change of depth, and to drain in exactly ``(D - 1) * (I - 1)`` slots, so
 that the trellis decoder delivers every line slot on ``us_in``. While a
 downstream path drains, ``ds_in_ready`` is low in every second cycle for the
 whole direction. The block's starting utilization on its frozen outline is
-55.5%, above the 52% that the outline was sized for.
+53.7% in release 1.1, above the 52% that the outline was sized for.
