@@ -4,11 +4,12 @@ Dundalk-IMA protocol models
 The reconfiguration protocol and the byte pipeline of Dundalk-IMA are
 model-checked in Murphi. Two models cover them.
 The message model (``model/ima_messages.m``) holds the commands, the path
-states, the page table and the register crossing with both resets. The
-pipeline model (``model/ima_pipeline.m``) runs one direction cycle by cycle
-through stages 0 to 8 of Dundalk-IMA plan, Pipeline, with every table the
-stages read and write. Both are small on purpose: two paths, a few pages and
-codewords of one block are enough for their requests to meet.
+states, the page table with its banks and ``BANK_DIR``, and the register
+crossing with both resets. The pipeline model (``model/ima_pipeline.m``) runs
+one direction cycle by cycle through stages 0 to 8 of Dundalk-IMA plan,
+Pipeline, with every table the stages read and write. Both are small on
+purpose: two paths, a few pages and codewords of one block are enough for
+their requests to meet.
 
 Running the models
 ------------------
@@ -56,34 +57,71 @@ constants it sets, so you can copy a line from it.
 Message model
 -------------
 
-The message model has two paths of one direction and a pool of four pages.
+The message model has two paths and a pool of four pages in two banks. A path
+number is ``{direction, tag}``, and the bank is the top bit of the page
+number. The constant ``DIRECTIONS`` places the paths, and ``make -C model``
+checks the commands half with both values:
+
+==================  ================================  ==========================
+``DIRECTIONS``      Paths                             ``BANK_DIR`` after reset
+==================  ================================  ==========================
+2 (default)         path 0 downstream and path 1      bank 0 downstream and
+                    upstream, with tags of no bits    bank 1 upstream, as 0xF0
+                                                      does for eight banks
+1                   paths 0 and 1 downstream, with    both banks downstream
+                    tags 0 and 1
+==================  ================================  ==========================
+
 Every configuration has ``I = 2`` and ``Q = 1``, so a codeword is one block of
 two bytes and branch 1 is the only stored branch. A path is configured OFF
 (``EN = 0``), SHALLOW (``D = 3``) or DEEP (``D = 5``), so branch 1 is delayed
 by one or two blocks. A map holds ``(D + 1) / 2`` bytes and pages hold two
-bytes, so SHALLOW needs one page and DEEP two, and two paths with three maps
-each can run out of pages. SHALLOW to DEEP and SHALLOW to SHALLOW are seamless
-switches, every other change is a drain and restart. A switch ends at the old
-map's end, and the drain is the downstream one, with drain slots.
+bytes, so SHALLOW needs one page and DEEP two, and a bank of two pages holds
+one DEEP map. SHALLOW to DEEP and SHALLOW to SHALLOW are seamless switches,
+every other change is a drain and restart. A switch ends at the old map's end,
+and the drain is the downstream one, with drain slots.
 
-The core side contains the register commands (PCFG write, ALLOC, RELEASE,
-COMMIT, DISCARD), the path contexts with their stored byte counts, the page
-table with its map events, input bytes, boundary control slots, drain slots
-and the core reset. The register crossing contains the APB front end, the
-four-phase request and acknowledge handshake, the core's reset flag and its
-acknowledge, the busy level, the APB reset and the crossing data in flip-flops
-without reset. Every synchronizer is a copy of its source signal that can
-happen at any time, so a pulse that is shorter than the synchronizer can be
-missed, as in the hardware. A message that its receiver does not expect in its
-present state stops the run with an error.
+With two directions each path fills its own bank. A path with three maps
+needs more pages than its bank has, and gets them only from a bank that a
+``BANK_DIR`` write has given to its direction, which in turn needs the other
+path to hold no page there. With one direction both paths compete for all
+four pages, and two paths with three maps each can run out of them. Their
+entries lie in the same banks, so the page table tells them apart by the tag
+alone. A ``BANK_DIR`` write there can only give a free bank to the upstream
+direction, which has no path, and so only takes pages away.
+
+The core side contains the register commands (PCFG write, ``BANK_DIR`` write,
+ALLOC, RELEASE, COMMIT, DISCARD), the path contexts with their stored byte
+counts, the page table with its map events, input bytes, boundary control
+slots, drain slots and the core reset. The register crossing contains the APB
+front end, the four-phase request and acknowledge handshake, the core's reset
+flag and its acknowledge, the busy level, the APB reset and the crossing data
+in flip-flops without reset. Every synchronizer is a copy of its source signal
+that can happen at any time, so a pulse that is shorter than the synchronizer
+can be missed, as in the hardware. A message that its receiver does not expect
+in its present state stops the run with an error.
+
+ALLOC takes the odd-ring mask, one bit a bank. It is refused with code 3 when
+the mask names a bank of the other direction, and with code 4 when the mask's
+banks have too few free pages. It claims the lowest-numbered free pages of
+those banks, and a map that needs no page succeeds with any mask. A
+``BANK_DIR`` write is refused (code 1) when it would move a bank that holds a
+page that is not free. The page table matches a lookup key or a map event as
+the hardware does, by the owner's tag and the direction of the entry's bank.
+The checks below use the full path number, which the model keeps in every
+entry. With two directions every tag is 0, so only the one-direction run can
+find a page table that ignores the tag. Such a page table passes the
+two-direction run and fails the one-direction run at the lookup check, or at
+"every map owns exactly its pages" when the lookup check is left out.
 
 The product of both halves is too large to check (it had not finished after
 30 minutes and 29 million states), so the model is run in two halves that
 share one file. In the commands half (``CHECK_COMMANDS``) a register
 access is a single step that starts only when the previous one has ended. In
 the crossing half (``CHECK_CROSSING``) an access either ends at once or waits
-for the pipe, and has no effect on the paths. Core resets happen in both
-halves, APB resets only in the crossing half.
+for the pipe, and has no effect on the paths, so it runs with two directions
+only. The commands half runs with both, and with every check below. Core
+resets happen in both halves, APB resets only in the crossing half.
 
 ====================  ========================================================
 Half                  Check
@@ -94,6 +132,11 @@ commands              no lookup matches two entries (path, parity, virtual
                       page and state)
 commands              every map owns exactly its pages, each virtual page
                       once, and no other page
+commands              a page that is not free lies in a bank of its owner's
+                      direction
+commands              a lookup in the banks of its key's direction finds
+                      exactly the active and old entries that a search of
+                      all entries by full path number finds
 commands              a commit is outstanding exactly in WAIT and DRAIN, and
                       activates the configuration it committed
 commands              an old map is freed only when it holds no byte (DISCARD
@@ -117,10 +160,18 @@ from every state. A reset or a DISCARD would always get there, so every state
 has a calm copy in which neither can happen any more, and the properties must
 hold from the calm copies as well. The checker's deadlock detection is on.
 
-The message model leaves out the bank masks and their checks (code 3), the
-RESULT codes, the drop counters, ``DISCARDED``, register reads, the upstream
-drain, more than two paths, block lengths other than 2 and codewords of more
-than one block.
+The message model leaves out the even-ring mask with its overlap and parity
+checks (code 3), the RESULT codes, the drop counters, ``DISCARDED``, register
+reads and the upstream drain (the upstream path drains in drain slots, as
+downstream). It also leaves out more than two paths, so no run has two paths
+of one direction beside a path of the other, block lengths other than 2 and
+codewords of more than one block. A path number carries its direction, so the
+paths are a range and not a scalarset, and the checker does not fold the two
+downstream paths of the one-direction run together. That run therefore has
+about twice the 468,237 states that the model had with interchangeable paths
+and no banks, and is the longest message run. The two-direction run has fewer
+states than either, because each direction fills only its own bank until a
+``BANK_DIR`` write moves a free bank.
 
 Pipeline model
 --------------
@@ -236,31 +287,34 @@ Results
 
 The runs below are what ``make -C model`` checks. Times are wall-clock times
 of the checker alone with four threads, on a shared 15-core machine. They add
-up to 11 min 21 s, and the whole target, with generation and compilation, took
-15 min 53 s.
+up to 12 min 13 s, and the whole target, with generation and compilation,
+took 15 min 39 s.
 
 ==========================  ================================================  ===========  ======
 Run                         Configuration                                     States       Time
 ==========================  ================================================  ===========  ======
-messages_commands           two paths, four pages, commands half              468,237      40 s
-messages_crossing           crossing half                                     8,627        0 s
-pipeline_reconfigure        downstream, path 0 alone, ``I = 3``, D 5 and 11   10,002,176   128 s
-pipeline_progress           as above, with liveness, no watched byte          917,378      36 s
-pipeline_chain              as pipeline_reconfigure, D 5 to 5 at every        4,504,547    62 s
+messages_commands           commands half, a path of each direction, four     306,633      38 s
+                            pages in two banks
+messages_same_direction     as messages_commands, both paths downstream       962,737      126 s
+                            (``DIRECTIONS = 1``), sharing both banks
+messages_crossing           crossing half                                     8,627        1 s
+pipeline_reconfigure        downstream, path 0 alone, ``I = 3``, D 5 and 11   10,002,176   109 s
+pipeline_progress           as above, with liveness, no watched byte          917,378      28 s
+pipeline_chain              as pipeline_reconfigure, D 5 to 5 at every        4,504,547    50 s
                             commit
-pipeline_upstream           as pipeline_reconfigure, upstream, with the far   14,064,601   181 s
+pipeline_upstream           as pipeline_reconfigure, upstream, with the far   14,064,601   169 s
                             end, starting at ``D = 11``
-pipeline_upstream_wide      as pipeline_upstream, D 7 and 13, starting at     14,008,821   174 s
+pipeline_upstream_wide      as pipeline_upstream, D 7 and 13, starting at     14,008,821   160 s
                             ``D = 7``
-pipeline_two_paths          downstream, paths 0 and 1, no reconfiguration,    3,453,184    51 s
+pipeline_two_paths          downstream, paths 0 and 1, no reconfiguration,    3,453,184    44 s
                             at most one path 1 slot in flight, no watched
                             byte
 pipeline_pairs              downstream, path 0 alone, ``I = 4``, ``D = 5``    263,528      4 s
-pipeline_pairs_upstream     as above, upstream                                331,112      5 s
+pipeline_pairs_upstream     as above, upstream                                331,112      4 s
 ==========================  ================================================  ===========  ======
 
 Every run passes with the decisions below. ``make -C model faults`` reports
-the expected error in all 27 fault runs (13 min 13 s with one thread,
+the expected error in all 29 fault runs (12 min 26 s with one thread,
 including generation and compilation).
 
 Decisions
@@ -472,6 +526,15 @@ Message model:
 
 ``FAULT_NO_DRAIN_SLOTS`` (deadlock)
     As for the pipeline model.
+
+``FAULT_MOVE_BANK_IN_USE`` (page in a bank of its owner's direction)
+    Write ``PCFG`` of a downstream path and ALLOC it with the odd-ring mask
+    of bank 0, then write ``BANK_DIR`` with bank 0 upstream (0xF1). The
+    write must end with code 1 and path field 0, and ``BANK_DIR`` must still
+    read 0xF0. With ``CHECK_PAGE_OWNERS = false`` the lookup check finds the
+    same fault once the map is active: COMMIT the path from IDLE before the
+    write, and its lookups then miss its own entries, while an upstream path
+    with the same tag would match them.
 
 ``FAULT_TAKE_REQUEST_AFTER_RESET`` (performed after ``apb_pslverr``, review L3)
     A PCFG write waits for the core, and a short ``rst_n`` pulse follows. The

@@ -98,6 +98,12 @@ if [ "${1:-}" = faults ]; then
     run messages_config_write ima_messages.m \
         "every map owns exactly its pages" \
         FAULT_CONFIG_WRITE_WHILE_COMMITTED=true
+    run messages_move_bank_in_use ima_messages.m \
+        "a page that is not free lies in a bank of its owner's direction" \
+        FAULT_MOVE_BANK_IN_USE=true
+    run messages_move_bank_in_use_lookup ima_messages.m \
+        "a lookup in its direction's banks finds what a full search finds" \
+        CHECK_PAGE_OWNERS=false FAULT_MOVE_BANK_IN_USE=true
     run messages_take_after_reset ima_messages.m \
         "access performed after it was answered with pslverr" \
         $crossing FAULT_TAKE_REQUEST_AFTER_RESET=true
@@ -168,6 +174,7 @@ if [ "${1:-}" = faults ]; then
         $quiet DIRECTION=1 FIRST_DEPTH=11 FAULT_UPSTREAM_DRAIN_BUBBLES=true
 else
     run messages_commands ima_messages.m pass
+    run messages_same_direction ima_messages.m pass DIRECTIONS=1
     run messages_crossing ima_messages.m pass $crossing
     run pipeline_reconfigure ima_pipeline.m pass $quiet
     run pipeline_progress ima_pipeline.m pass WATCH=false

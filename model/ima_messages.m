@@ -2,11 +2,23 @@
 
 const
   PATHS: 2;
+  BANKS: 2;
   PAGES: 4;
+
+  -- 2 gives a path of each direction, 1 two downstream paths that share
+  -- both banks
+  DIRECTIONS: 2;
+
+  -- With two directions bank 1 is upstream, as 0xF0 gives the upper half
+  -- of the banks
+  BANK_DIR_RESET: DIRECTIONS = 2 ? 2 : 0;
 
   -- The full product of both halves is too large to check
   CHECK_COMMANDS: true;
   CHECK_CROSSING: false;
+
+  -- Off only to show that the lookup check finds a moved bank on its own
+  CHECK_PAGE_OWNERS: true;
 
   -- Seeded faults, all off in the checked model
   FAULT_ALLOC_WHILE_DRAIN: false;
@@ -18,11 +30,20 @@ const
   FAULT_RESTART_BEFORE_EMPTY: false;
   FAULT_NO_DRAIN_SLOTS: false;
   FAULT_CONFIG_WRITE_WHILE_COMMITTED: false;
+  FAULT_MOVE_BANK_IN_USE: false;
 
 type
-  Path: scalarset(PATHS);
+  -- A path number is {direction, tag}, with direction 0 downstream
+  Path: 0..PATHS-1;
+  PathTag: 0..PATHS/DIRECTIONS-1;
+  Direction: 0..1;
   Page: 0..PAGES-1;
   PageCount: 0..PAGES;
+
+  -- The bank is the top bit of the page number. A bank set has bit b for
+  -- bank b, as BANK_DIR and the ALLOC masks do.
+  Bank: 0..BANKS-1;
+  BankSet: 0..(1 << BANKS)-1;
 
   -- Every configuration has I = 2 and Q = 1, so a codeword is one block of
   -- two bytes and branch 1 is the only stored branch. SHALLOW is D = 3 and
@@ -53,7 +74,8 @@ type
     drain_slots: 0..4;
   end;
 
-  Operation: enum {WRITE_PCFG, ALLOC, RELEASE, COMMIT, DISCARD};
+  Operation: enum {WRITE_PCFG, WRITE_BANK_DIR, ALLOC, RELEASE, COMMIT,
+                   DISCARD};
   Response: enum {OKAY, REFUSED};
   Tag: scalarset(4);
   Front: enum {FRONT_IDLE, FRONT_REQUEST, FRONT_RELEASE, FRONT_RESET_ACK,
@@ -64,6 +86,7 @@ type
 var
   -- Core: page table, path contexts and register state
   table: array[Page] of Entry;
+  bank_dir: BankSet;
   context: array[Path] of Context;
   pcfg: array[Path] of Config;
   pending: array[Path] of boolean;
@@ -126,6 +149,41 @@ begin
   return source != OFF & target != OFF & delay(target) >= delay(source);
 end;
 
+-- Paths and banks
+
+function direction(p: Path): Direction;
+begin
+  return p / (PATHS / DIRECTIONS);
+end;
+
+function path_tag(p: Path): PathTag;
+begin
+  return p % (PATHS / DIRECTIONS);
+end;
+
+function bank_of(page: Page): Bank;
+begin
+  return page / (PAGES / BANKS);
+end;
+
+function in_set(b: Bank; banks: BankSet): boolean;
+begin
+  return ((banks >> b) & 1) = 1;
+end;
+
+function bank_direction(b: Bank): Direction;
+begin
+  return (bank_dir >> b) & 1;
+end;
+
+-- The entry holds only its owner's tag and takes the direction from its
+-- bank, so this is how the page table matches a key or an event of path p
+function entry_matches(page: Page; p: Path): boolean;
+begin
+  return bank_direction(bank_of(page)) = direction(p)
+         & path_tag(table[page].owner) = path_tag(p);
+end;
+
 -- Page table
 
 function map_pages(p: Path; s: EntryState): PageCount;
@@ -142,16 +200,38 @@ begin
   return n;
 end;
 
-function free_pages(): PageCount;
+function free_pages(banks: BankSet): PageCount;
 var n: PageCount;
 begin
   n := 0;
   for page: Page do
-    if table[page].state = FREE then
+    if table[page].state = FREE & in_set(bank_of(page), banks) then
       n := n + 1;
     end;
   end;
   return n;
+end;
+
+function banks_of_direction(banks: BankSet; d: Direction): boolean;
+begin
+  for b: Bank do
+    if in_set(b, banks) & bank_direction(b) != d then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+-- Does a BANK_DIR write of value move a bank that holds a page in use
+function moves_held_bank(value: BankSet): boolean;
+begin
+  for page: Page do
+    if table[page].state != FREE
+       & in_set(bank_of(page), value) != in_set(bank_of(page), bank_dir) then
+      return true;
+    end;
+  end;
+  return false;
 end;
 
 procedure free_entry(page: Page);
@@ -164,7 +244,7 @@ procedure move_map(p: Path; source: EntryState; target: EntryState);
 begin
   for page: Page do
     if table[page].state = source then
-      if table[page].owner = p then
+      if entry_matches(page, p) then
         if target = FREE then
           free_entry(page);
         else
@@ -175,13 +255,14 @@ begin
   end;
 end;
 
--- Claim the lowest-numbered free pages, one for each virtual page
-procedure claim(p: Path; c: Config);
+-- Claim the lowest-numbered free pages of the banks, one a virtual page
+procedure claim(p: Path; c: Config; banks: BankSet);
 var claimed: PageCount;
 begin
   claimed := 0;
   for page: Page do
-    if table[page].state = FREE & claimed < pages_needed(c) then
+    if table[page].state = FREE & in_set(bank_of(page), banks)
+       & claimed < pages_needed(c) then
       table[page].state := PENDING;
       table[page].owner := p;
       table[page].vpage := claimed;
@@ -351,6 +432,7 @@ begin
   for page: Page do
     free_entry(page);
   end;
+  bank_dir := BANK_DIR_RESET;
 
   core := CORE_IDLE;
   undefine command_operation;
@@ -635,8 +717,9 @@ begin
   undefine taken_tag;
 end;
 
--- Register commands, checked and applied by the core
-procedure execute(p: Path; o: Operation; c: Config;
+-- Register commands, checked and applied by the core. The bank set is the
+-- value of a BANK_DIR write and the odd-ring mask of an ALLOC.
+procedure execute(p: Path; o: Operation; c: Config; banks: BankSet;
                   var response: Response; var to_pipe: boolean);
 begin
   response := OKAY;
@@ -652,14 +735,26 @@ begin
         pcfg[p] := c;
       end;
 
+    case WRITE_BANK_DIR:
+      if moves_held_bank(banks) & !FAULT_MOVE_BANK_IN_USE then
+        response := REFUSED;
+      else
+        bank_dir := banks;
+      end;
+
     case ALLOC:
       if pending[p] | x.state = WAIT
          | (x.state = DRAIN & !FAULT_ALLOC_WHILE_DRAIN) then
         response := REFUSED;
-      elsif free_pages() < pages_needed(pcfg[p]) then
+      elsif pages_needed(pcfg[p]) = 0 then
+        -- A map that needs no page succeeds with any masks
+        pending[p] := true;
+      elsif !banks_of_direction(banks, direction(p)) then
+        response := REFUSED;
+      elsif free_pages(banks) < pages_needed(pcfg[p]) then
         response := REFUSED;
       else
-        claim(p, pcfg[p]);
+        claim(p, pcfg[p], banks);
         pending[p] := true;
       end;
 
@@ -694,17 +789,26 @@ begin
   end;
 end;
 
+-- Register data that an operation ignores is zero, and BANK_DIR has path 0
+function register_data(p: Path; o: Operation; c: Config;
+                       banks: BankSet): boolean;
+begin
+  return (o = WRITE_PCFG | c = OFF)
+         & (o = WRITE_BANK_DIR | o = ALLOC | banks = 0)
+         & (o != WRITE_BANK_DIR | p = 0);
+end;
+
 -- Without the crossing, a command starts only when the previous one ended
-ruleset p: Path; o: Operation; c: Config do
+ruleset p: Path; o: Operation; c: Config; banks: BankSet do
   rule "register access"
     !CHECK_CROSSING & !core_in_reset & core = CORE_IDLE
-    & (o = WRITE_PCFG | c = OFF) & !(calm & o = DISCARD)
+    & register_data(p, o, c, banks) & !(calm & o = DISCARD)
   ==>
   var
     response: Response;
     to_pipe: boolean;
   begin
-    execute(p, o, c, response, to_pipe);
+    execute(p, o, c, banks, response, to_pipe);
     if to_pipe then
       core := CORE_COMMAND;
     end;
@@ -712,11 +816,12 @@ ruleset p: Path; o: Operation; c: Config do
 end;
 
 -- Without the commands, an access either ends at once or waits for the pipe
-ruleset p: Path; o: Operation; c: Config do
+ruleset p: Path; o: Operation; c: Config; banks: BankSet do
   rule "core performs access"
     CHECK_CROSSING & !core_in_reset & core = CORE_BUSY
-    & (CHECK_COMMANDS & (o = WRITE_PCFG | c = OFF)
-       | !CHECK_COMMANDS & (o = WRITE_PCFG | o = COMMIT) & c = OFF)
+    & (CHECK_COMMANDS & register_data(p, o, c, banks)
+       | !CHECK_COMMANDS & (o = WRITE_PCFG | o = COMMIT) & c = OFF
+         & banks = 0)
     & !(calm & o = DISCARD)
   ==>
   var
@@ -736,7 +841,7 @@ ruleset p: Path; o: Operation; c: Config do
     live[forward_tag] := true;
 
     if CHECK_COMMANDS then
-      execute(p, o, c, response, to_pipe);
+      execute(p, o, c, banks, response, to_pipe);
     else
       response := OKAY;
       to_pipe := o = COMMIT;
@@ -967,6 +1072,37 @@ begin
   return true;
 end;
 
+function owners_in_their_banks(): boolean;
+begin
+  for page: Page do
+    if table[page].state != FREE then
+      if bank_direction(bank_of(page)) != direction(table[page].owner) then
+        return false;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+-- Keys differ from entries only in the path, so compare each entry that a
+-- lookup can want with each path as the page table matches it and by the
+-- full path number
+function lookups_by_bank_ok(): boolean;
+begin
+  for page: Page do
+    alias e: table[page] do
+      if e.state = ACTIVE | e.state = OLD then
+        for p: Path do
+          if entry_matches(page, p) != (e.owner = p) then
+            return false;
+          end;
+        end;
+      end;
+    end;
+  end;
+  return true;
+end;
+
 invariant "no pending map is allocated while its path waits or drains"
   forall p: Path do
     (context[p].state = WAIT | context[p].state = DRAIN) -> !pending[p]
@@ -976,7 +1112,13 @@ invariant "no lookup matches two entries"
   lookup_count_ok();
 
 invariant "every map owns exactly its pages"
-  maps_match_table();
+  !CHECK_PAGE_OWNERS | maps_match_table();
+
+invariant "a page that is not free lies in a bank of its owner's direction"
+  !CHECK_PAGE_OWNERS | owners_in_their_banks();
+
+invariant "a lookup in its direction's banks finds what a full search finds"
+  lookups_by_bank_ok();
 
 invariant "a commit is outstanding exactly in WAIT and DRAIN"
   forall p: Path do
