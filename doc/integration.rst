@@ -109,9 +109,9 @@ period, minimum pulse width
 
 Each clock-to-output arc comes in two timing groups, and the one with an
 ``sdf_cond`` holds the early times. Because the clock trees insert about
-2.3 to 2.8 ns at the slow corner on the r19 layout, the hold arcs of the
-``clk`` inputs are positive: there the chip must hold those inputs,
-``scan_in`` included, up to about 1.9 ns after the clock edge at the
+2.2 to 2.5 ns at the slow corner on the release 1.1 layout (run r25), the
+hold arcs of the ``clk`` inputs are positive: there the chip must hold those
+inputs, ``scan_in`` included, up to about 2.0 ns after the clock edge at the
 block's pin (slow functional model).
 
 The models leave out:
@@ -157,7 +157,7 @@ SRAM and join its supply pins.
 
 Sign-off judged the static drop with the supply fed at these points, five on
 each strap, 500 um apart from the strap's middle. Feed at least that
-densely. The drop was 1.04 mV (0.09%) at 58.0 mW in run r19. Both figures are
+densely. The drop was 1.09 mV (0.09%) at 57.8 mW in run r25. Both figures are
 estimates, because the power is the typical corner's on the bench workload
 and the SRAMs enter by their Liberty and abstract.
 
@@ -201,13 +201,13 @@ reset synchronizers and enables every clock gate, and ``scan_en`` turns the
 SRAMs off. Hold both low in functional mode. The SRAMs' built-in self-test
 ports are tied off.
 
-=======  ===========  =======================
-Chain    Clock        Flip-flops (r19 layout)
-=======  ===========  =======================
-0 to 5   ``clk``      2,567 each
-6        ``clk``      2,568
-7        ``apb_clk``  90
-=======  ===========  =======================
+=============  ===========  =======================
+Chain          Clock        Flip-flops (r25 layout)
+=============  ===========  =======================
+0, 1, 3 and 5  ``clk``      2,386 each
+2, 4 and 6     ``clk``      2,387 each
+7              ``apb_clk``  90
+=============  ===========  =======================
 
 The shift models (``ima_shift_*.lib``) time the scan ports against the
 40 ns clocks at each corner.
