@@ -1,5 +1,5 @@
 r25: release 1.1, built and signed off from a clean checkout in one call
-=======================================================================
+========================================================================
 
 A fresh clone of commit 7daf80c, with ``build`` a link to an empty folder,
 ran one call::
