@@ -1,5 +1,116 @@
-Dundalk-IMA 1.0 release notes
-=============================
+Dundalk-IMA release notes
+=========================
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with less cell area on the same frozen outline,
+closed again on both kits. What the ports and registers show is that of
+1.0 ("Dundalk-IMA interface"): every stream keeps an active and a pending
+configuration, the pool is 128 pages of 1 KB in the eight SRAMs, every
+setting that 1.0 accepts is accepted, each direction takes one byte in and
+sends one out per cycle, and the added latency is 9 cycles. Full scan and the
+clock gates on context and table writes stay.
+
+Both blocks were built and signed off from a clean checkout of commit
+7daf80c with an empty build folder, in one call of ``make signoff
+SIGNOFF_FLAGS=--record`` (run r25): ``SIGNOFF PASS ima`` and ``SIGNOFF PASS
+ima-eco``, with the project's own scripts passing. On the same build both
+passed the sign-off command's release bars (``--release``, run r26), with
+every figure equal to run r25's.
+
+What changed
+~~~~~~~~~~~~
+
+- The context store keeps each field only in the states that use it. In
+  SWITCH the old map's switch-only fields sit in the bits of the other
+  record that the old map does not use, and the records, super-block counts
+  and byte counts have the widths that the largest settings need
+  (Dundalk-IMA plan, Context store; run r23).
+- The page table compares each entry only with the lookup keys and the map
+  event of its bank's direction, and takes the owner's direction from the
+  bank (plan, Page table and allocator; run r24).
+- Synthesis runs at high effort (run r22).
+- The placed-layout picture shows the placed cells.
+
+The changes were reviewed against the requirements and the changed plan
+(Dundalk-IMA design review, A1 to A10; none needed an RTL change), and the
+message model now holds bank directions and ``BANK_DIR`` writes
+(Dundalk-IMA protocol models).
+
+Figures
+~~~~~~~
+
+Release 1.0 (run r19) against release 1.1 (run r25):
+
+=========================================  ============  ============
+Figure                                     r19 (1.0)     r25 (1.1)
+=========================================  ============  ============
+Cells at the floorplan, with scan          1.784 mm2     1.595 mm2
+Utilization at the floorplan               55.6%         53.7%
+Cells after synthesis                      81,724        67,793
+Logic cells                                77,123        64,894
+Placed cells                               123,410       105,871
+Registers                                  18,067        16,802
+Setup slack, slow corner (``ima``)         +0.897 ns     +1.291 ns
+Hold slack, slow corner (``ima``)          +0.278 ns     +0.275 ns
+Hold slack, fast corner (``ima``)          +0.103 ns     +0.097 ns
+Setup slack, slow corner (``ima-eco``)     +0.382 ns     +1.019 ns
+Hold slack, slow corner (``ima-eco``)      +0.265 ns     +0.265 ns
+Hold slack, fast corner (``ima-eco``)      +0.097 ns     +0.105 ns
+Port skew                                  0.081 ns      0.055 ns
+Power on the workload (``ima``)            58.0 mW       57.8 mW
+Power on the workload (``ima-eco``)        59.1 mW       58.7 mW
+Static IR drop                             1.04 mV       1.09 mV
+Wire length                                10.86 m       9.33 m
+ECO cells added, removed or resized        0             0
+ECO wire capacitance, slow and fast        1914/1504 pF  1549/1217 pF
+Coverage, lines and branches               99.58/98.57%  99.59/98.64%
+Mutants caught, all and control            28/30, 18/20  27/30, 18/20
+=========================================  ============  ============
+
+Setup slack grew on both kits. Hold at the fast corner lost 6 ps on
+``ima``: its worst path is a scan hop between two context entries, which
+the flow repairs to its own 0.1 ns margin and sign-off reads 3 ps under it
+(run r25).
+
+Open in 1.1
+~~~~~~~~~~~
+
+- Starting utilization: 53.7% at the floorplan against 52% +- 1, after
+  three attempts (runs r22 to r24). Flip-flops are 1.07 mm2 of the 1.59 mm2
+  of cells with their scan share, and 10,714 of them hold the two maps that
+  a path keeps through a switch. Listed in ``signoff/pending``
+  (``utilization``).
+- Five mutants survive within the bars (27 of 30 and 18 of 20 caught): 8,
+  29, 99 and 105 as in 1.0 (below), and 24, the reset of a page-table
+  entry's owner tag. An entry leaves reset free. The owner of a free entry
+  is compared by lookups, which want an active or old entry, and by map
+  events and releases, which leave a free entry free, and the allocator
+  writes it before the entry leaves the free state, so its reset value is
+  never seen. This is a reading of the RTL, not a proof.
+- The kit's extra DRC rules and density rules ran on the 1.0 layouts only
+  (run r21); they did not run on the 1.1 layouts, since each DRC variant
+  takes 3.5 to 4 hours and does not fit beside a release run in 48 GB. The
+  block still carries no fill.
+- Every other item of 1.0 below stays as it was.
+
+Checked and not checked for 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The release runs (run r26) left out the kit's extra DRC rules and did not
+  check density, as the sign-off command does for a release of over 10,000
+  cells; both notes stand in their ``drc`` check.
+- The kit's antenna deck without its driver credit found no marker on the
+  1.1 GDS of ``ima`` or of ``ima-eco`` (run r26, ``make antenna-strict``).
+- CI passed in 1,205 s on a fresh clone of commit 7daf80c (10 passed,
+  0 failed, 1 listed miss), beside the recorded sign-off run.
+- The hand-off views were rebuilt with ``make`` on the build of run r25
+  (3 minutes).
+- Mutant 24 was not run through the equivalence checker.
+
+Release 1.0
+-----------
 
 Dundalk-IMA 1.0 is the interleaver memory allocator of the eight-line VDSL2
 access chip, delivered as two hardened blocks of one design: ``ima`` on the
@@ -12,7 +123,7 @@ are those of 99b9d8c), with every figure equal to run r19's. The kit's
 extra DRC rules and density rules ran on both release layouts in run r21.
 
 What 1.0 contains
------------------
+~~~~~~~~~~~~~~~~~
 
 Function:
 
@@ -41,7 +152,7 @@ the reconfiguration protocol and the byte pipeline; a ring model checks the
 addressing of every odd depth below 80 with ``I`` below 64.
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 - An even ``D`` with an odd ``I`` above 1 is refused, although G.993.2
   allows it (review case R1, ``I = 255``, ``D = 32``). Three placements were
@@ -64,7 +175,7 @@ Known limitations
   ``scan_en`` or ``scan_mode``.
 
 Review cases and mutants left open
-----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - R1 and N5, in part: an even ``D`` with an odd ``I`` (above).
 - N4: a downstream drain halves its direction's input rate (above); not
@@ -80,7 +191,7 @@ Review cases and mutants left open
   answer (run r18), so they are not proofs.
 
 Checked and not checked for this release
-----------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The kit's antenna deck without its driver credit, as sign-off's notes on
   IHP describe it, found no marker on either block's GDS (run r20,

@@ -24,3 +24,4 @@ r22,2026-12-22,44c788c,place,-0.508,-3.998,-0.208,-,-,80100,1.750,1.0 RTL synthe
 r23,2026-12-22,uncommitted,place,-0.095,-0.560,-0.261,-,-,79481,1.676,context store widths and switch-only fields in the other record (medium effort): 54.8% at the floorplan (1.700 mm2); 16930 flip-flops; widths alone 55.4%
 r24,2026-12-22,810875a,place,-0.530,-26.114,-0.225,-,-,67801,1.571,page-table lookups by bank direction on r23 and r22: 53.7% at the floorplan (1.595 mm2); 16802 flip-flops; at medium effort 53.8% and -0.884 ns; utilization stays listed
 r25,2026-12-22,7daf80c,signoff,1.291,0,0.097,0,0,105871,1.951,release 1.1 from a clean checkout in one call (make signoff SIGNOFF_FLAGS=--record): SIGNOFF PASS ima and SIGNOFF PASS ima-eco (setup +1.019 hold +0.105 on the update; 0 cells changed); own scripts pass; 53.7% at the floorplan (listed)
+r26,2026-12-22,7daf80c,release runs,1.291,0,0.097,0,0,105871,1.951,release bars on the r25 build: SIGNOFF PASS ima and SIGNOFF PASS ima-eco with --release (figures equal to r25); strict antenna deck 0 markers on both 1.1 GDS; hand-off views rebuilt with make; DRC variants not run on 1.1

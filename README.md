@@ -10,45 +10,44 @@ released kit, and re-closed by ECO on the kit update (`ima-eco`).
 
 ![Routed layout](doc/layout.png)
 
-This is **release 1.0**. Both blocks are **signed off** at the release
-bars: on a build from a clean checkout of commit 9a4f4f1 with an empty build
-folder (`make all`), `signoff run signoff/ima.toml --release` ended
-`SIGNOFF PASS ima` and the same with `-D variant=-eco` ended
-`SIGNOFF PASS ima-eco` (run r20), with every figure equal to the recorded
-run r19 (`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit
-99b9d8c, whose RTL and flow are those of 9a4f4f1). What 1.0 contains, its
-known limitations and what is left open are in the release notes
+This is **release 1.1**, release 1.0 with 11% less cell area on the same
+frozen outline and the same behaviour at the ports and registers. Both blocks
+are **signed off**: from a clean checkout of commit 7daf80c with an empty
+build folder, one call of `make signoff SIGNOFF_FLAGS=--record` built both
+blocks and ended `SIGNOFF PASS ima` and `SIGNOFF PASS ima-eco`, and the
+project's own scripts passed (run r25). On the same build both passed the
+sign-off command's release bars (`--release`, run r26: `SIGNOFF PASS ima`
+and `SIGNOFF PASS ima-eco`), with every figure equal to run r25's. What 1.1
+changes, what it
+leaves open and what 1.0 contained are in the release notes
 (`doc/release_notes.rst`) and below.
 
 ## Targets and results
 
-Figures come from run r19 (records in `runs/`) on commit 99b9d8c; the
-release runs of run r20 on commit 9a4f4f1 gave every figure again, and
-run r21 ran the kit's extra DRC rules and density rules on that build. Later
-commits change documents, run records and the README, and add the strict
-antenna check (`make antenna-strict`) and the DRC variants' target (`make
-signoff-drc`), which change no stage of the flow.
+Figures come from run r25 (records in `runs/`) on commit 7daf80c; the column
+"1.0" gives run r19's for comparison. Later commits change documents, run
+records, the protocol model and the README, which no stage of the flow reads.
 
-| Target (specification) | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.35 ns uncertainty | 11.764 ns, setup slack >= 0 | +0.897 ns, TNS 0 | r19 `ima` |
-| Hold, fast corner, 50 ps uncertainty | >= 0 | +0.103 ns (slow +0.278 ns) | r19 `ima` |
-| Port budgets: framer 4.1 ns, modem 5.9 ns, APB 8.0 ns | met in `func` | met; port skew 0.081 ns | r19 `ima` |
-| Throughput, each direction | 680 Mb/s | 680.04 Mb/s both ways | bench `workload`, r19 |
-| Added latency, input register to output register | <= 10 cycles, the same for every allocation | 9 cycles in every run, spread 0 | bench, r19 |
-| Depths | every `D` co-prime with `I` | every odd `D`, and every `D` at `I = 1`; even `D` with odd `I` refused | bench runs pool, depths, switches, r19 |
-| Starting utilization | 52% | 55.6% at the floorplan, 57.2% placed (listed miss) | floorplan check, r19 |
-| Static IR drop per rail | <= 36 mV (3%) | 1.04 mV (0.09%) at 58.0 mW (estimate) | r19 `ima` |
-| North-east keep-out 300 um x 300 um | no cells, no Metal1-5, no grid | empty | floorplan check, r19 |
-| Signals Metal1-5; grid Metal5 and TopMetal1 | no other layer | as limited | routing check, r19 |
-| Cells (planned 31,000; sign-off bar 1.5 x 62,000) | <= 93,000 logic cells | 77,123 logic cells; 81,724 synthesized (+25.7% logic on r14, in the context stores: run record r19) | r19 `size` |
-| DRC and LVS (IHP, no waiver) | clean | clean (main deck); kit's extra rules: no marker on either block (all 862 rules of the main deck and extra rules, run r21); density: 195 minimum-density markers on each block, the chip's to fill (runs r20, r21) | r19, r21 |
-| Coverage, lines and branches | >= 90% | 99.58% and 98.57% | r19 `coverage` |
-| Mutants caught, all and control | >= 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | r19 `mutants` |
-| ECO: no banned cell | none | none (banned-cell check) | r19 |
-| ECO: instances added, removed or resized | <= 10% | 0 of 123,410 (0.0%) | r19 `ima-eco` (`frozen`, goal) |
-| ECO: macros, pins and outline | unchanged | unchanged (logic, clock tree, placement, pins, pin order, outline kept) | r19 `ima-eco` (`frozen`) |
-| ECO: setup and hold on the updated kit | >= 0 | setup +0.382 ns, hold +0.097 ns | r19 `ima-eco` |
+| Target (specification) | Limit | Measured | 1.0 | Run |
+|---|---|---|---|---|
+| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.35 ns uncertainty | 11.764 ns, setup slack >= 0 | +1.291 ns, TNS 0 | +0.897 ns | r25 `ima` |
+| Hold, fast corner, 50 ps uncertainty | >= 0 | +0.097 ns (slow +0.275 ns) | +0.103 ns | r25 `ima` |
+| Port budgets: framer 4.1 ns, modem 5.9 ns, APB 8.0 ns | met in `func` | met; port skew 0.055 ns | met; 0.081 ns | r25 `ima` |
+| Throughput, each direction | 680 Mb/s | 680.04 Mb/s both ways | the same | bench `workload`, r25 |
+| Added latency, input register to output register | <= 10 cycles, the same for every allocation | 9 cycles in every run, spread 0 | the same | bench, r25 |
+| Depths | every `D` co-prime with `I` | every odd `D`, and every `D` at `I = 1`; even `D` with odd `I` refused | the same | bench runs pool, depths, switches, r25 |
+| Starting utilization | 52% | 53.7% at the floorplan (listed miss) | 55.6% | floorplan check, r25 |
+| Static IR drop per rail | <= 36 mV (3%) | 1.09 mV (0.09%) at 57.8 mW (estimate) | 1.04 mV at 58.0 mW | r25 `ima` |
+| North-east keep-out 300 um x 300 um | no cells, no Metal1-5, no grid | empty | empty | floorplan check, r25 |
+| Signals Metal1-5; grid Metal5 and TopMetal1 | no other layer | as limited | as limited | routing check, r25 |
+| Cells (planned 31,000; sign-off bar 1.5 x 62,000) | <= 93,000 logic cells | 64,894 logic cells; 67,793 synthesized | 77,123; 81,724 | r25 `size` |
+| DRC and LVS (IHP, no waiver) | clean | clean (main deck) | clean; extra rules clean, density the chip's (r21) | r25 |
+| Coverage, lines and branches | >= 90% | 99.59% and 98.64% | 99.58% and 98.57% | r25 `coverage` |
+| Mutants caught, all and control | >= 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | 28 of 30, 18 of 20 | r25 `mutants` |
+| ECO: no banned cell | none | none (banned-cell check) | none | r25 |
+| ECO: instances added, removed or resized | <= 10% | 0 of 105,871 (0.0%) | 0 of 123,410 | r25 `ima-eco` (`frozen`, goal) |
+| ECO: macros, pins and outline | unchanged | unchanged (logic, clock tree, placement, pins, pin order, outline kept) | unchanged | r25 `ima-eco` (`frozen`) |
+| ECO: setup and hold on the updated kit | >= 0 | setup +1.019 ns, hold +0.105 ns | +0.382 ns, +0.097 ns | r25 `ima-eco` |
 
 The die is 3948.00 um x 2642.22 um, fixed at the RTL freeze (flow guide,
 Outline). The RTL changed after the freeze for review cases R1 and R2, under
@@ -62,22 +61,27 @@ flow's DEF.
   it (review case R1 with `I = 255`, `D = 32`, and review finding N5).
   Three placements were tried (plan, Open points; `model/even_depth`); the
   row `even_depth` of `signoff/pending` lists them.
-- Utilization on the frozen outline is 55.6% at the floorplan, against
-  52% +- 1: the general-depth context of review cases R1 and R2 came after
-  the outline was frozen, and the outline was not moved (row `utilization`
-  of `signoff/pending`; runs r15 and r17).
+- Utilization on the frozen outline is 53.7% at the floorplan, against
+  52% +- 1 (row `utilization` of `signoff/pending`). Release 1.1 took it from
+  55.6% in three attempts (runs r22 to r24: synthesis settings, the context
+  store, the page table); what is left is mostly the flip-flops of the two
+  maps that a path holds through a switch. The outline was not moved.
 - While a downstream path drains, the direction's input takes one byte in
   two cycles (review finding N4, not fixed; stated in the interface).
 - Upstream, the block assumes that the far end sends a filler byte in every
   slot that its interleaver leaves empty during a change of depth (interface,
   Reconfiguration).
-- Four mutants survive within the bars (28 of 30 and 18 of 20 caught in run
-  r19): 8, 29, 99 and 105. The reasons (release notes) are readings of the
-  RTL; equivalence runs of 8, 29 and 105 against the RTL ended without an
-  answer (run r18), and 99 changes only an order that the interface leaves
-  free.
-- The kit's density rules fail on the block alone (runs r20 and r21: 195
-  markers on each block, all minima, none of them a maximum, in 13 rules;
+- Five mutants survive within the bars (27 of 30 and 18 of 20 caught in run
+  r25): 8, 29, 99 and 105 as in 1.0, and 24, the reset of a page-table
+  entry's owner tag, new in 1.1. The reasons (release notes) are readings of
+  the RTL; equivalence runs of 8, 29 and 105 against the RTL ended without an
+  answer (run r18), 99 changes only an order that the interface leaves free,
+  and 24 was not run through the equivalence checker.
+- The kit's extra DRC rules and density rules ran on the 1.0 layouts only
+  (run r21), not on the 1.1 layouts: each DRC variant takes 3.5 to 4 hours
+  and could not run beside the release runs in 48 GB.
+- The kit's density rules fail on the block alone (on the 1.0 layouts, runs
+  r20 and r21: 195 markers on each block, all minima, none of them a maximum, in 13 rules;
   the DRC variants `-D variant=-drc` and `-D variant=-eco-drc` therefore end
   `SIGNOFF FAIL`, on these rules alone): the block carries no fill, and its
   global densities are Activ 32.1%, Metal1 27.9%, Metal2 19.6%, Metal3
@@ -85,30 +89,32 @@ flow's DEF.
   against minima of 35% (25% for the top metals), with 800 um windows down to
   2.4% on Metal5. The chip must fill over the block ("Dundalk-IMA
   integration notes", Fill and density); the block's parasitics hold no fill.
+  The 1.1 block carries no fill either; its densities were not measured.
 - `SIGNOFF_PARALLEL=1` runs out of memory on a 48 GB machine (run r19). A
   release run beside a DRC variant left under 2 GB free at the release
   run's layout checks (run r20); the two DRC variants side by side took
   42 GB (run r21). Each DRC variant takes 3.5 to 4 hours (`make signoff-drc`).
 
-The kit's extra DRC rules ran to the end on both blocks' release layouts
-in the DRC variants (run r21; `make signoff-drc` runs them): none of the 862 rules of
-the main deck and the extra rules, the latch-up rules LU.a to LU.d1
+The kit's extra DRC rules ran to the end on both blocks' 1.0 layouts in
+the DRC variants (run r21; `make signoff-drc` runs them): none of the 862
+rules of the main deck and the extra rules, the latch-up rules LU.a to LU.d1
 included, found a marker on `ima` or on `ima-eco`. The kit's SRAM is a
 black box to these decks, not checked inside.
 
 Checked beyond the sign-off command: the kit's antenna deck without its
-driver credit, as sign-off's notes on IHP give it, found no marker on either
-block's GDS (`make antenna-strict`, run r20). CI (`bash tests/ci.sh`
-through `.ci/run`, fresh clone, empty HOME, `CI=true`) passed in 1,029 s
-at the landing of commit 72e3c2f, and in 1,033 s (10 passed, 0 failed,
-3 listed misses of the row `utilization`) on a fresh clone of commit
-655f595; no bench case was moved out of it.
+driver credit, as sign-off's notes on IHP give it, found no marker on the
+1.1 GDS of `ima` or of `ima-eco` (`make antenna-strict`, run r26), as on both 1.0
+blocks (run r20). CI (`bash tests/ci.sh` through `.ci/run`, fresh clone,
+empty HOME, `CI=true`) passed in 1,205 s (10 passed, 0 failed, 1 listed miss
+of the row `utilization`) on a fresh clone of commit 7daf80c, beside the
+recorded sign-off run; on 1.0 it took 1,029 to 1,033 s. No bench case was
+moved out of it.
 
 ## Using it
 
 | Document | Contents |
 |---|---|
-| `doc/release_notes.rst` | what release 1.0 contains, its known limitations and open items |
+| `doc/release_notes.rst` | what releases 1.1 and 1.0 contain, their known limitations and open items |
 | `doc/interface.rst` | ports, registers, commands, reconfiguration and resets |
 | `doc/plan.rst` | addressing, pipeline, units, clocks, floorplan and budgets |
 | `doc/design_review.rst` | the review findings with their fixes and covers |
@@ -136,7 +142,8 @@ of each mode at each corner. Other targets: `make synth`, `floorplan`,
 `place`, `cts`, `route`, `gds`, `handoff`, `handoff-eco`, `kit-update` (the
 updated kit's views), `eco` (the ECO on the kit update), `signoff` (the
 whole sign-off of `ima` and `ima-eco` and the project's own checks;
-`SIGNOFF_PARALLEL=1` runs both at once), `bench`, `model` (the protocol and
+`SIGNOFF_PARALLEL=1` runs both at once), `area` (cell area by unit and
+kind, from a synthesis that keeps the units apart), `bench`, `model` (the protocol and
 ring models, outside CI), `check-cases` (the checks on bad inputs),
 `antenna-strict` (the kit's antenna deck without its driver credit, on both
 blocks' GDS, about 80 minutes each, outside CI; `antenna-strict-case`, its
