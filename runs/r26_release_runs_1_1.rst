@@ -49,5 +49,5 @@ Not run
 The DRC variants (``make signoff-drc``: the kit's extra rules and density
 rules) did not run on the 1.1 layouts. Each takes 3.5 to 4 hours and about
 21 GB, which does not fit beside a release run on this 48 GB machine (run
-r20), and the session had no room for them after the release runs. They ran
-on the 1.0 layouts (run r21).
+r20), and they were not run after the release runs either. They ran on the
+1.0 layouts (run r21).
