@@ -103,8 +103,9 @@ Checked and not checked for 1.1
   cells; both notes stand in their ``drc`` check.
 - The kit's antenna deck without its driver credit found no marker on the
   1.1 GDS of ``ima`` or of ``ima-eco`` (run r26, ``make antenna-strict``).
-- CI passed in 1,205 s on a fresh clone of commit 7daf80c (10 passed,
-  0 failed, 1 listed miss), beside the recorded sign-off run.
+- CI passed in 1,216 s on a fresh clone of commit b42e66f (10 passed,
+  0 failed, 1 listed miss), and in 1,205 s on commit 7daf80c beside the
+  recorded sign-off run; 1.0 took 1,029 to 1,033 s.
 - The hand-off views were rebuilt with ``make`` on the build of run r25
   (3 minutes).
 - Mutant 24 was not run through the equivalence checker.

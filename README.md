@@ -105,9 +105,12 @@ Checked beyond the sign-off command: the kit's antenna deck without its
 driver credit, as sign-off's notes on IHP give it, found no marker on the
 1.1 GDS of `ima` or of `ima-eco` (`make antenna-strict`, run r26), as on both 1.0
 blocks (run r20). CI (`bash tests/ci.sh` through `.ci/run`, fresh clone,
-empty HOME, `CI=true`) passed in 1,205 s (10 passed, 0 failed, 1 listed miss
-of the row `utilization`) on a fresh clone of commit 7daf80c, beside the
-recorded sign-off run; on 1.0 it took 1,029 to 1,033 s. No bench case was
+empty HOME, `CI=true`) passed in 1,216 s (10 passed, 0 failed, 1 listed miss
+of the row `utilization`) on a fresh clone of commit b42e66f, alone on the
+machine, and in 1,205 s on commit 7daf80c beside the recorded sign-off run;
+on 1.0 it took 1,029 to 1,033 s. Its longest steps are the sign-off
+command's function checks (694 s, mostly mutants) and the flow through
+placement (198 s, with the synthesis at high effort). No bench case was
 moved out of it.
 
 ## Using it
