@@ -114,8 +114,10 @@ its input transfer, the same for every byte, path and allocation, and at most
 except that drain slots (see Reconfiguration) are mixed in between them.
 Output back-pressure is absorbed by an output buffer, and ``*_in_ready`` goes
 low early enough that no byte is ever lost. ``*_in_ready`` also goes low in
-every second cycle while a path of that direction drains or waits for a control
-slot.
+every second cycle while a command or a path at its codeword boundary waits
+for a control slot, which costs about one cycle a command, and
+``ds_in_ready`` goes low for single cycles when the input leaves a draining
+path too few idle cycles (see Reconfiguration).
 
 A byte for a path that is not running (state IDLE, or DRAIN downstream) is accepted and
 dropped, and counted in ``DROP_DS`` or ``DROP_US``. It produces no output.
@@ -276,15 +278,46 @@ differently.
 
 Downstream, stop the path's source at the codeword boundary first. The path goes to DRAIN, its old map sends its stored
 bytes in their old order in drain slots, and bytes that arrive for the path
-are dropped and counted. A drain slot is taken in a cycle with no input byte
-for that direction. While any path of a direction drains, that direction's
-``*_in_ready`` is low in every second cycle. While it is, the direction
-takes at most one byte in two cycles, 340 Mb/s, which is the one exception to
-the throughput above; it lasts only while a downstream path drains. A drain
-takes at most one drain slot for each of the ``(D - 1) * (I - 1)`` slots of the old
-map's schedule that follow the boundary, and drain slots are shared by the
-paths that drain together, so ``k`` paths draining at once end within twice
-the sum of their slot counts in cycles, plus the pipeline depth. When the path is empty the old pages are freed, the
+are dropped and counted. A drain needs at most ``N = (D - 1) * (I - 1)``
+drain slots, one for each slot of the old map's schedule that follows the
+boundary. A drain slot takes a cycle in which ``ds_in`` transfers no byte. A
+cycle that transfers a byte carries no drain slot, even when the byte is
+dropped, so a draining path's source should stay stopped.
+
+How often ``ds_in_ready`` is lowered for a drain depends on the idle cycles
+that the input leaves:
+
+- If every 256 consecutive cycles hold at least 16 in which ``ds_in``
+  transfers no byte (one cycle in 16 on average, the share of one of the 16
+  paths, which the draining path's stopped source frees), ``ds_in_ready`` is
+  never lowered for a drain, and every other path's bytes are taken as their
+  sources offer them.
+- Under a fuller input, ``ds_in_ready`` is lowered for single cycles, only as
+  often as gives the drains together one slot in 16 cycles. It is then low in
+  at most one cycle in 16, and the other paths keep at least 15 cycles in 16
+  (637.5 Mb/s). This is the one exception to the throughput above, and it
+  lasts only while a downstream path drains.
+
+In both cases the drains together get at least ``(n - 244) / 16`` slots in
+the first ``n`` cycles of a drain. Paths that drain together take the slots
+in turn. The bounds below count the cycles from the one that takes the
+path's boundary slot to the one that takes its last drain slot, without
+output back-pressure. The last stored byte leaves ``ds_out`` 9 cycles later.
+
+======================  ==================================================
+Drain                   Ends within (cycles)
+======================  ==================================================
+one path                ``16 * N + 244``
+path ``j`` of ``k``     ``16 * ((2k - 1) * N_j + 3k) + 244``
+all ``k`` together      ``16 * (N_1 + ... + N_k + 3k) + 244``
+======================  ==================================================
+
+At ``I = 255`` and ``D = 511`` a drain needs up to 129,540 slots, 2,072,884
+cycles (24.4 ms) when the input leaves it one cycle in 16. Each command, and
+each path that waits at its boundary, can take one of the slots, which adds
+16 cycles to the bounds, and can cost the input one more low cycle. Under
+output back-pressure only cycles in which the output buffer has room count.
+When the path is empty the old pages are freed, the
 pending map becomes active, ``ACFG`` takes the new configuration and the path
 starts empty at branch 0 of block 0 (RUN, or IDLE when ``EN = 0``).
 

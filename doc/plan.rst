@@ -187,11 +187,12 @@ of its reads, until its end of start-up.
 Downstream drain and restart. From ``t0`` on, the path takes only drain
 slots, which advance its counters like a byte and write nothing. A drain slot
 reads the old map while the old map has a real byte due, and is a bubble
-otherwise. The drain ends when the path's count of stored bytes reaches zero. Drain slots
-use a cycle of the direction only when no input byte came in, and the input's
-ready is low in every second cycle while any downstream path drains, so the
-drain always ends. A byte that arrives for a draining path is dropped and
-counted.
+otherwise. The drain ends when the path's count of stored bytes reaches
+zero, which takes at most ``N = (D - 1) * (I - 1)`` drain slots, one for each
+slot of the old map's schedule after the boundary. Drain slots take the
+direction's free cycles, as "Free cycles for drains" below describes. A byte
+that arrives for a draining path is dropped and counted, and its cycle
+carries no drain slot.
 
 Upstream drain and restart. The far end drains its interleaver in exactly
 ``span_old`` slots after ``t0``, sending its stored bytes as they fall due and
@@ -212,7 +213,7 @@ Pipeline
 A direction has one pipeline, shared by its 16 paths, that never stalls. A
 slot enters it as an input byte or as a control slot (drain, commit at a
 boundary, discard), which is issued only in a cycle in which the input takes
-no byte.
+no byte. Stage 0 decides in each cycle which of them enters.
 
 ======  ============================================================
 Stage   Work, ending in the stage's register
@@ -247,6 +248,62 @@ ready is registered and counts the slots in flight, so output back-pressure
 never stalls the pipeline. The added latency is fixed by the pipeline: an
 output slot is valid at the output 8 cycles after its input transfer and
 leaves on the 9th edge, within the 10-cycle bound.
+
+Free cycles for drains
+~~~~~~~~~~~~~~~~~~~~~~
+
+A drain slot needs an output slot that no input byte uses, so it can only
+take a cycle in which the direction's input transfers no byte. Stage 0 issues
+a control slot in every such cycle in which one is wanted and the output
+buffer has room: a command first, else a service slot for the next path in
+turn that drains or waits at its boundary. The input's ready is lowered for
+two reasons only. A command, or a path that waits at its codeword boundary
+for a service slot, keeps the rule of release 1.1: ready is low in every
+second cycle until the slot is issued, which costs the input about one
+cycle. A drain lowers ready only when the free cycles that the input leaves
+fall short of one in 16.
+
+For this, stage 0 keeps a drain debt ``d`` for the downstream direction. It
+is 0 while no downstream path drains. In each cycle in which some path
+drains, ``d`` rises by 1, and it falls by 16 (not below 0) when a service slot
+is issued. Ready is low in the next cycle when the new ``d`` reaches
+``T = 241``, and ``d`` is held at ``T``. The forced cycle then carries a
+service slot unless a command takes it or the output buffer is full.
+
+Three properties follow, and the protocol model checks them on a scaled copy
+(``T`` for a window ``W`` and a share ``1 / P`` is ``W - W / P + 1``):
+
+- While ``d`` stays above 0, ``d`` is the number of cycles since it was last
+  0 less 16 times the service slots issued since. If every 256 consecutive
+  cycles hold at least 16 in which the input transfers no byte, each of them
+  issues a service slot, so ``d`` never exceeds 256 - 16 = 240 and ready is
+  never lowered for a drain. The window is a sliding one: any 256
+  consecutive cycles.
+- Under a fuller input, ``d`` climbs to ``T`` and then falls to ``T - 15``
+  with each forced slot, so ready is low in at most one cycle in 16 and the
+  other paths keep at least 15 cycles in 16 (637.5 Mb/s).
+- In any ``n`` cycles from a drain's start, ``16 S >= n - T`` for the service
+  slots ``S`` issued, since ``d`` never exceeds ``T``. The debt starts in the
+  third cycle after the cycle that takes the boundary slot (stage 1, then the
+  registered state). A path that drains alone therefore takes its last drain
+  slot within ``16 N + T + 3`` cycles of its boundary slot.
+
+Service slots go to the waiting paths in turn. The pick for the next cycle
+is registered and made before the pointer moves past the path just served,
+so in consecutive free cycles each path gets two slots in a row, and one
+when the free cycles are apart. Between two slots of a path, every other
+path gets at most two. A path can also get up to three slots after its last
+one, which find it done and send nothing. ``k`` paths that drain together
+therefore all end within ``16 * (N_1 + ... + N_k + 3k) + T + 3`` cycles, and
+path ``j`` within ``16 * ((2k - 1) * N_j + 3k) + T + 3``. A command or a path that waits
+at its boundary can take one of the slots, which delays the drains by at
+most 16 cycles each. Under output back-pressure the buffer's room decides
+first: no slot of either kind enters while the buffer is full, and the
+bounds count only cycles in which it has room.
+
+The debt is a state of stage 0 alone. It changes no slot's latency, order or
+content, and a reset clears it with the rest of the pipeline. The upstream
+direction issues no drain slots and keeps no debt.
 
 Context store
 -------------
