@@ -287,11 +287,12 @@ dropped, so a draining path's source should stay stopped.
 How often ``ds_in_ready`` is lowered for a drain depends on the idle cycles
 that the input leaves:
 
-- If every 256 consecutive cycles hold at least 16 in which ``ds_in``
-  transfers no byte (one cycle in 16 on average, the share of one of the 16
-  paths, which the draining path's stopped source frees), ``ds_in_ready`` is
-  never lowered for a drain, and every other path's bytes are taken as their
-  sources offer them.
+- If every 256 consecutive cycles hold at least 16 in which no byte is
+  offered on ``ds_in`` (one cycle in 16 on average, the share of one of the
+  16 paths, which the draining path's stopped source frees), ``ds_in_ready``
+  is never lowered for a drain, and every other path's bytes are taken as
+  their sources offer them. A byte offered for a draining path counts as
+  offered. The window slides: it is any 256 consecutive cycles.
 - Under a fuller input, ``ds_in_ready`` is lowered for single cycles, only as
   often as gives the drains together one slot in 16 cycles. It is then low in
   at most one cycle in 16, and the other paths keep at least 15 cycles in 16
@@ -314,9 +315,11 @@ all ``k`` together      ``16 * (N_1 + ... + N_k + 3k) + 244``
 
 At ``I = 255`` and ``D = 511`` a drain needs up to 129,540 slots, 2,072,884
 cycles (24.4 ms) when the input leaves it one cycle in 16. Each command, and
-each path that waits at its boundary, can take one of the slots, which adds
-16 cycles to the bounds, and can cost the input one more low cycle. Under
-output back-pressure only cycles in which the output buffer has room count.
+each path that waits at its boundary, takes one of the slots ahead of the
+drains, which adds 16 cycles to the bounds. Under output back-pressure,
+``ds_in_ready`` is also low while the output buffer is full, and the window,
+the share of one cycle in 16 and the bounds count only the cycles in which
+the buffer has room.
 When the path is empty the old pages are freed, the
 pending map becomes active, ``ACFG`` takes the new configuration and the path
 starts empty at branch 0 of block 0 (RUN, or IDLE when ``EN = 0``).

@@ -211,9 +211,11 @@ Pipeline
 --------
 
 A direction has one pipeline, shared by its 16 paths, that never stalls. A
-slot enters it as an input byte or as a control slot (drain, commit at a
-boundary, discard), which is issued only in a cycle in which the input takes
-no byte. Stage 0 decides in each cycle which of them enters.
+slot enters it as an input byte or as a control slot, which is issued only
+in a cycle in which the input takes no byte. A control slot carries a
+command (a commit or a discard), a service slot that applies a waiting
+commit at a path's boundary, or a drain slot. Stage 0 decides in each cycle
+which of them enters.
 
 ======  ============================================================
 Stage   Work, ending in the stage's register
@@ -255,51 +257,60 @@ Free cycles for drains
 A drain slot needs an output slot that no input byte uses, so it can only
 take a cycle in which the direction's input transfers no byte. Stage 0 issues
 a control slot in every such cycle in which one is wanted and the output
-buffer has room: a command first, else a service slot for the next path in
-turn that drains or waits at its boundary. The input's ready is lowered for
-two reasons only. A command, or a path that waits at its codeword boundary
-for a service slot, keeps the rule of release 1.1: ready is low in every
-second cycle until the slot is issued, which costs the input about one
-cycle. A drain lowers ready only when the free cycles that the input leaves
-fall short of one in 16.
+buffer has room. The room test is the registered count of slots in flight
+that also sets ready, so a cycle with room and with ready low always carries
+a control slot. A command comes first, then a service slot for a path that
+waits at its codeword boundary, then a drain slot. Among the paths of one
+kind the slots go in turn.
+
+The input's ready is lowered for three reasons. The output buffer's room
+comes first: ready is low while the slots in flight would fill the buffer. A
+command, or a path that waits at its boundary for a service slot, keeps the
+rule of release 1.1: ready is low in every second cycle until the slot is
+issued, which costs the input about one cycle. A drain lowers ready only
+when the free cycles that the input leaves fall short of one in 16.
 
 For this, stage 0 keeps a drain debt ``d`` for the downstream direction. It
-is 0 while no downstream path drains. In each cycle in which some path
-drains, ``d`` rises by 1, and it falls by 16 (not below 0) when a service slot
-is issued. Ready is low in the next cycle when the new ``d`` reaches
-``T = 241``, and ``d`` is held at ``T``. The forced cycle then carries a
-service slot unless a command takes it or the output buffer is full.
+is 0 while no downstream path drains. In each cycle with room in which some
+path drains, ``d`` rises by 1, or falls by 15 (not below 0) when the cycle
+carries a control slot of any kind. In a cycle without room ``d`` holds. Ready
+is low after every cycle whose new ``d`` is ``T = 241``. That cycle, when it
+has room, carries a control slot, so ``d`` never exceeds ``T``.
 
-Three properties follow, and the protocol model checks them on a scaled copy
-(``T`` for a window ``W`` and a share ``1 / P`` is ``W - W / P + 1``):
+Three properties follow, where ``n`` counts the cycles with room since the
+debt started. The protocol model checks them on a scaled copy (``T`` for a
+window ``W`` and a share ``1 / P`` is ``W - W / P + 1``).
 
-- While ``d`` stays above 0, ``d`` is the number of cycles since it was last
-  0 less 16 times the service slots issued since. If every 256 consecutive
-  cycles hold at least 16 in which the input transfers no byte, each of them
-  issues a service slot, so ``d`` never exceeds 256 - 16 = 240 and ready is
-  never lowered for a drain. The window is a sliding one: any 256
-  consecutive cycles.
+- While ``d`` stays above 0, it equals the cycles with room since it was last
+  0, less 16 times the control slots issued since. If every 256 consecutive
+  cycles with room hold at least 16 in which the input transfers no byte,
+  each of those issues a control slot, so ``d`` never exceeds 256 - 16 = 240
+  and ready is never lowered for a drain. The window slides: it is any 256
+  consecutive cycles with room. Without back-pressure every cycle has room,
+  and a cycle in which the source offers no byte is such a cycle. A byte sent
+  for a draining path is offered and taken (and dropped), so it does not
+  free its cycle.
 - Under a fuller input, ``d`` climbs to ``T`` and then falls to ``T - 15``
-  with each forced slot, so ready is low in at most one cycle in 16 and the
-  other paths keep at least 15 cycles in 16 (637.5 Mb/s).
-- In any ``n`` cycles from a drain's start, ``16 S >= n - T`` for the service
-  slots ``S`` issued, since ``d`` never exceeds ``T``. The debt starts in the
-  third cycle after the cycle that takes the boundary slot (stage 1, then the
-  registered state). A path that drains alone therefore takes its last drain
-  slot within ``16 N + T + 3`` cycles of its boundary slot.
+  with each forced slot, so ready is low for the debt in at most one cycle
+  with room in 16, and the other paths keep at least 15 of them in 16
+  (637.5 Mb/s without back-pressure).
+- ``16 C >= n - T`` for the control slots ``C`` issued in those ``n``
+  cycles, since ``d`` is at least ``n - 16 C`` and never above ``T``. The
+  debt starts in the third cycle after the cycle that takes the boundary
+  slot (stage 1, then the registered state). A path that drains alone
+  therefore takes its last drain slot within ``16 N + T + 3`` cycles with
+  room of its boundary slot.
 
-Service slots go to the waiting paths in turn. The pick for the next cycle
-is registered and made before the pointer moves past the path just served,
-so in consecutive free cycles each path gets two slots in a row, and one
-when the free cycles are apart. Between two slots of a path, every other
-path gets at most two. A path can also get up to three slots after its last
-one, which find it done and send nothing. ``k`` paths that drain together
-therefore all end within ``16 * (N_1 + ... + N_k + 3k) + T + 3`` cycles, and
-path ``j`` within ``16 * ((2k - 1) * N_j + 3k) + T + 3``. A command or a path that waits
-at its boundary can take one of the slots, which delays the drains by at
-most 16 cycles each. Under output back-pressure the buffer's room decides
-first: no slot of either kind enters while the buffer is full, and the
-bounds count only cycles in which it has room.
+The pick for the next cycle is registered and made before the pointer moves
+past the path just served, so in consecutive free cycles each draining path
+gets two slots in a row, and one when the free cycles are apart. Between two
+slots of a path, every other draining path gets at most two. A path can also
+get up to three slots after its last one, which find it done and send
+nothing. ``k`` paths that drain together therefore all end within
+``16 * (N_1 + ... + N_k + 3k) + T + 3`` cycles with room, and path ``j``
+within ``16 * ((2k - 1) * N_j + 3k) + T + 3``. Each command and each path
+that waits at its boundary takes one control slot, which delays the drains
+by 16 cycles, and it is served within two free cycles, ahead of the drains.
 
 The debt is a state of stage 0 alone. It changes no slot's latency, order or
 content, and a reset clears it with the rest of the pipeline. The upstream
