@@ -84,9 +84,21 @@ module ima_pipe #(
     wire command_armed   = (command_phase == COMMAND_ARMED);
     wire command_waiting = command_valid & (command_phase != COMMAND_ISSUED);
 
-    // Pick a path that needs a service slot, in turn
+    // Find the draining paths. Only downstream drains take service slots.
     wire [15:0] path_service;
-    wire [31:0] service_doubled = {path_service, path_service};
+    wire [15:0] path_draining;
+    genvar      path;
+
+    generate
+        for (path = 0; path < 16; path = path + 1) begin : gen_draining
+            assign path_draining[path] = (DIRECTION == 0) && (path_state[3*path +: 3] == 3'd4);
+        end
+    endgenerate
+
+    // Pick a path that needs a service slot in turn, a path at its boundary before a draining one
+    wire [15:0] path_waiting    = path_service & ~path_draining;
+    wire [15:0] service_wanted  = (|path_waiting) ? path_waiting : path_service;
+    wire [31:0] service_doubled = {service_wanted, service_wanted};
     reg  [3:0]  service_pointer;
     reg  [3:0]  service_offset;
     reg  [3:0]  service_pick;
@@ -120,7 +132,22 @@ module ima_pipe #(
     wire slot_enters     = input_transfer | issue_control;
     wire slot_vanishes   = stage7_valid & (stage7_depart == DEPART_NONE);
     wire output_transfer = out_valid & out_ready;
-    wire need_free       = command_waiting | (|path_service);
+
+    // Commands and paths at a boundary lower ready in every second cycle; drains use the debt below
+    wire need_free = command_waiting | (|path_waiting);
+
+    // Count the drain debt over cycles with room: +1 a cycle while a path drains, -16 a control slot.
+    // Ready is low after every cycle that ends at the limit.
+    localparam [7:0] DEBT_LIMIT = 8'd241;
+
+    reg        draining;
+    reg  [7:0] drain_debt;
+
+    wire [7:0] debt_raised = drain_debt + 8'd1;
+    wire [7:0] debt_paid   = (debt_raised > 8'd16) ? (debt_raised - 8'd16) : 8'd0;
+    wire [7:0] debt_held   = (debt_raised > DEBT_LIMIT) ? DEBT_LIMIT : debt_raised;
+    wire [7:0] debt_next   = ~draining ? 8'd0 : (~credit ? drain_debt : (issue_control ? debt_paid : debt_held));
+    wire       debt_due    = (debt_next == DEBT_LIMIT);
 
     // Keep at most 16 slots between the input and the output pins, so the buffer can never overflow
     wire [4:0] occupancy_next = occupancy + {4'd0, slot_enters} - {4'd0, slot_vanishes} - {4'd0, output_transfer};
@@ -132,6 +159,8 @@ module ima_pipe #(
             credit          <= 1'b0;
             throttle_phase  <= 1'b0;
             in_ready        <= 1'b0;
+            draining        <= 1'b0;
+            drain_debt      <= 8'd0;
             command_phase   <= COMMAND_IDLE;
             service_pointer <= 4'd0;
             service_pick    <= 4'd0;
@@ -140,7 +169,9 @@ module ima_pipe #(
             occupancy      <= occupancy_next;
             credit         <= room_next;
             throttle_phase <= ~throttle_phase;
-            in_ready       <= room_next & ~(need_free & ~throttle_phase);
+            in_ready       <= room_next & ~(need_free & ~throttle_phase) & ~debt_due;
+            draining       <= |path_draining;
+            drain_debt     <= debt_next;
             service_any    <= |path_service;
             service_pick   <= service_pointer + service_offset;
             if (issue_control & ~command_armed) begin
