@@ -937,6 +937,7 @@ package ima_model_pkg;
         ima_queue drain_queue[16];
         ima_queue early[16];
         int outputs_of_path[16];
+        longint first_drain_output[16];
         longint last_drain_output[16];
         longint stalls;
         bit clean;
@@ -974,6 +975,7 @@ package ima_model_pkg;
                 drain_queue[tag].clear();
                 early[tag].clear();
                 outputs_of_path[tag] = 0;
+                first_drain_output[tag] = 0;
                 last_drain_output[tag] = 0;
             end
             clean = 0;
@@ -1005,12 +1007,15 @@ package ima_model_pkg;
             longint entry;
             int expected_byte;
             ahead_of_drain[path] = path_count[path];
+            first_drain_output[path] = 0;
             foreach (slots[index])
                 if (slots[index] >= 0)
                     drain_queue[path].push(slots[index]);
             while (early[path].size() > 0 && drain_queue[path].size() > 0 && ahead_of_drain[path] == 0) begin
                 entry = early[path].pop();
                 expected_byte = int'(drain_queue[path].pop());
+                if (first_drain_output[path] == 0)
+                    first_drain_output[path] = entry >> 8;
                 last_drain_output[path] = entry >> 8;
                 if (expected_byte != int'(entry & 255))
                     error($sformatf("path %0d early drain output: expected 0x%02x, got 0x%02x", path, expected_byte, int'(entry & 255)));
@@ -1091,6 +1096,8 @@ package ima_model_pkg;
                 take_global(tag, data, cycle);
             end else if (drain_queue[tag].size() > 0) begin
                 expected_byte = int'(drain_queue[tag].pop());
+                if (first_drain_output[tag] == 0)
+                    first_drain_output[tag] = cycle;
                 last_drain_output[tag] = cycle;
                 if (expected_byte != data)
                     error($sformatf("path %0d output %0d (drain): expected 0x%02x, got 0x%02x", tag, outputs_of_path[tag], expected_byte, data));

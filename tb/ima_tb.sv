@@ -138,6 +138,16 @@ module ima_tb;
     bit outputs_checked = 0;
     longint drain_start_cycle[32];
     longint drain_start_stalls[32];
+    longint drain_start_commands[32];
+    longint commands_issued = 0;
+
+    // Lock the downstream sources to fixed shares: path p offers only in cycles with cycle mod 16 == p
+    bit share_locked = 0;
+
+    // Log ds_in cycle by cycle while drains are measured: ready low, offered, taken, tag
+    bit drain_watch = 0;
+    longint watch_origin = 0;
+    bit [7:0] watch_log[$];
 
     // Record the last APB transfer
     int last_waits;
@@ -200,12 +210,14 @@ module ima_tb;
             case (test_name)
                 "workload": watchdog_cycles = 100000;
                 "reconfig", "backpressure": watchdog_cycles = 50000;
-                "review": watchdog_cycles = 120000;
+                "review": watchdog_cycles = 160000;
                 "pool": watchdog_cycles = 200000;
                 "depths": watchdog_cycles = 150000 + deep_cycles;
                 "switches": watchdog_cycles = 60000;
                 "random": watchdog_cycles = 70000;
                 "apb": watchdog_cycles = 150000;
+                "drain_shared", "drain_full": watchdog_cycles = 100000;
+                "drain_many": watchdog_cycles = 120000;
                 default: watchdog_cycles = 30000;
             endcase
         half_ns = period_ns / 2.0;
@@ -346,6 +358,7 @@ module ima_tb;
             board[number / 16].begin_drain(number % 16, model.paths[number].drain_slots);
             drain_start_cycle[number] = cycle + 1;
             drain_start_stalls[number] = board[number / 16].stalls;
+            drain_start_commands[number] = commands_issued;
         end
     endfunction
 
@@ -409,6 +422,13 @@ module ima_tb;
                 if (kind == SLOT_BYTE || kind == SLOT_FILL)
                     board[direction].push(present_tag[direction], value, kind == SLOT_FILL, cycle + 1);
                 take_drain_events();
+            end
+
+            // Log ds_in for the drain checks
+            if (direction == 0 && drain_watch) begin
+                if (watch_log.size() == 0)
+                    watch_origin = cycle + 1;
+                watch_log.push_back({ready !== 1'b1, present_valid[0], accepted[0], 1'b0, present_tag[0][3:0]});
             end
 
             // Take the output transfer, stall or idle
@@ -493,6 +513,15 @@ module ima_tb;
             present_data[direction] = line_data(direction, entry >> 8, entry & 255);
             return;
         end
+        if (direction == 0 && share_locked) begin
+            tag = int'((cycle + 1) % 16);
+            if (!traffic_on[0] || !eligible(0, tag))
+                return;
+            present_valid[0] = 1;
+            present_tag[0] = tag;
+            present_data[0] = $urandom_range(255);
+            return;
+        end
         if (!traffic_on[direction] || $urandom_range(99) >= load_percent[direction])
             return;
         tag = pick_path(direction);
@@ -518,7 +547,7 @@ module ima_tb;
     function automatic void drive_cycle();
         bit ready;
         for (int direction = 0; direction < 2; direction++) begin
-            if (accepted[direction] || !present_valid[direction])
+            if (accepted[direction] || !present_valid[direction] || (direction == 0 && share_locked))
                 choose_byte(direction);
             if (stall_left[direction] > 0) begin
                 ready = 0;
@@ -647,6 +676,8 @@ module ima_tb;
             bit [31:0] compare_mask;
             epoch = core_reset_epoch;
             last_pulsed = 0;
+            if (write && address >= ADDRESS_PATHS && address < ADDRESS_DISCARDED && address % 16 == 8)
+                commands_issued++;
             @(negedge apb_clk);
             reset_at_start = rst_n !== 1'b1;
             recent_reset = $realtime - core_release_time < 12.0 * apb_period_ns;
@@ -862,13 +893,14 @@ module ima_tb;
             reg_check(address_acfg(number));
         endtask
 
-        // Check the drain time. Drains under back-pressure are skipped, and three cycles are
-        // allowed before the first drain slot.
+        // Check the drain time against the bound for one path, measured to the last drain byte at
+        // ds_out, 9 cycles after its slot. Each command during the drain may take one slot, 16 cycles.
+        // Drains under back-pressure are skipped.
         function automatic void check_drain_time(int number, bit [31:0] old_config);
             longint taken;
             longint bound;
             longint last;
-            bound = 2 * span_of(old_config) + 10 + 3;
+            bound = 16 * span_of(old_config) + 244 + 9 + 16 * (commands_issued - drain_start_commands[number]);
             last = board[number / 16].last_drain_output[number % 16];
             taken = last - drain_start_cycle[number];
             if (board[number / 16].stalls != drain_start_stalls[number] || last <= drain_start_cycle[number])
@@ -2803,6 +2835,417 @@ module ima_tb;
                 protocol_counterexample(number);
         endtask
 
+        // Hold paths at the start of a codeword, each after at least its fill of slots
+        task automatic hold_full_paths(int numbers[$]);
+            bit held;
+            do begin
+                wait_cycles(8);
+                held = 1;
+                foreach (numbers[index])
+                    if (model.paths[numbers[index]].slot < bytes_to_fill(model.paths[numbers[index]].acfg))
+                        held = 0;
+            end while (!held);
+            foreach (numbers[index])
+                hold_start[0][numbers[index] % 16] = 1;
+            do begin
+                wait_cycles(8);
+                held = 1;
+                foreach (numbers[index])
+                    if (model.paths[numbers[index]].position != 0)
+                        held = 0;
+            end while (!held);
+            foreach (numbers[index])
+                wait_presentation_clear(numbers[index]);
+        endtask
+
+        // Let held paths start a codeword, in step under the chosen input
+        task automatic release_paths(int numbers[$]);
+            bit moving;
+            foreach (numbers[index])
+                hold_start[0][numbers[index] % 16] = 0;
+            do begin
+                wait_cycles(4);
+                moving = 1;
+                foreach (numbers[index])
+                    if (model.paths[numbers[index]].position < 2)
+                        moving = 0;
+            end while (!moving);
+        endtask
+
+        // Commit paths in the middle of a codeword. Each boundary then follows a byte whose cycle the
+        // model records, and the core has taken the commit before that byte.
+        task automatic commit_in_codeword(int numbers[$], bit stop_sources);
+            int number;
+            foreach (numbers[index]) begin
+                number = numbers[index];
+                if (stop_sources)
+                    hold_start[0][number % 16] = 1;
+                command(number, OP_COMMIT, 0, 0, RESULT_DONE, 0);
+                if (model.paths[number].state != STATE_WAIT)
+                    error($sformatf("bench plan: path %0d reached its boundary during its commit, in %s at position %0d", number, state_name(model.paths[number].state), model.paths[number].position));
+            end
+        endtask
+
+        // Start the ds_in log
+        task automatic start_watch();
+            watch_log.delete();
+            drain_watch = 1;
+            wait_cycles(1);
+        endtask
+
+        // Wait with the APB quiet until every drain has sent its last byte
+        task automatic wait_drains_sent(int numbers[$], longint limit);
+            longint start;
+            bit busy;
+            start = cycle;
+            foreach (numbers[index])
+                while (model.paths[numbers[index]].state != STATE_DRAIN && cycle - start < limit)
+                    wait_cycles(1);
+            do begin
+                wait_cycles(16);
+                busy = 0;
+                foreach (numbers[index])
+                    if (board[0].drain_queue[numbers[index]].size() > 0)
+                        busy = 1;
+            end while (busy && cycle - start < limit);
+            if (busy)
+                error($sformatf("drains still sending after %0d cycles", cycle - start));
+            wait_cycles(32);
+            drain_watch = 0;
+        endtask
+
+        // Judge drains that ran together, from the ds_in log and the drain bytes at ds_out.
+        // The interface counts from the cycle that takes a path's boundary slot to the one that takes
+        // its last drain slot. The bench counts from the cycle of the path's last byte before the
+        // boundary, which the model records and which comes at least one cycle before the boundary
+        // slot, to the cycle of the last drain slot, 9 cycles before its byte leaves ds_out. Each
+        // measured count is thus at least one above the interface's.
+        function automatic void judge_drains(string label, int numbers[$], bit [31:0] configs[$], bit full_input,
+                                             bit figures);
+            int k;
+            int tag;
+            int slot_cycles;
+            longint starts[$];
+            longint firsts[$];
+            longint ends[$];
+            longint slots;
+            longint sum;
+            longint bound;
+            longint taken;
+            longint first;
+            longint last;
+            longint span;
+            longint previous;
+            longint lows;
+            longint unexplained;
+            longint close_lows;
+            longint refused;
+            longint idle;
+            longint fewest_idle;
+            longint allowed;
+            bit [7:0] entry;
+            bit explained;
+            int boundary_lows;
+            int used[$];
+            bit draining[16];
+
+            // Collect each drain's first and last slot
+            k = numbers.size();
+            slot_cycles = break_name == "drain_bound" ? 15 : 16;
+            sum = 0;
+            first = 0;
+            last = 0;
+            for (tag = 0; tag < 16; tag++)
+                draining[tag] = 0;
+            foreach (numbers[index]) begin
+                tag = numbers[index] % 16;
+                draining[tag] = 1;
+                slots = span_of(configs[index]);
+                sum += slots;
+                starts.push_back(drain_start_cycle[numbers[index]]);
+                firsts.push_back(board[0].first_drain_output[tag] - 9);
+                ends.push_back(board[0].last_drain_output[tag] - 9);
+                used.push_back(0);
+                if (model.paths[numbers[index]].drain_slots.size() != slots)
+                    error($sformatf("bench plan: path %0d drains %0d slots, not N = %0d", numbers[index],
+                                    model.paths[numbers[index]].drain_slots.size(), slots));
+                if (board[0].stalls != drain_start_stalls[numbers[index]])
+                    error($sformatf("bench plan: ds_out stalled during the drain of path %0d", numbers[index]));
+                if (commands_issued != drain_start_commands[numbers[index]])
+                    error($sformatf("bench plan: a command was issued during the drain of path %0d", numbers[index]));
+                if (board[0].last_drain_output[tag] <= starts[index] || firsts[index] <= starts[index]) begin
+                    error($sformatf("path %0d sent no drain byte after its boundary", numbers[index]));
+                    return;
+                end
+                if (index == 0 || starts[index] < first)
+                    first = starts[index];
+                if (ends[index] > last)
+                    last = ends[index];
+            end
+            foreach (numbers[index])
+                if (starts[index] - first > 200)
+                    error($sformatf("bench plan: %s: path %0d reaches its boundary %0d cycles after the first", label,
+                                    numbers[index], starts[index] - first));
+            if (first < watch_origin || last - watch_origin >= watch_log.size()) begin
+                error("bench plan: the ds_in log does not cover the drains");
+                return;
+            end
+
+            // Check each drain, and all together, within their bounds. Each other path's boundary slot
+            // may fall inside a drain and take one slot.
+            foreach (numbers[index]) begin
+                slots = span_of(configs[index]);
+                if (k == 1 || break_name == "drain_turns")
+                    bound = slot_cycles * slots + 244;
+                else
+                    bound = slot_cycles * ((2 * k - 1) * slots + 3 * k) + 244 + 16 * (k - 1);
+                taken = ends[index] - starts[index];
+                $display("note: %s: path %0d takes its last old byte at cycle %0d, the slot of its first drain byte at %0d and its last drain slot at %0d",
+                         label, numbers[index], starts[index], firsts[index], ends[index]);
+                progress($sformatf("%s: path %0d, N = %0d, drain %0d cycles, bound %0d", label, numbers[index], slots,
+                                   taken, bound));
+                if (taken > bound)
+                    error($sformatf("%s: path %0d drain took %0d cycles, bound %0d", label, numbers[index], taken, bound));
+            end
+            if (k > 1) begin
+                bound = slot_cycles * (sum + 3 * k) + 244 + 16 * (k - 1);
+                progress($sformatf("%s: %0d paths, N together %0d, drains %0d cycles, bound %0d", label, k, sum,
+                                   last - first, bound));
+                if (last - first > bound)
+                    error($sformatf("%s: %0d drains took %0d cycles together, bound %0d", label, k, last - first, bound));
+            end
+
+            // Count the cycles with ds_in_ready low. A path at its boundary lowers ready in every second
+            // cycle until its boundary slot is taken, the k paths in turn. The interface puts that at
+            // about one cycle; the bench gives each boundary two low cycles, within 2k + 6 cycles of its
+            // last old byte. The boundaries of a group lie within 200 cycles of the first, and a drain
+            // cannot lower ready in its first 241 cycles, so none of these lows is the drain's.
+            boundary_lows = break_name == "boundary_lows" ? 1 : 2;
+            lows = 0;
+            unexplained = 0;
+            close_lows = 0;
+            refused = 0;
+            previous = -1000;
+            for (longint at = first; at <= last; at++) begin
+                entry = watch_log[at - watch_origin];
+                if (!entry[7])
+                    continue;
+                lows++;
+                explained = 0;
+                foreach (numbers[index])
+                    if (!explained && used[index] < boundary_lows && at >= starts[index] && at <= starts[index] + 2 * k + 6) begin
+                        used[index]++;
+                        explained = 1;
+                    end
+                if (explained)
+                    continue;
+                unexplained++;
+                if (unexplained <= 4 || at - previous < 16)
+                    $display("note: %s: ds_in_ready low at cycle %0d, %0d cycles after the previous low", label, at, at - previous);
+                if (at - previous < 16)
+                    close_lows++;
+                previous = at;
+                if (entry[6] && !draining[entry[3:0]])
+                    refused++;
+            end
+
+            // Find the fewest idle cycles in 256 within the drains
+            fewest_idle = 256;
+            idle = 0;
+            span = last - first;
+            for (longint at = first + 1; at <= last; at++) begin
+                idle += watch_log[at - watch_origin][5] ? 0 : 1;
+                if (at - first > 256)
+                    idle -= watch_log[at - 256 - watch_origin][5] ? 0 : 1;
+                if (at - first >= 256 && idle < fewest_idle)
+                    fewest_idle = idle;
+            end
+            progress($sformatf("%s: ds_in_ready low in %0d of %0d cycles, %0d not for a boundary; %0d refused offers; at least %0d idle cycles in 256",
+                               label, lows, span + 1, unexplained, refused, fewest_idle));
+
+            // Judge ready against the input
+            if (full_input && break_name != "drain_ready") begin
+                allowed = (span + 16) / 16;
+                if (unexplained > allowed)
+                    error($sformatf("%s: ds_in_ready low in %0d cycles of a %0d-cycle drain, at most %0d (one in 16)", label,
+                                    unexplained, span + 1, allowed));
+                if (close_lows > 0)
+                    error($sformatf("%s: ds_in_ready low twice within 16 cycles, %0d times", label, close_lows));
+            end else begin
+                if (!full_input && fewest_idle < 16)
+                    error($sformatf("bench plan: %s: only %0d idle cycles in some 256 during the drain", label, fewest_idle));
+                if (unexplained > 0)
+                    error($sformatf("%s: ds_in_ready low in %0d cycles for the drain, expected none", label, unexplained));
+                if (refused > 0)
+                    error($sformatf("%s: %0d bytes of running paths not taken in the cycle offered", label, refused));
+            end
+            if (figures) begin
+                $display("FIGURE ds_drain_ready_low_cycles %0d", unexplained);
+                $display("FIGURE ds_drain_cycles %0d", last - first);
+            end
+        endfunction
+
+        // Fill downstream banks 0 to 3 with paths 1 to 15 and leave one page a part for path 0, whose
+        // largest map at I = 255 is then D = 13 (7 bytes a ring, 127 rings, 889 bytes a part).
+        // D = 15 would fit but shares a factor with 255, and D = 19 needs two pages a part.
+        task automatic split_pool();
+            core_reset(8);
+            progress("pool split: paths 1 to 14 with I = 255, D = 31 and path 15 with D = 47 take 62 pages");
+            for (int tag = 1; tag < 16; tag++)
+                start_path(tag, make_config(255, tag == 15 ? 47 : 31, 1 + tag % 3, 1), 8'h03, 8'h0C);
+            only_sources(-1, -1);
+            alloc_code(0, 255, 19, 1, 8'h03, 8'h0C, RESULT_NO_PAGES);
+            alloc_code(0, 255, 15, 1, 8'h03, 8'h0C, RESULT_BAD_CONFIG);
+            start_path(0, make_config(255, 13, 1, 1), 8'h03, 8'h0C);
+            reg_check(ADDRESS_FREE_LO);
+            if (model.free_word(0) != 0)
+                error("bench plan: the downstream pool is not full");
+            reg_write(address_pcfg(0), make_config(255, 13, 1, 0));
+            command(0, OP_ALLOC, 8'h00, 8'h00, RESULT_DONE);
+        endtask
+
+        // Drain path 0 to a stop with the pool split. It runs alone at full rate until it is full and
+        // 200 bytes into a codeword, and the other paths join under the chosen input for the rest.
+        task automatic drain_alone(bit full_input);
+            bit [31:0] configs[$];
+            int numbers[$];
+            split_pool();
+            numbers = '{0};
+            configs = '{model.paths[0].acfg};
+            progress($sformatf("path 0 alone at full rate until it is full, N = %0d", span_of(configs[0])));
+            round_robin[0] = 1;
+            set_traffic(100, 100, 0, 0);
+            traffic_on[0] = 1;
+            while (model.paths[0].slot < bytes_to_fill(configs[0]))
+                wait_cycles(1);
+            while (model.paths[0].position != 200)
+                wait_cycles(1);
+            for (int tag = 0; tag < 16; tag++) begin
+                source_on[0][tag] = 1;
+                weight[0][tag] = 1;
+            end
+            share_locked = !full_input;
+            start_watch();
+            progress(full_input ? "every path offers in every cycle; commit of path 0" :
+                                  "each path offers in its own cycle of 16; commit of path 0");
+            commit_in_codeword(numbers, break_name != "drain_source");
+            wait_drains_sent(numbers, 16 * span_of(configs[0]) + 8000);
+            judge_drains(full_input ? "full input" : "shared input", numbers, configs, full_input, 1);
+            share_locked = 0;
+            wait_drain(0);
+            source_on[0][0] = 0;
+            hold_start[0][0] = 0;
+            reg_check(ADDRESS_FREE_LO);
+            wait_cycles(200);
+            stop_traffic();
+            reg_check(ADDRESS_DROP_DS);
+        endtask
+
+        // Drain one path at the largest map that fits beside the others, with locked shares
+        task automatic test_drain_shared();
+            drain_alone(0);
+        endtask
+
+        // Drain the same path while the other paths offer in every cycle (review R3 under the new rule)
+        task automatic test_drain_full();
+            drain_alone(1);
+        endtask
+
+        // Drain paths together from held starts under the chosen input, and judge them
+        task automatic drain_group(string label, int numbers[$], bit full_input, bit stop_sources);
+            bit [31:0] configs[$];
+            foreach (numbers[index])
+                configs.push_back(model.paths[numbers[index]].acfg);
+            hold_full_paths(numbers);
+            share_locked = !full_input;
+            round_robin[0] = 1;
+            for (int tag = 0; tag < 16; tag++)
+                weight[0][tag] = 1;
+            start_watch();
+            release_paths(numbers);
+            progress($sformatf("%s: commit of %0d paths", label, numbers.size()));
+            commit_in_codeword(numbers, stop_sources);
+            wait_drains_sent(numbers, 40000);
+            judge_drains(label, numbers, configs, full_input, 0);
+            share_locked = 0;
+            foreach (numbers[index])
+                wait_drain(numbers[index]);
+            foreach (numbers[index])
+                hold_start[0][numbers[index] % 16] = 0;
+        endtask
+
+        // Drain two paths together, then all 16, under shared and full inputs
+        task automatic test_drain_many();
+            int pair[$];
+            int all[$];
+            int i;
+
+            // Start two paths with codewords of 128 bytes beside 14 small ones
+            progress("two paths: I = 32, D = 17 and I = 16, D = 15 beside 14 paths of I = 4, D = 5");
+            core_reset(8);
+            start_path(0, make_config(32, 17, 4, 1), 8'h01, 8'h02);
+            start_path(1, make_config(16, 15, 8, 1), 8'h01, 8'h02);
+            for (int tag = 2; tag < 16; tag++)
+                start_path(tag, make_config(4, 5, 1 + tag % 3, 1), 8'h04, 8'h08);
+            reg_write(address_pcfg(0), make_config(32, 15, 4, 1));
+            command(0, OP_ALLOC, 8'h01, 8'h02, RESULT_DONE);
+            reg_write(address_pcfg(1), make_config(16, 13, 8, 1));
+            command(1, OP_ALLOC, 8'h01, 8'h02, RESULT_DONE);
+            pair = '{0, 1};
+            for (int tag = 0; tag < 16; tag++) begin
+                source_on[0][tag] = 1;
+                weight[0][tag] = tag < 2 ? 7 : 1;
+            end
+            round_robin[0] = 1;
+            set_traffic(100, 100, 0, 0);
+            traffic_on[0] = 1;
+            drain_group("two paths, shared input", pair, 0, 1);
+
+            // Drain the restarted pair to a stop while the other 14 paths fill every cycle
+            reg_write(address_pcfg(0), make_config(32, 15, 4, 0));
+            command(0, OP_ALLOC, 8'h00, 8'h00, RESULT_DONE);
+            reg_write(address_pcfg(1), make_config(16, 13, 8, 0));
+            command(1, OP_ALLOC, 8'h00, 8'h00, RESULT_DONE);
+            weight[0][0] = 7;
+            weight[0][1] = 7;
+            drain_group("two paths, full input", pair, 1, 1);
+            source_on[0][0] = 0;
+            source_on[0][1] = 0;
+            stop_traffic();
+            reg_check(ADDRESS_FREE_LO);
+
+            // Start 16 paths with codewords of 240 bytes
+            progress("16 paths: I = 4, 6, 8 and 10 with D = I + 1, each with a lower D pending");
+            core_reset(4);
+            for (int tag = 0; tag < 16; tag++) begin
+                i = 4 + 2 * (tag % 4);
+                start_path(tag, make_config(i, i + 1, 240 / i, 1), 8'h03, 8'h0C);
+            end
+            for (int tag = 0; tag < 16; tag++) begin
+                i = 4 + 2 * (tag % 4);
+                reg_write(address_pcfg(tag), make_config(i, i - 1, 240 / i, 1));
+                command(tag, OP_ALLOC, 8'h03, 8'h0C, RESULT_DONE, 0);
+                all.push_back(tag);
+            end
+            reg_check(ADDRESS_FREE_LO);
+            round_robin[0] = 1;
+            set_traffic(100, 100, 0, 0);
+            traffic_on[0] = 1;
+            drain_group("16 paths, shared input", all, 0, 1);
+
+            // Drain all 16 to a stop while their own sources offer in every cycle
+            for (int tag = 0; tag < 16; tag++) begin
+                i = 4 + 2 * (tag % 4);
+                reg_write(address_pcfg(tag), make_config(i, i - 1, 240 / i, 0));
+                command(tag, OP_ALLOC, 8'h00, 8'h00, RESULT_DONE, 0);
+            end
+            drain_group("16 paths, full input", all, 1, 0);
+            only_sources(-1, -1);
+            stop_traffic();
+            reg_check(ADDRESS_DROP_DS);
+            reg_check(ADDRESS_FREE_LO);
+        endtask
+
         // Wait until a direction's forced bytes are taken
         task automatic wait_sent(int direction);
             while (forced[direction].size() > 0 || present_valid[direction])
@@ -3228,6 +3671,9 @@ module ima_tb;
                 "pool": test_pool();
                 "depths": test_depths();
                 "switches": test_switches();
+                "drain_shared": test_drain_shared();
+                "drain_full": test_drain_full();
+                "drain_many": test_drain_many();
                 "protocol": begin
                     int number;
                     if (!$value$plusargs("case=%d", number))
