@@ -2,9 +2,9 @@
 # Testbench runs in Poppy
 #
 # Usage: SIM_TOOL=poppy bash tools/bench_sim.sh OUT_DIR
-# Runs every entry of design.json's bench.plusargs in the four-state
-# simulator, with the kit's SRAM and cell models, and fails unless each run
-# ends with BENCH PASS.
+# Runs every entry of design.json's bench.plusargs, and the extra bench runs
+# of signoff/ima.toml, in the four-state simulator, with the kit's SRAM and
+# cell models, and fails unless each run ends with BENCH PASS.
 set -u
 out=${1:-build/bench_sim}
 sim=${SIM_TOOL:-poppy}
@@ -28,7 +28,20 @@ models = [f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_1P_2048x64_c2_bm_bist.v",
 with open(sys.argv[1], "w") as f:
     f.write("\n".join(models + design["files"] + design["bench"]["files"]) + "\n")
 PY
-mapfile -t runs < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))")
+mapfile -t runs < <(python3 - <<'PY'
+import json, tomllib
+runs = json.load(open("design.json"))["bench"]["plusargs"]
+for bench in tomllib.load(open("signoff/ima.toml", "rb")).get("extra_bench", []):
+    if bench["top"] != "ima_tb":
+        raise SystemExit("extra bench with another top")
+    runs += bench["plusargs"]
+print("\n".join(runs))
+PY
+)
+if [ "${#runs[@]}" -eq 0 ]; then
+    echo "BENCH SIM FAIL: no runs listed"
+    exit 1
+fi
 
 passed=0
 failed=0
