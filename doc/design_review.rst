@@ -7,7 +7,9 @@ the plan added cases R1 to R5, and a review of the changed plan for general
 depths and the upstream far end (Dundalk-IMA plan, Interleaver addressing
 and Reconfiguration per output slot) added N1 to N12. A review of the
 release 1.1 changes for area (Dundalk-IMA plan, Cell area, Context store and
-Page table and allocator) added A1 to A10. Each row gives the
+Page table and allocator) added A1 to A10. A review of the release 1.2
+drain rule (Dundalk-IMA plan, Free cycles for drains) added D1 to D6. Each
+row gives the
 failing case, its severity,
 the fix or the reason for none, and the bench run, model property or flow run
 that covers it. A row whose cover says "open" is not yet covered.
@@ -158,11 +160,13 @@ that covers it. A row whose cover says "open" is not yet covered.
      - A downstream path drains 8,000 bytes while the other paths keep
        ``ds_in_valid`` high in every cycle: the drain never gets a slot.
      - major
-     - While a path of the direction drains, its input's ready is low in
-       every second cycle, which bounds the drain.
+     - Release 1.0 lowered the input's ready in every second cycle while a
+       path drained. Since release 1.2 a drain debt lowers it in at most one
+       cycle in 16, which bounds the drain (finding N4).
      - bench run review, case R3 (a path with 1,080 stored bytes drains while
-       the other paths keep the input full, within its time bound); protocol
-       cases 10 and 15 in the same run
+       the other paths keep the input full, within the bound of the interface
+       since release 1.2); protocol cases 10 and 15 in the same run; bench
+       run drain_full
    * - R4
      - ``apb_rst_n`` falls just before the core samples a request: the APB
        side's address and data clear bit by bit and the core may write
@@ -220,11 +224,15 @@ that covers it. A row whose cover says "open" is not yet covered.
        cycles for up to 3 ms (``I = 255``, ``D = 511``), and the stated
        drain bound fails when two paths drain together.
      - major
-     - Not fixed: the drain needs cycles without input, and the draining
-       path's own source is paused by the plan. The interface states the
-       half rate as the one exception to the throughput, and a bound for
-       paths draining together.
-     - bench run review, case R3 (drain under a full input within its bound)
+     - Fixed in release 1.2: drain slots take the cycles in which the input
+       transfers no byte, and a drain debt lowers ready only when the input
+       leaves fewer than 16 such cycles in 256, then in at most one cycle in
+       16 (plan, Free cycles for drains). The interface gives the bounds for
+       one path and for paths draining together.
+     - bench runs drain_shared (ready never low for the drain while the
+       draining path's share is idle), drain_full and drain_many (two and 16
+       paths, both kinds of input, each within its bound); protocol model
+       ima_slots
    * - N5
      - Even ``D`` with odd ``I`` above 1 is still refused, the R1 setting
        ``I = 255``, ``D = 32`` included.
@@ -358,4 +366,50 @@ that covers it. A row whose cover says "open" is not yet covered.
      - The Units table named "ages", which no field is called.
      - minor
      - Text corrected.
+     - none needed
+   * - D1
+     - A command that takes an idle cycle paid no debt: under an input that
+       leaves exactly one idle cycle in 16, 15 such commands during a drain
+       made ready low for the drain.
+     - high
+     - Every control slot, a command included, pays 16 of the debt.
+     - protocol model ima_slots, invariant that ready is never low for the
+       debt under the stated input, with commands; its seeded fault
+   * - D2
+     - The debt rose in cycles in which the output buffer had no room, so a
+       stretch of back-pressure left it near its limit and later short
+       stretches lowered ready. Under steady back-pressure the other paths
+       kept 87.6% of the output, not 15 in 16.
+     - high
+     - The debt rises only in cycles with room, and the window, the share
+       and the bounds count only those cycles.
+     - protocol model ima_slots with back-pressure
+   * - D3
+     - The plan did not say which room test a control slot uses. Read as the
+       buffer's room in that cycle, the drains could take every freed entry
+       and keep the input shut.
+     - medium
+     - A control slot uses the registered room test that sets ready; the
+       plan says so and names the buffer as a reason for low ready.
+     - protocol model ima_slots with back-pressure
+   * - D4
+     - A path at its boundary waited in turn behind draining paths, 15 to 30
+       cycles with ready low in every second one.
+     - medium
+     - Paths at their boundary are served ahead of draining paths.
+     - bench run drain_many (16 paths reach their boundaries together, low
+       cycles at each boundary at most two)
+   * - D5
+     - The reason given for ``16 S >= n - T`` was wrong, and the inequality
+       failed once commands took forced cycles.
+     - low
+     - Stated as ``16 C >= n - T`` for all control slots ``C``, over the
+       cycles with room.
+     - protocol model ima_slots, drain bound invariant
+   * - D6
+     - "Reaches ``T``" could be read as an edge; the control slot kinds and
+       "waiting paths" were used unevenly; the user's window appeared only
+       in a proof.
+     - low
+     - Text corrected; the window is stated in the interface.
      - none needed

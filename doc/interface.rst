@@ -115,8 +115,8 @@ except that drain slots (see Reconfiguration) are mixed in between them.
 Output back-pressure is absorbed by an output buffer, and ``*_in_ready`` goes
 low early enough that no byte is ever lost. ``*_in_ready`` also goes low in
 every second cycle while a command or a path at its codeword boundary waits
-for a control slot, which costs about one cycle a command, and
-``ds_in_ready`` goes low for single cycles when the input leaves a draining
+for a control slot, which costs about one cycle a command and up to two
+cycles a boundary, and ``ds_in_ready`` goes low for single cycles when the input leaves a draining
 path too few idle cycles (see Reconfiguration).
 
 A byte for a path that is not running (state IDLE, or DRAIN downstream) is accepted and

@@ -267,7 +267,10 @@ The input's ready is lowered for three reasons. The output buffer's room
 comes first: ready is low while the slots in flight would fill the buffer. A
 command, or a path that waits at its boundary for a service slot, keeps the
 rule of release 1.1: ready is low in every second cycle until the slot is
-issued, which costs the input about one cycle. A drain lowers ready only
+issued. That costs the input about one cycle for a command. A path at its
+boundary costs up to two, because its state shows WAIT until its slot has
+passed stage 1 (a command has the issued state of its own handshake, a
+boundary has none). A drain lowers ready only
 when the free cycles that the input leaves fall short of one in 16.
 
 For this, stage 0 keeps a drain debt ``d`` for the downstream direction. It
