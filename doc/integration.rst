@@ -265,7 +265,10 @@ allows (the open point of "Dundalk-IMA plan"); every other ``D`` co-prime
 with ``I`` runs at full rate. The upstream direction expects the far end to
 send a filler byte in every slot that its interleaver leaves empty during a
 change of depth, and to drain in exactly ``(D - 1) * (I - 1)`` slots, so
-that the trellis decoder delivers every line slot on ``us_in``. While a
-downstream path drains, ``ds_in_ready`` is low in every second cycle for the
-whole direction. The block's starting utilization on its frozen outline is
+that the trellis decoder delivers every line slot on ``us_in``. A downstream
+drain takes the cycles in which ``ds_in`` carries no byte. While the framer
+leaves at least 16 such cycles in every 256, ``ds_in_ready`` is never lowered
+for it; under a fuller input it is low in at most one cycle in 16 until the
+drain ends, which at ``I = 255`` and ``D = 511`` takes up to 24.4 ms
+("Dundalk-IMA interface", Reconfiguration). The block's starting utilization on its frozen outline is
 53.7% in release 1.1, above the 52% that the outline was sized for.
