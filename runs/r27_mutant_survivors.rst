@@ -6,7 +6,7 @@ against the RTL, run through the testbench with every port traced cycle by
 cycle, and put through the equivalence checker against the unchanged RTL at
 the smallest level at which the claim should hold. None was killed and none
 was proven equivalent, so all five stay listed. The runs used the release 1.1
-RTL (commit e112fee); the patches in ``tests/cases`` apply to the 1.2 RTL as
+RTL (commit 14a58a3); the patches in ``tests/cases`` apply to the 1.2 RTL as
 well.
 
 How it was run

@@ -25,4 +25,5 @@ r23,2026-12-22,uncommitted,place,-0.095,-0.560,-0.261,-,-,79481,1.676,context st
 r24,2026-12-22,810875a,place,-0.530,-26.114,-0.225,-,-,67801,1.571,page-table lookups by bank direction on r23 and r22: 53.7% at the floorplan (1.595 mm2); 16802 flip-flops; at medium effort 53.8% and -0.884 ns; utilization stays listed
 r25,2026-12-22,7daf80c,signoff,1.291,0,0.097,0,0,105871,1.951,release 1.1 from a clean checkout in one call (make signoff SIGNOFF_FLAGS=--record): SIGNOFF PASS ima and SIGNOFF PASS ima-eco (setup +1.019 hold +0.105 on the update; 0 cells changed); own scripts pass; 53.7% at the floorplan (listed)
 r26,2026-12-22,7daf80c,release runs,1.291,0,0.097,0,0,105871,1.951,release bars on the r25 build: SIGNOFF PASS ima and SIGNOFF PASS ima-eco with --release (figures equal to r25); strict antenna deck 0 markers on both 1.1 GDS; hand-off views rebuilt with make; DRC variants not run on 1.1
-r27,2026-12-22,e112fee,mutant equivalence,-,-,-,-,-,-,-,the five survivors of r25 traced port by port in the twelve runs and checked for equivalence by module: none killed, none proven (8 29 105 and 24 at the allocator and page table undecided; 24 on the page table alone and 99 on the upstream pipe differ but not at the top); 99 shows on us_out_tag while us_out_valid is low
+r27,2026-12-22,14a58a3,mutant equivalence,-,-,-,-,-,-,-,the five survivors of r25 traced port by port in the twelve runs and checked for equivalence by module: none killed, none proven (8 29 105 and 24 at the allocator and page table undecided; 24 on the page table alone and 99 on the upstream pipe differ but not at the top); 99 shows on us_out_tag while us_out_valid is low
+r28,2026-12-22,8917b6b,signoff,1.315,0,0.092,0,0,-,1.917,release 1.2 RTL from a clean checkout in one call (make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12; 57 min): SIGNOFF PASS ima and SIGNOFF PASS ima-eco (setup +0.971 hold +0.112 on the update; 1.35% of instances changed); own scripts pass; 53.7% at the floorplan (listed); release bars and DRC variants not run

@@ -10,15 +10,16 @@ released kit, and re-closed by ECO on the kit update (`ima-eco`).
 
 ![Routed layout](doc/layout.png)
 
-This is **release 1.1**, release 1.0 with 11% less cell area on the same
-frozen outline and the same behaviour at the ports and registers. Both blocks
-are **signed off**: from a clean checkout of commit 7daf80c with an empty
-build folder, one call of `make signoff SIGNOFF_FLAGS=--record` built both
-blocks and ended `SIGNOFF PASS ima` and `SIGNOFF PASS ima-eco`, and the
-project's own scripts passed (run r25). On the same build both passed the
-sign-off command's release bars (`--release`, run r26: `SIGNOFF PASS ima`
-and `SIGNOFF PASS ima-eco`), with every figure equal to run r25's. What 1.1
-changes, what it
+This is **release 1.1**, and the RTL of release 1.2 is in place. Release
+1.2 lets a downstream drain take the input's idle cycles, so the other paths
+of the direction run on at their rate (interface, Reconfiguration). From a
+clean checkout of commit 8917b6b with an empty build folder, one call of
+`make signoff SIGNOFF_FLAGS=--record` built both blocks of the 1.2 RTL and
+ended `SIGNOFF PASS ima` and `SIGNOFF PASS ima-eco`, and the project's own
+scripts passed (run r28; its figures against 1.1 are in its record). The
+release bars, the kit's extra DRC and density rules and the protocol model
+of the new drain rule have not been run on 1.2, so 1.2 is not yet declared.
+Release 1.1 is signed off (runs r25 and r26). What 1.1 changes, what it
 leaves open and what 1.0 contained are in the release notes
 (`doc/release_notes.rst`) and below.
 
@@ -66,8 +67,13 @@ flow's DEF.
   55.6% in three attempts (runs r22 to r24: synthesis settings, the context
   store, the page table); what is left is mostly the flip-flops of the two
   maps that a path holds through a switch. The outline was not moved.
-- While a downstream path drains, the direction's input takes one byte in
-  two cycles (review finding N4, not fixed; stated in the interface).
+- In release 1.1, while a downstream path drains, the direction's input
+  takes one byte in two cycles (review finding N4). The 1.2 RTL fixes it
+  and passes sign-off (run r28), but the release bars (`--release`), the
+  kit's extra DRC and density rules and the protocol model of the drain
+  slots are still to run on 1.2. Under an input that leaves fewer than 16
+  idle cycles in 256, 1.2 still lowers ready in up to one cycle in 16 for
+  the drain (interface, Reconfiguration).
 - Upstream, the block assumes that the far end sends a filler byte in every
   slot that its interleaver leaves empty during a change of depth (interface,
   Reconfiguration).
