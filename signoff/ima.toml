@@ -228,9 +228,10 @@ reason = "the contexts raise a map event only with operations 1 to 5, so the def
 [vars]
 variant = ""
 
-# Drain runs. design.json holds twelve runs, the most that the bench check takes.
+# Drain runs, and rises from D = 7 and from an upstream map still in start-up. design.json holds
+# twelve runs, the most that the bench check takes.
 [[extra_bench]]
 top = "ima_tb"
 files = ["tb/ima_model.sv", "tb/ima_far_end.sv", "tb/ima_tb.sv"]
-plusargs = ["+test=drain_shared", "+test=drain_full", "+test=drain_many"]
+plusargs = ["+test=drain_shared", "+test=drain_full", "+test=drain_many", "+test=rises"]
 timescale = "1ns/1ps"

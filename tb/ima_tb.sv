@@ -2664,6 +2664,42 @@ module ima_tb;
             check_all_registers(1);
         endtask
 
+        // Raise D from depths whose bit 1 is set, and upstream while the old map is still in start-up
+        task automatic test_rises();
+            core_reset(4);
+            only_sources(-1, -1);
+
+            // Test the bank rule from D = 7, I = 4, where D and D - 2 differ modulo I
+            progress("bank rule of a rise from I = 4, D = 7 to 11 in both directions");
+            for (int number = 10; number < 32; number += 16) begin
+                start_path(number, make_config(4, 7, 1, 1), number < 16 ? 8'h01 : 8'h10, number < 16 ? 8'h02 : 8'h20);
+                reg_write(address_pcfg(number), make_config(4, 11, 1, 1));
+                command(number, OP_ALLOC, number < 16 ? 8'h02 : 8'h20, number < 16 ? 8'h04 : 8'h40, RESULT_BAD_MASKS);
+                command(number, OP_ALLOC, number < 16 ? 8'h04 : 8'h40, number < 16 ? 8'h01 : 8'h10, RESULT_BAD_MASKS);
+                command(number, OP_ALLOC, number < 16 ? 8'h01 : 8'h10, number < 16 ? 8'h02 : 8'h20, RESULT_DONE);
+                command(number, OP_RELEASE, 0, 0, RESULT_DONE);
+                discard_path(number);
+                source_on[number / 16][number % 16] = 0;
+            end
+
+            // Switch at block 10, inside the old map's start-up of (D - 1)(I - 1) = 80 slots
+            progress("upstream I = 3, D 41 to 47 at block 10, inside the old map's start-up");
+            start_path(16, make_config(3, 41, 1, 1), 8'h10, 8'h20);
+            only_sources(-1, -1);
+            send_bytes(16, 30, 0);
+            reg_write(address_pcfg(16), make_config(3, 47, 1, 1));
+            command(16, OP_ALLOC, 8'h10, 8'h20, RESULT_DONE);
+            command(16, OP_COMMIT, 0, 0, RESULT_DONE);
+            if (model.paths[16].state != STATE_SWITCH || model.paths[16].switch_start != 30)
+                error($sformatf("bench plan: path 16 is in %s from slot %0d", state_name(model.paths[16].state),
+                                model.paths[16].switch_start));
+            send_bytes(16, 400, 30);
+            wait_switch_over(16);
+            send_bytes(16, 100, 0);
+            wait_cycles(40);
+            check_all_registers(1);
+        endtask
+
         // Cover the design-review findings
         task automatic test_review();
             bit [7:0] even_mask;
@@ -3671,6 +3707,7 @@ module ima_tb;
                 "pool": test_pool();
                 "depths": test_depths();
                 "switches": test_switches();
+                "rises": test_rises();
                 "drain_shared": test_drain_shared();
                 "drain_full": test_drain_full();
                 "drain_many": test_drain_many();
