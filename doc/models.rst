@@ -2,14 +2,16 @@ Dundalk-IMA protocol models
 ===========================
 
 The reconfiguration protocol and the byte pipeline of Dundalk-IMA are
-model-checked in Murphi. Two models cover them.
+model-checked in Murphi. Three models cover them.
 The message model (``model/ima_messages.m``) holds the commands, the path
 states, the page table with its banks and ``BANK_DIR``, and the register
 crossing with both resets. The pipeline model (``model/ima_pipeline.m``) runs
 one direction cycle by cycle through stages 0 to 8 of Dundalk-IMA plan,
 Pipeline, with every table the stages read and write. Both are small on
 purpose: two paths, a few pages and codewords of one block are enough for
-their requests to meet.
+their requests to meet. The slot model (``model/ima_slots.m``) holds the
+control slot issue and the drain debt of stage 0 (Dundalk-IMA plan, Free
+cycles for drains).
 
 Running the models
 ------------------
@@ -282,6 +284,133 @@ downstream only, and no downstream run drains a map that started empty, so a
 downstream drain slot whose due byte precedes the path's start is not
 reached.
 
+Slot model
+----------
+
+The slot model (``model/ima_slots.m``) is the control slot issue of stage 0
+in the downstream direction, cycle by cycle as the RTL does it: the
+registered room test (``credit``), the input's ready with its three reasons,
+the drain debt, the command handshake, and the registered service pick with
+its pointer. Path contexts are reduced to what stage 0 sees (IDLE, RUN,
+WAIT with the boundary flag, DRAIN with the drain slots still needed), and
+stage 1 applies each slot one cycle after it is issued, so a new state shows
+two cycles after the slot that causes it, as in the RTL.
+
+In every cycle the source offers no byte, a byte of a path outside the model
+or of a running or draining path (taken, and dropped for a draining path), or
+the byte of a waiting path that ends its codeword or applies its boundary.
+Commands arrive at any time, for a path outside the model or as the one
+commit of each modelled path, optionally at its boundary. Each path needs
+``DRAIN_p`` drain slots after its boundary (0 for a seamless switch). With
+``BACKPRESSURE`` the output buffer is a flag that a slot entering a buffer
+with room may set and a slot leaving a full buffer clears, which covers every
+sequence of the real count of 16.
+
+The scaling keeps the rule and shrinks the numbers. The share is
+``1 / SHARE`` (``SHARE`` stands for 16), the window is ``WINDOW`` cycles with
+room (for 256), and the limit is ``T = WINDOW - WINDOW / SHARE + 1`` (for
+241). The path ring has ``PATHS`` entries (for 16). The runs use
+``SHARE = 4`` with ``WINDOW = 8`` (``T = 7``) or ``WINDOW = 16``
+(``T = 13``).
+
+=========================================  =====================================================
+Check                                      Meaning
+=========================================  =====================================================
+ready is low for the debt under the        the debt never reaches ``T`` while every
+window input                               ``WINDOW`` consecutive cycles with room hold at least
+                                           ``WINDOW / SHARE`` without an input transfer
+                                           (``INPUT_WINDOW``)
+two cycles with room of SHARE              under any input, ready is low for the debt in at most
+                                           one of ``SHARE`` consecutive cycles with room
+SHARE * C >= n - T                         over the ``n`` cycles with room since the debt
+                                           started, and the debt is at least ``n - SHARE * C``
+drain bound for all paths, for one path    the watched path takes its last drain slot within
+                                           ``SHARE * (N_1 + ... + N_k + 3k + X) + T + 3`` and
+                                           ``SHARE * ((2k - 1) * N_j + 3k + X) + T + 3`` cycles
+                                           with room after its boundary slot, where ``X`` counts
+                                           the commands and the paths served at their boundary
+                                           meanwhile
+turn rule                                  between two slots of a draining path every other
+                                           draining path gets at most ``TURN_LIMIT`` (2 in the
+                                           plan)
+a drain slot goes ahead of a path at its   while a path waits at its boundary, at most one slot
+boundary                                   (the pick already registered) goes to a path that was
+                                           not waiting in the cycle before
+a slot enters a full output buffer         control slots use the registered room test
+=========================================  =====================================================
+
+The model checks one watched path at a time for the bounds and the turn rule,
+and the start state chooses it, so every path is checked. The count
+``n - SHARE * C`` restarts from zero whenever it would fall below zero, which
+checks every later start as well.
+
+==========================  ========================================================  =========  ======
+Run                         Configuration                                             States     Time
+==========================  ========================================================  =========  ======
+slots_window                window input, ``WINDOW = 8``, paths draining 2 and 2      564,602    23 s
+                            slots, one command, back-pressure
+slots_window_wide           window input, ``WINDOW = 16`` (``T = 13``), one path      432,949    4 s
+                            draining 2 slots, two commands
+slots_backpressure          any input, back-pressure, paths draining 2 and 2          1,260,114  41 s
+                            slots, one command, bounds and turn rule
+slots_seamless              three paths draining 3 and 2 slots and switching          2,544,661  46 s
+                            seamlessly, no back-pressure, bounds
+slots_three_paths           three paths draining 2, 1 and 1 slots, bounds, turn       1,281,704  24 s
+                            rule with ``TURN_LIMIT = 3``
+slots_turns_plan            as slots_three_paths with the plan's turn rule            miss       3 s
+                            (``TURN_LIMIT = 2``), must report it
+==========================  ========================================================  =========  ======
+
+The run ``slots_turns_plan`` must report that a turn limit of two fails, and
+it fails the target when it stops doing so. The plan first gave that limit.
+It holds with two draining paths and fails with three. A slot for a path at
+its boundary sets the pointer to that path's index plus one, which can skip
+a draining path, so that path waits while another draining path gets three
+slots. In the shortest case path 1 starts to drain with its own byte at its
+boundary and path 0 with a service slot, and then path 2 reaches its
+boundary. Path 0 takes a drain slot, path 2 takes two slots and sets the
+pointer to 0, past path 1, and path 0 takes two more, all before path 1 has
+had a slot. The plan now gives a limit of three, which
+``slots_three_paths`` checks with three paths (four paths did not finish in
+the time given to the run), and derives the bound for one of ``k`` paths
+from it. The model's bound checks passed in every run.
+
+The drain bounds were also run with the waiting-path term removed
+(``WAIT_COST = 0``) in the ``slots_seamless`` configuration, and they still
+held, because their ``3k`` term leaves room for a few more slots. So the
+model cannot tell whether a path at its boundary costs one control slot or
+more. From the RTL, its state shows WAIT until its first slot has passed
+stage 1, so the registered pick can name it in the next two free cycles as
+well. A path that switches seamlessly can therefore take up to three slots,
+of which two do nothing, and each costs ``SHARE`` cycles of the drains (16
+at full size). The plan and the interface count three; the model does not
+check that count.
+
+The seeded faults are run by ``make -C model faults``:
+
+==============================  ===================================  ================================================
+Run                             Fault                                Found by
+==============================  ===================================  ================================================
+slots_command_pays_nothing      a command pays no debt (review D1)   ready low for the debt under the window input
+slots_debt_without_room         debt rises without room (D2)         two cycles with room of ``SHARE``
+slots_unregistered_room         room test of this cycle (D3)         a slot enters a full output buffer
+slots_limit_high                limit ``T + 1``                      ``SHARE * C >= n - T``
+slots_limit_low                 limit ``T - 1``                      ready low for the debt under the window input
+slots_short_payment             payment of ``SHARE - 2``             ready low for the debt under the window input
+slots_debt_kept                 debt kept when the drain ends        ready low for the debt under the window input
+slots_drains_first              drains picked with waiting paths     a drain slot goes ahead of a path at its
+                                (D4)                                 boundary
+slots_pointer_fixed             pointer stays at path 0              turn rule
+==============================  ===================================  ================================================
+
+The slot model leaves out the bytes and their content, the pipeline behind
+stage 0, the literal RTL (the rule is written again from it, not taken from
+it), the upstream direction, discards, and paths that commit more than once.
+A byte of a running path never brings it to its boundary. Instead the commit
+says whether the path is already at its boundary. The room flag allows more
+sequences than a buffer of 16 entries, so a pass covers the real buffer, but
+a failure would need checking without back-pressure.
+
 Results
 -------
 
@@ -314,8 +443,8 @@ pipeline_pairs_upstream     as above, upstream                                33
 ==========================  ================================================  ===========  ======
 
 Every run passes with the decisions below. ``make -C model faults`` reports
-the expected error in all 29 fault runs (12 min 26 s with one thread,
-including generation and compilation).
+the expected error in all 38 fault runs of the message, pipeline and slot
+models (12 min 25 s with one thread, including generation and compilation).
 
 Decisions
 ---------

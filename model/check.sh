@@ -5,6 +5,8 @@ set -u
 here=$(cd "$(dirname "$0")" && pwd)
 build=${MODEL_BUILD:-$here/../build/model}
 threads=4
+# Address space of a checker, in KB
+memory=4194304
 failed=0
 
 if ! command -v rumur >/dev/null 2>&1; then
@@ -47,7 +49,7 @@ run() {
         return
     fi
     start=$(date +%s)
-    "$build/$name" > "$build/$name.log" 2>&1
+    (ulimit -v "$memory" && exec "$build/$name") > "$build/$name.log" 2>&1
     status=$?
     seconds=$(( $(date +%s) - start ))
     explored=$(grep -h "states, " "$build/$name.log" | tr -s ' \t' ' ')
@@ -77,6 +79,11 @@ pairs="BLOCK_0=4 MAX_BLOCK=4 LOW_DEPTH=5 HIGH_DEPTH=5 MAX_DEPTH=5 RECONFIGURE=fa
 quiet="CHECK_LIVENESS=false"
 wide="LOW_DEPTH=7 HIGH_DEPTH=13 MAX_DEPTH=13 FIRST_DEPTH=7"
 chain="HIGH_DEPTH=5 MAX_DEPTH=5"
+window="INPUT_WINDOW=true CHECK_BOUNDS=false CHECK_TURNS=false"
+window_wide="$window WINDOW=16 PATHS=1 DRAIN_0=2 COMMANDS=2 BACKPRESSURE=false"
+seamless="PATHS=3 DRAIN_0=3 DRAIN_1=2 DRAIN_2=0 COMMANDS=0 BACKPRESSURE=false"
+three="PATHS=3 DRAIN_0=2 DRAIN_1=1 DRAIN_2=1 COMMANDS=0 BACKPRESSURE=false"
+debt="DRAIN_1=1 COMMANDS=0 CHECK_BOUNDS=false CHECK_TURNS=false"
 
 if [ "${1:-}" = faults ]; then
     # One thread gives the shortest counterexample, the same on every run
@@ -172,6 +179,36 @@ if [ "${1:-}" = faults ]; then
     run pipeline_upstream_drain_bubbles ima_pipeline.m \
         "data: no fill byte where the due byte precedes the path's start" \
         $quiet DIRECTION=1 FIRST_DEPTH=11 FAULT_UPSTREAM_DRAIN_BUBBLES=true
+
+    # Slot model
+    run slots_command_pays_nothing ima_slots.m \
+        "ready is low for the debt under the window input" \
+        $window BACKPRESSURE=false COMMANDS=1 FAULT_COMMAND_PAYS_NOTHING=true
+    run slots_debt_without_room ima_slots.m \
+        "ready is low for the debt in two cycles with room of SHARE" \
+        $debt FAULT_DEBT_WITHOUT_ROOM=true
+    run slots_unregistered_room ima_slots.m \
+        "a slot enters a full output buffer" \
+        $debt FAULT_UNREGISTERED_ROOM=true
+    run slots_limit_high ima_slots.m \
+        "SHARE \* C >= n - T fails" \
+        $debt "LIMIT=T+1"
+    run slots_limit_low ima_slots.m \
+        "ready is low for the debt under the window input" \
+        $window BACKPRESSURE=false COMMANDS=1 "LIMIT=T-1"
+    run slots_short_payment ima_slots.m \
+        "ready is low for the debt under the window input" \
+        $window BACKPRESSURE=false COMMANDS=1 FAULT_SHORT_PAYMENT=true
+    run slots_debt_kept ima_slots.m \
+        "ready is low for the debt under the window input" \
+        $window BACKPRESSURE=false COMMANDS=1 FAULT_DEBT_KEPT=true
+    run slots_drains_first ima_slots.m \
+        "a drain slot goes ahead of a path at its boundary" \
+        $three CHECK_BOUNDS=false CHECK_TURNS=false FAULT_DRAINS_FIRST=true
+    run slots_pointer_fixed ima_slots.m \
+        "turn rule: a draining path gets too many slots between two of another" \
+        PATHS=2 DRAIN_0=3 DRAIN_1=3 COMMANDS=0 BACKPRESSURE=false \
+        CHECK_BOUNDS=false FAULT_POINTER_FIXED=true
 else
     run messages_commands ima_messages.m pass
     run messages_same_direction ima_messages.m pass DIRECTIONS=1
@@ -185,6 +222,16 @@ else
         $quiet WATCH=false RECONFIGURE=false SECOND_PATH=1
     run pipeline_pairs ima_pipeline.m pass $pairs $quiet
     run pipeline_pairs_upstream ima_pipeline.m pass $pairs $quiet DIRECTION=1
+    run slots_window ima_slots.m pass $window COMMANDS=1
+    run slots_window_wide ima_slots.m pass $window_wide
+    run slots_backpressure ima_slots.m pass COMMANDS=1
+    run slots_seamless ima_slots.m pass $seamless CHECK_TURNS=false
+    run slots_three_paths ima_slots.m pass $three TURN_LIMIT=3
+
+    # The turn limit of two fails with three draining paths, so the plan gives three
+    run slots_turns_plan ima_slots.m \
+        "turn rule: a draining path gets too many slots between two of another" \
+        $three CHECK_BOUNDS=false
 fi
 
 if [ $failed -ne 0 ]; then
