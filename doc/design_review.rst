@@ -8,7 +8,9 @@ depths and the upstream far end (Dundalk-IMA plan, Interleaver addressing
 and Reconfiguration per output slot) added N1 to N12. A review of the
 release 1.1 changes for area (Dundalk-IMA plan, Cell area, Context store and
 Page table and allocator) added A1 to A10. A review of the release 1.2
-drain rule (Dundalk-IMA plan, Free cycles for drains) added D1 to D6. Each
+drain rule (Dundalk-IMA plan, Free cycles for drains) added D1 to D6, and
+the slot model of that rule (Dundalk-IMA protocol models, Slot model)
+added D7 and D8. Each
 row gives the
 failing case, its severity,
 the fix or the reason for none, and the bench run, model property or flow run
@@ -231,8 +233,9 @@ that covers it. A row whose cover says "open" is not yet covered.
        one path and for paths draining together.
      - bench runs drain_shared (ready never low for the drain while the
        draining path's share is idle), drain_full and drain_many (two and 16
-       paths, both kinds of input, each within its bound); protocol model
-       ima_slots
+       paths, both kinds of input, each within its bound); slot model runs
+       slots_window, slots_window_wide, slots_backpressure, slots_seamless
+       and slots_three_paths
    * - N5
      - Even ``D`` with odd ``I`` above 1 is still refused, the R1 setting
        ``I = 255``, ``D = 32`` included.
@@ -373,8 +376,9 @@ that covers it. A row whose cover says "open" is not yet covered.
        made ready low for the drain.
      - high
      - Every control slot, a command included, pays 16 of the debt.
-     - protocol model ima_slots, invariant that ready is never low for the
-       debt under the stated input, with commands; its seeded fault
+     - slot model run slots_window (ready never low for the debt under the
+       stated input, with a command); its seeded fault
+       slots_command_pays_nothing
    * - D2
      - The debt rose in cycles in which the output buffer had no room, so a
        stretch of back-pressure left it near its limit and later short
@@ -383,7 +387,9 @@ that covers it. A row whose cover says "open" is not yet covered.
      - high
      - The debt rises only in cycles with room, and the window, the share
        and the bounds count only those cycles.
-     - protocol model ima_slots with back-pressure
+     - slot model run slots_backpressure (ready low for the debt in at most
+       one cycle with room in the share); seeded fault
+       slots_debt_without_room
    * - D3
      - The plan did not say which room test a control slot uses. Read as the
        buffer's room in that cycle, the drains could take every freed entry
@@ -391,21 +397,25 @@ that covers it. A row whose cover says "open" is not yet covered.
      - medium
      - A control slot uses the registered room test that sets ready; the
        plan says so and names the buffer as a reason for low ready.
-     - protocol model ima_slots with back-pressure
+     - slot model run slots_backpressure (no slot enters a full buffer);
+       seeded fault slots_unregistered_room
    * - D4
      - A path at its boundary waited in turn behind draining paths, 15 to 30
        cycles with ready low in every second one.
      - medium
      - Paths at their boundary are served ahead of draining paths.
      - bench run drain_many (16 paths reach their boundaries together, low
-       cycles at each boundary at most two)
+       cycles at each boundary at most two); slot model run slots_three_paths
+       and seeded fault slots_drains_first
    * - D5
      - The reason given for ``16 S >= n - T`` was wrong, and the inequality
        failed once commands took forced cycles.
      - low
      - Stated as ``16 C >= n - T`` for all control slots ``C``, over the
        cycles with room.
-     - protocol model ima_slots, drain bound invariant
+     - slot model runs slots_backpressure, slots_seamless and
+       slots_three_paths (``SHARE * C >= n - T`` and the drain bounds); seeded
+       faults slots_limit_high and slots_limit_low
    * - D6
      - "Reaches ``T``" could be read as an edge; the control slot kinds and
        "waiting paths" were used unevenly; the user's window appeared only
@@ -413,3 +423,23 @@ that covers it. A row whose cover says "open" is not yet covered.
      - low
      - Text corrected; the window is stated in the interface.
      - none needed
+   * - D7
+     - The plan's turn rule, that between two slots of a draining path every
+       other draining path gets at most two, fails with three draining paths:
+       a slot for a path at its boundary sets the pointer past that path and
+       can skip a draining path.
+     - medium
+     - The plan gives at most three, and the bound for one path of ``k``
+       follows from it, ``16 * ((3k - 2) * N_j + 3k) + T + 3``; the RTL is
+       unchanged. The bench still checks the tighter ``(2k - 1)`` form.
+     - slot model run slots_three_paths (three paths only; four did not
+       finish); run slots_turns_plan reports the limit of two failing
+   * - D8
+     - A path that waits at its boundary shows WAIT until its first slot has
+       passed stage 1, so the registered pick can give it up to three slots,
+       two of which send nothing. The plan counted one.
+     - low
+     - The plan and the interface count up to three slots and 48 cycles for
+       each waiting path; the RTL is unchanged.
+     - open: the slot model's bounds hold even without the waiting paths'
+       term, so it cannot tell one slot from three (a reading of the RTL)

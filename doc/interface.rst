@@ -309,14 +309,14 @@ output back-pressure. The last stored byte leaves ``ds_out`` 9 cycles later.
 Drain                   Ends within (cycles)
 ======================  ==================================================
 one path                ``16 * N + 244``
-path ``j`` of ``k``     ``16 * ((2k - 1) * N_j + 3k) + 244``
+path ``j`` of ``k``     ``16 * ((3k - 2) * N_j + 3k) + 244``
 all ``k`` together      ``16 * (N_1 + ... + N_k + 3k) + 244``
 ======================  ==================================================
 
 At ``I = 255`` and ``D = 511`` a drain needs up to 129,540 slots, 2,072,884
-cycles (24.4 ms) when the input leaves it one cycle in 16. Each command, and
-each path that waits at its boundary, takes one of the slots ahead of the
-drains, which adds 16 cycles to the bounds. Under output back-pressure,
+cycles (24.4 ms) when the input leaves it one cycle in 16. Each command takes one
+of the slots ahead of the drains, which adds 16 cycles to the bounds, and
+each path that waits at its boundary takes up to three, which adds up to 48. Under output back-pressure,
 ``ds_in_ready`` is also low while the output buffer is full, and the window,
 the share of one cycle in 16 and the bounds count only the cycles in which
 the buffer has room.

@@ -306,14 +306,19 @@ window ``W`` and a share ``1 / P`` is ``W - W / P + 1``).
 
 The pick for the next cycle is registered and made before the pointer moves
 past the path just served, so in consecutive free cycles each draining path
-gets two slots in a row, and one when the free cycles are apart. Between two
-slots of a path, every other draining path gets at most two. A path can also
-get up to three slots after its last one, which find it done and send
-nothing. ``k`` paths that drain together therefore all end within
-``16 * (N_1 + ... + N_k + 3k) + T + 3`` cycles with room, and path ``j``
-within ``16 * ((2k - 1) * N_j + 3k) + T + 3``. Each command and each path
-that waits at its boundary takes one control slot, which delays the drains
-by 16 cycles, and it is served within two free cycles, ahead of the drains.
+gets two slots in a row, and one when the free cycles are apart. A slot for
+a path at its boundary sets the pointer past that path, which can skip a
+draining path, so between two slots of a draining path every other draining
+path gets at most three. A path can also get up to three slots after its
+last one, which find it done and send nothing. ``k`` paths that drain
+together therefore all end within ``16 * (N_1 + ... + N_k + 3k) + T + 3``
+cycles with room, and path ``j`` within ``16 * ((3k - 2) * N_j + 3k) + T +
+3``. Each command takes one control slot, which delays the drains by 16
+cycles. A path that waits at its boundary shows WAIT until its first slot
+has passed stage 1, so the registered pick can name it in the next two free
+cycles as well. It takes up to three control slots, two of which send
+nothing, and delays the drains by up to 48 cycles. Commands and waiting
+paths are served within two free cycles, ahead of the drains.
 
 The debt is a state of stage 0 alone. It changes no slot's latency, order or
 content, and a reset clears it with the rest of the pipeline. The upstream
