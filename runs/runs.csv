@@ -27,3 +27,5 @@ r25,2026-12-22,7daf80c,signoff,1.291,0,0.097,0,0,105871,1.951,release 1.1 from a
 r26,2026-12-22,7daf80c,release runs,1.291,0,0.097,0,0,105871,1.951,release bars on the r25 build: SIGNOFF PASS ima and SIGNOFF PASS ima-eco with --release (figures equal to r25); strict antenna deck 0 markers on both 1.1 GDS; hand-off views rebuilt with make; DRC variants not run on 1.1
 r27,2026-12-22,14a58a3,mutant equivalence,-,-,-,-,-,-,-,the five survivors of r25 traced port by port in the twelve runs and checked for equivalence by module: none killed, none proven (8 29 105 and 24 at the allocator and page table undecided; 24 on the page table alone and 99 on the upstream pipe differ but not at the top); 99 shows on us_out_tag while us_out_valid is low
 r28,2026-12-22,8917b6b,signoff,1.315,0,0.092,0,0,-,1.917,release 1.2 RTL from a clean checkout in one call (make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12; 57 min): SIGNOFF PASS ima and SIGNOFF PASS ima-eco (setup +0.971 hold +0.112 on the update; 1.35% of instances changed); own scripts pass; 53.7% at the floorplan (listed); release bars and DRC variants not run
+r29,2026-12-22,5acd055,release runs,1.315,0,0.092,0,0,101462,1.917,release bars on a rebuild of r28's flow inputs from a fresh clone (make all 13 min): SIGNOFF PASS ima (record 21/21) and SIGNOFF PASS ima-eco (record 22/22; setup +0.971 hold +0.112; 1387 hold buffers added and 14 cells removed by the ECO = 1.35%); 68 and 64 min
+r30,2026-12-22,1e6ec04,mutants,-,-,-,-,-,-,-,1.2 survivors 1 20 100 run through the bench: 100 fails the drain runs; new extra run rises kills 1 and 20; sign-off bench coverage and mutants with the extra runs: 28/30 and 18/20 (8 29 99 106 survive)
