@@ -108,11 +108,11 @@ period, minimum pulse width
 ===============================================  ==================================================
 
 Each clock-to-output arc comes in two timing groups, and the one with an
-``sdf_cond`` holds the early times. Because the clock trees insert about
-2.2 to 2.5 ns at the slow corner on the release 1.1 layout (run r25), the
-hold arcs of the ``clk`` inputs are positive: there the chip must hold those
-inputs, ``scan_in`` included, up to about 2.0 ns after the clock edge at the
-block's pin (slow functional model).
+``sdf_cond`` holds the early times. Because the clock tree inserts about
+2.2 ns at the slow corner on the release 1.2 layout (run r29), the hold arcs
+of the ``clk`` inputs are positive: there the chip must hold those inputs up
+to about 2.1 ns after the clock edge at the block's pin, and ``scan_in`` up
+to 2.3 ns (slow functional model of the run r29 build).
 
 The models leave out:
 
@@ -157,7 +157,7 @@ SRAM and join its supply pins.
 
 Sign-off judged the static drop with the supply fed at these points, five on
 each strap, 500 um apart from the strap's middle. Feed at least that
-densely. The drop was 1.09 mV (0.09%) at 57.8 mW in run r25. Both figures are
+densely. The drop was 1.30 mV (0.11%) at 56.8 mW in run r29. Both figures are
 estimates, because the power is the typical corner's on the bench workload
 and the SRAMs enter by their Liberty and abstract.
 
@@ -202,10 +202,9 @@ SRAMs off. Hold both low in functional mode. The SRAMs' built-in self-test
 ports are tied off.
 
 =============  ===========  =======================
-Chain          Clock        Flip-flops (r25 layout)
+Chain          Clock        Flip-flops (r28 layout)
 =============  ===========  =======================
-0, 1, 3 and 5  ``clk``      2,386 each
-2, 4 and 6     ``clk``      2,387 each
+0 to 6         ``clk``      2,389 each
 7              ``apb_clk``  90
 =============  ===========  =======================
 
@@ -271,4 +270,4 @@ leaves at least 16 such cycles in every 256, ``ds_in_ready`` is never lowered
 for it; under a fuller input it is low in at most one cycle in 16 until the
 drain ends, which at ``I = 255`` and ``D = 511`` takes up to 24.4 ms
 ("Dundalk-IMA interface", Reconfiguration). The block's starting utilization on its frozen outline is
-53.7% in release 1.1, above the 52% that the outline was sized for.
+53.7% in releases 1.1 and 1.2, above the 52% that the outline was sized for.
