@@ -1,6 +1,148 @@
 Dundalk-IMA release notes
 =========================
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with a new rule for the cycles that a downstream
+drain takes (review finding N4). A drain slot takes a cycle in which
+``ds_in`` transfers no byte, and a drain debt in stage 0 lowers
+``ds_in_ready`` only when the input leaves fewer than 16 such cycles in any
+256, and then in at most one cycle in 16 ("Dundalk-IMA interface",
+Reconfiguration; "Dundalk-IMA plan", Free cycles for drains). In 1.1 the
+input was low in every second cycle for as long as a downstream path
+drained, which left the 15 other paths of the direction 340 Mb/s together
+for up to about 3 ms. Everything else that the ports and registers show is
+that of 1.1: no byte is lost, repeated or reordered, the added latency is 9
+cycles for every byte, drain slots included, and the upstream direction is
+unchanged.
+
+Both blocks were built and signed off from a clean checkout of commit
+8917b6b with an empty build folder, in one call of ``make signoff
+SIGNOFF_FLAGS=--record`` (run r28): ``SIGNOFF PASS ima`` and ``SIGNOFF PASS
+ima-eco``, with the project's own scripts passing. That build was lost with
+its machine, so the release bars ran on a rebuild of the same flow inputs
+from a fresh clone of commit 5acd055 (run r29): ``SIGNOFF PASS ima`` and
+``SIGNOFF PASS ima-eco`` with ``--release``, each ``record`` check equal to
+run r28's figures. Release 1.2 is declared once the kit's extra DRC rules
+and density rules have run to the end on its layouts, which they have not
+yet done.
+
+What changed
+~~~~~~~~~~~~
+
+- Stage 0 of the downstream pipeline keeps a drain debt: plus one in each
+  cycle with room while a path drains, minus 16 for each control slot, with
+  ready low after a cycle whose debt reaches 241. Paths that wait at their
+  codeword boundary are served ahead of draining paths.
+- The interface states the new rule, the window over which idle cycles are
+  counted, the drain bounds for one path and for paths draining together,
+  and the remaining exception under a full input.
+- The bench has four more runs, in the sign-off configuration's extra bench
+  since ``design.json`` holds the twelve runs that the sign-off command
+  takes: ``drain_shared`` (sources locked to their rates, a path drains at
+  ``I = 255``, ``D = 511`` beside the others), ``drain_full`` (the other
+  paths offer a byte in every cycle, review case R3 under the new rule),
+  ``drain_many`` (two and 16 paths draining together under both kinds of
+  input) and ``rises`` (a rise from ``D = 7`` and an upstream switch inside
+  the old map's start-up, added for mutants 1 and 20). Each checks every
+  byte of every path at the outputs against the reference model.
+- The protocol models have a slot model of stage 0 (Dundalk-IMA protocol
+  models, Slot model), with six runs and nine seeded faults.
+
+The plan was reviewed against the requirements before the RTL changed
+(Dundalk-IMA design review, D1 to D6). The slot model then found that the
+plan's turn rule for draining paths fails with three paths, and that a path
+waiting at its boundary can take three slots, not one (D7 and D8). Both are
+corrected in the plan and the interface: the bound for one path of ``k``
+draining together is now ``16 * ((3k - 2) * N_j + 3k) + 244`` cycles, where
+it was given with ``2k - 1``, and a waiting path adds up to 48 cycles to the
+bounds, where it was given as 16. The RTL did not change for them.
+
+Drain figures
+~~~~~~~~~~~~~
+
+From the bench at ``I = 255``, ``D = 511`` (run r30, both simulators):
+
+==================================  ==========================  ==========================
+Run                                 ``ds_in_ready`` low for     Drain (cycles)
+                                    the drain
+==================================  ==========================  ==========================
+``drain_shared``                    0 cycles                    48,752 (bound 49,012)
+``drain_full``                      3,047 cycles (one in 16.1)  48,984 (bound 49,012)
+==================================  ==========================  ==========================
+
+Figures
+~~~~~~~
+
+Release 1.1 (run r25) against release 1.2 (runs r28 and r29):
+
+=========================================  ============  ============
+Figure                                     r25 (1.1)     r28/r29 (1.2)
+=========================================  ============  ============
+Cells at the floorplan, with scan          1.595 mm2     1.596 mm2
+Utilization at the floorplan               53.7%         53.7%
+Cells after synthesis                      67,793        67,924
+Logic cells                                64,894        65,291
+Placed cells                               105,871       101,462
+Registers                                  16,802        16,820
+Setup slack, slow corner (``ima``)         +1.291 ns     +1.315 ns
+Hold slack, slow corner (``ima``)          +0.275 ns     +0.266 ns
+Hold slack, fast corner (``ima``)          +0.097 ns     +0.092 ns
+Setup slack, slow corner (``ima-eco``)     +1.019 ns     +0.971 ns
+Hold slack, slow corner (``ima-eco``)      +0.265 ns     +0.337 ns
+Hold slack, fast corner (``ima-eco``)      +0.105 ns     +0.112 ns
+Port skew                                  0.055 ns      0.095 ns
+Power on the workload (``ima``)            57.8 mW       56.8 mW
+Power on the workload (``ima-eco``)        58.7 mW       57.8 mW
+Static IR drop                             1.09 mV       1.30 mV
+Wire length                                9.33 m        9.28 m
+ECO cells added, removed or resized        0             1,401 (1.35%)
+ECO wire capacitance, slow and fast        1549/1217 pF  1547/1216 pF
+Coverage, lines and branches               99.59/98.64%  99.59/98.66%
+Mutants caught, all and control            27/30, 18/20  28/30, 18/20
+CI time                                    1,216 s       790 s
+=========================================  ============  ============
+
+The mutant figures of 1.2 are those of run r30, with the extra bench runs
+and the run ``rises``; run r28 caught 26 and 18 before ``rises`` was added,
+and the release bars, which leave the extra runs out, count 26 and 17 (run
+r29). The CI time of 1.2 is that of the landing of commit 5acd055; 1.1's
+was taken on a fresh clone on another machine.
+
+Hold at the fast corner of ``ima`` lost 5 ps: its worst path is a scan hop
+between two path-configuration registers whose capture clock comes 111 ps
+after the launch clock, repaired by the flow to its own 0.1 ns margin and
+read 8 ps under it by sign-off, as in 1.1. On the kit update the frozen
+layout held hold by 0.047 ns in the ECO's timing, under the ECO's margin of
+0.05 ns, so the ECO added 1,387 hold buffers and removed 14 cells, with
+every frozen cell locked (1.35% of the instances, limit 10%). Setup of
+``ima-eco`` lost 48 ps: its worst path runs from the downstream stage-0 path
+register to the context store's read enable, +1.335 ns on the released kit,
+and the kit update takes 0.36 ns of it (run r29).
+
+Open in 1.2
+~~~~~~~~~~~
+
+- Under an input that leaves fewer than 16 idle cycles in 256,
+  ``ds_in_ready`` is still lowered for a drain, in at most one cycle in 16,
+  because a drain slot needs a cycle that no input byte uses. The other
+  paths keep 15 cycles in 16 (637.5 Mb/s).
+- The slot model checks the turn limit of three with three draining paths
+  only, and cannot tell whether a waiting path costs one slot or three;
+  the plan and the interface count three (design review D7 and D8).
+- The sign-off command leaves the extra bench runs out at the release bars,
+  where it counts 26 of 30 and 17 of 20 mutants. Mutants 8, 29, 99 and 106
+  (1.1's 105) survive the whole bench, with the readings of 1.1 below.
+- With Verilator's random two-state start values (seed 3), four bench runs
+  fail on the unchanged RTL; the four-state runs from X pass, and the cause
+  was not looked into (run r30).
+- The kit's extra DRC rules and density rules have not run to the end on the
+  1.2 layouts (they last ran on 1.0, run r21), and the strict antenna deck
+  has not run on the 1.2 GDS.
+- Utilization (53.7%), even ``D`` with odd ``I``, the upstream filler
+  assumption and the density minima stand as in 1.1.
+
 Release 1.1
 -----------
 

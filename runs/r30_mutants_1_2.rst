@@ -1,5 +1,5 @@
 r30: the surviving mutants of release 1.2, and a bench run for two of them
-=========================================================================
+==========================================================================
 
 The release run of ``ima`` (run r29) left seven survivors. At the release
 bars the sign-off command runs only the twelve bench runs of

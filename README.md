@@ -10,45 +10,49 @@ released kit, and re-closed by ECO on the kit update (`ima-eco`).
 
 ![Routed layout](doc/layout.png)
 
-This is **release 1.1**, and the RTL of release 1.2 is in place. Release
-1.2 lets a downstream drain take the input's idle cycles, so the other paths
-of the direction run on at their rate (interface, Reconfiguration). From a
-clean checkout of commit 8917b6b with an empty build folder, one call of
-`make signoff SIGNOFF_FLAGS=--record` built both blocks of the 1.2 RTL and
-ended `SIGNOFF PASS ima` and `SIGNOFF PASS ima-eco`, and the project's own
-scripts passed (run r28; its figures against 1.1 are in its record). The
-release bars, the kit's extra DRC and density rules and the protocol model
-of the new drain rule have not been run on 1.2, so 1.2 is not yet declared.
-Release 1.1 is signed off (runs r25 and r26). What 1.1 changes, what it
-leaves open and what 1.0 contained are in the release notes
+Release 1.2 lets a downstream drain take the input's idle cycles, so the
+other paths of the direction run on at their rate (interface,
+Reconfiguration). From a clean checkout of commit 8917b6b with an empty
+build folder, one call of `make signoff SIGNOFF_FLAGS=--record` built both
+blocks and ended `SIGNOFF PASS ima` and `SIGNOFF PASS ima-eco`, and the
+project's own scripts passed (run r28). On a rebuild of the same flow
+inputs from a fresh clone, both passed the release bars (`--release`, run
+r29) with every recorded figure equal. The kit's extra DRC rules and density rules (`make signoff-drc`) have not
+run to the end on the 1.2 layouts, so release 1.2 is not yet declared and
+release 1.1 (runs r25 and r26) is the last declared release. What 1.2 changes, what it
+leaves open and what 1.1 and 1.0 contained are in the release notes
 (`doc/release_notes.rst`) and below.
 
 ## Targets and results
 
-Figures come from run r25 (records in `runs/`) on commit 7daf80c; the column
-"1.0" gives run r19's for comparison. Later commits change documents, run
-records, the protocol model and the README, which no stage of the flow reads.
+Figures come from run r28, the recorded sign-off of the 1.2 RTL from a clean
+checkout of commit 8917b6b, and run r29, the release runs on a rebuild of
+the same flow inputs (records in `runs/`); the two agree in every recorded
+figure. The column "1.1" gives run r25's for comparison. Later commits
+change documents, run records, the protocol models, the bench's extra runs
+and the README, which no stage of the flow reads.
 
-| Target (specification) | Limit | Measured | 1.0 | Run |
+| Target (specification) | Limit | Measured | 1.1 | Run |
 |---|---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.35 ns uncertainty | 11.764 ns, setup slack >= 0 | +1.291 ns, TNS 0 | +0.897 ns | r25 `ima` |
-| Hold, fast corner, 50 ps uncertainty | >= 0 | +0.097 ns (slow +0.275 ns) | +0.103 ns | r25 `ima` |
-| Port budgets: framer 4.1 ns, modem 5.9 ns, APB 8.0 ns | met in `func` | met; port skew 0.055 ns | met; 0.081 ns | r25 `ima` |
-| Throughput, each direction | 680 Mb/s | 680.04 Mb/s both ways | the same | bench `workload`, r25 |
-| Added latency, input register to output register | <= 10 cycles, the same for every allocation | 9 cycles in every run, spread 0 | the same | bench, r25 |
-| Depths | every `D` co-prime with `I` | every odd `D`, and every `D` at `I = 1`; even `D` with odd `I` refused | the same | bench runs pool, depths, switches, r25 |
-| Starting utilization | 52% | 53.7% at the floorplan (listed miss) | 55.6% | floorplan check, r25 |
-| Static IR drop per rail | <= 36 mV (3%) | 1.09 mV (0.09%) at 57.8 mW (estimate) | 1.04 mV at 58.0 mW | r25 `ima` |
-| North-east keep-out 300 um x 300 um | no cells, no Metal1-5, no grid | empty | empty | floorplan check, r25 |
-| Signals Metal1-5; grid Metal5 and TopMetal1 | no other layer | as limited | as limited | routing check, r25 |
-| Cells (planned 31,000; sign-off bar 1.5 x 62,000) | <= 93,000 logic cells | 64,894 logic cells; 67,793 synthesized | 77,123; 81,724 | r25 `size` |
-| DRC and LVS (IHP, no waiver) | clean | clean (main deck) | clean; extra rules clean, density the chip's (r21) | r25 |
-| Coverage, lines and branches | >= 90% | 99.59% and 98.64% | 99.58% and 98.57% | r25 `coverage` |
-| Mutants caught, all and control | >= 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | 28 of 30, 18 of 20 | r25 `mutants` |
-| ECO: no banned cell | none | none (banned-cell check) | none | r25 |
-| ECO: instances added, removed or resized | <= 10% | 0 of 105,871 (0.0%) | 0 of 123,410 | r25 `ima-eco` (`frozen`, goal) |
-| ECO: macros, pins and outline | unchanged | unchanged (logic, clock tree, placement, pins, pin order, outline kept) | unchanged | r25 `ima-eco` (`frozen`) |
-| ECO: setup and hold on the updated kit | >= 0 | setup +1.019 ns, hold +0.105 ns | +0.382 ns, +0.097 ns | r25 `ima-eco` |
+| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.35 ns uncertainty | 11.764 ns, setup slack >= 0 | +1.315 ns, TNS 0 | +1.291 ns | r28, r29 `ima` |
+| Hold, fast corner, 50 ps uncertainty | >= 0 | +0.092 ns (slow +0.266 ns) | +0.097 ns | r28, r29 `ima` |
+| Port budgets: framer 4.1 ns, modem 5.9 ns, APB 8.0 ns | met in `func` | met; port skew 0.095 ns | met; 0.055 ns | r29 `ima` |
+| Throughput, each direction | 680 Mb/s | 680.04 Mb/s both ways | the same | bench `workload`, r29 |
+| Throughput beside a downstream drain (`I = 255`, `D = 511`) | one byte a cycle a direction | ready low for the drain in 0 cycles while the draining path's share is idle (drain 48,752 cycles); in 3,047 of 48,984 cycles (one in 16.08) under a full input | low in every second cycle | bench runs drain_shared, drain_full, r30 |
+| Added latency, input register to output register | <= 10 cycles, the same for every allocation | 9 cycles in every run, spread 0 | the same | bench, r29 |
+| Depths | every `D` co-prime with `I` | every odd `D`, and every `D` at `I = 1`; even `D` with odd `I` refused | the same | bench runs pool, depths, switches, r29 |
+| Starting utilization | 52% | 53.7% at the floorplan (listed miss) | 53.7% | floorplan check, r28 |
+| Static IR drop per rail | <= 36 mV (3%) | 1.30 mV (0.11%) at 56.8 mW (estimate) | 1.09 mV at 57.8 mW | r29 `ima` |
+| North-east keep-out 300 um x 300 um | no cells, no Metal1-5, no grid | empty | empty | floorplan check, r28 |
+| Signals Metal1-5; grid Metal5 and TopMetal1 | no other layer | as limited | as limited | routing check, r29 |
+| Cells (planned 31,000; sign-off bar 1.5 x 62,000) | <= 93,000 logic cells | 65,291 logic cells; 67,924 synthesized | 64,894; 67,793 | r29 `size` |
+| DRC and LVS (IHP, no waiver) | clean | clean (main deck) | clean (main deck) | r29 |
+| Coverage, lines and branches | >= 90% | 99.59% and 98.66% | 99.59% and 98.64% | r29 `coverage` |
+| Mutants caught, all and control | >= 26 of 30, 14 of 20 | 26 of 30, 18 of 20 with the extra bench runs; 26 and 17 at the release bars, which leave them out | 27 of 30, 18 of 20 | r28, r29 `mutants` |
+| ECO: no banned cell | none | none (banned-cell check) | none | r28 |
+| ECO: instances added, removed or resized | <= 10% | 1.35% (1,387 hold buffers added, 14 cells removed, 0 resized) | 0 of 105,871 (0.0%) | r29 `ima-eco` (`frozen`, goal) |
+| ECO: macros, pins and outline | unchanged | unchanged (logic, clock tree, placement, pins, pin order, outline kept) | unchanged | r29 `ima-eco` (`frozen`) |
+| ECO: setup and hold on the updated kit | >= 0 | setup +0.971 ns, hold +0.112 ns | +1.019 ns, +0.105 ns | r29 `ima-eco` |
 
 The die is 3948.00 um x 2642.22 um, fixed at the RTL freeze (flow guide,
 Outline). The RTL changed after the freeze for review cases R1 and R2, under
@@ -58,34 +62,51 @@ flow's DEF.
 
 ## What is open
 
+- Under a downstream input that leaves fewer than 16 idle cycles in 256,
+  `ds_in_ready` is still lowered for a drain, in at most one cycle in 16, so
+  the other paths keep 15 cycles in 16 (637.5 Mb/s) while a downstream path
+  drains (interface, Reconfiguration). A drain slot needs a cycle that no
+  input byte uses, so this exception stays.
 - An even `D` with an odd `I` above 1 is refused, although G.993.2 allows
   it (review case R1 with `I = 255`, `D = 32`, and review finding N5).
   Three placements were tried (plan, Open points; `model/even_depth`); the
   row `even_depth` of `signoff/pending` lists them.
 - Utilization on the frozen outline is 53.7% at the floorplan, against
-  52% +- 1 (row `utilization` of `signoff/pending`). Release 1.1 took it from
-  55.6% in three attempts (runs r22 to r24: synthesis settings, the context
-  store, the page table); what is left is mostly the flip-flops of the two
-  maps that a path holds through a switch. The outline was not moved.
-- In release 1.1, while a downstream path drains, the direction's input
-  takes one byte in two cycles (review finding N4). The 1.2 RTL fixes it
-  and passes sign-off (run r28), but the release bars (`--release`), the
-  kit's extra DRC and density rules and the protocol model of the drain
-  slots are still to run on 1.2. Under an input that leaves fewer than 16
-  idle cycles in 256, 1.2 still lowers ready in up to one cycle in 16 for
-  the drain (interface, Reconfiguration).
+  52% +- 1 (row `utilization` of `signoff/pending`), in 1.2 as in 1.1.
+  Release 1.1 took it from 55.6% in three attempts (runs r22 to r24:
+  synthesis settings, the context store, the page table); what is left is
+  mostly the flip-flops of the two maps that a path holds through a switch.
+  The outline was not moved.
 - Upstream, the block assumes that the far end sends a filler byte in every
   slot that its interleaver leaves empty during a change of depth (interface,
   Reconfiguration).
-- Five mutants survive within the bars (27 of 30 and 18 of 20 caught in run
-  r25): 8, 29, 99 and 105 as in 1.0, and 24, the reset of a page-table
-  entry's owner tag, new in 1.1. The reasons (release notes) are readings of
-  the RTL; equivalence runs of 8, 29 and 105 against the RTL ended without an
-  answer (run r18), 99 changes only an order that the interface leaves free,
-  and 24 was not run through the equivalence checker.
-- The kit's extra DRC rules and density rules ran on the 1.0 layouts only
-  (run r21), not on the 1.1 layouts: each DRC variant takes 3.5 to 4 hours
-  and could not run beside the release runs in 48 GB.
+- The slot model checks the turn limit of three draining paths with three
+  paths only, and cannot tell whether a path waiting at its boundary costs
+  one slot or three; the plan and the interface count three (design review
+  D7 and D8).
+- The sign-off command takes at most twelve bench runs from `design.json`,
+  and leaves the extra bench runs of `signoff/ima.toml` (`drain_shared`,
+  `drain_full`, `drain_many`, `rises`) out of its bench, coverage and mutant
+  checks at the release bars. At the release bars (run r29) it therefore
+  counts 26 of 30 and 17 of 20 mutants; with the extra runs it counts 28 of
+  30 and 18 of 20 (run r30 on commit 1e6ec04). The extra runs pass in both
+  simulators (`make bench`; CI runs them in the sign-off command's bench
+  check).
+- Four mutants survive the whole bench: 8, 29 and 99 as in 1.1, and 106,
+  which is 1.1's 105 under the new draw. Their reasons (release notes) are
+  readings of the RTL; equivalence runs of 8, 29 and 105 against the RTL
+  ended without an answer (runs r18 and r27), and 99 changes only an order
+  that the interface leaves free.
+- With the simulator's two-state start values drawn at random (Verilator,
+  `+verilator+rand+reset+2 +verilator+seed+3`), the runs `switches`,
+  `review`, `reconfig` and `rises` fail on the unchanged RTL, with unexpected
+  downstream bytes about 40 cycles in and failed register writes. The
+  four-state runs from X pass. The cause, in the bench or in the RTL, has not
+  been looked into.
+- The kit's extra DRC rules and density rules have not run to the end on
+  the 1.2 layouts, nor on the 1.1 layouts; they ran on 1.0 (run r21). Each
+  DRC variant takes 3.5 to 4 hours, and together they take 42 GB, so they
+  cannot run beside a release run.
 - The kit's density rules fail on the block alone (on the 1.0 layouts, runs
   r20 and r21: 195 markers on each block, all minima, none of them a maximum, in 13 rules;
   the DRC variants `-D variant=-drc` and `-D variant=-eco-drc` therefore end
@@ -95,7 +116,6 @@ flow's DEF.
   against minima of 35% (25% for the top metals), with 800 um windows down to
   2.4% on Metal5. The chip must fill over the block ("Dundalk-IMA
   integration notes", Fill and density); the block's parasitics hold no fill.
-  The 1.1 block carries no fill either; its densities were not measured.
 - `SIGNOFF_PARALLEL=1` runs out of memory on a 48 GB machine (run r19). A
   release run beside a DRC variant left under 2 GB free at the release
   run's layout checks (run r20); the two DRC variants side by side took
@@ -110,20 +130,20 @@ black box to these decks, not checked inside.
 Checked beyond the sign-off command: the kit's antenna deck without its
 driver credit, as sign-off's notes on IHP give it, found no marker on the
 1.1 GDS of `ima` or of `ima-eco` (`make antenna-strict`, run r26), as on both 1.0
-blocks (run r20). CI (`bash tests/ci.sh` through `.ci/run`, fresh clone,
-empty HOME, `CI=true`) passed in 1,216 s (10 passed, 0 failed, 1 listed miss
-of the row `utilization`) on a fresh clone of commit b42e66f, alone on the
-machine, and in 1,205 s on commit 7daf80c beside the recorded sign-off run;
-on 1.0 it took 1,029 to 1,033 s. Its longest steps are the sign-off
-command's function checks (694 s, mostly mutants) and the flow through
-placement (198 s, with the synthesis at high effort). No bench case was
+blocks (run r20); it has not been run on the 1.2 GDS. CI (`bash
+tests/ci.sh` through `.ci/run`, empty HOME, `CI=true`) passed in 790 s at
+the landing of commit 5acd055, with the 1.2 RTL and its extra bench runs.
+On 1.1 it took 1,216 s on a fresh clone of commit b42e66f (10 passed,
+0 failed, 1 listed miss of the row `utilization`), on another machine; on
+1.0, 1,029 to 1,033 s. Its longest steps are the sign-off command's function
+checks (mostly mutants) and the flow through placement. No bench case was
 moved out of it.
 
 ## Using it
 
 | Document | Contents |
 |---|---|
-| `doc/release_notes.rst` | what releases 1.1 and 1.0 contain, their known limitations and open items |
+| `doc/release_notes.rst` | what releases 1.2, 1.1 and 1.0 contain, their known limitations and open items |
 | `doc/interface.rst` | ports, registers, commands, reconfiguration and resets |
 | `doc/plan.rst` | addressing, pipeline, units, clocks, floorplan and budgets |
 | `doc/design_review.rst` | the review findings with their fixes and covers |
