@@ -79,12 +79,26 @@ Run                 ``ds_drain_ready_low_cycles``     ``ds_drain_cycles``
 ``drain_full``      3,047                             48,984
 ==================  ================================  =========================
 
-Not settled
------------
+Random start values
+-------------------
 
 With Verilator's two-state start values drawn at random
 (``+verilator+rand+reset+2 +verilator+seed+3``) the runs ``switches``,
 ``review``, ``reconfig`` and ``rises`` fail on the unchanged RTL, with
 unexpected downstream bytes about 40 cycles in and failed register writes.
-The sign-off command and the four-state simulator start otherwise and pass.
-Whether the bench or the RTL depends on a start value was not looked into.
+The sign-off command and the four-state simulator start from X and pass.
+
+The simulator's two-state mode with random start values in one module at a
+time (seeds 3 and 5, run ``switches``) fails when the random module is the
+context store or the page table, or a unit that holds them, and passes for
+every other module, the SRAM model included. Both hold their entries in
+flip-flops behind clock gates, with an asynchronous reset written as
+``always @(posedge gated_clk or negedge rst_n)``. An event-driven simulator
+runs the reset branch only on an edge: when the random start puts the
+internal reset at 0 already, no falling edge comes, and the closed gates give
+no clock edge, so the entries keep their random values. In a scratch copy
+whose gates were opened while reset is low, every such run passed. The
+flip-flops' reset is level-sensitive in the cells, so the block resets these
+entries in silicon; the failures come from the simulation's start, not the
+RTL. This rests on the probe and that reading, not on a gate-level run from
+random values, which was not made.

@@ -97,12 +97,13 @@ flow's DEF.
   readings of the RTL; equivalence runs of 8, 29 and 105 against the RTL
   ended without an answer (runs r18 and r27), and 99 changes only an order
   that the interface leaves free.
-- With the simulator's two-state start values drawn at random (Verilator,
-  `+verilator+rand+reset+2 +verilator+seed+3`), the runs `switches`,
-  `review`, `reconfig` and `rises` fail on the unchanged RTL, with unexpected
-  downstream bytes about 40 cycles in and failed register writes. The
-  four-state runs from X pass. The cause, in the bench or in the RTL, has not
-  been looked into.
+- With two-state start values drawn at random, four bench runs fail on
+  the unchanged RTL. A probe traced this to the clock-gated entries of the
+  context store and the page table: an event-driven simulator runs their
+  asynchronous reset only on an edge, and a random start can give none. The
+  cells' reset is level-sensitive, so this is taken as the simulation's
+  start, not the RTL's (run r30); no gate-level run from random values was
+  made.
 - The kit's extra DRC rules and density rules have not run to the end on
   the 1.2 layouts, nor on the 1.1 layouts; they ran on 1.0 (run r21). Each
   DRC variant takes 3.5 to 4 hours, and together they take 42 GB, so they
