@@ -441,5 +441,6 @@ that covers it. A row whose cover says "open" is not yet covered.
      - low
      - The plan and the interface count up to three slots and 48 cycles for
        each waiting path; the RTL is unchanged.
-     - open: the slot model's bounds hold even without the waiting paths'
-       term, so it cannot tell one slot from three (a reading of the RTL)
+     - slot model runs slots_wait_three_paths, slots_wait_backpressure and
+       slots_wait_seamless (at most three); slots_wait_limit_two reports two
+       failing; seeded fault slots_wait_shown_late

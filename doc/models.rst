@@ -336,6 +336,10 @@ turn rule                                  between two slots of a draining path 
 a drain slot goes ahead of a path at its   while a path waits at its boundary, at most one slot
 boundary                                   (the pick already registered) goes to a path that was
                                            not waiting in the cycle before
+a path at its boundary takes at most       from the cycle a path waits at its boundary, it gets
+WAIT_SLOT_LIMIT control slots              at most ``WAIT_SLOT_LIMIT`` control slots (3 in the
+                                           plan), counting every slot picked while it waited,
+                                           also those that reach it after its boundary
 a slot enters a full output buffer         control slots use the registered room test
 =========================================  =====================================================
 
@@ -347,19 +351,30 @@ checks every later start as well.
 ==========================  ========================================================  =========  ======
 Run                         Configuration                                             States     Time
 ==========================  ========================================================  =========  ======
-slots_window                window input, ``WINDOW = 8``, paths draining 2 and 2      564,602    23 s
+slots_window                window input, ``WINDOW = 8``, paths draining 2 and 2      590,096    28 s
                             slots, one command, back-pressure
-slots_window_wide           window input, ``WINDOW = 16`` (``T = 13``), one path      432,949    4 s
+slots_window_wide           window input, ``WINDOW = 16`` (``T = 13``), one path      439,054    4 s
                             draining 2 slots, two commands
-slots_backpressure          any input, back-pressure, paths draining 2 and 2          1,260,114  41 s
+slots_backpressure          any input, back-pressure, paths draining 2 and 2          1,317,258  52 s
                             slots, one command, bounds and turn rule
-slots_seamless              three paths draining 3 and 2 slots and switching          2,544,661  46 s
+slots_seamless              three paths draining 3 and 2 slots and switching          2,625,006  51 s
                             seamlessly, no back-pressure, bounds
-slots_three_paths           three paths draining 2, 1 and 1 slots, bounds, turn       1,281,704  24 s
+slots_three_paths           three paths draining 2, 1 and 1 slots, bounds, turn       1,329,058  25 s
                             rule with ``TURN_LIMIT = 3``
-slots_turns_plan            as slots_three_paths with the plan's turn rule            miss       3 s
+slots_turns_plan            as slots_three_paths with the plan's turn rule            miss       2 s
                             (``TURN_LIMIT = 2``), must report it
+slots_wait_three_paths      as slots_three_paths, slot count of a waiting path with   226,917    5 s
+                            ``WAIT_SLOT_LIMIT = 3``, no bounds or turn rule
+slots_wait_backpressure     as slots_backpressure, slot count with                    159,004    6 s
+                            ``WAIT_SLOT_LIMIT = 3``, no bounds or turn rule
+slots_wait_seamless         as slots_seamless, slot count with                        294,394    7 s
+                            ``WAIT_SLOT_LIMIT = 3``, no bounds
+slots_wait_limit_two        as slots_wait_three_paths with ``WAIT_SLOT_LIMIT = 2``,   miss       0 s
+                            must report it
 ==========================  ========================================================  =========  ======
+
+The slot runs were timed with four threads, in the same run as the
+Results below.
 
 The run ``slots_turns_plan`` must report that a turn limit of two fails, and
 it fails the target when it stops doing so. The plan first gave that limit.
@@ -375,16 +390,25 @@ had a slot. The plan now gives a limit of three, which
 the time given to the run), and derives the bound for one of ``k`` paths
 from it. The model's bound checks passed in every run.
 
-The drain bounds were also run with the waiting-path term removed
-(``WAIT_COST = 0``) in the ``slots_seamless`` configuration, and they still
-held, because their ``3k`` term leaves room for a few more slots. So the
-model cannot tell whether a path at its boundary costs one control slot or
-more. From the RTL, its state shows WAIT until its first slot has passed
-stage 1, so the registered pick can name it in the next two free cycles as
-well. A path that switches seamlessly can therefore take up to three slots,
-of which two do nothing, and each costs ``SHARE`` cycles of the drains (16
-at full size). The plan and the interface count three; the model does not
-check that count.
+The drain bounds still hold with the waiting-path term removed
+(``WAIT_COST = 0``) in the ``slots_seamless`` configuration, because their
+``3k`` term leaves room for a few more slots. They cannot tell whether a path
+at its boundary costs one control slot or three, so the model counts those
+slots directly. A path at its boundary shows WAIT until its first slot has
+passed stage 1, so the registered pick can name it in the next two free
+cycles as well. The count takes every slot picked while the path waited,
+also those that reach it after its boundary has been applied. A seamless
+path sends nothing in them, and a draining path takes them as drain slots.
+
+The count never exceeds three, in the ``slots_wait`` runs and in every other
+slot run, where ``WAIT_SLOT_LIMIT`` keeps its value of 3. A limit of two
+fails, and ``slots_wait_limit_two`` must report it. In the shortest case
+path 0 is committed at its boundary while no other path needs a slot, and
+the three cycles after its WAIT state shows are free and have room. The
+first slot applies the boundary at stage 1, and the picks for the second and
+third were registered while the path still showed WAIT. The plan's count of
+up to three slots, two of which send nothing, is therefore exact, and so are
+the 48 cycles of the drains that a waiting path costs at full size.
 
 The seeded faults are run by ``make -C model faults``:
 
@@ -401,6 +425,8 @@ slots_debt_kept                 debt kept when the drain ends        ready low f
 slots_drains_first              drains picked with waiting paths     a drain slot goes ahead of a path at its
                                 (D4)                                 boundary
 slots_pointer_fixed             pointer stays at path 0              turn rule
+slots_wait_shown_late           the pick sees WAIT one cycle longer  a path at its boundary takes at most
+                                (D8)                                 ``WAIT_SLOT_LIMIT`` control slots
 ==============================  ===================================  ================================================
 
 The slot model leaves out the bytes and their content, the pipeline behind
@@ -417,7 +443,7 @@ Results
 The runs below are what ``make -C model`` checks. Times are wall-clock times
 of the checker alone with four threads, on a shared 15-core machine. They add
 up to 12 min 13 s, and the whole target, with generation and compilation,
-took 15 min 39 s.
+took 15 min 39 s. With the slot model's runs added it took 19 min 38 s.
 
 ==========================  ================================================  ===========  ======
 Run                         Configuration                                     States       Time
@@ -443,8 +469,9 @@ pipeline_pairs_upstream     as above, upstream                                33
 ==========================  ================================================  ===========  ======
 
 Every run passes with the decisions below. ``make -C model faults`` reports
-the expected error in all 38 fault runs of the message, pipeline and slot
-models (12 min 25 s with one thread, including generation and compilation).
+the expected error in all 39 fault runs of the message, pipeline and slot
+models (12 min 37 s with one thread, including generation and
+compilation).
 
 Decisions
 ---------

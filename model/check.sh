@@ -84,6 +84,7 @@ window_wide="$window WINDOW=16 PATHS=1 DRAIN_0=2 COMMANDS=2 BACKPRESSURE=false"
 seamless="PATHS=3 DRAIN_0=3 DRAIN_1=2 DRAIN_2=0 COMMANDS=0 BACKPRESSURE=false"
 three="PATHS=3 DRAIN_0=2 DRAIN_1=1 DRAIN_2=1 COMMANDS=0 BACKPRESSURE=false"
 debt="DRAIN_1=1 COMMANDS=0 CHECK_BOUNDS=false CHECK_TURNS=false"
+waits="CHECK_BOUNDS=false CHECK_TURNS=false"
 
 if [ "${1:-}" = faults ]; then
     # One thread gives the shortest counterexample, the same on every run
@@ -209,6 +210,9 @@ if [ "${1:-}" = faults ]; then
         "turn rule: a draining path gets too many slots between two of another" \
         PATHS=2 DRAIN_0=3 DRAIN_1=3 COMMANDS=0 BACKPRESSURE=false \
         CHECK_BOUNDS=false FAULT_POINTER_FIXED=true
+    run slots_wait_shown_late ima_slots.m \
+        "a path at its boundary takes at most WAIT_SLOT_LIMIT control slots" \
+        $three $waits FAULT_WAIT_SHOWN_LATE=true
 else
     run messages_commands ima_messages.m pass
     run messages_same_direction ima_messages.m pass DIRECTIONS=1
@@ -232,6 +236,16 @@ else
     run slots_turns_plan ima_slots.m \
         "turn rule: a draining path gets too many slots between two of another" \
         $three CHECK_BOUNDS=false
+
+    # Slots for a path at its boundary
+    run slots_wait_three_paths ima_slots.m pass $three $waits WAIT_SLOT_LIMIT=3
+    run slots_wait_backpressure ima_slots.m pass COMMANDS=1 $waits WAIT_SLOT_LIMIT=3
+    run slots_wait_seamless ima_slots.m pass $seamless $waits WAIT_SLOT_LIMIT=3
+
+    # A path alone at its boundary takes three slots, so a limit of two fails
+    run slots_wait_limit_two ima_slots.m \
+        "a path at its boundary takes at most WAIT_SLOT_LIMIT control slots" \
+        $three $waits WAIT_SLOT_LIMIT=2
 fi
 
 if [ $failed -ne 0 ]; then

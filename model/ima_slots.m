@@ -28,6 +28,8 @@ const
   TURN_LIMIT: 2;
   -- Factor of N_j in the bound for one path of k
   PATH_FACTOR: 2;
+  -- Control slots that a path at its boundary can take before they stop coming
+  WAIT_SLOT_LIMIT: 3;
   CHECK_BOUNDS: true;
   CHECK_PATH_BOUND: true;
   CHECK_TURNS: true;
@@ -40,6 +42,7 @@ const
   FAULT_DEBT_KEPT: false;
   FAULT_DRAINS_FIRST: false;
   FAULT_POINTER_FIXED: false;
+  FAULT_WAIT_SHOWN_LATE: false;
 
   FREE: WINDOW / SHARE;
   MAX_DRAIN: 4;
@@ -56,6 +59,7 @@ type
   FreeIndex: 1..FREE;
   Excess: -CLAMP..T+1;
   Turns: 0..TURN_LIMIT;
+  WaitSlots: 0..WAIT_SLOT_LIMIT+1;
 
   PathState: enum {IDLE, RUN, WAIT, DRAIN};
   Phase: enum {COMMAND_IDLE, COMMAND_ARMED, COMMAND_ISSUED};
@@ -111,6 +115,9 @@ var
   freed_when_full: boolean;
   watch: array[PathId] of Watch;
   was_waiting: array[PathId] of boolean;
+  -- Whether the registered pick names a path that waited when it was made
+  pick_waiting: boolean;
+  wait_slots: array[PathId] of WaitSlots;
   -- Path whose drain is timed; every choice is checked
   watched: PathId;
 
@@ -169,6 +176,12 @@ begin
   return exists p: PathId do context[p].state = DRAIN end;
 end;
 
+-- Waiting as the pick sees it
+function shown_waiting(p: PathId): boolean;
+begin
+  return waiting(p) | FAULT_WAIT_SHOWN_LATE & was_waiting[p];
+end;
+
 -- Find the first wanted path from the pointer on, 0 when there is none
 function service_offset(): PathId;
 var
@@ -179,8 +192,8 @@ begin
   offset := 0;
   for i := PATHS - 1 to 0 by -1 do
     q := (service_pointer + i) % PATHS;
-    if any_waiting() & !FAULT_DRAINS_FIRST then
-      wanted := waiting(q);
+    if (exists r: PathId do shown_waiting(r) end) & !FAULT_DRAINS_FIRST then
+      wanted := shown_waiting(q);
     else
       wanted := service(q);
     end;
@@ -298,6 +311,7 @@ begin
   service_pointer := 0;
   service_pick := 0;
   service_any := false;
+  pick_waiting := false;
   stage0.valid := false;
   stage0.kind := SLOT_BYTE;
   stage0.path := PATHS;
@@ -315,6 +329,7 @@ begin
     watch[p].waiting_drains := 0;
     watch[p].served := false;
     was_waiting[p] := false;
+    wait_slots[p] := 0;
     for q: PathId do
       watch[p].turns[q] := 0;
     end;
@@ -369,6 +384,7 @@ ruleset offer: 0..PATHS+1; leaves: 0..1; grows: boolean; raise: 0..2*PATHS+1 do
     taken: boolean;
     rise: -100..100;
     offset: PathId;
+    offset_waiting: boolean;
     wanted_any: boolean;
     draining_any: boolean;
     served: PathId;
@@ -390,6 +406,7 @@ ruleset offer: 0..PATHS+1; leaves: 0..1; grows: boolean; raise: 0..2*PATHS+1 do
     slot_enters := input_transfer | issue_control;
     need_free := command_waiting | any_waiting();
     offset := service_offset();
+    offset_waiting := shown_waiting((service_pointer + offset) % PATHS);
     wanted_any := any_service();
     draining_any := any_draining();
 
@@ -472,6 +489,19 @@ ruleset offer: 0..PATHS+1; leaves: 0..1; grows: boolean; raise: 0..2*PATHS+1 do
       end;
       watch[served].served := served = watched & waiting(served);
     end;
+
+    -- Slots picked for a path while it waited
+    if issue_control & !command_armed & pick_waiting
+       & wait_slots[served] <= WAIT_SLOT_LIMIT then
+      wait_slots[served] := wait_slots[served] + 1;
+    end;
+    -- Clear the count once neither the state nor the registered pick can add a slot
+    for j: PathId do
+      if !waiting(j) & !(pick_waiting & service_pick = j) then
+        wait_slots[j] := 0;
+      end;
+    end;
+
     for j: PathId do
       if context[j].state != DRAIN then
         for q: PathId do
@@ -539,6 +569,7 @@ ruleset offer: 0..PATHS+1; leaves: 0..1; grows: boolean; raise: 0..2*PATHS+1 do
       service_pointer := FAULT_POINTER_FIXED ? 0 : (served + 1) % PATHS;
     end;
     service_pick := pick_next;
+    pick_waiting := offset_waiting;
     service_any := wanted_any;
     draining := draining_any;
     drain_debt := debt_next;
@@ -602,3 +633,6 @@ ruleset offer: 0..PATHS+1; leaves: 0..1; grows: boolean; raise: 0..2*PATHS+1 do
     end;
   end;
 end;
+
+invariant "a path at its boundary takes at most WAIT_SLOT_LIMIT control slots"
+  forall p: PathId do wait_slots[p] <= WAIT_SLOT_LIMIT end;
