@@ -48,7 +48,8 @@ What changed
   the old map's start-up, added for mutants 1 and 20). Each checks every
   byte of every path at the outputs against the reference model.
 - The protocol models have a slot model of stage 0 (Dundalk-IMA protocol
-  models, Slot model), with six runs and nine seeded faults.
+  models, Slot model), with nine passing runs, two runs that must report a
+  failing statement, and ten seeded faults.
 
 The plan was reviewed against the requirements before the RTL changed
 (Dundalk-IMA design review, D1 to D6). The slot model then found that the
@@ -129,8 +130,7 @@ Open in 1.2
   because a drain slot needs a cycle that no input byte uses. The other
   paths keep 15 cycles in 16 (637.5 Mb/s).
 - The slot model checks the turn limit of three with three draining paths
-  only, and cannot tell whether a waiting path costs one slot or three;
-  the plan and the interface count three (design review D7 and D8).
+  only (design review D7).
 - The sign-off command leaves the extra bench runs out at the release bars,
   where it counts 26 of 30 and 17 of 20 mutants. Mutants 8, 29, 99 and 106
   (1.1's 105) survive the whole bench, with the readings of 1.1 below.

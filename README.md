@@ -80,10 +80,9 @@ flow's DEF.
 - Upstream, the block assumes that the far end sends a filler byte in every
   slot that its interleaver leaves empty during a change of depth (interface,
   Reconfiguration).
-- The slot model checks the turn limit of three draining paths with three
-  paths only, and cannot tell whether a path waiting at its boundary costs
-  one slot or three; the plan and the interface count three (design review
-  D7 and D8).
+- The slot model checks the turn limit of three (another draining path's
+  slots between two of one path) with three paths only; four did not finish
+  in the time given to the run (design review D7).
 - The sign-off command takes at most twelve bench runs from `design.json`,
   and leaves the extra bench runs of `signoff/ima.toml` (`drain_shared`,
   `drain_full`, `drain_many`, `rises`) out of its bench, coverage and mutant
