@@ -107,7 +107,7 @@ CI time                                    1,216 s       790 s
 
 The mutant figures of 1.2 are those of run r30, with the extra bench runs
 and the run ``rises``; run r28 caught 26 and 18 before ``rises`` was added,
-and the release bars, which leave the extra runs out, count 26 and 17 (run
+and the release bars, which count ``design.json``'s runs alone, count 26 and 17 (run
 r29). The CI time of 1.2 is that of the landing of commit 5acd055; 1.1's
 was taken on a fresh clone on another machine.
 
@@ -131,7 +131,7 @@ Open in 1.2
   paths keep 15 cycles in 16 (637.5 Mb/s).
 - The slot model checks the turn limit of three with three draining paths
   only (design review D7).
-- The sign-off command leaves the extra bench runs out at the release bars,
+- The sign-off command counts ``design.json``'s runs alone at the release bars,
   where it counts 26 of 30 and 17 of 20 mutants. Mutants 8, 29, 99 and 106
   (1.1's 105) survive the whole bench, with the readings of 1.1 below.
 - With random two-state start values, four bench runs fail on the

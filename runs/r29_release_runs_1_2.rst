@@ -81,8 +81,9 @@ was not compared. Both stay well above the limit.
 Mutants
 -------
 
-At the release bars the sign-off command leaves out the extra bench runs, so
-its mutant check ran the twelve runs of ``design.json`` alone. It left
+At the release bars the sign-off command counts only the mutants that the
+twelve runs of ``design.json`` catch ("by the design's own bench alone,
+which is what binds at a release"), not the extra bench runs. It left
 survivors 1, 8, 20 and 29 of all mutants and 99, 100 and 106 of the control
 set. The draw follows the RTL, so the numbers are those of 1.2: 106 is 1.1's
 105 (``write_cmd`` stuck for ``alloc_config``), and 1, 20 and 100 are new.

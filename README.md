@@ -85,8 +85,8 @@ flow's DEF.
   in the time given to the run (design review D7).
 - The sign-off command takes at most twelve bench runs from `design.json`,
   and leaves the extra bench runs of `signoff/ima.toml` (`drain_shared`,
-  `drain_full`, `drain_many`, `rises`) out of its bench, coverage and mutant
-  checks at the release bars. At the release bars (run r29) it therefore
+  `drain_full`, `drain_many`, `rises`) out of the coverage and mutant
+  figures that bind at the release bars. At the release bars (run r29) it therefore
   counts 26 of 30 and 17 of 20 mutants; with the extra runs it counts 28 of
   30 and 18 of 20 (run r30 on commit 1e6ec04). The extra runs pass in both
   simulators (`make bench`; CI runs them in the sign-off command's bench
