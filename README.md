@@ -48,7 +48,7 @@ and the README, which no stage of the flow reads.
 | Cells (planned 31,000; sign-off bar 1.5 x 62,000) | <= 93,000 logic cells | 65,291 logic cells; 67,924 synthesized | 64,894; 67,793 | r29 `size` |
 | DRC and LVS (IHP, no waiver) | clean | clean (main deck) | clean (main deck) | r29 |
 | Coverage, lines and branches | >= 90% | 99.59% and 98.66% | 99.59% and 98.64% | r29 `coverage` |
-| Mutants caught, all and control | >= 26 of 30, 14 of 20 | 26 of 30, 18 of 20 with the extra bench runs; 26 and 17 at the release bars, which leave them out | 27 of 30, 18 of 20 | r28, r29 `mutants` |
+| Mutants caught, all and control | >= 26 of 30, 14 of 20 | 28 of 30, 18 of 20 with the extra bench runs (r30); 26 and 17 by `design.json`'s runs alone, which bind at a release (r29) | 27 of 30, 18 of 20 | r29, r30 `mutants` |
 | ECO: no banned cell | none | none (banned-cell check) | none | r28 |
 | ECO: instances added, removed or resized | <= 10% | 1.35% (1,387 hold buffers added, 14 cells removed, 0 resized) | 0 of 105,871 (0.0%) | r29 `ima-eco` (`frozen`, goal) |
 | ECO: macros, pins and outline | unchanged | unchanged (logic, clock tree, placement, pins, pin order, outline kept) | unchanged | r29 `ima-eco` (`frozen`) |
