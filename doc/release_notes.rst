@@ -25,8 +25,9 @@ its machine, so the release bars ran on a rebuild of the same flow inputs
 from a fresh clone of commit 5acd055 (run r29): ``SIGNOFF PASS ima`` and
 ``SIGNOFF PASS ima-eco`` with ``--release``, each ``record`` check equal to
 run r28's figures. Release 1.2 is declared once the kit's extra DRC rules
-and density rules have run to the end on its layouts, which they have not
-yet done.
+and density rules have run to the end on its layouts. They were stopped
+before the end (run r31). On ``ima`` every part finished but
+``LU.c`` and ``LU.c1`` and the remaining 179 extra rules, with no marker outside the density rules.
 
 What changed
 ~~~~~~~~~~~~
@@ -141,8 +142,11 @@ Open in 1.2
   the failure is taken as the simulation's start (run r30). No gate-level
   run from random values was made.
 - The kit's extra DRC rules and density rules have not run to the end on the
-  1.2 layouts (they last ran on 1.0, run r21), and the strict antenna deck
-  has not run on the 1.2 GDS.
+  1.2 layouts (run r31, stopped; they ran to the end on 1.0, run r21). On
+  ``ima`` ``LU.c`` and ``LU.c1`` and the remaining 179 extra rules did not finish; on ``ima-eco``
+  only the density deck (the same 198 markers) and LU.a (no marker) finished. Both blocks break the density minima of 1.0, with 198 markers
+  each in the same 13 rules. The strict antenna deck has not run on the 1.2
+  GDS.
 - Utilization (53.7%), even ``D`` with odd ``I``, the upstream filler
   assumption and the density minima stand as in 1.1.
 

@@ -29,3 +29,4 @@ r27,2026-12-22,14a58a3,mutant equivalence,-,-,-,-,-,-,-,the five survivors of r2
 r28,2026-12-22,8917b6b,signoff,1.315,0,0.092,0,0,-,1.917,release 1.2 RTL from a clean checkout in one call (make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12; 57 min): SIGNOFF PASS ima and SIGNOFF PASS ima-eco (setup +0.971 hold +0.112 on the update; 1.35% of instances changed); own scripts pass; 53.7% at the floorplan (listed); release bars and DRC variants not run
 r29,2026-12-22,5acd055,release runs,1.315,0,0.092,0,0,101462,1.917,release bars on a rebuild of r28's flow inputs from a fresh clone (make all 13 min): SIGNOFF PASS ima (record 21/21) and SIGNOFF PASS ima-eco (record 22/22; setup +0.971 hold +0.112; 1387 hold buffers added and 14 cells removed by the ECO = 1.35%); 68 and 64 min
 r30,2026-12-22,1e6ec04,mutants,-,-,-,-,-,-,-,1.2 survivors 1 20 100 run through the bench: 100 fails the drain runs; new extra run rises kills 1 and 20; sign-off bench coverage and mutants with the extra runs: 28/30 and 18/20 (8 29 99 106 survive)
+r31,2026-12-22,5acd055,drc variants,-,-,-,-,-,-,-,extra DRC and density rules on the r29 build side by side (ima -j 8 and ima-eco -j 3) stopped at 00:05 before the end: ima main deck and extra rules but LU.c LU.c1 and the remaining 179 no marker; density 198 minima markers on each block in the 13 rules of 1.0; ima-eco only density and LU.a finished

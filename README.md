@@ -17,9 +17,11 @@ build folder, one call of `make signoff SIGNOFF_FLAGS=--record` built both
 blocks and ended `SIGNOFF PASS ima` and `SIGNOFF PASS ima-eco`, and the
 project's own scripts passed (run r28). On a rebuild of the same flow
 inputs from a fresh clone, both passed the release bars (`--release`, run
-r29) with every recorded figure equal. The kit's extra DRC rules and density rules (`make signoff-drc`) have not
-run to the end on the 1.2 layouts, so release 1.2 is not yet declared and
-release 1.1 (runs r25 and r26) is the last declared release. What 1.2 changes, what it
+r29) with every recorded figure equal. The kit's extra DRC rules and density rules (`make signoff-drc`, run r31)
+were stopped on the 1.2 layouts before they ended. On `ima` every part
+finished but LU.c and LU.c1 and the remaining 179 extra rules, with no marker outside the density rules.
+Release 1.2 is therefore not yet declared, and release 1.1 (runs r25 and
+r26) is the last declared release. What 1.2 changes, what it
 leaves open and what 1.1 and 1.0 contained are in the release notes
 (`doc/release_notes.rst`) and below.
 
@@ -104,17 +106,22 @@ flow's DEF.
   start, not the RTL's (run r30); no gate-level run from random values was
   made.
 - The kit's extra DRC rules and density rules have not run to the end on
-  the 1.2 layouts, nor on the 1.1 layouts; they ran on 1.0 (run r21). Each
-  DRC variant takes 3.5 to 4 hours, and together they take 42 GB, so they
-  cannot run beside a release run.
-- The kit's density rules fail on the block alone (on the 1.0 layouts, runs
-  r20 and r21: 195 markers on each block, all minima, none of them a maximum, in 13 rules;
+  the 1.2 layouts (run r31, stopped at 00:05 after the release runs). On
+  `ima` the main deck (590 rules), the density deck and the extra rules
+  LU.a, LU.d, LU.d1 and the 88 metal, via, slot and fill rules finished
+  with no marker outside the density rules; LU.c and LU.c1 and the remaining 179 extra rules did not
+  finish. On `ima-eco` only the density deck (the same 198 markers) and LU.a (no marker) finished. They ran to the end on 1.0 only (run
+  r21). Each DRC variant takes 3.5 to 4 hours, and together they take
+  42 GB, so they cannot run beside a release run.
+- The kit's density rules fail on the block alone (198 markers on each
+  1.2 block, run r31, and 195 on each 1.0 block, runs r20 and r21; all
+  minima, none of them a maximum, in 13 rules;
   the DRC variants `-D variant=-drc` and `-D variant=-eco-drc` therefore end
   `SIGNOFF FAIL`, on these rules alone): the block carries no fill, and its
-  global densities are Activ 32.1%, Metal1 27.9%, Metal2 19.6%, Metal3
-  22.5%, Metal4 23.2%, Metal5 9.5%, TopMetal1 10.4% and TopMetal2 0%
-  against minima of 35% (25% for the top metals), with 800 um windows down to
-  2.4% on Metal5. The chip must fill over the block ("Dundalk-IMA
+  global densities on 1.2 are Activ 31.7%, Metal1 27.0%, Metal2 19.0%,
+  Metal3 21.7%, Metal4 22.4%, Metal5 8.8%, TopMetal1 10.4% and TopMetal2 0%
+  against minima of 35% (25% for the top metals); on 1.0 the 800 um
+  windows went down to 2.4% on Metal5. The chip must fill over the block ("Dundalk-IMA
   integration notes", Fill and density); the block's parasitics hold no fill.
 - `SIGNOFF_PARALLEL=1` runs out of memory on a 48 GB machine (run r19). A
   release run beside a DRC variant left under 2 GB free at the release
