@@ -217,30 +217,33 @@ Fill and density
 The block carries no fill: its rows hold the kit's filler cells, and its
 GDS has no Activ, GatPoly or metal fill shapes. The kit's density rules
 therefore belong to the chip, which must fill over the block. The kit's
-density deck, run through the sign-off command on the release layout of
-``ima`` (run r20, 195 markers, every one a minimum; the same markers on
-``ima`` and ``ima-eco`` in run r21), measured:
+density deck, run through the sign-off command on the 1.2 layout of ``ima``
+(run r32: 198 markers, every one a minimum; the same markers on ``ima-eco``,
+whose global figures differ by 0.04 points at most), measured:
 
 ==========  ========  ===============  ===================================
 Layer       Global    Kit's global     800 um x 800 um windows under the
                       range            kit's 25% minimum (lowest window)
 ==========  ========  ===============  ===================================
-Activ       32.08%    35% to 55%       none
-GatPoly     24.24%    15% or more      (no local rule)
-Metal1      27.87%    35% to 60%       23 (20.1%)
-Metal2      19.64%    35% to 60%       41 (7.3%)
-Metal3      22.48%    35% to 60%       35 (6.8%)
-Metal4      23.16%    35% to 60%       34 (6.8%)
-Metal5       9.51%    35% to 60%       54 (2.4%)
+Activ       31.73%    35% to 55%       none
+GatPoly     24.76%    15% or more      (no local rule)
+Metal1      27.01%    35% to 60%       25 (18.9%)
+Metal2      19.01%    35% to 60%       41 (6.6%)
+Metal3      21.65%    35% to 60%       36 (6.9%)
+Metal4      22.36%    35% to 60%       34 (5.3%)
+Metal5       8.77%    35% to 60%       54 (2.7%)
 TopMetal1   10.36%    25% to 70%       (no local rule)
 TopMetal2    0.00%    25% to 70%       (no local rule)
 ==========  ========  ===============  ===================================
+
+On the 1.0 layout (runs r20 and r21) the same 13 rules failed, with 195
+markers.
 
 The deck measured the block as if it were the whole chip, over its own
 outline, so the global figures are the block's share, not the chip's. Over
 the block's area the chip must add:
 
-- Activ fill to reach 35% or more of Activ (the block has 32.08%),
+- Activ fill to reach 35% or more of Activ (the block has 31.73%),
 - metal fill on Metal1 to Metal5 to bring each to 35% or more globally and
   to 25% or more in every 800 um x 800 um window (the table gives each
   layer's emptiest window),
@@ -251,7 +254,7 @@ each within the kit's fill rules and outside the keep-out of the process
 monitor, if the chip's own rules keep fill out of it. The block's timing
 views and parasitics hold no fill: fill on Metal1 to Metal5 adds
 capacitance to the block's nets, so extract the chip with its fill before
-trusting the block's setup margin (+0.897 ns at the slow corner) to the
+trusting the block's setup margin (+1.315 ns at the slow corner, run r29) to the
 last tenth of a nanosecond. Equally, the grid's figures hold no fill on
 TopMetal1. None of the density figures above is an estimate: they come from
 the GDS, with the SRAMs' own layout merged.

@@ -24,10 +24,15 @@ ima-eco``, with the project's own scripts passing. That build was lost with
 its machine, so the release bars ran on a rebuild of the same flow inputs
 from a fresh clone of commit 5acd055 (run r29): ``SIGNOFF PASS ima`` and
 ``SIGNOFF PASS ima-eco`` with ``--release``, each ``record`` check equal to
-run r28's figures. Release 1.2 is declared once the kit's extra DRC rules
-and density rules have run to the end on its layouts. They were stopped
-before the end (run r31). On ``ima`` every part finished but
-``LU.c`` and ``LU.c1`` and the remaining 179 extra rules, with no marker outside the density rules.
+run r28's figures. The kit's extra DRC rules and density rules ran to the
+end on both blocks' layouts, rebuilt once more from the same flow inputs
+(run r32, after a first try had been stopped before the end, run r31): both
+DRC variants end ``SIGNOFF FAIL`` on the density minima alone, 198 markers
+in the 13 rules that 1.0 failed, which the chip must fill ("Dundalk-IMA
+integration notes", Fill and density), and none of the 862 rules of the
+main deck and the extra rules has a marker. The kit's antenna
+deck without its driver credit found no marker on either block (run r32).
+Release 1.2 is declared on these runs.
 
 What changed
 ~~~~~~~~~~~~
@@ -141,12 +146,9 @@ Open in 1.2
   simulator runs only on an edge; the cells' reset is level-sensitive, so
   the failure is taken as the simulation's start (run r30). No gate-level
   run from random values was made.
-- The kit's extra DRC rules and density rules have not run to the end on the
-  1.2 layouts (run r31, stopped; they ran to the end on 1.0, run r21). On
-  ``ima`` ``LU.c`` and ``LU.c1`` and the remaining 179 extra rules did not finish; on ``ima-eco``
-  only the density deck (the same 198 markers) and LU.a (no marker) finished. Both blocks break the density minima of 1.0, with 198 markers
-  each in the same 13 rules. The strict antenna deck has not run on the 1.2
-  GDS.
+- Both blocks break the density minima of 1.0, with 198 markers each in
+  the same 13 rules (run r32), so the DRC variants end ``SIGNOFF FAIL`` on
+  them alone; the chip fills over the block.
 - Utilization (53.7%), even ``D`` with odd ``I``, the upstream filler
   assumption and the density minima stand as in 1.1.
 

@@ -17,11 +17,12 @@ build folder, one call of `make signoff SIGNOFF_FLAGS=--record` built both
 blocks and ended `SIGNOFF PASS ima` and `SIGNOFF PASS ima-eco`, and the
 project's own scripts passed (run r28). On a rebuild of the same flow
 inputs from a fresh clone, both passed the release bars (`--release`, run
-r29) with every recorded figure equal. The kit's extra DRC rules and density rules (`make signoff-drc`, run r31)
-were stopped on the 1.2 layouts before they ended. On `ima` every part
-finished but LU.c and LU.c1 and the remaining 179 extra rules, with no marker outside the density rules.
-Release 1.2 is therefore not yet declared, and release 1.1 (runs r25 and
-r26) is the last declared release. What 1.2 changes, what it
+r29) with every recorded figure equal. The kit's extra DRC rules and
+density rules (`make signoff-drc`) then ran to the end on both 1.2 layouts,
+rebuilt from the same flow inputs (run r32): both end `SIGNOFF FAIL` on the
+density minima alone, which the chip must fill, as on 1.0 and 1.1, and no
+other rule has a marker.
+Release 1.2 is therefore declared. What 1.2 changes, what it
 leaves open and what 1.1 and 1.0 contained are in the release notes
 (`doc/release_notes.rst`) and below.
 
@@ -48,7 +49,7 @@ and the README, which no stage of the flow reads.
 | North-east keep-out 300 um x 300 um | no cells, no Metal1-5, no grid | empty | empty | floorplan check, r28 |
 | Signals Metal1-5; grid Metal5 and TopMetal1 | no other layer | as limited | as limited | routing check, r29 |
 | Cells (planned 31,000; sign-off bar 1.5 x 62,000) | <= 93,000 logic cells | 65,291 logic cells; 67,924 synthesized | 64,894; 67,793 | r29 `size` |
-| DRC and LVS (IHP, no waiver) | clean | clean (main deck) | clean (main deck) | r29 |
+| DRC and LVS (IHP, no waiver) | clean | clean (main deck, r29); the extra rules no marker, density minima only, the chip's to fill (r32) | clean (main deck) | r29, r32 |
 | Coverage, lines and branches | >= 90% | 99.59% and 98.66% | 99.59% and 98.64% | r29 `coverage` |
 | Mutants caught, all and control | >= 26 of 30, 14 of 20 | 28 of 30, 18 of 20 with the extra bench runs (r30); 26 and 17 by `design.json`'s runs alone, which bind at a release (r29) | 27 of 30, 18 of 20 | r29, r30 `mutants` |
 | ECO: no banned cell | none | none (banned-cell check) | none | r28 |
@@ -105,39 +106,34 @@ flow's DEF.
   cells' reset is level-sensitive, so this is taken as the simulation's
   start, not the RTL's (run r30); no gate-level run from random values was
   made.
-- The kit's extra DRC rules and density rules have not run to the end on
-  the 1.2 layouts (run r31, stopped at 00:05 after the release runs). On
-  `ima` the main deck (590 rules), the density deck and the extra rules
-  LU.a, LU.d, LU.d1 and the 88 metal, via, slot and fill rules finished
-  with no marker outside the density rules; LU.c and LU.c1 and the remaining 179 extra rules did not
-  finish. On `ima-eco` only the density deck (the same 198 markers) and LU.a (no marker) finished. They ran to the end on 1.0 only (run
-  r21). Each DRC variant takes 3.5 to 4 hours, and together they take
-  42 GB, so they cannot run beside a release run.
 - The kit's density rules fail on the block alone (198 markers on each
-  1.2 block, run r31, and 195 on each 1.0 block, runs r20 and r21; all
+  1.2 block, runs r31 and r32, and 195 on each 1.0 block, runs r20 and r21; all
   minima, none of them a maximum, in 13 rules;
   the DRC variants `-D variant=-drc` and `-D variant=-eco-drc` therefore end
   `SIGNOFF FAIL`, on these rules alone): the block carries no fill, and its
   global densities on 1.2 are Activ 31.7%, Metal1 27.0%, Metal2 19.0%,
   Metal3 21.7%, Metal4 22.4%, Metal5 8.8%, TopMetal1 10.4% and TopMetal2 0%
-  against minima of 35% (25% for the top metals); on 1.0 the 800 um
-  windows went down to 2.4% on Metal5. The chip must fill over the block ("Dundalk-IMA
+  against minima of 35% (25% for the top metals), and its 800 um windows
+  go down to 2.7% on Metal5 (run r32). The chip must fill over the block ("Dundalk-IMA
   integration notes", Fill and density); the block's parasitics hold no fill.
 - `SIGNOFF_PARALLEL=1` runs out of memory on a 48 GB machine (run r19). A
   release run beside a DRC variant left under 2 GB free at the release
   run's layout checks (run r20); the two DRC variants side by side took
-  42 GB (run r21). Each DRC variant takes 3.5 to 4 hours (`make signoff-drc`).
+  42 GB (run r21). Each DRC variant took 3.5 to 4 hours in run r21 and
+  95 and 115 minutes side by side on the current machine (run r32;
+  `make signoff-drc`).
 
-The kit's extra DRC rules ran to the end on both blocks' 1.0 layouts in
-the DRC variants (run r21; `make signoff-drc` runs them): none of the 862
+The kit's extra DRC rules ran to the end on both blocks' 1.2 layouts
+(run r32) and 1.0 layouts (run r21) in the DRC variants (`make
+signoff-drc` runs them): none of the 862
 rules of the main deck and the extra rules, the latch-up rules LU.a to LU.d1
 included, found a marker on `ima` or on `ima-eco`. The kit's SRAM is a
 black box to these decks, not checked inside.
 
 Checked beyond the sign-off command: the kit's antenna deck without its
 driver credit, as sign-off's notes on IHP give it, found no marker on the
-1.1 GDS of `ima` or of `ima-eco` (`make antenna-strict`, run r26), as on both 1.0
-blocks (run r20); it has not been run on the 1.2 GDS. CI (`bash
+1.2 GDS of `ima` or of `ima-eco` (`make antenna-strict`, run r32), as on
+both blocks of 1.1 (run r26) and 1.0 (run r20). CI (`bash
 tests/ci.sh` through `.ci/run`, empty HOME, `CI=true`) passed in 790 s at
 the landing of commit 5acd055, with the 1.2 RTL and its extra bench runs.
 On 1.1 it took 1,216 s on a fresh clone of commit b42e66f (10 passed,
@@ -184,7 +180,8 @@ ring models, outside CI), `check-cases` (the checks on bad inputs),
 `antenna-strict` (the kit's antenna deck without its driver credit, on both
 blocks' GDS, about 80 minutes each, outside CI; `antenna-strict-case`, its
 bad case, runs in CI), `signoff-drc` (the kit's extra DRC rules and density
-rules on both blocks through the sign-off command, about 3.5 hours each,
+rules on both blocks through the sign-off command, 1.5 to 2 hours each in
+run r32 and about 3.5 in run r21,
 outside CI; it ends `SIGNOFF FAIL` on the density minima, which are the
 chip's).
 
