@@ -432,8 +432,9 @@ that covers it. A row whose cover says "open" is not yet covered.
      - The plan gives at most three, and the bound for one path of ``k``
        follows from it, ``16 * ((3k - 2) * N_j + 3k) + T + 3``; the RTL is
        unchanged. The bench still checks the tighter ``(2k - 1)`` form.
-     - slot model run slots_three_paths (three paths only; four did not
-       finish); run slots_turns_plan reports the limit of two failing
+     - slot model runs slots_three_paths and slots_four_paths (three and
+       four paths; more were not checked); run slots_turns_plan reports the
+       limit of two failing
    * - D8
      - A path that waits at its boundary shows WAIT until its first slot has
        passed stage 1, so the registered pick can give it up to three slots,

@@ -348,30 +348,34 @@ and the start state chooses it, so every path is checked. The count
 ``n - SHARE * C`` restarts from zero whenever it would fall below zero, which
 checks every later start as well.
 
-==========================  ========================================================  =========  ======
-Run                         Configuration                                             States     Time
-==========================  ========================================================  =========  ======
-slots_window                window input, ``WINDOW = 8``, paths draining 2 and 2      590,096    28 s
+==========================  ========================================================  ===========  ======
+Run                         Configuration                                             States       Time
+==========================  ========================================================  ===========  ======
+slots_window                window input, ``WINDOW = 8``, paths draining 2 and 2      590,096      28 s
                             slots, one command, back-pressure
-slots_window_wide           window input, ``WINDOW = 16`` (``T = 13``), one path      439,054    4 s
+slots_window_wide           window input, ``WINDOW = 16`` (``T = 13``), one path      439,054      4 s
                             draining 2 slots, two commands
-slots_backpressure          any input, back-pressure, paths draining 2 and 2          1,317,258  52 s
+slots_backpressure          any input, back-pressure, paths draining 2 and 2          1,317,258    52 s
                             slots, one command, bounds and turn rule
-slots_seamless              three paths draining 3 and 2 slots and switching          2,625,006  51 s
+slots_seamless              three paths draining 3 and 2 slots and switching          2,625,006    51 s
                             seamlessly, no back-pressure, bounds
-slots_three_paths           three paths draining 2, 1 and 1 slots, bounds, turn       1,329,058  25 s
+slots_three_paths           three paths draining 2, 1 and 1 slots, bounds, turn       1,329,058    25 s
                             rule with ``TURN_LIMIT = 3``
-slots_turns_plan            as slots_three_paths with the plan's turn rule            miss       2 s
+slots_four_paths            four paths draining 2, 1, 1 and 1 slots, bounds, turn     63,115,281   1,301 s
+                            rule with ``TURN_LIMIT = 3`` (8 GB address space)
+slots_turns_plan            as slots_three_paths with the plan's turn rule            miss         2 s
                             (``TURN_LIMIT = 2``), must report it
-slots_wait_three_paths      as slots_three_paths, slot count of a waiting path with   226,917    5 s
+slots_turns_plan_four       as slots_four_paths with the plan's turn rule             miss         18 s
+                            (``TURN_LIMIT = 2``), must report it
+slots_wait_three_paths      as slots_three_paths, slot count of a waiting path with   226,917      5 s
                             ``WAIT_SLOT_LIMIT = 3``, no bounds or turn rule
-slots_wait_backpressure     as slots_backpressure, slot count with                    159,004    6 s
+slots_wait_backpressure     as slots_backpressure, slot count with                    159,004      6 s
                             ``WAIT_SLOT_LIMIT = 3``, no bounds or turn rule
-slots_wait_seamless         as slots_seamless, slot count with                        294,394    7 s
+slots_wait_seamless         as slots_seamless, slot count with                        294,394      7 s
                             ``WAIT_SLOT_LIMIT = 3``, no bounds
-slots_wait_limit_two        as slots_wait_three_paths with ``WAIT_SLOT_LIMIT = 2``,   miss       0 s
+slots_wait_limit_two        as slots_wait_three_paths with ``WAIT_SLOT_LIMIT = 2``,   miss         0 s
                             must report it
-==========================  ========================================================  =========  ======
+==========================  ========================================================  ===========  ======
 
 The slot runs were timed with four threads, in the same run as the
 Results below.
@@ -386,9 +390,10 @@ boundary and path 0 with a service slot, and then path 2 reaches its
 boundary. Path 0 takes a drain slot, path 2 takes two slots and sets the
 pointer to 0, past path 1, and path 0 takes two more, all before path 1 has
 had a slot. The plan now gives a limit of three, which
-``slots_three_paths`` checks with three paths (four paths did not finish in
-the time given to the run), and derives the bound for one of ``k`` paths
-from it. The model's bound checks passed in every run.
+``slots_three_paths`` checks with three paths and ``slots_four_paths`` with
+four, and derives the bound for one of ``k`` paths from it. With four paths
+the limit of two fails as well, and ``slots_turns_plan_four`` must report
+it. More than four draining paths were not checked. The model's bound checks passed in every run.
 
 The drain bounds still hold with the waiting-path term removed
 (``WAIT_COST = 0``) in the ``slots_seamless`` configuration, because their
@@ -443,7 +448,9 @@ Results
 The runs below are what ``make -C model`` checks. Times are wall-clock times
 of the checker alone with four threads, on a shared 15-core machine. They add
 up to 12 min 13 s, and the whole target, with generation and compilation,
-took 15 min 39 s. With the slot model's runs added it took 19 min 38 s.
+took 15 min 39 s. With the slot model's runs added it took 19 min 38 s, and
+with ``slots_four_paths`` and ``slots_turns_plan_four`` 36 minutes, on another
+machine of 15 cores, which also gave those two runs' times in the table.
 
 ==========================  ================================================  ===========  ======
 Run                         Configuration                                     States       Time

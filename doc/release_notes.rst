@@ -135,8 +135,8 @@ Open in 1.2
   ``ds_in_ready`` is still lowered for a drain, in at most one cycle in 16,
   because a drain slot needs a cycle that no input byte uses. The other
   paths keep 15 cycles in 16 (637.5 Mb/s).
-- The slot model checks the turn limit of three with three draining paths
-  only (design review D7).
+- The slot model checks the turn limit of three with three and four
+  draining paths, not more (design review D7).
 - The sign-off command counts ``design.json``'s runs alone at the release bars,
   where it counts 26 of 30 and 17 of 20 mutants. Mutants 8, 29, 99 and 106
   (1.1's 105) survive the whole bench, with the readings of 1.1 below.

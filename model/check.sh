@@ -83,6 +83,7 @@ window="INPUT_WINDOW=true CHECK_BOUNDS=false CHECK_TURNS=false"
 window_wide="$window WINDOW=16 PATHS=1 DRAIN_0=2 COMMANDS=2 BACKPRESSURE=false"
 seamless="PATHS=3 DRAIN_0=3 DRAIN_1=2 DRAIN_2=0 COMMANDS=0 BACKPRESSURE=false"
 three="PATHS=3 DRAIN_0=2 DRAIN_1=1 DRAIN_2=1 COMMANDS=0 BACKPRESSURE=false"
+four="PATHS=4 DRAIN_0=2 DRAIN_1=1 DRAIN_2=1 DRAIN_3=1 COMMANDS=0 BACKPRESSURE=false"
 debt="DRAIN_1=1 COMMANDS=0 CHECK_BOUNDS=false CHECK_TURNS=false"
 waits="CHECK_BOUNDS=false CHECK_TURNS=false"
 
@@ -232,10 +233,18 @@ else
     run slots_seamless ima_slots.m pass $seamless CHECK_TURNS=false
     run slots_three_paths ima_slots.m pass $three TURN_LIMIT=3
 
+    # The same with four draining paths: about 63 million states of 39 bytes
+    memory=8388608
+    run slots_four_paths ima_slots.m pass $four TURN_LIMIT=3
+    memory=4194304
+
     # The turn limit of two fails with three draining paths, so the plan gives three
     run slots_turns_plan ima_slots.m \
         "turn rule: a draining path gets too many slots between two of another" \
         $three CHECK_BOUNDS=false
+    run slots_turns_plan_four ima_slots.m \
+        "turn rule: a draining path gets too many slots between two of another" \
+        $four CHECK_BOUNDS=false
 
     # Slots for a path at its boundary
     run slots_wait_three_paths ima_slots.m pass $three $waits WAIT_SLOT_LIMIT=3

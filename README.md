@@ -84,8 +84,9 @@ flow's DEF.
   slot that its interleaver leaves empty during a change of depth (interface,
   Reconfiguration).
 - The slot model checks the turn limit of three (another draining path's
-  slots between two of one path) with three paths only; four did not finish
-  in the time given to the run (design review D7).
+  slots between two of one path) with three and with four draining paths
+  (63 million states for four); more than four were not checked (design
+  review D7).
 - The sign-off command takes at most twelve bench runs from `design.json`,
   and leaves the extra bench runs of `signoff/ima.toml` (`drain_shared`,
   `drain_full`, `drain_many`, `rises`) out of the coverage and mutant
