@@ -139,7 +139,9 @@ Open in 1.2
   draining paths, not more (design review D7).
 - The sign-off command counts ``design.json``'s runs alone at the release bars,
   where it counts 26 of 30 and 17 of 20 mutants. Mutants 8, 29, 99 and 106
-  (1.1's 105) survive the whole bench, with the readings of 1.1 below.
+  (1.1's 105) survive the whole bench, with the readings of 1.1 below;
+  equivalence runs of 29 and 106 on the whole design with a budget of
+  5,400 s ended without an answer (run r33).
 - With random two-state start values, four bench runs fail on the
   unchanged RTL. A probe traced it to the clock-gated entries of the context
   store and the page table, whose asynchronous reset an event-driven

@@ -31,3 +31,4 @@ r29,2026-12-22,5acd055,release runs,1.315,0,0.092,0,0,101462,1.917,release bars 
 r30,2026-12-22,1e6ec04,mutants,-,-,-,-,-,-,-,1.2 survivors 1 20 100 run through the bench: 100 fails the drain runs; new extra run rises kills 1 and 20; sign-off bench coverage and mutants with the extra runs: 28/30 and 18/20 (8 29 99 106 survive)
 r31,2026-12-22,5acd055,drc variants,-,-,-,-,-,-,-,extra DRC and density rules on the r29 build side by side (ima -j 8 and ima-eco -j 3) stopped at 00:05 before the end: ima main deck and extra rules but LU.c LU.c1 and the remaining 179 no marker; density 198 minima markers on each block in the 13 rules of 1.0; ima-eco only density and LU.a finished
 r32,2026-12-23,d3c5f2b,drc variants,1.315,0,0.092,-,-,-,-,extra DRC and density rules on a rebuild of r29's flow inputs (make all 6 min) side by side (ima -j 8 and ima-eco -j 3) to the end in 95 and 115 min: SIGNOFF FAIL on the 13 density minima rules alone (198 markers each); 862 main and extra rules no marker; strict antenna no marker on both GDS; slack and electrical pass with r28's figures (ima-eco setup +0.971 hold +0.112); 1.2 declared
+r33,2026-12-23,8bdcca8,mutant equivalence,-,-,-,-,-,-,-,mutants 29 and 106 (1.1 105) against the 1.2 RTL on the whole design from reset with 4 threads and a 5400 s budget: no answer (exit 2) after 3618 and 3498 s; both stay listed

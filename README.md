@@ -98,7 +98,8 @@ flow's DEF.
 - Four mutants survive the whole bench: 8, 29 and 99 as in 1.1, and 106,
   which is 1.1's 105 under the new draw. Their reasons (release notes) are
   readings of the RTL; equivalence runs of 8, 29 and 105 against the RTL
-  ended without an answer (runs r18 and r27), and 99 changes only an order
+  ended without an answer (runs r18 and r27), and so did 29 and 106 on the
+  1.2 RTL with a budget of 5,400 s (run r33); 99 changes only an order
   that the interface leaves free.
 - With two-state start values drawn at random, four bench runs fail on
   the unchanged RTL. A probe traced this to the clock-gated entries of the
