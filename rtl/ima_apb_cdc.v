@@ -123,12 +123,18 @@ module ima_apb_cdc (
         if (!apb_rst_n) begin
             apb_state     <= APB_IDLE;
             request       <= 1'b0;
-            reset_ack     <= 1'b0;
+            // An APB side in reset acknowledges the core's reset flag, so
+            // that a core that left its reset first is not held flagged
+            reset_ack     <= 1'b1;
             start_pending <= 1'b0;
             failed        <= 1'b0;
             settle_count  <= 2'd0;
         end else begin
-            reset_ack <= core_flag_sync;
+            // Follow the flag once the synchronizer holds samples taken
+            // after the reset
+            if (settled) begin
+                reset_ack <= core_flag_sync;
+            end
 
             if (!settled) begin
                 settle_count <= settle_count + 2'd1;

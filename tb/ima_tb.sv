@@ -214,6 +214,7 @@ module ima_tb;
                 "pool": watchdog_cycles = 200000;
                 "depths": watchdog_cycles = 150000 + deep_cycles;
                 "switches": watchdog_cycles = 60000;
+                "reset": watchdog_cycles = 40000;
                 "random": watchdog_cycles = 70000;
                 "apb": watchdog_cycles = 150000;
                 "drain_shared", "drain_full": watchdog_cycles = 100000;
@@ -1772,8 +1773,10 @@ module ima_tb;
             int pulses;
             int depth[5];
             int recovery_depth[4];
+            int apb_lag[12];
             depth = '{5, 5, 7, 7, 9};
             recovery_depth = '{1, 7, 11, 17};
+            apb_lag = '{8, 9, 10, 11, 12, 14, 17, 23, 40, 150, 700, 2000};
             core_reset(8);
             for (int tag = 0; tag < 5; tag++) begin
                 start_path(tag, make_config(4 + tag, 2 * (4 + tag) + 1, 1, 1), 8'h01, 8'h02);
@@ -1878,6 +1881,11 @@ module ima_tb;
                 reg_check(ADDRESS_FREE_LO);
             end
 
+            // Power up with rst_n released ahead of apb_rst_n
+            progress("power-up with rst_n released ahead of apb_rst_n");
+            foreach (apb_lag[index])
+                power_up_core_first(apb_lag[index]);
+
             // Restart traffic after the resets
             progress("recovery");
             core_reset(3);
@@ -1892,6 +1900,49 @@ module ima_tb;
             traffic_on[0] = 1;
             traffic_on[1] = 1;
             wait_cycles(2000);
+        endtask
+
+        // Lower both resets with both clocks running, as at power-up, release rst_n, and release
+        // apb_rst_n lag clk cycles later. The accesses that follow at once must all be served.
+        task automatic power_up_core_first(int lag);
+            bit [31:0] value;
+            bit [31:0] id;
+            bit slave_error;
+            bit id_error;
+
+            // Hold both resets
+            @(posedge clk);
+            #(half_ns * 0.8);
+            rst_n = 1'b0;
+            apb_rst_n = 1'b0;
+            apb_psel = 1'b0;
+            apb_penable = 1'b0;
+            repeat (8) @(posedge clk);
+
+            // Release the core, then the APB side
+            #(half_ns * 0.8);
+            rst_n = 1'b1;
+            repeat (lag) @(posedge clk);
+            @(posedge apb_clk);
+            #(apb_period_ns * 0.3);
+            apb_rst_n = 1'b1;
+
+            // Read ID in the first APB cycle after the release
+            apb_transfer(0, ADDRESS_ID, 0, -1, 0, 0, 0, id, id_error);
+            if (id_error || id != ID_VALUE)
+                error($sformatf("ID read in the first APB cycle after apb_rst_n, which rose %0d clk cycles after rst_n: pslverr %0d, 0x%08x",
+                                lag, id_error, id));
+
+            // Write and read back at once
+            apb_transfer(1, address_pcfg(6), make_config(4, 2 * lag + 1, 1, 1), -1, 1, 0, 0, value, slave_error);
+            if (slave_error)
+                error($sformatf("PCFG write right after apb_rst_n, %0d clk cycles after rst_n, ended with pslverr", lag));
+            apb_transfer(0, address_pcfg(6), 0, -1, 1, 1, 32'hFFFF_FFFF, value, slave_error);
+            if (slave_error)
+                error($sformatf("PCFG read right after apb_rst_n, %0d clk cycles after rst_n, ended with pslverr", lag));
+            reg_check(ADDRESS_BANK_DIR);
+            reg_check(ADDRESS_RESULT);
+            progress($sformatf("apb_rst_n %0d clk cycles after rst_n: ID reads 0x%08x, pslverr %0d", lag, id, id_error));
         endtask
 
         // Exercise the register map and APB errors
