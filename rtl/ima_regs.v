@@ -131,7 +131,11 @@ module ima_regs #(
     wire        empty_of_path   = path_empty[path];
     wire [29:0] active_of_path  = path_config[30*path+:30];
     wire [29:0] pending_of_path = pending_config[30*path+:30];
-    wire        allocated       = pending_allocated[path];
+    // A pending map that becomes active in this clock is no longer pending,
+    // so that every reader sees the state and the pending bit of one clock
+    wire [31:0] map_activated;
+    wire [31:0] pending_now     = pending_allocated & ~map_activated;
+    wire        allocated       = pending_now[path];
     wire [17:0] discarded       = discarded_count[18*path+:18];
 
     // Split the command word
@@ -349,30 +353,36 @@ module ima_regs #(
 
     wire [2:0]  owner_state      = path_state[3*command_owner+:3];
 
-    // Track the pending map of every path
-    reg [31:0] allocated_clear;
-    reg [31:0] allocated_set;
+    // Watch for the pending map becoming active at a boundary or a drain end,
+    // in the clock in which path_state shows the new state
+    reg [31:0] activated;
     reg [2:0]  state_before;
     reg [2:0]  state_now;
-    reg        map_activated;
+    reg        leaves_wait;
     reg        discarding;
     integer    index;
     always @(*) begin
-        allocated_clear = 32'd0;
-        allocated_set   = 32'd0;
-
-        // Watch for the pending map becoming active at a boundary or a drain end
+        activated = 32'd0;
         for (index = 0; index < 32; index = index + 1) begin
-            state_before  = previous_state[3*index+:3];
-            state_now     = path_state[3*index+:3];
-            map_activated = (state_before == WAIT && state_now != WAIT && state_now != DRAIN)
-                         || (state_before == DRAIN && state_now != DRAIN);
-            discarding    = (discard_hold && discard_hold_path == index[4:0])
-                         || (discard_accepted && command_owner == index[4:0]);
-            if (map_activated && !(state_now == IDLE && discarding)) begin
-                allocated_clear[index] = 1'b1;
+            state_before = previous_state[3*index+:3];
+            state_now    = path_state[3*index+:3];
+            leaves_wait  = (state_before == WAIT && state_now != WAIT && state_now != DRAIN)
+                        || (state_before == DRAIN && state_now != DRAIN);
+            discarding   = (discard_hold && discard_hold_path == index[4:0])
+                        || (discard_accepted && command_owner == index[4:0]);
+            if (leaves_wait && !(state_now == IDLE && discarding)) begin
+                activated[index] = 1'b1;
             end
         end
+    end
+    assign map_activated = activated;
+
+    // Track the pending map of every path
+    reg [31:0] allocated_clear;
+    reg [31:0] allocated_set;
+    always @(*) begin
+        allocated_clear = map_activated;
+        allocated_set   = 32'd0;
 
         // Apply command outcomes
         if (sequence_state == ALLOCATING && alloc_done && alloc_result == DONE) begin

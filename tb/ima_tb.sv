@@ -154,8 +154,20 @@ module ima_tb;
     bit last_pulsed;
     int quickest_waits = 1000;
 
+    // Chain APB accesses with no idle cycle between them
+    bit apb_chain = 0;
+    realtime apb_end_time = -1.0;
+
     // Number the protocol counterexamples
     localparam int PROTOCOL_CASES = 19;
+
+    // Sweep the cycle at which a committed map takes over. A back-to-back access takes about 20 clk
+    // cycles, so 24 offsets carry the takeover past every cycle of one access.
+    localparam int HANDOVER_OFFSETS = 24;
+
+    // Count the takeovers and the accesses judged during them
+    int handover_accesses_judged = 0;
+    int handovers_done = 0;
 
     // Count errors
     int bench_errors = 0;
@@ -213,7 +225,7 @@ module ima_tb;
                 "review": watchdog_cycles = 160000;
                 "pool": watchdog_cycles = 200000;
                 "depths": watchdog_cycles = 150000 + deep_cycles;
-                "switches": watchdog_cycles = 60000;
+                "switches": watchdog_cycles = 250000;
                 "reset": watchdog_cycles = 40000;
                 "random": watchdog_cycles = 70000;
                 "apb": watchdog_cycles = 150000;
@@ -679,7 +691,9 @@ module ima_tb;
             last_pulsed = 0;
             if (write && address >= ADDRESS_PATHS && address < ADDRESS_DISCARDED && address % 16 == 8)
                 commands_issued++;
-            @(negedge apb_clk);
+            // Start in the cycle that ended the last access when chained
+            if (!(apb_chain && $realtime == apb_end_time))
+                @(negedge apb_clk);
             reset_at_start = rst_n !== 1'b1;
             recent_reset = $realtime - core_release_time < 12.0 * apb_period_ns;
             apb_psel = 1'b1;
@@ -753,6 +767,7 @@ module ima_tb;
             @(negedge apb_clk);
             apb_psel = 1'b0;
             apb_penable = 1'b0;
+            apb_end_time = $realtime;
         endtask
 
         // Access registers through the model
@@ -2681,6 +2696,193 @@ module ima_tb;
             wait_switch_over(8);
             wait_cycles(40);
             check_all_registers(1);
+
+            handovers();
+        endtask
+
+        // Commit maps to tag 15 in both directions over and over, each taking over at a swept cycle
+        // during back-to-back accesses: first with the input otherwise idle, then beside two paths of
+        // each direction at full rate
+        task automatic handovers();
+            int judged;
+            int changes;
+            int errors_before;
+            string input_text;
+            errors_before = bench_errors;
+            progress("handovers: I = 4, Q = 3, D 3 to 7 and back on paths 15 and 31 under back-to-back accesses");
+
+            // Start tag 15 beside two paths in each direction
+            core_reset(4);
+            start_path(13, make_config(5, 7, 2, 1), 8'h04, 8'h08);
+            start_path(14, make_config(8, 9, 1, 1), 8'h04, 8'h08);
+            start_path(15, make_config(4, 3, 3, 1), 8'h01, 8'h02);
+            start_path(29, make_config(5, 7, 2, 1), 8'h40, 8'h80);
+            start_path(30, make_config(8, 9, 1, 1), 8'h40, 8'h80);
+            start_path(31, make_config(4, 3, 3, 1), 8'h10, 8'h20);
+            only_sources(-1, -1);
+            set_traffic(100, 100, 0, 0);
+
+            // Rise and drain at each offset. A fault leaves the path's state unknown, so the sweep
+            // ends at the first.
+            for (int busy = 0; busy < 2 && bench_errors == errors_before; busy++) begin
+                for (int tag = 13; tag < 15; tag++) begin
+                    source_on[0][tag] = busy;
+                    source_on[1][tag] = busy;
+                    weight[0][tag] = 1;
+                    weight[1][tag] = 1;
+                end
+                traffic_on[0] = busy;
+                traffic_on[1] = busy;
+                input_text = busy ? "two paths at full rate" : "input otherwise idle";
+                for (int number = 15; number < 32 && bench_errors == errors_before; number += 16) begin
+                    judged = handover_accesses_judged;
+                    changes = 0;
+                    for (int offset = 0; offset < HANDOVER_OFFSETS && bench_errors == errors_before; offset++) begin
+                        handover(number, make_config(4, 7, 3, 1), offset);
+                        if (bench_errors == errors_before)
+                            handover(number, make_config(4, 3, 3, 1), offset);
+                        changes++;
+                    end
+                    progress($sformatf("path %0d, %s: %0d rises and drains, %0d accesses judged", number, input_text,
+                                       changes, handover_accesses_judged - judged));
+                end
+            end
+            stop_traffic();
+            wait_cycles(100);
+            check_all_registers(1);
+        endtask
+
+        // Commit a map to a path stopped in mid-codeword, then send the rest of the codeword offset
+        // cycles into a run of back-to-back accesses. Upstream, and for a seamless rise, the old
+        // map's span follows, so that the path gets back to RUN.
+        task automatic handover(int number, bit [31:0] value, int offset);
+            int direction;
+            int tag;
+            int middle;
+            int errors_before;
+            longint count;
+            bit [31:0] active;
+            string label;
+            errors_before = bench_errors;
+            direction = number / 16;
+            tag = number % 16;
+            active = model.paths[number].acfg;
+            middle = is_seamless(active, value) ? STATE_SWITCH : STATE_DRAIN;
+            label = middle == STATE_SWITCH ? "rise" : "drain";
+            label = $sformatf("%s of path %0d at offset %0d", label, number, offset);
+
+            // Allocate the new map
+            reg_write(address_pcfg(number), value);
+            command(number, OP_ALLOC, direction ? 8'h10 : 8'h01, direction ? 8'h20 : 8'h02, RESULT_DONE, 0);
+
+            // Commit in mid-codeword
+            if (model.paths[number].position == 0)
+                feed_path(number, 1);
+            count = config_q(active) * config_i(active) - model.paths[number].position;
+            if (direction == 1 || middle == STATE_SWITCH)
+                count += span_of(active);
+            apb_chain = 1;
+            command(number, OP_COMMIT, 0, 0, RESULT_DONE, 0);
+
+            // Send the bytes while the accesses run, each run starting one kind of access later
+            handovers_done++;
+            fork
+                handover_accesses(number, middle, handovers_done % 4, label);
+                begin
+                    wait_cycles(offset);
+                    for (longint index = 0; index < count; index++)
+                        forced[direction].push((tag << 8) | $urandom_range(255));
+                end
+            join
+            apb_chain = 0;
+            if (bench_errors != errors_before)
+                return;
+
+            // Check the result of the last refusal
+            model.set_result(RESULT_REFUSED, number, 1);
+            reg_check(ADDRESS_RESULT);
+
+            // Let the change end in the model too
+            if (middle == STATE_DRAIN && direction == 0) begin
+                wait_drain(number);
+            end else begin
+                while (model.paths[number].state != STATE_RUN || model.paths[number].switch_on || model.paths[number].old_live)
+                    feed_path(number, 4);
+                wait_cycles(16);
+                reg_check(address_status(number));
+                reg_check(address_acfg(number));
+            end
+        endtask
+
+        // Present bytes of one path ahead of the other sources, and wait until the last is taken
+        task automatic feed_path(int number, int count);
+            for (int index = 0; index < count; index++)
+                forced[number / 16].push(((number % 16) << 8) | $urandom_range(255));
+            while (forced[number / 16].size() > 0 || (present_valid[number / 16] && present_tag[number / 16] == number % 16))
+                wait_cycles(1);
+        endtask
+
+        // Run back-to-back accesses to a path while its committed map takes over: COMMIT, STATUS,
+        // RELEASE and STATUS in turn, from the one numbered first. Every command must be refused, in
+        // WAIT, in the middle state and back in RUN, where no map is pending. STATUS must go from WAIT
+        // through the middle state to RUN, with the pending bit in WAIT and DRAIN only. Four accesses
+        // follow the first RUN, and the first fault ends the run.
+        task automatic handover_accesses(int number, int middle, int first, string label);
+            int order[3];
+            int rank;
+            int place;
+            int left;
+            int state;
+            int kind;
+            int errors_before;
+            bit [31:0] value;
+            bit slave_error;
+            string previous;
+            string operation_name;
+            order = '{STATE_WAIT, middle, STATE_RUN};
+            rank = 0;
+            left = -1;
+            previous = "no earlier read";
+            errors_before = bench_errors;
+            for (int step = 0; step < 240 && left != 0 && bench_errors == errors_before; step++) begin
+                handover_accesses_judged++;
+                kind = (step + first) % 4;
+
+                // Expect every command refused
+                if (kind % 2 == 0) begin
+                    operation_name = kind == 0 ? "COMMIT" : "RELEASE";
+                    apb_transfer(1, address_cmd(number), make_command(kind == 0 ? OP_COMMIT : OP_RELEASE, 0, 0), -1, 0, 0, 0,
+                                 value, slave_error);
+                    if (!slave_error)
+                        error($sformatf("%s: %s ended without pslverr; STATUS before it read %s", label, operation_name,
+                                        previous));
+                end
+
+                // Judge the state order and the pending bit
+                if (kind % 2 == 1) begin
+                    apb_transfer(0, address_status(number), 0, -1, 0, 0, 0, value, slave_error);
+                    state = int'(value[2:0]);
+                    place = -1;
+                    for (int index = 0; index < 3; index++)
+                        if (order[index] == state)
+                            place = index;
+                    if (slave_error || value[31:5] != 0 || place < rank
+                        || value[3] != (state == STATE_WAIT || state == STATE_DRAIN))
+                        error($sformatf("%s: STATUS reads 0x%02x after %s; expected WAIT, %s, RUN in turn, the pending bit in WAIT and DRAIN only",
+                                        label, value, previous, state_name(middle)));
+                    if (place > rank)
+                        rank = place;
+                    if (state == STATE_RUN && left < 0)
+                        left = 5;
+                    previous = $sformatf("0x%02x", value);
+                end
+
+                // Count down the accesses after the first RUN
+                if (left > 0)
+                    left--;
+            end
+            if (left != 0 && bench_errors == errors_before)
+                error($sformatf("%s: STATUS never showed RUN", label));
         endtask
 
         // Run N1 and N4 on tag 7 from a fresh core
