@@ -41,7 +41,8 @@ GRT_FILES := flow/route.mk flow/sram_antennas.tcl flow/congestion.py
 ROUTE_FILES := flow/route.mk flow/fill.tcl flow/report_timing.tcl flow/write_def.tcl
 FINAL_FILES := flow/report_timing.tcl flow/picture.tcl
 GDS_FILES := flow/gds_pins.py
-HANDOFF_FILES := flow/handoff.tcl flow/handoff_rules.py flow/kit_update.py flow/pin_table.py
+HANDOFF_FILES := flow/handoff.tcl flow/cut_resistance.tcl flow/abstract.py flow/check_floorplan.tcl \
+                 flow/handoff_rules.py flow/kit_update.py flow/pin_table.py
 
 # A stage reruns when the hash of its inputs' content changes
 fingerprint = $(shell { echo '$(2)'; cat $(1); } | sha256sum | cut -c1-16)
@@ -226,6 +227,11 @@ define handoff_views
 	    echo "$$4: $$3 at $$1 in $$((SECONDS - start)) s"; \
 	}; \
 	session typ - "netlist lef" views; \
+	IMA_KEEPOUT=$(IMA_KEEPOUT) python3 flow/abstract.py $(3)/ima_occupied.lef $(3)/ima.lef \
+	    && rm $(3)/ima_occupied.lef || exit 1; \
+	IMA_STAGE=abstract IMA_LEF=$(3)/ima.lef $(LAYOUT_TOOL) -exit flow/check_floorplan.tcl > $(3)/abstract.log 2>&1 \
+	    || { tail -5 $(3)/abstract.log; exit 1; }; \
+	grep "keepout_abstract" $(3)/abstract.log; \
 	for corner in slow typ fast; do session $$corner - spef spef_$$corner; done; \
 	for mode in func shift; do \
 	    session typ $$mode sdc sdc_$$mode; \
@@ -257,6 +263,12 @@ check-cases: | $(KIT_UPDATE_STAMP)
 	    $(LAYOUT_TOOL) -exit flow/check_floorplan.tcl > $(OUT)/flipped_sram.check 2>&1; then \
 	    echo "the floorplan check passed a flipped SRAM"; exit 1; fi
 	grep "FAIL macro_orientation" $(OUT)/flipped_sram.check
+	@if IMA_STAGE=abstract IMA_LEF=tests/cases/covered_keepout.lef \
+	    $(LAYOUT_TOOL) -exit flow/check_floorplan.tcl > $(OUT)/covered_keepout.check 2>&1; then \
+	    echo "the floorplan check passed an abstract that covers the keep-out"; exit 1; fi
+	grep "FAIL keepout_abstract" $(OUT)/covered_keepout.check
+	@if python3 flow/eco_rules.py tests/cases/eco_corner_missing.toml; then \
+	    echo "the ECO took a configuration without the slow corner's rules"; exit 1; fi
 	@test -f $(RESULTS)/3_place.odb || { echo "no placed design in $(RESULTS): make place"; exit 1; }
 	@if IMA_STAGE=place IMA_DB=$(RESULTS)/3_place.odb IMA_SDC=tests/cases/unmatched_names.sdc \
 	    IMA_REPORT=$(OUT)/unmatched_names $(LAYOUT_TOOL) -exit flow/checks.tcl > $(OUT)/unmatched_names.checks 2>&1; then \
@@ -308,7 +320,8 @@ kit-update-cases:
 ECO_OUT := $(OUT)/eco
 ECO_ORFS_RESULTS := $(ORFS_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/eco
 ECO_PLATFORM := $(CURDIR)/$(KIT_UPDATE_DIR)/platform
-ECO_KEY := $(call fingerprint,flow/eco.tcl flow/route_layers.tcl flow/gds_pins.py $(FUNC_SDC),$(GDS_KEY) $(KIT_UPDATE_STAMP))
+ECO_KEY := $(call fingerprint,flow/eco.tcl flow/eco_rules.py signoff/layout-eco.toml flow/cut_resistance.tcl flow/route_layers.tcl \
+           flow/gds_pins.py $(FUNC_SDC),$(GDS_KEY) $(KIT_UPDATE_STAMP))
 ECO_STAMP := $(STAMPS)/eco-$(ECO_KEY)
 ORFS_ECO := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(ORFS_HOME) FLOW_VARIANT=eco \
             PLATFORM_DIR=$(ECO_PLATFORM) TECH_LEF=$(ECO_PLATFORM)/lef/sg13g2_tech.lef \
@@ -316,13 +329,14 @@ ORFS_ECO := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(OR
             YOSYS_EXE=$(shell command -v yosys)
 # The ECO repairs hold only below 0.05 ns, half the flow's margin: the flow's
 # margin also covers the wires that detailed routing moves, and the ECO
-# times the extracted final wires.
+# times the extracted final wires of each corner on that corner's rules.
 eco: $(ECO_STAMP)
 $(ECO_STAMP): | $(GDS_STAMP) $(KIT_UPDATE_STAMP)
 	@echo "== ECO on the kit update in $(ECO_OUT)"
 	rm -rf $(ECO_OUT) $(ECO_ORFS_RESULTS) $(STAMPS)/eco-*
 	mkdir -p $(ECO_OUT) $(ECO_ORFS_RESULTS)
-	IMA_KIT_PLATFORM=$(ECO_PLATFORM) IMA_KIT_DIR=$(KIT_UPDATE_DIR) IMA_FROZEN_DEF=$(RESULTS)/6_final.def \
+	rules=$$(python3 flow/eco_rules.py signoff/layout-eco.toml) || exit 1; \
+	IMA_ECO_RULES="$$rules" IMA_KIT_PLATFORM=$(ECO_PLATFORM) IMA_KIT_DIR=$(KIT_UPDATE_DIR) IMA_FROZEN_DEF=$(RESULTS)/6_final.def \
 	    IMA_SDC=$(FUNC_SDC) IMA_ECO_DIR=$(ECO_OUT) IMA_ECO_DB=$(ECO_ORFS_RESULTS)/6_1_fill.odb \
 	    IMA_ECO_HOLD_MARGIN=0.05 $(LAYOUT_TOOL) -exit flow/eco.tcl > $(ECO_OUT)/eco.log 2>&1 \
 	    || { tail -20 $(ECO_OUT)/eco.log; exit 1; }

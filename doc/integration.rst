@@ -23,7 +23,8 @@ File                      Contents
                           layers
 ``ima.lef``               abstract: outline, pins, supply pins on
                           TopMetal1, Metal1 to TopMetal1 blocked over the
-                          die
+                          die but for the keep-out (below), which the
+                          outline on OVERLAP also leaves out
 ``ima.v``                 routed netlist with every instance of the layout
                           (fillers, decaps and antenna diodes included) and
                           eight ``RM_IHPSG13_1P_2048x64_c2_bm_bist``

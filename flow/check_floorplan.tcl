@@ -1,7 +1,10 @@
 # Floorplan and scan check
 
-# Read the layout, as a database or as DEF
-if {[info exists ::env(IMA_DEF)]} {
+# Read the layout, as a database, as DEF or as the written abstract
+if {$::env(IMA_STAGE) eq "abstract"} {
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(IMA_LEF)
+} elseif {[info exists ::env(IMA_DEF)]} {
     read_lef $::env(TECH_LEF)
     read_lef $::env(SC_LEF)
     foreach lef $::env(ADDITIONAL_LEFS) {
@@ -12,11 +15,8 @@ if {[info exists ::env(IMA_DEF)]} {
     read_db $::env(IMA_DB)
 }
 set stage $::env(IMA_STAGE)
-set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-set micron [expr {double([$block getDefUnits])}]
-set die [$block getDieArea]
-set core [$block getCoreArea]
+set micron [expr {double([$tech getDbUnitsPerMicron])}]
 set failures 0
 set misses 0
 
@@ -69,6 +69,47 @@ proc covers {a b} {
     expr {$ax1 <= $bx1 && $ay1 <= $by1 && $ax2 >= $bx2 && $ay2 >= $by2}
 }
 
+# Check the abstract: no shape in the keep-out on any layer, and an outline
+# on OVERLAP that leaves it out
+if {$stage eq "abstract"} {
+    set master [[ord::get_db] findMaster ima]
+    if {$master eq "NULL"} {
+        puts "FAIL keepout_abstract: no macro ima in $::env(IMA_LEF)"
+        exit 1
+    }
+    puts "Checking the abstract $::env(IMA_LEF)"
+    set size [expr {round($::env(IMA_KEEPOUT) * $micron)}]
+    set keepout [list [expr {[$master getWidth] - $size}] [expr {[$master getHeight] - $size}] \
+                     [$master getWidth] [$master getHeight]]
+    set inside {}
+    set outline 0
+    foreach shape [$master getObstructions] {
+        set layer [[$shape getTechLayer] getName]
+        if {$layer eq "OVERLAP"} {
+            incr outline
+        }
+        if {[overlaps [box $shape] $keepout]} {
+            lappend inside "obstruction on $layer"
+        }
+    }
+    foreach port [$master getMTerms] {
+        foreach pin [$port getMPins] {
+            foreach shape [$pin getGeometry] {
+                if {[overlaps [box $shape] $keepout]} {
+                    lappend inside "[$port getName] on [[$shape getTechLayer] getName]"
+                }
+            }
+        }
+    }
+    verdict keepout_abstract [expr {[llength $inside] == 0 && $outline > 0}] \
+        "[llength $inside] shapes in the keep-out [lrange $inside 0 5], $outline outline rectangles on OVERLAP"
+    puts "$failures failed, $misses listed misses"
+    exit [expr {$failures > 0}]
+}
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
 puts "Checking the $stage layout of [$block getName]"
 
 # Measure the utilization of cells and macros over the core

@@ -28,15 +28,24 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 set banned [split [string trim [read [open $::env(IMA_KIT_DIR)/banned.txt]]] "\n"]
 set_dont_use [concat $::env(DONT_USE_CELLS) $banned]
 
-# Extract with the updated rules and time the functional mode
+# Extract the slow and fast corners with the rules of sign-off's ECO
+# configuration, the cuts at the updated technology LEF's resistance, and
+# time the functional mode
+source $::env(IMA_FLOW_DIR)/cut_resistance.tcl
 proc extract_and_time {name} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(IMA_KIT_PLATFORM)/rcx_patterns.rules
-    write_spef $::env(IMA_ECO_DIR)/$name.spef
-    read_spef $::env(IMA_ECO_DIR)/$name.spef
+    restore_cut_resistance $::env(IMA_KIT_PLATFORM)/lef/sg13g2_tech.lef
+    foreach {corner rules} $::env(IMA_ECO_RULES) {
+        puts "eco: $name $corner corner on $rules"
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $rules
+        write_spef $::env(IMA_ECO_DIR)/${name}_$corner.spef
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(IMA_ECO_DIR)/${name}_$corner.spef
+    }
     set setup [worst_slack -max -scene slow]
     set hold [worst_slack -min -scene fast]
-    puts "eco: $name setup [format %.3f $setup] ns at slow, hold [format %.3f $hold] ns at fast"
+    puts "eco: $name setup [format %.3f $setup] ns at slow on max rules, hold [format %.3f $hold] ns at fast on min rules"
     report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
     set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
                           + [sta::max_fanout_violation_count]}]

@@ -14,26 +14,13 @@ if {"netlist" in $views} {
     write_verilog $out/ima.v
 }
 if {"lef" in $views} {
-    write_abstract_lef -bloat_occupied_layers $out/ima.lef
+    write_abstract_lef -bloat_occupied_layers $out/ima_occupied.lef
 }
 
 # Extract this corner's wires
 if {"spef" in $views} {
-    # Give the cuts the technology LEF's resistance again, as sign-off does.
-    # The platform's set_layer_rc left a tenth of it in the database.
-    set tech [ord::get_db_tech]
-    set layer NULL
-    set lef [open $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef]
-    while {[gets $lef line] >= 0} {
-        if {[regexp {^(\S+)\s*(\S*)} $line -> keyword name]} {
-            set layer [expr {$keyword eq "LAYER" ? [$tech findLayer $name] : "NULL"}]
-        }
-        if {$layer ne "NULL" && [$layer getType] eq "CUT" && [regexp {^\s+RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
-            $layer setResistance $ohms
-            puts "cut [$layer getName] $ohms ohm"
-        }
-    }
-    close $lef
+    source $::env(IMA_FLOW_DIR)/cut_resistance.tcl
+    restore_cut_resistance $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
 
     set rules $::env(IMA_RULES)
     define_process_corner -ext_model_index 0 X
