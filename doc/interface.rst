@@ -80,7 +80,9 @@ Port                   Dir   Width  Clock     Description
 =====================  ====  =====  ========  ===========================================
 
 A transfer happens on a rising edge of ``clk`` at which both ``valid`` and
-``ready`` are high. ``*_out_data`` and ``*_out_tag`` hold while
+``ready`` are high. A source may lower ``*_in_valid``, or change its byte and
+tag, while ``*_in_ready`` is low, because only transfers count.
+``*_out_data`` and ``*_out_tag`` hold while
 ``*_out_valid`` is high and ``*_out_ready`` is low. Hold ``scan_en`` and
 ``scan_mode`` low in functional mode.
 
@@ -129,7 +131,9 @@ Registers are 32 bits wide and word aligned. Fields not listed read as zero
 and ignore writes. Every access goes to the core side, with wait states, and
 takes about ten ``apb_clk`` cycles. ``ALLOC`` and ``COMMIT`` take up to about
 650 and 400 ``clk`` cycles more, for the depth's constants and the page-table
-walk.
+walk. ``COMMIT`` and ``DISCARD`` also wait, with wait states, for a cycle in
+which their direction's output buffer has room, so under output back-pressure
+they last as long as the output stays stalled.
 
 =====================  ======  ====================================================
 Address                Access  Register
@@ -174,11 +178,20 @@ Bits         Meaning
 mask [23:16]. The operations are 1 ALLOC, 2 RELEASE, 3 COMMIT and 4 DISCARD.
 
 ``RESULT`` codes: 0 done, 1 refused in this state, 2 bad configuration,
-3 bad bank masks, 4 too few free pages, 5 bad operation or address.
+3 bad bank masks, 4 too few free pages, 5 bad operation or address. Where
+several codes apply to one command, ``RESULT`` holds the lowest.
 
-Any access to an address that is not listed, or not word aligned, a write to a
-read-only register and a refused command end with ``apb_pslverr`` and change
-nothing. A refused access changes nothing but ``RESULT``.
+An access to an address that is not listed or not word aligned, a write to a
+read-only register, a refused write and a refused command end with
+``apb_pslverr`` and change nothing but ``RESULT``:
+
+- An unlisted address or a write to a read-only register sets code 5, with
+  the path field set to the addressed path in the path blocks (0x200 to
+  0x3FF and 0x400 to 0x47F) and to 0 elsewhere.
+- A refused ``PCFG`` or ``BANK_DIR`` write sets code 1.
+- An unaligned access leaves ``RESULT`` as it was.
+
+An access that succeeds and is not a command also leaves ``RESULT`` as it was.
 
 Path states
 -----------
@@ -242,8 +255,11 @@ pending map becomes active and the path starts empty with branch 0 of block 0
 (RUN, or IDLE when ``EN = 0``). In RUN the path goes to WAIT, and the change
 takes effect at the next codeword boundary of its input: right away if the
 path's last byte ended a codeword, else after the byte that ends the current
-codeword. A byte that the input accepts after the ``COMMIT`` access has
-completed and that starts a codeword is always in the new configuration.
+codeword. The core takes the command in one cycle of the access, and the
+change takes effect at the first boundary from that cycle on, so a boundary
+that the path reaches during the access may or may not be the one. A byte
+that the input accepts after the ``COMMIT`` access has completed and that
+starts a codeword is always in the new configuration.
 
 ``DISCARD`` drops every stored byte of the path and frees its active and old
 maps, puts the byte count into ``DISCARDED``, clears ``ACFG`` and returns the
@@ -322,7 +338,8 @@ the share of one cycle in 16 and the bounds count only the cycles in which
 the buffer has room.
 When the path is empty the old pages are freed, the
 pending map becomes active, ``ACFG`` takes the new configuration and the path
-starts empty at branch 0 of block 0 (RUN, or IDLE when ``EN = 0``).
+starts empty at branch 0 of block 0 (RUN, or IDLE when ``EN = 0``). From the
+cycle after its last drain slot, the path takes its bytes into the new map.
 
 Upstream, the input comes from the far end's G.993.2 interleaver through the
 line, whose byte rate does not change during a change of depth. So this block
@@ -349,12 +366,14 @@ Resets
 
 ``rst_n`` resets the core: all paths go to IDLE, all pages are free,
 ``BANK_DIR`` is 0xF0, and all other registers are zero. While ``rst_n`` is
-low and for two ``clk`` edges after it rises, all four ``*_in_ready`` and both
-``*_out_valid`` outputs are low, so no transfer happens on either side. A byte
-stream may present a byte in the first cycle after that; it is accepted when
-``*_in_ready`` is high.
+low and for two ``clk`` edges after it rises, both ``*_in_ready`` and both
+``*_out_valid`` outputs are low, so no transfer happens on either side.
+``*_in_ready`` rises with the third ``clk`` edge, so the first byte can be
+taken at the fourth.
 
-While the core is in reset, an APB access ends without wait states with
+From the third ``apb_clk`` edge after ``rst_n`` falls until the core reset
+ends, an APB access ends without wait states with ``apb_pslverr``. An access
+that starts before that edge takes a few wait states and also ends with
 ``apb_pslverr``. An access that is in flight when the core reset asserts ends
 with ``apb_pslverr``, and it either took effect before the reset (and the reset
 then cleared it) or did not take effect. The one exception is a reset that
@@ -380,6 +399,9 @@ those three cycles count from the end of the four. No other register ever
 changes. The crossing
 returns to idle on both sides before it takes the next access. An access in
 the first APB cycle after the reset ends is served normally.
+
+The two resets may overlap, as at power-up, and end in either order. Each
+side then leaves its reset as described above for that reset alone.
 
 The scan ports do nothing in functional mode. ``scan_mode`` bypasses the reset
 synchronizers and enables every clock gate. ``scan_en`` turns the SRAMs off.
