@@ -65,6 +65,9 @@ step equivalence make equivalence
 step kit-update make kit-update
 step kit-update-cases make kit-update-cases
 
+# The floorplan, abstract, constraint, banned-cell and ECO-rules checks on their bad cases
+step check-cases make check-cases
+
 # The strict antenna check on its bad case (the blocks' GDS are checked outside CI)
 step antenna-strict-case make antenna-strict-case
 
