@@ -110,10 +110,10 @@ period, minimum pulse width
 
 Each clock-to-output arc comes in two timing groups, and the one with an
 ``sdf_cond`` holds the early times. Because the clock tree inserts about
-2.2 ns at the slow corner on the release 1.2 layout (run r29), the hold arcs
+2.4 ns at the slow corner on the release 1.3 layout (run r34), the hold arcs
 of the ``clk`` inputs are positive: there the chip must hold those inputs up
-to about 2.1 ns after the clock edge at the block's pin, and ``scan_in`` up
-to 2.3 ns (slow functional model of the run r29 build).
+to about 2.2 ns after the clock edge at the block's pin, and ``scan_in`` up
+to 2.25 ns (slow functional model of the run r34 build).
 
 The models leave out:
 
@@ -158,7 +158,7 @@ SRAM and join its supply pins.
 
 Sign-off judged the static drop with the supply fed at these points, five on
 each strap, 500 um apart from the strap's middle. Feed at least that
-densely. The drop was 1.30 mV (0.11%) at 56.8 mW in run r29. Both figures are
+densely. The drop was 1.18 mV (0.10%) at 56.6 mW in run r34. Both figures are
 estimates, because the power is the typical corner's on the bench workload
 and the SRAMs enter by their Liberty and abstract.
 
@@ -203,7 +203,7 @@ SRAMs off. Hold both low in functional mode. The SRAMs' built-in self-test
 ports are tied off.
 
 =============  ===========  =======================
-Chain          Clock        Flip-flops (r28 layout)
+Chain          Clock        Flip-flops (r34 layout)
 =============  ===========  =======================
 0 to 6         ``clk``      2,389 each
 7              ``apb_clk``  90
@@ -238,7 +238,8 @@ TopMetal2    0.00%    25% to 70%       (no local rule)
 ==========  ========  ===============  ===================================
 
 On the 1.0 layout (runs r20 and r21) the same 13 rules failed, with 195
-markers.
+markers. The deck was not run on the 1.3 layouts (run r34), whose cells
+and wires moved with the new synthesis.
 
 The deck measured the block as if it were the whole chip, over its own
 outline, so the global figures are the block's share, not the chip's. Over
@@ -255,7 +256,7 @@ each within the kit's fill rules and outside the keep-out of the process
 monitor, if the chip's own rules keep fill out of it. The block's timing
 views and parasitics hold no fill: fill on Metal1 to Metal5 adds
 capacitance to the block's nets, so extract the chip with its fill before
-trusting the block's setup margin (+1.315 ns at the slow corner, run r29) to the
+trusting the block's setup margin (+0.713 ns at the slow corner, run r34) to the
 last tenth of a nanosecond. Equally, the grid's figures hold no fill on
 TopMetal1. None of the density figures above is an estimate: they come from
 the GDS, with the SRAMs' own layout merged.
@@ -274,4 +275,4 @@ leaves at least 16 such cycles in every 256, ``ds_in_ready`` is never lowered
 for it; under a fuller input it is low in at most one cycle in 16 until the
 drain ends, which at ``I = 255`` and ``D = 511`` takes up to 24.4 ms
 ("Dundalk-IMA interface", Reconfiguration). The block's starting utilization on its frozen outline is
-53.7% in releases 1.1 and 1.2, above the 52% that the outline was sized for.
+53.7% in releases 1.1 to 1.3, above the 52% that the outline was sized for.

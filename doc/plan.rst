@@ -496,10 +496,10 @@ placement, can spare it.
 
 The kit update is planned for from the first synthesis: no delay cell and
 no ``sg13g2_buf_1`` is ever used, so hold repairs are made of buffers, and
-the update changes only wire capacitance. On the frozen layout its 15% on
-Metal1 to Metal5 takes setup from +2.268 ns to +1.490 ns at sign-off's slow
-corner and leaves hold at +0.100 ns at the fast corner, with no slew,
-capacitance or fanout violation, so the ECO changes no cell (run r14).
+the update changes only wire capacitance. The ECO times the frozen layout
+at each corner on the updated rules that sign-off times that corner on, and
+repairs what the update breaks with buffers and sizing alone, every frozen
+cell locked in place (flow guide, ECO on the kit update).
 
 The chip around the block sets the port drivers and loads. A byte-stream
 output drives a neighbour's ``sg13g2_buf_4`` input (3.5 fF) over at most

@@ -1,6 +1,129 @@
 Dundalk-IMA release notes
 =========================
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with two defects of the RTL and two of the flow
+mended. What the ports and registers show is otherwise that of 1.2.
+
+- A COMMIT or RELEASE whose access reached the core in the clock in which a
+  path's pending map became active (the end of a drain, or a seamless
+  boundary) was taken as if the map were still pending. A COMMIT then sent
+  the path to WAIT with no pending map, and after its next boundary the
+  path wrote its bytes nowhere. In that clock STATUS also read RUN or
+  SWITCH with bit 3 set, an ALLOC was refused and a RELEASE ended without
+  an error. Every reader of the state and the pending bit now sees one
+  clock, so such a COMMIT or RELEASE is refused with code 1 and
+  ``apb_pslverr``, and STATUS shows bit 3 only in the states that hold a
+  pending map ("Dundalk-IMA interface", Registers and Commands).
+- With both resets low, as at power-up, and ``rst_n`` released first, the
+  first APB access after ``apb_rst_n`` rose, and one or two more, ended with
+  ``apb_pslverr`` and were not performed. The crossing now acknowledges the
+  core's reset flag while its APB side is in reset, so that access is served
+  (interface, Resets).
+- The LEF abstract of both blocks covered the whole die on Metal1 to
+  TopMetal1, the process monitor's keep-out included. The keep-out is now
+  cut out of every layer's cover and out of the outline on OVERLAP, and the
+  floorplan check fails a written abstract with a shape in it.
+- The ECO judged and repaired the kit update's timing on the updated
+  nominal wires at both corners, while sign-off times its slow corner with
+  the updated rules at x1.12 and its fast corner at x0.88. It now extracts
+  each corner with the rules that sign-off's ECO configuration names and
+  times each on its own wires.
+
+The interface also states nine points that a reader had to guess: when
+``*_in_ready`` first rises after ``rst_n``, from when APB accesses end at
+once in a core reset, that the two resets may overlap and end in either
+order, what ``RESULT`` holds after an unlisted address, a read-only write,
+a refused write or an unaligned access, that it holds the lowest of several
+codes, that COMMIT and DISCARD wait for room in the output buffer, that a
+source may drop ``*_in_valid`` before a transfer, at which boundary a COMMIT
+in RUN takes effect, and from when a drained path takes its bytes into the
+new map.
+
+Both blocks were rebuilt from synthesis and signed off from a clean
+checkout of commit 42c3f5a with an empty build folder, in one call of
+``make signoff SIGNOFF_FLAGS=--record`` (run r34): ``SIGNOFF PASS ima`` and
+``SIGNOFF PASS ima-eco``, with the project's own scripts passing and the
+abstract check passing on both hand-offs. On the same build both passed the
+release bars (``--release``, run r35), with every recorded figure equal, and
+the kit's antenna deck without its driver credit found no marker on the
+GDS of ``ima`` (run r35).
+
+What changed
+~~~~~~~~~~~~
+
+- ``ima_regs`` takes a map that becomes active off the pending bits in the
+  clock in which the path state changes, and the registered bits clear at
+  the next edge as before.
+- ``ima_apb_cdc`` resets the reset acknowledge to 1 and lets it follow the
+  synchronized flag only once the crossing has settled after an APB reset.
+- The bench's ``switches`` run takes over maps on paths 15 and 31 192 times
+  under back-to-back COMMIT, STATUS and RELEASE accesses, and the ``reset``
+  run powers up with ``apb_rst_n`` released 8 to 2,000 ``clk`` cycles after
+  ``rst_n``. Both fail on the 1.2 RTL and pass on 1.3 in both simulators.
+- ``flow/abstract.py`` opens the keep-out in the abstract, and the floorplan
+  check reads the written abstract. ``flow/eco.tcl`` extracts and times each
+  corner on sign-off's rules, which ``flow/eco_rules.py`` reads from the
+  ECO's sign-off configuration. CI runs ``make check-cases``, which shows
+  both checks failing on their bad cases.
+
+Figures
+~~~~~~~
+
+Release 1.2 (run r28) against release 1.3 (run r34):
+
+=========================================  ==============  ==============
+Figure                                     r28 (1.2)       r34 (1.3)
+=========================================  ==============  ==============
+Utilization at the floorplan               53.7%           53.7%
+Cells after synthesis                      67,924          67,846
+Logic cells                                65,291          65,232
+Placed cells                               101,462         103,102
+Registers                                  16,820          16,820
+Setup slack, slow corner (``ima``)         +1.315 ns       +0.713 ns
+Hold slack, slow corner (``ima``)          +0.266 ns       +0.300 ns
+Hold slack, fast corner (``ima``)          +0.092 ns       +0.091 ns
+Setup slack, slow corner (``ima-eco``)     +0.971 ns       +0.510 ns
+Hold slack, slow corner (``ima-eco``)      +0.337 ns       +0.313 ns
+Hold slack, fast corner (``ima-eco``)      +0.112 ns       +0.120 ns
+Port skew                                  0.095 ns        0.081 ns
+Power on the workload (``ima``)            56.8 mW         56.6 mW
+Power on the workload (``ima-eco``)        57.8 mW         57.6 mW
+Static IR drop                             1.30 mV         1.18 mV
+Wire length                                9.28 m          9.16 m
+ECO cells added, removed or resized        1,401 (1.35%)   4,538 (4.22%)
+ECO wire capacitance, slow and fast        1547/1216 pF    1529/1201 pF
+Coverage, lines and branches               99.59/98.66%    99.59/98.84%
+Mutants caught, all and control            28/30, 18/20    28/30, 18/20
+=========================================  ==============  ==============
+
+Coverage and mutants count the extra bench runs (1.2's mutant figures are
+run r30's); by ``design.json``'s runs alone, which bind at a release, 1.3
+has 99.6% and 98.8%, and 26 of 30 and 17 of 20 mutants, as 1.2 had in run
+r29. The survivors are 8, 29, 99 and 106, as in 1.2. Setup of ``ima`` lost 0.60 ns with the new synthesis and
+placement: its worst paths are a port path into the upstream input-ready
+register and the downstream context store's read, neither through the
+changed units (run r34). The ECO, now on the corners' rules, read the frozen
+layout 0.219 ns short of setup and added 653 setup and 3,884 hold buffers;
+its timing reads setup about 0.47 ns below sign-off's on the same layout,
+so it repairs more than sign-off needs, never less (run r34).
+
+Open in 1.3
+~~~~~~~~~~~
+
+- The bench hits the one-clock window of the pending-map defect about once
+  in 20 takeovers. At a seamless boundary a COMMIT in the window is refused
+  anyway (the path is in SWITCH), so only STATUS and RELEASE show it there.
+  An ALLOC in the window is not judged, since its right answer depends on
+  the side of the takeover it lands on, and a drain to ``EN = 0``, which
+  ends in IDLE, is not covered. The section's timing does not follow the
+  seed.
+- The kit's extra DRC rules and density rules were not run on the 1.3
+  layouts.
+- Everything listed as open in 1.2 below stands.
+
 Release 1.2
 -----------
 

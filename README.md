@@ -10,61 +10,73 @@ released kit, and re-closed by ECO on the kit update (`ima-eco`).
 
 ![Routed layout](doc/layout.png)
 
-Release 1.2 lets a downstream drain take the input's idle cycles, so the
-other paths of the direction run on at their rate (interface,
-Reconfiguration). From a clean checkout of commit 8917b6b with an empty
-build folder, one call of `make signoff SIGNOFF_FLAGS=--record` built both
-blocks and ended `SIGNOFF PASS ima` and `SIGNOFF PASS ima-eco`, and the
-project's own scripts passed (run r28). On a rebuild of the same flow
-inputs from a fresh clone, both passed the release bars (`--release`, run
-r29) with every recorded figure equal. The kit's extra DRC rules and
-density rules (`make signoff-drc`) then ran to the end on both 1.2 layouts,
-rebuilt from the same flow inputs (run r32): both end `SIGNOFF FAIL` on the
-density minima alone, which the chip must fill, as on 1.0 and 1.1, and no
-other rule has a marker.
-Release 1.2 is therefore declared. What 1.2 changes, what it
-leaves open and what 1.1 and 1.0 contained are in the release notes
+Release 1.3 mends two defects of the RTL and two of the flow in release
+1.2: a COMMIT or RELEASE in the clock in which a pending map became active
+was taken, the first APB accesses after power-up were refused when `rst_n`
+rose first, the LEF abstract covered the process monitor's keep-out, and
+the ECO timed the kit update on nominal wires (release notes, Release 1.3).
+From a clean checkout of commit 42c3f5a with an empty build folder, one
+call of `make signoff SIGNOFF_FLAGS=--record` rebuilt both blocks from
+synthesis and ended `SIGNOFF PASS ima` and `SIGNOFF PASS ima-eco`, and the
+project's own scripts passed (run r34). On the same build both passed the
+release bars (`--release`, run r35) with every recorded figure equal. What 1.3 changes, what it
+leaves open and what 1.2, 1.1 and 1.0 contained are in the release notes
 (`doc/release_notes.rst`) and below.
 
 ## Targets and results
 
-Figures come from run r28, the recorded sign-off of the 1.2 RTL from a clean
-checkout of commit 8917b6b, and run r29, the release runs on a rebuild of
-the same flow inputs (records in `runs/`); the two agree in every recorded
-figure. The column "1.1" gives run r25's for comparison. Later commits
-change documents, run records, the protocol models, the bench's extra runs
+Figures come from run r34, the recorded sign-off of release 1.3 from a
+clean checkout of commit 42c3f5a, and run r35, the release runs on the same
+build (records in `runs/`). The column "1.2" gives
+runs r28 to r30 for comparison. Later commits change documents, run records
 and the README, which no stage of the flow reads.
 
-| Target (specification) | Limit | Measured | 1.1 | Run |
+| Target (specification) | Limit | Measured | 1.2 | Run |
 |---|---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.35 ns uncertainty | 11.764 ns, setup slack >= 0 | +1.315 ns, TNS 0 | +1.291 ns | r28, r29 `ima` |
-| Hold, fast corner, 50 ps uncertainty | >= 0 | +0.092 ns (slow +0.266 ns) | +0.097 ns | r28, r29 `ima` |
-| Port budgets: framer 4.1 ns, modem 5.9 ns, APB 8.0 ns | met in `func` | met; port skew 0.095 ns | met; 0.055 ns | r29 `ima` |
-| Throughput, each direction | 680 Mb/s | 680.04 Mb/s both ways | the same | bench `workload`, r29 |
-| Throughput beside a downstream drain (`I = 255`, `D = 511`) | one byte a cycle a direction | ready low for the drain in 0 cycles while the draining path's share is idle (drain 48,752 cycles); in 3,047 of 48,984 cycles (one in 16.08) under a full input | low in every second cycle | bench runs drain_shared, drain_full, r30 |
-| Added latency, input register to output register | <= 10 cycles, the same for every allocation | 9 cycles in every run, spread 0 | the same | bench, r29 |
-| Depths | every `D` co-prime with `I` | every odd `D`, and every `D` at `I = 1`; even `D` with odd `I` refused | the same | bench runs pool, depths, switches, r29 |
-| Starting utilization | 52% | 53.7% at the floorplan (listed miss) | 53.7% | floorplan check, r28 |
-| Static IR drop per rail | <= 36 mV (3%) | 1.30 mV (0.11%) at 56.8 mW (estimate) | 1.09 mV at 57.8 mW | r29 `ima` |
-| North-east keep-out 300 um x 300 um | no cells, no Metal1-5, no grid | empty | empty | floorplan check, r28 |
-| Signals Metal1-5; grid Metal5 and TopMetal1 | no other layer | as limited | as limited | routing check, r29 |
-| Cells (planned 31,000; sign-off bar 1.5 x 62,000) | <= 93,000 logic cells | 65,291 logic cells; 67,924 synthesized | 64,894; 67,793 | r29 `size` |
-| DRC and LVS (IHP, no waiver) | clean | clean (main deck, r29); the extra rules no marker, density minima only, the chip's to fill (r32) | clean (main deck) | r29, r32 |
-| Coverage, lines and branches | >= 90% | 99.59% and 98.66% | 99.59% and 98.64% | r29 `coverage` |
-| Mutants caught, all and control | >= 26 of 30, 14 of 20 | 28 of 30, 18 of 20 with the extra bench runs (r30); 26 and 17 by `design.json`'s runs alone, which bind at a release (r29) | 27 of 30, 18 of 20 | r29, r30 `mutants` |
-| ECO: no banned cell | none | none (banned-cell check) | none | r28 |
-| ECO: instances added, removed or resized | <= 10% | 1.35% (1,387 hold buffers added, 14 cells removed, 0 resized) | 0 of 105,871 (0.0%) | r29 `ima-eco` (`frozen`, goal) |
-| ECO: macros, pins and outline | unchanged | unchanged (logic, clock tree, placement, pins, pin order, outline kept) | unchanged | r29 `ima-eco` (`frozen`) |
-| ECO: setup and hold on the updated kit | >= 0 | setup +0.971 ns, hold +0.112 ns | +1.019 ns, +0.105 ns | r29 `ima-eco` |
+| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.35 ns uncertainty | 11.764 ns, setup slack >= 0 | +0.713 ns, TNS 0 | +1.315 ns | r34 `ima` |
+| Hold, fast corner, 50 ps uncertainty | >= 0 | +0.091 ns (slow +0.300 ns) | +0.092 ns | r34 `ima` |
+| Port budgets: framer 4.1 ns, modem 5.9 ns, APB 8.0 ns | met in `func` | met; port skew 0.081 ns | met; 0.095 ns | r34 `ima` |
+| Throughput, each direction | 680 Mb/s | 680.04 Mb/s both ways | the same | bench `workload`, r34 |
+| Throughput beside a downstream drain (`I = 255`, `D = 511`) | one byte a cycle a direction | ready low for the drain in 0 cycles while the draining path's share is idle (drain 48,752 cycles); in 3,047 of 48,984 cycles (one in 16.08) under a full input | the same | bench runs drain_shared, drain_full, r30 |
+| Added latency, input register to output register | <= 10 cycles, the same for every allocation | 9 cycles in every run, spread 0 | the same | bench, r34 |
+| Depths | every `D` co-prime with `I` | every odd `D`, and every `D` at `I = 1`; even `D` with odd `I` refused | the same | bench runs pool, depths, switches, r34 |
+| Starting utilization | 52% | 53.7% at the floorplan (listed miss) | 53.7% | floorplan check, r34 |
+| Static IR drop per rail | <= 36 mV (3%) | 1.18 mV (0.10%) at 56.6 mW (estimate) | 1.30 mV at 56.8 mW | r34 `ima` |
+| North-east keep-out 300 um x 300 um | no cells, no Metal1-5, no grid | empty in the layout, and free in both blocks' abstracts | empty in the layout, covered in the abstract | floorplan check, r34 |
+| Signals Metal1-5; grid Metal5 and TopMetal1 | no other layer | as limited | as limited | routing check, r34 |
+| Cells (planned 31,000; sign-off bar 1.5 x 62,000) | <= 93,000 logic cells | 65,232 logic cells; 67,846 synthesized | 65,291; 67,924 | r34 `size` |
+| DRC and LVS (IHP, no waiver) | clean | clean (main deck, r34); extra rules and density not run on 1.3 | clean (main deck); extra rules no marker, density minima only (r32) | r34 |
+| Coverage, lines and branches | >= 90% | 99.59% and 98.84% (99.6% and 98.8% by `design.json`'s runs alone) | 99.59% and 98.66% | r34 `coverage` |
+| Mutants caught, all and control | >= 26 of 30, 14 of 20 | 28 of 30, 18 of 20 with the extra bench runs (r34); 26 and 17 by `design.json`'s runs alone, which bind at a release (r35) | 28 and 18; 26 and 17 | r34, r35 `mutants` |
+| ECO: no banned cell | none | none (banned-cell check) | none | r34 |
+| ECO: instances added, removed or resized | <= 10% | 4.22% (4,538 buffers added: 653 for setup, 3,884 for hold) | 1.35% | r34 `ima-eco` (`frozen`, goal) |
+| ECO: macros, pins and outline | unchanged | unchanged (logic, clock tree, placement, pins, pin order, outline kept) | unchanged | r34 `ima-eco` (`frozen`) |
+| ECO: setup and hold on the updated kit | >= 0 | setup +0.510 ns, hold +0.120 ns | +0.971 ns, +0.112 ns | r34 `ima-eco` |
 
 The die is 3948.00 um x 2642.22 um, fixed at the RTL freeze (flow guide,
-Outline). The RTL changed after the freeze for review cases R1 and R2, under
-the freeze rule, and the outline stayed. The placed picture of the same flow
+Outline). The RTL changed after the freeze (review cases R1 and R2, and
+releases 1.1 to 1.3), under the freeze rule, and the outline stayed. Both
+1.3 blocks come from a new run from synthesis; no ECO script or metal patch
+of an earlier layout is kept, and `ima-eco` is `flow/eco.tcl` run on the
+1.3 layout. The placed picture of the same flow
 is `doc/placed.png`; both pictures are drawn by `flow/picture.tcl` from the
 flow's DEF.
 
 ## What is open
 
+- The bench hits the one-clock window of the pending-map defect about once
+  in 20 map takeovers of the `switches` run (192 takeovers). At a seamless
+  boundary a COMMIT in that window is refused anyway, so only STATUS and
+  RELEASE show it there; an ALLOC in the window is not judged, since its
+  right answer depends on the side of the takeover that it lands on; a
+  drain to `EN = 0`, which ends in IDLE, is not covered; and the section's
+  timing does not follow the seed.
+- The ECO's timing reads setup about 0.47 ns below sign-off's on the same
+  layout (about 0.10 ns from the extraction, 0.37 ns from the timing, run
+  r34), so it repairs more than sign-off needs (4.22% of the instances
+  against the limit of 10%). The cause in the timing was not traced.
+- The kit's extra DRC rules and density rules (`make signoff-drc`) were not
+  run on the 1.3 layouts; the figures below are the 1.2 layouts'.
 - Under a downstream input that leaves fewer than 16 idle cycles in 256,
   `ds_in_ready` is still lowered for a drain, in at most one cycle in 16, so
   the other paths keep 15 cycles in 16 (637.5 Mb/s) while a downstream path
@@ -148,7 +160,7 @@ moved out of it.
 
 | Document | Contents |
 |---|---|
-| `doc/release_notes.rst` | what releases 1.2, 1.1 and 1.0 contain, their known limitations and open items |
+| `doc/release_notes.rst` | what releases 1.3, 1.2, 1.1 and 1.0 contain, their known limitations and open items |
 | `doc/interface.rst` | ports, registers, commands, reconfiguration and resets |
 | `doc/plan.rst` | addressing, pipeline, units, clocks, floorplan and budgets |
 | `doc/design_review.rst` | the review findings with their fixes and covers |
@@ -165,8 +177,10 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the flow through placement with its checks, the scan shift and reset
-checks, the early constraint check, the equivalence check, and the updated
-kit's views with their bad cases, and ends with
+checks, the early constraint check, the equivalence check, the updated
+kit's views with their bad cases, and the floorplan, abstract, constraint,
+banned-cell and ECO-rules checks on their bad cases (`make check-cases`),
+and ends with
 `N passed, N failed`. A failing step, or an item of the project's own
 checks, whose key stands in `signoff/pending` is reported as a listed miss.
 
