@@ -49,7 +49,7 @@ checkout of commit 42c3f5a with an empty build folder, in one call of
 abstract check passing on both hand-offs. On the same build both passed the
 release bars (``--release``, run r35), with every recorded figure equal, and
 the kit's antenna deck without its driver credit found no marker on the
-GDS of ``ima`` (run r35).
+GDS of either block (run r35).
 
 What changed
 ~~~~~~~~~~~~

@@ -24,4 +24,4 @@ r34). Coverage read 99.59% of lines and 98.84% of branches.
 
 Beside the release runs, on one thread, the kit's antenna deck without its
 driver credit (``make antenna-strict``) found no marker on the 1.3 GDS of
-``ima`` (31 rules).
+``ima`` or of ``ima-eco`` (31 rules each), from 23:26 to 00:45.

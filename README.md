@@ -146,15 +146,14 @@ black box to these decks, not checked inside.
 
 Checked beyond the sign-off command: the kit's antenna deck without its
 driver credit, as sign-off's notes on IHP give it, found no marker on the
-1.2 GDS of `ima` or of `ima-eco` (`make antenna-strict`, run r32), as on
-both blocks of 1.1 (run r26) and 1.0 (run r20). CI (`bash
-tests/ci.sh` through `.ci/run`, empty HOME, `CI=true`) passed in 790 s at
-the landing of commit 5acd055, with the 1.2 RTL and its extra bench runs.
-On 1.1 it took 1,216 s on a fresh clone of commit b42e66f (10 passed,
-0 failed, 1 listed miss of the row `utilization`), on another machine; on
-1.0, 1,029 to 1,033 s. Its longest steps are the sign-off command's function
-checks (mostly mutants) and the flow through placement. No bench case was
-moved out of it.
+1.3 GDS of `ima` or of `ima-eco` (`make antenna-strict`, run r35), as on
+both blocks of 1.2 (run r32), 1.1 (run r26) and 1.0 (run r20). CI (`bash
+tests/ci.sh` through `.ci/run`, empty HOME, `CI=true`) passed in 788 s on a
+fresh clone of commit ccd3097 (11 passed, 0 failed, 1 listed miss of the
+row `utilization`); on 1.2 it took 790 s at the landing of commit 5acd055,
+and on 1.1 1,216 s on another machine. Its longest steps are the sign-off
+command's function checks (mostly mutants) and the flow through placement.
+No bench case was moved out of it.
 
 ## Using it
 
