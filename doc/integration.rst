@@ -238,8 +238,9 @@ TopMetal2    0.00%    25% to 70%       (no local rule)
 ==========  ========  ===============  ===================================
 
 On the 1.0 layout (runs r20 and r21) the same 13 rules failed, with 195
-markers. The deck was not run on the 1.3 layouts (run r34), whose cells
-and wires moved with the new synthesis.
+markers. On the 1.3 layouts (run r36) the same 13 rules failed with 198
+markers, 24 windows on Metal1 and 35 on Metal4, the others as in the table;
+the global figures were not read.
 
 The deck measured the block as if it were the whole chip, over its own
 outline, so the global figures are the block's share, not the chip's. Over

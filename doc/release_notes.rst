@@ -49,7 +49,11 @@ checkout of commit 42c3f5a with an empty build folder, in one call of
 abstract check passing on both hand-offs. On the same build both passed the
 release bars (``--release``, run r35), with every recorded figure equal, and
 the kit's antenna deck without its driver credit found no marker on the
-GDS of either block (run r35).
+GDS of either block (run r35). The kit's extra DRC rules and density rules ran to the end on
+both layouts (run r36): both DRC variants end ``SIGNOFF FAIL`` on the 198
+density minima markers of the 13 rules of 1.2 alone, which the chip must
+fill, and no other rule has a marker. Release 1.3 is declared on these
+runs.
 
 What changed
 ~~~~~~~~~~~~
@@ -120,8 +124,6 @@ Open in 1.3
   the side of the takeover it lands on, and a drain to ``EN = 0``, which
   ends in IDLE, is not covered. The section's timing does not follow the
   seed.
-- The kit's extra DRC rules and density rules were not run on the 1.3
-  layouts.
 - Everything listed as open in 1.2 below stands.
 
 Release 1.2

@@ -107,9 +107,8 @@ That difference was not traced further; it makes the ECO repair more than
 sign-off needs (4.22% of the instances, against the limit of 10%), never
 less.
 
-Not run
--------
+After this run
+--------------
 
-The release bars ran afterwards on this build (run r35) and passed. The kit's extra
-DRC rules and density rules (``make signoff-drc``, about two hours with both
-variants side by side) were not run on the 1.3 layouts in this working day.
+The release bars ran afterwards on this build (run r35) and passed, and
+the kit's extra DRC rules and density rules after them (run r36).

@@ -34,3 +34,4 @@ r32,2026-12-23,d3c5f2b,drc variants,1.315,0,0.092,-,-,-,-,extra DRC and density 
 r33,2026-12-23,8bdcca8,mutant equivalence,-,-,-,-,-,-,-,mutants 29 and 106 (1.1 105) against the 1.2 RTL on the whole design from reset with 4 threads and a 5400 s budget: no answer (exit 2) after 3618 and 3498 s; both stay listed
 r34,2026-12-23,42c3f5a,signoff,0.713,0,0.091,0,0,103102,1.933,release 1.3 RTL and flow from a clean checkout in one call (make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12; 80 min): SIGNOFF PASS ima and SIGNOFF PASS ima-eco (setup +0.510 hold +0.120 on the update; ECO on the corners' rules read -0.219 before repair and added 4538 cells = 4.22%); own scripts pass; abstract check passes on both hand-offs; mutants 28/30 18/20 (26 17 by design.json's runs)
 r35,2026-12-24,42c3f5a,release runs,0.713,0,0.091,0,0,103102,1.933,release bars on the r34 build: SIGNOFF PASS ima (record 21/21) and SIGNOFF PASS ima-eco (record 22/22; setup +0.510 hold +0.120); 30 and 32 min; mutants at the bars 26/30 17/20 (survivors 1 8 20 29; 99 100 106); strict antenna no marker on ima and ima-eco
+r36,2026-12-24,42c3f5a,drc variants,-,-,-,-,-,-,-,extra DRC and density rules on the r34 build side by side (ima -j 8 and ima-eco -j 3) to the end in 6628 and 8079 s: SIGNOFF FAIL on the 13 density minima rules alone (198 markers each); 862 main and extra rules no marker; lowest free 6.4 GB; 1.3 declared

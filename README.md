@@ -19,7 +19,10 @@ From a clean checkout of commit 42c3f5a with an empty build folder, one
 call of `make signoff SIGNOFF_FLAGS=--record` rebuilt both blocks from
 synthesis and ended `SIGNOFF PASS ima` and `SIGNOFF PASS ima-eco`, and the
 project's own scripts passed (run r34). On the same build both passed the
-release bars (`--release`, run r35) with every recorded figure equal. What 1.3 changes, what it
+release bars (`--release`, run r35) with every recorded figure equal. The
+kit's extra DRC rules and density rules ran to the end on both 1.3 layouts
+(run r36): both end `SIGNOFF FAIL` on the density minima alone, which the
+chip must fill, and no other rule has a marker. Release 1.3 is declared. What 1.3 changes, what it
 leaves open and what 1.2, 1.1 and 1.0 contained are in the release notes
 (`doc/release_notes.rst`) and below.
 
@@ -45,7 +48,7 @@ and the README, which no stage of the flow reads.
 | North-east keep-out 300 um x 300 um | no cells, no Metal1-5, no grid | empty in the layout, and free in both blocks' abstracts | empty in the layout, covered in the abstract | floorplan check, r34 |
 | Signals Metal1-5; grid Metal5 and TopMetal1 | no other layer | as limited | as limited | routing check, r34 |
 | Cells (planned 31,000; sign-off bar 1.5 x 62,000) | <= 93,000 logic cells | 65,232 logic cells; 67,846 synthesized | 65,291; 67,924 | r34 `size` |
-| DRC and LVS (IHP, no waiver) | clean | clean (main deck, r34); extra rules and density not run on 1.3 | clean (main deck); extra rules no marker, density minima only (r32) | r34 |
+| DRC and LVS (IHP, no waiver) | clean | clean (main deck, r34); the extra rules no marker, density minima only, the chip's to fill (r36) | the same (r29, r32) | r34, r36 |
 | Coverage, lines and branches | >= 90% | 99.59% and 98.84% (99.6% and 98.8% by `design.json`'s runs alone) | 99.59% and 98.66% | r34 `coverage` |
 | Mutants caught, all and control | >= 26 of 30, 14 of 20 | 28 of 30, 18 of 20 with the extra bench runs (r34); 26 and 17 by `design.json`'s runs alone, which bind at a release (r35) | 28 and 18; 26 and 17 | r34, r35 `mutants` |
 | ECO: no banned cell | none | none (banned-cell check) | none | r34 |
@@ -75,8 +78,6 @@ flow's DEF.
   layout (about 0.10 ns from the extraction, 0.37 ns from the timing, run
   r34), so it repairs more than sign-off needs (4.22% of the instances
   against the limit of 10%). The cause in the timing was not traced.
-- The kit's extra DRC rules and density rules (`make signoff-drc`) were not
-  run on the 1.3 layouts; the figures below are the 1.2 layouts'.
 - Under a downstream input that leaves fewer than 16 idle cycles in 256,
   `ds_in_ready` is still lowered for a drain, in at most one cycle in 16, so
   the other paths keep 15 cycles in 16 (637.5 Mb/s) while a downstream path
@@ -121,7 +122,7 @@ flow's DEF.
   start, not the RTL's (run r30); no gate-level run from random values was
   made.
 - The kit's density rules fail on the block alone (198 markers on each
-  1.2 block, runs r31 and r32, and 195 on each 1.0 block, runs r20 and r21; all
+  1.3 block, run r36, and on each 1.2 block, runs r31 and r32, and 195 on each 1.0 block, runs r20 and r21; all
   minima, none of them a maximum, in 13 rules;
   the DRC variants `-D variant=-drc` and `-D variant=-eco-drc` therefore end
   `SIGNOFF FAIL`, on these rules alone): the block carries no fill, and its
@@ -137,8 +138,8 @@ flow's DEF.
   95 and 115 minutes side by side on the current machine (run r32;
   `make signoff-drc`).
 
-The kit's extra DRC rules ran to the end on both blocks' 1.2 layouts
-(run r32) and 1.0 layouts (run r21) in the DRC variants (`make
+The kit's extra DRC rules ran to the end on both blocks' 1.3 layouts
+(run r36), 1.2 layouts (run r32) and 1.0 layouts (run r21) in the DRC variants (`make
 signoff-drc` runs them): none of the 862
 rules of the main deck and the extra rules, the latch-up rules LU.a to LU.d1
 included, found a marker on `ima` or on `ima-eco`. The kit's SRAM is a
